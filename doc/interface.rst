@@ -18,7 +18,9 @@ specifies what is seen at the ports and registers. The internal pipeline,
 clocking and floorplan are described in the Triglyph-VDEC Design
 Specification.
 
-Every number in this document is binding for verification. Where two
+Every number in this document is binding for verification. The block is
+specified with NUM_COLUMNS = 4 (four output channels per group); other values
+of the parameter are outside this document. Where two
 requests can meet on one register, memory or port, the outcome is given, or
 the order is stated to be free.
 
@@ -73,11 +75,14 @@ are stitched during layout. ``scan_en`` must be 0 in functional operation.
 -------------------
 
 Each reset port is synchronized in its own domain. Every flip-flop of that
-domain then resets synchronously, except the synchronizer flip-flops, the
-toggles of the handshakes between the clocks and the held AHB address and
-data, which have no reset. A toggle that changed on reset could be taken as
-a request or event by the other domain before it sees the reset flag. A reset of one domain alone
-has the effects listed in the following table.
+domain then resets synchronously, except the synchronizer flip-flops and the
+held AHB address and data, which have no reset. The toggles of the handshakes
+between the clocks are not reset by their own domain. Each toggle is cleared
+while the receiving domain's reset flag, synchronized into the sending
+domain, is set, because the receiver then takes no change of it as a request
+or event. A toggle cleared by its own domain's reset could be taken as a
+request or event by the other domain before that domain sees the reset flag.
+A reset of one domain alone has the effects listed in the following table.
 
 ============================= ============================================================
 Reset                         Effect
@@ -94,11 +99,14 @@ Reset                         Effect
                               interrupt registers keep their values, and no interrupt
                               event is raised by entering or leaving reset.
 ``fab_rst_n`` alone           The AHB slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``
-                              reset. ``ahb_hreadyout`` is low during reset and for four
-                              ``fab_clk`` cycles after it ends, and no transfer is accepted
-                              then. A pass in progress continues. Core events that occur
-                              while the fabric domain is in reset are dropped. A request
-                              in flight to the core domain is discarded by the core side.
+                              reset. ``ahb_hreadyout`` is low from the second ``fab_clk``
+                              edge after ``fab_rst_n`` falls until the sixth edge after it
+                              rises, and no transfer is accepted then. A pass in progress
+                              continues. Core events that occur while the fabric reset
+                              flag, synchronized into ``core_clk``, is set are dropped.
+                              Events raised in the eight ``core_clk`` cycles after either
+                              reset ends are held and then raised. A request in flight to
+                              the core domain is discarded by the core side.
 ============================= ============================================================
 
 3.2 Minimum reset length
@@ -111,10 +119,13 @@ assert, let the synchronous reset act on every register behind a clock gate,
 and let the other domain's two-stage synchronizer see the reset flag before it
 falls (16 ns in either case, against about 6 ns needed).
 
-After the reset port rises, the first transfer can be accepted on the third
-rising edge of the domain's clock, and on the load stream on the fourth.
-``ahb_hreadyout`` stays low for four further ``fab_clk`` cycles after a fabric
-reset.
+After ``core_rst_n`` rises, the first load beat can be accepted on the fourth
+rising edge of ``core_clk``. After ``fab_rst_n`` rises, the first AHB transfer
+can start on the seventh rising edge of ``fab_clk``. A transfer whose address
+phase falls earlier is not taken: a master that waits on ``ahb_hreadyout``
+sees it end with OKAY and no effect. A core register access ends with an
+ERROR response until the fabric domain has seen the end of a core reset,
+which takes up to three ``fab_clk`` cycles, and for two cycles after.
 
 4 AHB-Lite slave
 ================
@@ -182,8 +193,8 @@ Bits    Field            Meaning
 31      ``UNPOOL``       0 convolution pass, 1 unpooling pass
 ======= ================ ====================================================
 
-``QUANT`` bits 5:0 hold ``SHIFT``, 0 to 63. Other bits read as zero. Reset
-value 0.
+Bits of ``LAYER`` not listed read as zero. ``QUANT`` bits 5:0 hold
+``SHIFT``, 0 to 63. Other bits read as zero. Reset value 0.
 
 The ``IRQ_STATUS`` and ``IRQ_ENABLE`` fields share one layout: bit 0 ``DONE``
 (a pass finished) and bit 1 ``ERROR`` (an error flag of ``STATUS`` was set).
@@ -208,8 +219,9 @@ index header that arrives after the start was accepted is dropped (section
 5.4). The load stream carries no completion signal, so this order lets the
 host write ``CTRL`` as soon as the last beat of a block has been offered.
 
-``BUSY`` clears, and the ``DONE`` event is raised, in the cycle after the last
-result beat of the pass transfers.
+``BUSY`` clears, and the ``DONE`` event is raised, within four ``core_clk``
+cycles after the last result beat of the pass transfers, and no later beat
+of that pass follows.
 
 5 Load stream
 =============
@@ -274,6 +286,8 @@ unsigned 16-bit scale, for c from 0 to 3. Bits 255:192 are ignored.
 Weight blocks fill the two weight buffers alternately, starting with buffer 0
 after a core reset. A weight header is accepted only when the buffer to be
 filled is empty. Until then ``ld_ready`` stays low with the header waiting.
+A weight header with COUNT 0 writes nothing, marks no buffer full and leaves
+the fill pointer unchanged.
 When the last word of a block is written, that buffer is marked full. A
 convolution pass uses the buffers in the same alternating order, one group
 block per output group, and marks each buffer empty once the group's last
@@ -305,7 +319,7 @@ The requantized value is
 
 with acc + bias formed without overflow (33 bits), the product exact, round
 to nearest with ties to even, and saturation to -128 to 127. With ``RELU``
-set, negative results become 0.
+set, ReLU is applied after saturation, so q lies in 0 to 127.
 
 6.2 Issue order and weight words
 --------------------------------

@@ -1,0 +1,209 @@
+.. ===========================================================================
+.. design_review.rst: review findings on the plan and their cover
+.. ===========================================================================
+
+==============================
+Triglyph-VDEC Design Review
+==============================
+
+1 Findings
+==========
+
+The plan in the Triglyph-VDEC Design Specification was reviewed twice, each
+time against the requirements and the plan alone. The reviewers worked
+concrete cases through the plan and reported the faults that they could
+show. Findings R1 to R11 come from the first review and S1 to S6 from the
+second. Each fix is now part of the Triglyph-VDEC Design Specification or the
+Triglyph-VDEC Interface Specification, and no target was relaxed.
+
+The findings are listed in the following table. A name of the form
+``test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With pairs (0, 1) to (6, 7) on ports A and B, neighbor 8 ran alone
+       with port B idle, or on both ports from one bank, which counted as a
+       conflict. A group took 40 cycles and a 9-neighbor, 32-channel vertex
+       320 cycles against 288.
+     - high
+     - One read of one bank word serves both ports. Neighbor 8 sends the low
+       quad of each word to port A and the high quad to port B, CHUNKS
+       cycles in all. Only one bank at different words is a conflict.
+     - ``test=workload`` (vertex time at most 288), ``test=random`` (odd N,
+       pairs that name one vertex twice)
+   * - R2
+     - A synchronous reset forced a toggle from 1 to 0. A core reset in
+       mid-access gave the fabric side a matching acknowledge, so a write
+       ended OKAY without taking place, and a core reset after an odd number
+       of DONE events raised ``irq`` for an aborted pass. A fabric reset in
+       mid-access changed the held address and data under the core's
+       capture.
+     - high
+     - Each reset flag is carried into the other domain. Receivers ignore
+       toggle changes while either flag is set and for two cycles after. A
+       pending access ends with ERROR when the core flag rises, and the core
+       ignores requests while the fabric flag is set. Toggles are not cleared
+       by their own domain's reset, and the held address and data have no
+       reset.
+     - ``test=core_reset`` and ``test=fab_reset`` (reset in each cycle of a
+       core-register access, after odd and even event counts)
+   * - R3
+     - A clock gate enabled only by its unit's busy signal gave the gated
+       registers no edge during reset. Stale valid and last bits survived
+       into the next pass, and control outputs stayed unknown in a
+       four-state run.
+     - high
+     - The enable of every gate includes the domain's reset, and the minimum
+       reset lengths are counted in ungated edges.
+     - ``test=both_resets`` (minimum lengths from the power-up state), the
+       four-state reset simulation
+   * - R4
+     - With 8 output groups, blocks 2 to 7 arrive during the pass. A feature
+       header sent after block 1 either stalled the stream, so that the pass
+       waited for block 2 forever, or wrote a bank that the pipeline was
+       reading.
+     - high
+     - During a pass only the idle weight buffer is loaded. A feature or
+       index header is consumed without writing, sets ``ERR_LOAD`` and
+       raises the ``ERROR`` event.
+     - ``test=errors`` (feature and index blocks during a pass, flags,
+       ``irq`` and the pass's results)
+   * - R5
+     - The weight-buffer select drove 256 mux selects, a weight hold enable
+       256, the crossbar selects and null masks 32 each, and single copies of
+       valid and clear 32 accumulator bits each, since SDFH has no enable
+       pin. All exceed the 24 loads allowed after routing.
+     - high
+     - Every datapath and pipeline-control register is copied in the RTL to
+       at most 16 loads at synthesis, and synthesis keeps the copies. A split
+       pair reads the weight word again instead of holding it.
+     - Fanout report on the routed database
+   * - R6
+     - Clocking the SRAMs about 70 ps early to save hold buffers added that
+       much slack to the bank stage, and a spare stage of wire only would
+       have about 700 ps of slack against about 350 ps in the accumulate
+       loop. The spreads were 176 ps and 367 ps against 60 ps.
+     - medium
+     - The SRAM clocks are balanced with the register tree, with about two
+       hold buffers per SRAM input in the cell budget. Every stage is cut to
+       600 to 650 ps, and no stage holds only wire.
+     - Stage-spread report at SS after routing, latency assertion
+       (``latency_limit``) in the sequencer
+   * - R7
+     - With bands of 24, 20.7, 57.4 and 35.3 um, the 58.6 um MAC band held
+       28,000 of the 36,000 cells at 72% before growth, against 68% taken
+       as routable.
+     - medium
+     - A 10 um stream band, the load unpacker with the control logic, the
+       interpolator and requantizer beside the bank columns, and a limit of
+       65% per band at global placement.
+     - Floorplan check in CI, placement density map
+   * - R8
+     - The bound V x C_in / 8 <= 256 rejected the required tile of 256
+       vertices at 32 channels.
+     - medium
+     - The bound is ceil(V / 4) x C_in / 8 <= 256. A start out of bounds is
+       refused with ``ERR_LAYER``.
+     - ``test=tile`` (256 vertices, 32 channels), ``test=errors`` (starts
+       at and beyond the bounds)
+   * - R9
+     - One unpooling word needs 24 features and 24 products. Four features
+       per port per cycle and eight multipliers could not give one word in
+       two cycles.
+     - medium
+     - Unpooling takes the full 64-bit word on each port and reads the three
+       coarse words in two cycles, with two multipliers in each of the eight
+       lanes.
+     - ``test=unpool`` (results against the model, cycles for 256 words)
+   * - R10
+     - Convolution results left as one quad per vertex and group, and the
+       banks have no write mask, so a layer's results could not be loaded
+       back as 8-channel feature words.
+     - medium
+     - A beat holds quad g of vertices v and v + 1, group-major, and the
+       NPU's writer places each quad by vertex and group.
+     - ``test=chain`` (results loaded as the next layer's features)
+   * - R11
+     - The fab_clk chain holds about 110 to 240 flip-flops against about 500
+       in each core_clk chain, so a 10% balance over all nine chains could
+       not be met without added logic.
+     - medium
+     - The balance rule covers chains 0 to 7. Chain 8 holds every fab_clk
+       flip-flop.
+     - Scan check in CI, scan shift simulation
+   * - S1
+     - The host writes ``CTRL.START`` once the last beat of a feature block
+       has been offered. The loader can still be writing the block when the
+       first bank read of the pass is due, so the pass reads old features or
+       meets a write on a single-port bank.
+     - high
+     - The start is accepted and ``BUSY`` set, and the pass waits until the
+       block is complete before it reads any memory. Later feature and index
+       headers are dropped as in R4.
+     - ``test=tile`` (start written during the feature block)
+   * - S2
+     - A layer with N x CHUNKS below 4, such as one neighbor at 8 channels,
+       finishes a vertex every cycle, while the shared requantizer takes 4
+       cycles per vertex. Three sums out of four were overwritten.
+     - high
+     - The sequencer keeps the last issue cycles of successive vertices at
+       least 4 cycles apart, which sets a floor of 4 cycles per vertex and
+       group.
+     - ``test=shapes`` (short layers against the model)
+   * - S3
+     - After a fabric reset, a request sent at once reached the core while it
+       still ignored toggle changes, so the transfer waited forever. A core
+       event flipped in the same window was absorbed by the fabric side, and
+       ``DONE`` was lost.
+     - high
+     - ``ahb_hreadyout`` stays low during a fabric reset and for four
+       fab_clk cycles after it. Core events are held pending until the
+       fabric side's window has ended.
+     - ``test=fab_reset`` (access in the first cycle allowed after the
+       reset, pass that ends around the reset)
+   * - S4
+     - With an odd V, the last quad of group g was packed with the first quad
+       of group g + 1, so every later beat crossed a group and the writer
+       placed quads at the wrong vertices.
+     - medium
+     - Each group starts on a new beat, and the last beat of an odd V has a
+       zero high half, ceil(V / 2) beats per group.
+     - ``test=shapes`` (33 vertices), ``test=random``
+   * - S5
+     - A synchronizer stage cleared by its own domain's reset shows 0 during
+       the reset and the other domain's toggle two cycles after it ends. A
+       toggle at 1 then appears to change as the receiver's window closes and
+       is taken as a request or event.
+     - high
+     - Synchronizer stages and last-seen registers have no reset. A toggle
+       is cleared only while its receiving domain is in reset. The minimum
+       reset lengths let every stage settle before the reset ends.
+     - ``test=core_reset``, ``test=fab_reset`` and ``test=both_resets`` at
+       the minimum lengths with toggles at 1, the crossing check of sign-off
+   * - S6
+     - Two events of one kind less than two fab_clk cycles apart, such as
+       two unknown headers without data beats, flipped the toggle twice
+       before the fabric side sampled it. The event was lost and ``irq``
+       never rose.
+     - high
+     - Each event kind has an acknowledge toggle back to the core. A toggle
+       flips again only after the last flip is acknowledged, and events
+       raised meanwhile merge into one.
+     - ``test=errors`` (two headers back to back and two cycles apart),
+       ``test=regs`` (event against W1C)
+
+2 Runs
+======
+
+This table names the runs and does not record their results, which are kept
+with the run records. The fanout and stage-spread reports read the routed
+database, and the density map the placed one, so they cover a finding only
+once the layout flow has reached that stage.

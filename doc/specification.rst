@@ -1,0 +1,787 @@
+.. ===========================================================================
+.. specification.rst: architecture, clocking and floorplan of vdec
+.. ===========================================================================
+
+====================================
+Triglyph-VDEC Design Specification
+====================================
+
+1 Design
+========
+
+Triglyph-VDEC is the mesh-convolution vertex decoder of the headset
+codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
+a mesh tile of up to 256 vertices, halo included, or one unpooling step to
+the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
+``vdec``, which contains seven SRAM macros and about 50,000 placed cells
+(estimate). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C), and hold is
+met at FF as well. The NPU carries four instances, one for each decoded
+avatar stream, so the area of the block is paid four times.
+
+The block is not divided into partitions. Its cells and macros fit one flat
+run, and the fixed-latency path from the feature banks to the accumulators
+must not cross a partition boundary.
+
+The ports, registers, stream formats, layer bounds and reset behaviour are
+specified in the Triglyph-VDEC Interface Specification. The figures in this
+document are plan values derived before synthesis. The runs that measure
+them are listed in the Triglyph-VDEC Design Review.
+
+2 Function
+==========
+
+2.1 Convolution
+---------------
+
+A convolution pass works through the output channels in groups of four, one
+channel for each MAC column. The weights of a group stay in one of the two
+weight buffers while every output vertex of the tile is computed, and the
+block of the next group is loaded into the other buffer meanwhile.
+
+For each output vertex the window sequencer reads the vertex's window from
+the index table. The window is an ordered list of up to nine neighbor
+entries, each holding a valid flag and a vertex index, and a null entry
+contributes zero. The gather stage reads the neighbors' features from the
+four feature banks and delivers eight INT8 features per cycle, four on
+port A and four on port B. Each MAC column multiplies these eight features by
+eight INT8 weights of its own and adds the products to an INT32 accumulator.
+After the last product of the vertex, the four sums pass to the requantizer.
+It adds the INT32 bias, multiplies by the unsigned 16-bit scale, shifts
+right, rounds to nearest with ties to even and saturates to INT8, with
+optional ReLU. The formula is given in the Triglyph-VDEC Interface
+Specification, section 6.1. Results are bit-exact against the reference
+model.
+
+2.2 Unpooling
+-------------
+
+An unpooling pass computes each vertex of the finer level from up to three
+coarse vertices, which its index word names together with unsigned Q0.8
+weights. The interpolator forms the weighted sum for eight channels at a
+time, rounds half up and saturates to INT8 (Triglyph-VDEC Interface
+Specification, section 6.4). An unpooling pass uses neither the weight
+buffers, the MAC columns nor the requantizer.
+
+2.3 Number ranges
+-----------------
+
+The widths inside the datapath follow from the layer bounds. At most 9
+neighbors and 56 input channels give 504 products for each output value. The
+resulting ranges are listed in the following table.
+
+================================== ============================ ===========
+Value                              Range                        Bits needed
+================================== ============================ ===========
+Product of feature and weight      -16,256 to 16,384            16
+Column sum of eight products       -130,048 to 131,072          19
+Accumulated sum, 504 products      -8,193,024 to 8,257,536      24
+Accumulated sum plus bias          INT32 plus INT32             33
+Scaled sum                         33 bits by 16 bits unsigned  49
+Unpooling sum, with rounding half  -97,792 to 97,283            18
+================================== ============================ ===========
+
+Note that the accumulated sum cannot overflow at any layer that passes the
+bounds check, so the 32-bit accumulator needs no saturation.
+
+3 Architecture
+==============
+
+The block is built from the units in the following table, each a module in a
+file of its own. The cell counts are first estimates of synthesized cells at
+``NUM_COLUMNS`` = 4, before scan, hold buffers and the clock tree.
+
+==================== ================================================================= ============
+Unit                 Function                                                          Cells
+==================== ================================================================= ============
+``vdec_ahb``         AHB-Lite slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``        1,200
+                     in fab_clk, request handshake to core_clk
+``vdec_regs``        Command, layer and status registers in core_clk, start checks,    800
+                     event toggles
+``vdec_load``        Header decode, address counters, weight word assembly, writes to  1,500
+                     all seven SRAMs
+``vdec_seq``         Pass, group, vertex and item counters, window register, pair      1,500
+                     selection, weight buffer use, result credits
+``vdec_gather``      Bank mapping, conflict check and bubbles, 4x2 crossbar, null      1,500
+                     masking, operand copies
+``vdec_mac_column``  Eight 8x8 signed multipliers, column adder tree, INT32            5,000 each
+                     accumulator (four instances)
+``vdec_requant``     Bias, scale, shift, rounding, saturation and ReLU, one channel    3,500
+                     per cycle, shared by the columns
+``vdec_unpool``      Eight lanes of two Q0.8 by INT8 multipliers, round half up,       4,500
+                     saturation
+``vdec_result``      Beat packing, 16-beat output queue, credit return                 2,000
+``vdec_sync``        Two-flop synchronizer wrapper                                     small
+``vdec_reset_sync``  Reset synchronizer wrapper                                        small
+``vdec_clock_gate``  ICG wrapper                                                       small
+``vdec_sram_*``      Wrappers of the feature, index and weight macros                  macros
+Total                                                                                  about 36,500
+==================== ================================================================= ============
+
+Register copies are written in the RTL and kept by synthesis (section 5.3).
+Scan, hold buffers at the SRAM inputs (about 1,900, section 12.5), timing
+repair and the clock tree are expected to bring the placed count near 50,000.
+
+The number of MAC columns moves the size most. It is planned at 4 and
+accepted from 2 to 4, at 8 MACs per column per cycle. The first synthesis
+decides it, and the estimate is then corrected rather than met by padding or
+cutting logic. Note that only four columns give the 288-cycle vertex of
+section 5.2, because the vertex time grows in inverse proportion to the
+column count (576 cycles at two columns).
+
+4 Memories
+==========
+
+The seven SRAM macros are listed in the following table.
+
+=============== ===== =================== ========== ============= ===============================================
+Role            Count Macro               Words      Size (um)     Contents
+=============== ===== =================== ========== ============= ===============================================
+Feature bank    4     ``fakeram_256x64``  256 x 64   16.72 x 42.0  Feature words of eight INT8 channels
+Index table     1     ``fakeram_256x128`` 256 x 128  16.72 x 84.0  One window or unpooling word per output vertex
+Weight buffer   2     ``fakeram7_64x256`` 64 x 256   33.25 x 46.8  One group block and its bias and scale word
+=============== ===== =================== ========== ============= ===============================================
+
+Each macro has one read-write port and registered read data, valid in the
+cycle after the read. Its Liberty view is typical only, with 218 ps from
+clock to output and 50 ps of setup and hold. Sign-off derates the macros by
+10%, and every timing figure in this document that includes an SRAM is an
+estimate for that reason. The signal pins lie on M4 along the left edge in
+R0, with read data lowest and address and control highest. The power pins are
+on M4 as well. The simulator uses the project's own model of each macro, with
+plain write semantics.
+
+4.1 Bank interleaving
+---------------------
+
+Vertex v is stored in bank v mod 4, and its word k at address
+(v div 4) x CHUNKS + k (Triglyph-VDEC Interface Specification, section 5.2).
+Four consecutive vertex numbers therefore lie in four different banks. Two
+neighbors that are read in one cycle collide only when their numbers are
+equal modulo 4 and differ (section 6.2).
+
+A weight word holds 256 bits, which are the 8 weights of each of the four
+columns for one issue cycle. The bias and scale word follows the group's
+N x CHUNKS weight words in the same buffer.
+
+4.2 Capacity
+------------
+
+The capacity of each memory gives one of the layer bounds, as shown in the
+following table. The bounds are checked when a pass is started
+(Triglyph-VDEC Interface Specification, section 6.3).
+
+=============== ================================ =================================================
+Memory          Bound                            Derivation
+=============== ================================ =================================================
+Feature banks   ceil(V / 4) x CHUNKS <= 256      Each bank holds ceil(V / 4) vertices of CHUNKS
+                                                 words. 256 vertices at 32 channels fill the banks
+                                                 exactly, and 56 channels allow 144 vertices
+Index table     V <= 256                         One word for each output vertex
+Weight buffer   N x CHUNKS + 1 <= 64             N x CHUNKS weight words and one bias word. Nine
+                                                 neighbors at 56 channels fill it exactly (63 + 1)
+=============== ================================ =================================================
+
+5 Pipeline
+==========
+
+5.1 Stages and latency
+----------------------
+
+The convolution datapath is divided into the stages in the following table.
+Edges are rising edges of ``core_clk``, counted from the edge at which the
+index table samples the vertex address to the edge at which the accumulator
+takes the products of the vertex's first issue cycle.
+
+==== ============= ===========================================================================
+Edge Stage         Work
+==== ============= ===========================================================================
+0    Index read    The index table samples the vertex address
+1    Window        The window word, valid 240 ps after edge 0 (estimate), is registered
+2    Bank address  Pair selection, bank mapping and conflict check. The banks and the weight
+                   buffer sample their addresses
+3    Operand       Bank data pass the crossbar and the null masks into one operand register
+                   per column. The weight word is selected and registered
+4    Products      Partial products and first compression
+5    Tree          Column tree of eight products to carry-save form
+6    Accumulate    The accumulator takes acc + sum + carry, with clear and valid
+==== ============= ===========================================================================
+
+The latency is 6 edges, against at most 9 allowed. It is the same for every
+vertex because the sequencer starts a vertex's index read only when its issue
+can run without a stall, that is, when the group's weight buffer is full and
+the result queue has a credit for the vertex. The read is timed so that the
+window is registered in the cycle in which the vertex's first item issues.
+Nothing behind the issue point stalls. An assertion checks the latency on
+every vertex.
+
+The three spare edges stay unused, because a stage that holds only wire
+would widen the stage spread (section 12.3). An edge is added only together
+with a new cut of every stage.
+
+5.2 Throughput
+--------------
+
+Each issue cycle delivers eight features to each of the four columns, which
+is 32 MACs. Without bank conflicts a vertex takes N x CHUNKS issue cycles per
+output group (section 6). With 9 neighbors, 32 input and 32 output channels
+this is 9 x 4 = 36 cycles per group, and 8 groups x 36 = 288 cycles per
+vertex, which equals 9 x 32 x 32 products at 32 per cycle.
+
+A vertex takes at least 4 cycles per group even when N x CHUNKS is smaller.
+The requantizer is shared by the columns and handles one channel per cycle,
+so it needs 4 cycles for the four channels of a vertex. The sequencer keeps
+the last issue cycles of successive vertices at least 4 cycles apart. Four
+requantizers would cost about 10,000 more cells (estimate) and would only
+speed up layers with N x CHUNKS below 4, which have windows of at most three
+neighbors.
+
+Each group also has a fixed cost that does not depend on V. At the start of a
+group the sequencer reads the bias and scale word and waits until the
+previous group's results have left the requantizer, because the requantizer
+holds the bias and scale of one group at a time. The workload run measures
+the vertex time as the difference between passes of 64 and 32 vertices, which
+removes this cost.
+
+The load stream keeps the weight buffers ahead of the pass for tiles of three
+vertices or more. A group block is one header and 2 x (N x CHUNKS + 1) data
+beats, while a group lasts at least V x max(4, N x CHUNKS) cycles. At one beat
+per cycle the next block therefore arrives within one group.
+
+5.3 Register copies
+-------------------
+
+After routing, no datapath or pipeline-control register may drive more than
+24 loads. Each such register is copied in the RTL so that one copy drives at
+most 16 loads at synthesis, which leaves room for repair. Synthesis keeps
+the copies. The registers with more than 16 loads are listed in the
+following table.
+
+========================== ======================= =================== ==============
+Register                   Loads without copies    Copies              Loads per copy
+========================== ======================= =================== ==============
+Feature operand, per bit   32, 8 in each column    4, one per column   8
+Valid and clear            32 in each column       2 per column        16
+Weight-buffer select       256 mux selects         16                  16
+Crossbar select            32                      2                   16
+Null mask                  32                      2                   16
+========================== ======================= =================== ==============
+
+The weight word is not held on a split pair but read again (section 6.2),
+because a hold enable would reach all 256 bits of the weight register.
+
+6 Issue order and conflicts
+===========================
+
+6.1 Pairs and the split neighbor
+--------------------------------
+
+Neighbors are issued in pairs, (0, 1), (2, 3), (4, 5) and (6, 7). The first
+neighbor of a pair goes to port A and the second to port B, and the pair
+takes 2 x CHUNKS cycles with one quad of each neighbor per cycle. With an odd
+N the last neighbor is split over both ports. Each of its words is read once,
+its low quad goes to port A and its high quad to port B, and it takes CHUNKS
+cycles. Both ports of an issue cycle share one weight word, whose address in
+the weight buffer is the number of the issue cycle within the vertex
+(Triglyph-VDEC Interface Specification, section 6.2).
+
+6.2 Conflicts
+-------------
+
+The four banks serve the two ports through the 4x2 crossbar. Two valid
+entries of one issue cycle in one bank at the same word share a single read,
+whose data go to both ports. Two valid entries in one bank at different words
+conflict. The issue cycle is then split in two, port A first with port B's
+lane masked, then port B with port A's lane masked, and the sequencer holds
+its next issue for one cycle. The weight buffer is read again at the same
+address in the second cycle. Each conflicting pair adds 2 x CHUNKS cycles to
+the vertex. A conflict changes timing only, never a result.
+
+6.3 Null entries
+----------------
+
+A null entry reads no bank and masks its lane to zero. It keeps its issue
+cycles, so the vertex time does not depend on the number of null entries, and
+it never conflicts.
+
+6.4 Unpooling
+-------------
+
+An unpooling pass reads one index word per output vertex. For each output
+word k it reads word k of coarse entries 0 and 1 on ports A and B in one
+cycle, then word k of entry 2 on port A in the next. Each port takes the full
+64-bit bank word. Each of the eight interpolator lanes has two Q0.8 by INT8
+multipliers, which gives one output word every two cycles. Entries 0 and 1 in
+one bank at different words conflict as in a convolution and add one cycle.
+
+7 Result path and credits
+=========================
+
+The requantizer delivers one quad for each vertex and group. The result unit
+packs the quads of vertices 2p and 2p + 1 of a group into one beat, starts
+each group on a new beat and leaves the high half zero after the last quad of
+an odd V. An unpooling word is one beat. The beat formats are given in the
+Triglyph-VDEC Interface Specification, section 6.5. They let the NPU's
+writer place every quad by vertex and group, so that the next layer loads the
+results as feature words.
+
+Beats wait in a queue of 16 beats, the output register included, and
+``res_valid`` and ``res_data`` come straight from flip-flops. The sequencer holds one credit for each queue
+entry. It takes a credit for each even vertex of a group, which opens a beat,
+and for each word of an unpooling vertex. A credit returns when a beat
+transfers on the result stream. The sequencer starts no vertex without a
+credit, so the queue cannot overflow, and a low ``res_ready`` stops only the
+issue point. Sixteen credits cover a round trip of 32 cycles at the fastest
+beat rate, one unpooling beat every two cycles, which is longer than the
+path from the issue point to the result port and back. With ``res_ready``
+high the queue does not limit the rate.
+
+A pass ends when all work has been issued and every credit has returned.
+``BUSY`` clears, and the ``DONE`` event is raised, in the cycle after the
+last beat transfers.
+
+8 Errors and interrupt
+======================
+
+Four conditions set a sticky error flag in ``STATUS`` and raise the
+``ERROR`` event:
+
+* a start with the layer out of bounds (``ERR_LAYER``), after which no pass
+  starts,
+* a start while ``BUSY`` is set (``ERR_BUSY``), which is ignored,
+* a feature or index header during a pass (``ERR_LOAD``),
+* a header of unknown kind (``ERR_KIND``).
+
+A dropped block is consumed for its declared length without writing, so the
+load stream does not stall on it and the later weight blocks of the pass
+still arrive. The end of a pass raises the ``DONE`` event.
+
+Events cross to the fabric domain as toggles (section 9.2) and set the
+``DONE`` and ``ERROR`` bits of ``IRQ_STATUS``. ``irq`` is registered and is
+high while any set bit of ``IRQ_STATUS`` is enabled. Events of one kind that
+come faster than the crossing merge into one bit, and none is lost. The
+fields and the order between events and W1C writes are given in the
+Triglyph-VDEC Interface Specification, sections 4.2 and 7.
+
+9 Clocks and crossings
+======================
+
+Two clocks enter the block. ``core_clk`` runs at 1.0 GHz and clocks the
+datapath, the SRAMs, both streams and the core registers. ``fab_clk`` runs at
+500 MHz, asynchronous to ``core_clk``, and clocks only the AHB-Lite slave,
+``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``. Neither clock is divided inside
+the block.
+
+Every signal that crosses between the domains passes through ``vdec_sync``,
+a two-flop synchronizer without reset. The crossings are listed in the
+following table.
+
+====================== ============ ==========================================================
+Crossing               Direction    Form
+====================== ============ ==========================================================
+AHB request            fab to core  ``req_toggle``, with address, direction and write data held
+AHB acknowledge        core to fab  ``ack_toggle``, with read data held
+Events                 core to fab  ``done_toggle`` and ``error_toggle``
+Event acknowledges     fab to core  ``done_ack`` and ``error_ack``
+Core reset flag        core to fab  Level
+Fabric reset flag      fab to core  Level
+====================== ============ ==========================================================
+
+9.1 Register access
+-------------------
+
+For an access to a core register the fabric side registers the address,
+direction and write data, holds them, and flips ``req_toggle``. The core side
+sees the change on its synchronized copy, performs the access, holds the
+read data and flips ``ack_toggle``. The fabric side then ends the
+transfer. The request needs up to three ``core_clk`` edges to be seen and the
+acknowledge up to three ``fab_clk`` edges, which gives the 4 to 6 wait states
+stated in the Triglyph-VDEC Interface Specification, section 4.1.
+
+9.2 Events
+----------
+
+Each event kind has a toggle in the core domain and an acknowledge toggle
+back from the fabric domain. An event sets a pending bit. The toggle flips
+when the pending bit is set and the synchronized acknowledge equals the
+toggle, and the pending bit then clears. The fabric side sets the
+``IRQ_STATUS`` bit on each change and flips its acknowledge. An event that
+arrives while a flip is unacknowledged stays pending, and further events of
+the same kind merge into it.
+
+9.3 Bound on the crossings
+--------------------------
+
+Every crossing path, toggles and held words alike, is constrained to one
+``core_clk`` period (1.0 ns) with ``set_max_delay``. A held word is launched
+no later than its toggle and reaches every receiving flip-flop within 1.0 ns.
+The receiver uses it no earlier than one of its own periods after the toggle
+was first captured, so the word has settled when it is used. No other path
+between the clocks is timed.
+
+10 Resets
+=========
+
+10.1 Reset of one domain
+------------------------
+
+Each reset port passes through ``vdec_reset_sync`` in its own domain, which
+sets the reset flag two edges after the port falls and clears it two edges
+after the port rises. The other flip-flops of the domain reset synchronously
+on the flag, except those in section 10.3. Each flag is also carried into
+the other domain. The effect of each reset alone is given in the
+Triglyph-VDEC Interface Specification, section 3.1. A core reset abandons the
+pass and keeps the memory contents, and a fabric reset lets a pass run on.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ld_ready`` and ``res_valid`` stay low during a core reset, an AHB access to
+a core register during a core reset ends with an ERROR response, and
+``ahb_hreadyout`` stays low during a fabric reset.
+
+The handshakes are kept safe through a reset on either side by these rules:
+
+* While either flag is set, and for two cycles after it clears, every toggle
+  receiver ignores changes of the synchronized toggle and keeps its last-seen
+  register equal to it. Neither entering nor leaving reset is then taken as a
+  request or an event.
+* A toggle is cleared only while the domain that receives it is in reset,
+  when its changes are ignored, and never by its own domain's reset. The
+  toggles thus start from a known value after power-up, and a reset of the
+  sending domain alone leaves them unchanged.
+* When the core flag rises, the fabric side ends a pending core access with
+  an ERROR response.
+* The core side ignores requests while the fabric flag is set. A core access
+  that was in flight may or may not have taken place.
+* After a fabric reset ``ahb_hreadyout`` stays low for four more ``fab_clk``
+  cycles. The core sees the fabric flag clear within three ``core_clk`` edges
+  and copies for two more cycles, about 5 ns in all, while the four cycles
+  last 8 ns. A new request cannot then arrive inside the core's copy window.
+* Core events that arise while the synchronized fabric flag is set are
+  dropped. An event that arises after it clears is held pending until the
+  fabric side's copy window has ended, so that the window cannot absorb it.
+
+10.2 Minimum reset length
+-------------------------
+
+The reset ports must stay low for at least 16 ``core_clk`` edges and 8
+``fab_clk`` edges, 16 ns in either case, with both clocks running
+(Triglyph-VDEC Interface Specification, section 3.2). The needs that set
+these lengths are listed in the following table.
+
+=============================================== ==================== ====================
+Need                                            ``core_rst_n``       ``fab_rst_n``
+=============================================== ==================== ====================
+Own reset synchronizer sets the flag            2 core_clk edges     2 fab_clk edges
+Synchronous reset acts, gated registers too     1 core_clk edge      1 fab_clk edge
+Other domain sees the flag (phase, two stages)  3 fab_clk edges      3 core_clk edges
+                                                (6 ns)               (3 ns)
+Required length                                 16 core_clk edges    8 fab_clk edges
+=============================================== ==================== ====================
+
+The flag is set for as long as the port is low, delayed by the two
+synchronizer edges. The longest need is therefore the 6 ns that the fabric
+domain takes to see the core flag, and the required 16 ns is more than twice
+that. Every register of a domain, the pipeline stages, the result queue and
+the registers behind clock gates included, is cleared by the first edge of
+its flag, because the resets are synchronous and the gate enables include
+the reset. The synchronizer stages, which have no reset, settle to the other
+domain's values within the same time.
+
+10.3 State without reset
+------------------------
+
+The state in the following table has no reset.
+
+================================= =============================================================
+State                             Reason
+================================= =============================================================
+``vdec_reset_sync`` stages        They produce the reset flag
+``vdec_sync`` stages              They carry the other domain's settled value through a reset,
+                                  so that it can be copied when the reset ends
+Last-seen registers of receivers  They follow the synchronized toggle in every cycle
+Handshake and event toggles       Cleared only by the receiving domain's reset (section 10.1).
+                                  A toggle changed by its own domain's reset could be taken as a
+                                  request or an event before the other domain sees the flag
+Held AHB address and write data   A fabric reset must not change them under the core's capture
+SRAM contents                     Kept through a core reset. The weight buffers are marked
+                                  empty instead
+================================= =============================================================
+
+11 Modes, scan and clock gating
+===============================
+
+11.1 Modes
+----------
+
+The block has the two modes in the following table.
+
+========= =========== =========== =========== ============================================
+Mode      ``scan_en`` core_clk    fab_clk     Port timing
+========= =========== =========== =========== ============================================
+func      0           1.0 GHz     500 MHz     Budgets in section 12.1
+shift     1           100 MHz     100 MHz     40% of the period on every port
+========= =========== =========== =========== ============================================
+
+11.2 Scan
+---------
+
+Full scan replaces every flip-flop with a scan flip-flop (SDFH) after the
+floorplan, except the first stage of each synchronizer, which stays a plain
+flip-flop on no chain. The chains are stitched by location after the first
+global placement. Chains 0 to 7 hold the ``core_clk`` flip-flops, about 500
+each (estimate), and their lengths lie within 10% of each other. Chain 8
+holds every ``fab_clk`` flip-flop, about 110 to 240 (estimate), and is
+shorter. No chain mixes the two clocks, so no lockup latch is needed.
+
+11.3 Clock gating
+-----------------
+
+Each unit that idles has clock gates of its own, each a ``vdec_clock_gate``
+with an ICGx1 cell whose SE pin is tied to ``scan_en``. There are nine: one
+in each MAC column, one in the interpolator, one in the load unit and three
+in the requantizer, for its pipeline, its capture of the sums and its bias
+and scale registers. The enable of each gate includes the domain's reset, so
+that the gated registers see their synchronous reset, and it is computed
+from ungated signals. In shift mode every gate is open.
+
+12 Timing budgets
+=================
+
+12.1 Targets
+------------
+
+The block is closed against the targets in the following table.
+
+============================================= ==================================
+Target                                        Value
+============================================= ==================================
+core_clk setup uncertainty                    30 ps
+fab_clk setup uncertainty                     60 ps
+Hold uncertainty, at SS and at FF             8 ps
+Derating of cells and nets                    5% early and late
+Derating of the SRAMs                         10%
+SLVT cells                                    at most 35%, LVT unrestricted
+Index read to accumulator                     at most 9 edges
+Loads per register after routing              at most 24
+Stage spread, banks to accumulators           60 ps, at SS after routing
+============================================= ==================================
+
+The port budgets are given in the Triglyph-VDEC Integration Notes, section 4.
+They leave the following times inside the block, after uncertainty.
+
+==================================== ========== ================================
+Ports                                Outside    Inside
+==================================== ========== ================================
+Load and result stream inputs        500 ps     470 ps to the first register
+Load and result stream outputs       450 ps     520 ps from the last register
+AHB-Lite inputs and outputs          800 ps     1,140 ps
+``irq``                              400 ps     1,540 ps
+==================================== ========== ================================
+
+The stream ports therefore have their registers beside the pins, in the
+stream band of section 13.2. For the AHB paths the time inside is
+2000 - 800 - 60 = 1,140 ps.
+
+12.2 Bank read stage
+--------------------
+
+The bank read stage runs from the edge at which the banks sample their
+address to the operand registers of the columns. Its budget is derived in
+the following table.
+
+============================================= ============
+Item                                          Time (ps)
+============================================= ============
+Clock period                                  1,000
+Setup uncertainty                             -30
+SRAM clock to output, 218 ps derated by 10%   -240
+Operand register setup                        about -25
+Left for crossbar, masking and wire           about 700
+============================================= ============
+
+The 240 ps rests on the typical-only SRAM view and is an estimate. Cut to the
+same 600 to 650 ps as the other stages (section 12.3), the stage gives 305 to
+355 ps of the 700 ps to the crossbar, the null masking and the wire to the
+four column copies.
+
+12.3 Accumulate loop and stage spread
+-------------------------------------
+
+The accumulate loop holds the clock-to-output of the accumulator, the clear,
+the carry-save add of acc, sum and carry, a 32-bit prefix adder, the valid
+select and the setup, with uncertainty and derating. It takes about 650 ps
+(estimate) and leaves about 350 ps of slack. The loop stays one cycle, because
+the next issue cycle of the same vertex needs the sum at the following edge.
+
+Every stage from the bank read to the accumulator is cut to use 600 to
+650 ps at SS, uncertainty and derating included, to match the loop. Each
+stage then has 350 to 400 ps of slack, a spread of 50 ps against the 60 ps
+allowed. Two things would widen the spread and are avoided. An SRAM clock
+that leads the register tree adds its lead to the bank stage's slack, about
+70 ps for a lead large enough to save the hold buffers. A stage of wire only
+would have about 700 ps of slack. The SRAM clocks are therefore balanced
+with the register tree, and no stage holds only wire.
+
+12.4 Exceptions
+---------------
+
+The constraints hold two exceptions. The crossings between the clocks are
+bounded at 1.0 ns for setup, and their hold check is removed, because every
+receiving flip-flop is either a synchronizer stage or samples a word that has
+been stable for two synchronizer cycles (section 9.3). The reset ports are
+bounded at 1.0 ns and have no hold check, because each feeds only the first
+stage of its own reset synchronizer.
+
+12.5 Hold at the SRAM inputs
+----------------------------
+
+The macros need 50 ps of hold, 55 ps with the 10% derating, and the hold
+uncertainty adds 8 ps. With the SRAM clocks balanced to the register tree,
+the clock-to-output of a flip-flop at FF covers only part of this, and about
+two hold buffers are needed at each SRAM input. The seven macros have 962
+inputs (addresses, write data and enables), so about 1,900 buffers are
+planned. Both figures rest on the typical-only SRAM views and are estimates.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is a rectangle 1.5 times as wide as it is high. It is set at RTL
+freeze so that the synthesized cell area, with scan flip-flops, and the macro
+area fill 56% of the core, and it does not grow afterwards. The provisional
+size is derived in the following table.
+
+=============================================== ===============
+Item                                            Area (um2)
+=============================================== ===============
+Feature banks, 4 x 16.72 x 42.0                 2,809
+Index table, 16.72 x 84.0                       1,404
+Weight buffers, 2 x 33.25 x 46.8                3,112
+Synthesized cells, 36,500 at about 0.19 um2     about 7,050
+Total                                           about 14,380
+Core at 56%                                     about 25,680
+=============================================== ===============
+
+At a width of 1.5 times the height, 25,680 um2 gives about 196 x 131 um. The
+cell area is an estimate until the first synthesis.
+
+13.2 Bands
+----------
+
+The floorplan follows the data flow from west to east in the bands of the
+following table. The widths follow from the macro sizes, the 2 um halos and
+an 8 um strip of logic beside the pins of the index table and of the weight
+buffers. The MAC array takes what remains.
+
+========= ========== ========================================= ===================================================
+Band      Width (um) Derivation                                Contents
+========= ========== ========================================= ===================================================
+Stream    10.0       Port logic only                           Port registers, skid buffers and the result queue
+                                                               of both streams, beside the ``ld_*`` and ``res_*``
+                                                               pins
+Index     28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, flush with the south edge, pins east,
+                                                               and the sequencer in the strip beside its pins.
+                                                               Above the table, under the north pins, the AHB
+                                                               slave, the registers, the interrupt logic and the
+                                                               load unpacker
+Feature   57.4       2 + 16.72 + 20 channel + 16.72 + 2        Two columns of two banks facing a 20 um channel
+                                                               that holds the bank control and the crossbar. The
+                                                               requantizer and the interpolator fill the rows
+                                                               above and below the bank columns
+MAC       56.6       196.0 - 10.0 - 28.7 - 57.4 - 43.3         Four column strips, features entering from the
+                                                               west and weights from the east, and nothing else
+Weight    43.3       8 strip, 2 halo, 33.25, flush east        Both weight buffers, pins west. The weight select
+                                                               and the weight register sit in the strip at
+                                                               mid-height, where the read data of both buffers
+                                                               meet
+========= ========== ========================================= ===================================================
+
+The channel between the bank columns leaves 16 um of rows between the halos,
+above the 14 um that a row beside a macro needs for tap cells. Macros that
+touch the die edge abut it for the same reason, and the core has no margin
+inside the die.
+
+13.3 Density
+------------
+
+No band may exceed 65% cell density at global placement. The estimates in
+the following table use the same 0.19 um2 per synthesized cell as the
+outline. Hold buffers and the clock tree come after global placement and are
+left out.
+
+========= =========== ========= ========== ==============================================
+Band      Free (um2)  Cells     Density    Units
+========= =========== ========= ========== ==============================================
+Stream    1,310       2,400     35%        Port registers, result queue
+Index     1,980       5,000     48%        AHB slave, registers, load unit, sequencer
+Feature   3,880       9,500     47%        Gather, requantizer, interpolator
+MAC       7,410       20,000    51%        Four MAC columns
+Weight    2,220       500       4%         Weight select and weight register
+========= =========== ========= ========== ==============================================
+
+The MAC band is the densest, and it holds the columns alone, so its figure
+moves with ``NUM_COLUMNS``. The density map of the first global placement
+confirms the bands or moves them.
+
+13.4 Macro placement
+--------------------
+
+The macros are placed and oriented as in the following table. Each pair of
+banks is mirrored so that the read data pins of both banks meet at the
+pair's centre height, and the weight buffers likewise meet at mid-height.
+
+================ ======================== =========== =====================================
+Macro            Position                 Orientation Pins
+================ ======================== =========== =====================================
+Index table      Index band, flush south  MY          East, read data lowest
+Feature bank     West column, upper       MY          East, read data lowest
+Feature bank     West column, lower       R180        East, read data highest
+Feature bank     East column, upper       R0          West, read data lowest
+Feature bank     East column, lower       MX          West, read data highest
+Weight buffer    Flush east, upper        R0          West, read data lowest
+Weight buffer    Flush east, lower        MX          West, read data highest
+================ ======================== =========== =====================================
+
+Every macro keeps a 2 um halo. The scripts find the macros and pins by query
+and place them from these tables.
+
+13.5 Pins
+---------
+
+The pins are placed by edge as in the following table. Pins on the west
+edge use the horizontal layers M4 and M6, and pins on the north and south
+edges the vertical layers M5 and M7. The east edge has no pins, and the
+south edge has none under the index table.
+
+======= ======== ============================================================= =======
+Edge    Layers   Pins                                                          Count
+======= ======== ============================================================= =======
+West    M4, M6   ``ld_valid``, ``ld_data``, ``ld_ready``, ``res_valid``,           198
+                 ``res_data``, ``res_ready``, ``core_clk``, ``core_rst_n``
+North   M5, M7   ``ahb_*``, ``irq``, ``fab_clk``, ``fab_rst_n``                     89
+South   M5, M7   ``scan_en``, ``scan_in``, ``scan_out``                             19
+======= ======== ============================================================= =======
+
+13.6 Power grid and IR drop
+---------------------------
+
+The power grid uses the layers in the following table. No signal rises above
+M7. The router takes M2 to M7 for signals, M1 holding the rails and the cell
+pins, and M8 and M9 carry only power.
+
+=========== ================================================================
+Layers      Use
+=========== ================================================================
+M1, M2      Standard-cell rails
+M5, M6      Straps over the core and over each macro, where they reach the
+            SRAM power pins on M4
+M7          Straps between the M6 and M8 straps
+M8, M9      Straps. The block's VDD and VSS pins are on M9
+=========== ================================================================
+
+The static IR drop must stay within 3% of the supply on each rail, about
+19 mV at 0.63 V, measured from the block's M9 pins. For this analysis each
+SRAM is counted at 2 mW at 1 GHz, 14 mW for the seven, in place of the power
+figures of its view. The logic power comes from the activity of the workload
+run. The IR figures rest on these counts and are estimates.
