@@ -1,0 +1,37 @@
+// ==========================================================================
+// vdec_sram_feature.sv: feature bank macro wrapper
+// ==========================================================================
+
+module vdec_sram_feature (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  logic        enable;
+  logic [7:0]  address;
+
+  assign enable = rd_en | wr_en;
+  assign address = wr_en ? wr_addr : rd_addr;
+
+  // Read data appears after the edge that samples rd_en and holds until
+  // the next read.
+  fakeram_256x64 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (wr_en),
+    .addr_in (address),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // Single port
+  always @(posedge clk) begin
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1));
+  end
+
+endmodule

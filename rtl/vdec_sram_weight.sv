@@ -1,0 +1,37 @@
+// ==========================================================================
+// vdec_sram_weight.sv: weight buffer macro wrapper
+// ==========================================================================
+
+module vdec_sram_weight (
+  input  logic         clk,
+  input  logic         rd_en,
+  input  logic [5:0]   rd_addr,
+  output logic [255:0] rd_data,
+  input  logic         wr_en,
+  input  logic [5:0]   wr_addr,
+  input  logic [255:0] wr_data
+);
+
+  logic         enable;
+  logic [5:0]   address;
+
+  assign enable = rd_en | wr_en;
+  assign address = wr_en ? wr_addr : rd_addr;
+
+  // Read data appears after the edge that samples rd_en and holds until
+  // the next read.
+  fakeram7_64x256 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (wr_en),
+    .addr_in (address),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // Single port
+  always @(posedge clk) begin
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1));
+  end
+
+endmodule
