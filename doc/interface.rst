@@ -215,8 +215,8 @@ A write of 1 to ``CTRL.START`` is handled as follows, in this order:
 
 A pass that is accepted while a feature or index block is still being written
 waits until that block is complete before it reads any memory. A feature or
-index header that arrives after the start was accepted is dropped (section
-5.4). The load stream carries no completion signal, so this order lets the
+index block whose header is taken (``ld_valid`` and ``ld_ready`` high) after
+the start was accepted is dropped (section 5.4). The load stream carries no completion signal, so this order lets the
 host write ``CTRL`` as soon as the last beat of a block has been offered.
 
 ``BUSY`` clears, and the ``DONE`` event is raised, within four ``core_clk``
@@ -271,7 +271,8 @@ vertex w. For a convolution it holds the window: entry e, for e from 0 to 8,
 is bits 9e+8 to 9e, with bit 9e+8 the valid flag and bits 9e+7 to 9e the
 neighbor's vertex index. For unpooling, entries 0 to 2 hold the three coarse
 vertices in the same form, and bits 103:96, 111:104 and 119:112 hold their
-unsigned Q0.8 weights. Unused bits are ignored. An entry whose valid flag is
+unsigned Q0.8 weights. Entries 3 to 8 of an unpooling word are ignored,
+including their valid flags. Unused bits are ignored. An entry whose valid flag is
 0 is a null entry and contributes zero.
 
 5.4 Weight blocks and double buffering
@@ -382,7 +383,8 @@ A conflict-free convolution vertex takes N x CHUNKS cycles per group, or 4
 cycles when N x CHUNKS is smaller, because the requantizer takes four cycles
 for the four channels of a vertex. The sequencer stops issuing when the
 result queue has no room for every result in flight, and resumes without
-loss. An unpooling word takes two cycles without conflicts.
+loss. An unpooling word takes two cycles, or three when entries 0 and 1 are
+valid, in one bank, at different words.
 
 7 Order between requests
 ========================

@@ -1,0 +1,261 @@
+// ==========================================================================
+// vdec_mac_column.sv: eight multipliers and accumulator of one column
+// ==========================================================================
+
+module vdec_mac_column (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+
+  // issue stage
+  input  logic        issue_active,
+  input  logic        issue_valid,
+  input  logic        issue_clear,
+  input  logic [3:0]  weight_select,
+  input  logic [63:0] weight_read0,
+  input  logic [63:0] weight_read1,
+
+  // operand stage
+  input  logic [31:0] operand_a,
+  input  logic [31:0] operand_b,
+
+  output logic [63:0] weight_word,
+  output logic        accumulate_start,
+  output logic [31:0] acc_sum
+);
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  logic       column_clk;
+  logic       gate_enable;
+  logic       valid_operand;
+  logic       clear_operand;
+  logic       valid_product;
+  logic       clear_product;
+  logic [1:0] valid_tree;
+  logic [1:0] clear_tree;
+
+  assign gate_enable = core_rst || issue_active || valid_operand || valid_product || (valid_tree != 2'b00);
+
+  vdec_clock_gate u_clock_gate (
+    .clk       (core_clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Weight register
+  // --------------------------------------------------------------------------
+
+  // Four select copies of 16 bits each
+  always_ff @(posedge column_clk) begin
+    if (core_rst) begin
+      weight_word   <= '0;
+      valid_operand <= 1'b0;
+      clear_operand <= 1'b0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        weight_word[16*i +: 16] <= weight_select[i] ? weight_read1[16*i +: 16] : weight_read0[16*i +: 16];
+      end
+      valid_operand <= issue_valid;
+      clear_operand <= issue_clear;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] compress16(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum   = x ^ y ^ z;
+    carry = {(x[14:0] & y[14:0]) | (x[14:0] & z[14:0]) | (y[14:0] & z[14:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  // Lanes 0 to 3 take the port A features, lanes 4 to 7 port B.
+  logic [7:0][7:0] feature;
+  logic [7:0][7:0] weight;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      feature[l]     = operand_a[8*l +: 8];
+      feature[l + 4] = operand_b[8*l +: 8];
+    end
+    weight = weight_word;
+  end
+
+  // Baugh-Wooley rows of feature x weight, plus 2^15. With the sign terms
+  // inverted every row is non-negative and the rows add up to the signed
+  // product plus 2^15, which lies in 0 to 2^16 - 1. No carry leaves bit 15
+  // at any level, so each lane ends as an exact sum and carry pair. Sum bit
+  // 15 and carry bits 4 to 0 are zero for every operand, and are not stored.
+  logic [7:0][7:0][15:0] product_row;
+  logic [7:0][15:0]      product_sum_next;
+  logic [7:0][15:1]      product_carry_next;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      for (int j = 0; j < 7; j++) begin
+        product_row[l][j] = {8'd0, ~(feature[l][7] & weight[l][j]), feature[l][6:0] & {7{weight[l][j]}}} << j;
+      end
+      product_row[l][7] = {1'b0, feature[l][7] & weight[l][7], ~(feature[l][6:0] & {7{weight[l][7]}}), 7'd0};
+      product_row[l][0][8] = 1'b1;
+    end
+  end
+
+  logic [7:0][5:0][15:0] lane_level1;
+  logic [7:0][3:0][15:0] lane_level2;
+  logic [7:0][2:0][15:0] lane_level3;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      {lane_level1[l][1], lane_level1[l][0]} = compress16(product_row[l][0], product_row[l][1], product_row[l][2]);
+      {lane_level1[l][3], lane_level1[l][2]} = compress16(product_row[l][3], product_row[l][4], product_row[l][5]);
+      lane_level1[l][4] = product_row[l][6];
+      lane_level1[l][5] = product_row[l][7];
+
+      {lane_level2[l][1], lane_level2[l][0]} = compress16(lane_level1[l][0], lane_level1[l][1], lane_level1[l][2]);
+      {lane_level2[l][3], lane_level2[l][2]} = compress16(lane_level1[l][3], lane_level1[l][4], lane_level1[l][5]);
+
+      {lane_level3[l][1], lane_level3[l][0]} = compress16(lane_level2[l][0], lane_level2[l][1], lane_level2[l][2]);
+      lane_level3[l][2] = lane_level2[l][3];
+
+      product_sum_next[l]   = lane_level3[l][0] ^ lane_level3[l][1] ^ lane_level3[l][2];
+      product_carry_next[l] = (lane_level3[l][0][14:0] & lane_level3[l][1][14:0])
+                            | (lane_level3[l][0][14:0] & lane_level3[l][2][14:0])
+                            | (lane_level3[l][1][14:0] & lane_level3[l][2][14:0]);
+    end
+  end
+
+  logic [7:0][14:0] product_sum;
+  logic [7:0][15:5] product_carry;
+
+  always_ff @(posedge column_clk) begin
+    if (core_rst) begin
+      product_sum   <= '0;
+      product_carry <= '0;
+      valid_product <= 1'b0;
+      clear_product <= 1'b0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        product_sum[l]   <= product_sum_next[l][14:0];
+        product_carry[l] <= product_carry_next[l][15:5];
+      end
+      valid_product <= valid_operand;
+      clear_product <= clear_operand;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Column tree
+  // --------------------------------------------------------------------------
+
+  // Sixteen rows reduce to two in six levels of 3:2 compressors. The rows
+  // sum to the eight products plus 2^18, which is taken back at the
+  // accumulator, and stay below 2^19. Carry bits 2 to 0 are always zero
+  // and are not stored.
+  function automatic logic [37:0] compress19(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
+    logic [18:0] sum;
+    logic [18:0] carry;
+    sum   = x ^ y ^ z;
+    carry = {(x[17:0] & y[17:0]) | (x[17:0] & z[17:0]) | (y[17:0] & z[17:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  logic [15:0][18:0] tree_row;
+  logic [10:0][18:0] tree_level1;
+  logic [7:0][18:0]  tree_level2;
+  logic [5:0][18:0]  tree_level3;
+  logic [3:0][18:0]  tree_level4;
+  logic [2:0][18:0]  tree_level5;
+  logic [18:0]       tree_sum_next;
+  logic [18:3]       tree_carry_next;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      tree_row[2*l]     = {4'b0000, product_sum[l]};
+      tree_row[2*l + 1] = {3'b000, product_carry[l], 5'b00000};
+    end
+
+    for (int g = 0; g < 5; g++) begin
+      {tree_level1[2*g + 1], tree_level1[2*g]} = compress19(tree_row[3*g], tree_row[3*g + 1], tree_row[3*g + 2]);
+    end
+    tree_level1[10] = tree_row[15];
+
+    for (int g = 0; g < 3; g++) begin
+      {tree_level2[2*g + 1], tree_level2[2*g]} = compress19(tree_level1[3*g], tree_level1[3*g + 1], tree_level1[3*g + 2]);
+    end
+    tree_level2[6] = tree_level1[9];
+    tree_level2[7] = tree_level1[10];
+
+    for (int g = 0; g < 2; g++) begin
+      {tree_level3[2*g + 1], tree_level3[2*g]} = compress19(tree_level2[3*g], tree_level2[3*g + 1], tree_level2[3*g + 2]);
+    end
+    tree_level3[4] = tree_level2[6];
+    tree_level3[5] = tree_level2[7];
+
+    for (int g = 0; g < 2; g++) begin
+      {tree_level4[2*g + 1], tree_level4[2*g]} = compress19(tree_level3[3*g], tree_level3[3*g + 1], tree_level3[3*g + 2]);
+    end
+
+    {tree_level5[1], tree_level5[0]} = compress19(tree_level4[0], tree_level4[1], tree_level4[2]);
+    tree_level5[2] = tree_level4[3];
+
+    tree_sum_next   = tree_level5[0] ^ tree_level5[1] ^ tree_level5[2];
+    tree_carry_next = (tree_level5[0][17:2] & tree_level5[1][17:2])
+                    | (tree_level5[0][17:2] & tree_level5[2][17:2])
+                    | (tree_level5[1][17:2] & tree_level5[2][17:2]);
+  end
+
+  logic [18:0] tree_sum;
+  logic [18:3] tree_carry;
+
+  always_ff @(posedge column_clk) begin
+    if (core_rst) begin
+      tree_sum   <= '0;
+      tree_carry <= '0;
+      valid_tree <= '0;
+      clear_tree <= '0;
+    end else begin
+      tree_sum   <= tree_sum_next;
+      tree_carry <= tree_carry_next;
+      valid_tree <= {2{valid_product}};
+      clear_tree <= {2{clear_product}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulator
+  // --------------------------------------------------------------------------
+
+  // The carry word minus 2^18, in 32 bits, is the carry with bit 18
+  // cleared when it is set, or with bits 31 to 18 set when it is not.
+  logic [31:0] carry_word;
+  logic [31:0] acc_base;
+  logic [31:0] acc_next;
+
+  assign carry_word = {{14{~tree_carry[18]}}, tree_carry[17:3], 3'b000};
+  assign acc_base   = {acc_sum[31:16] & {16{~clear_tree[1]}}, acc_sum[15:0] & {16{~clear_tree[0]}}};
+  assign acc_next   = acc_base + {13'd0, tree_sum} + carry_word;
+
+  always_ff @(posedge column_clk) begin
+    if (core_rst) begin
+      acc_sum <= '0;
+    end else begin
+      if (valid_tree[0]) begin
+        acc_sum[15:0] <= acc_next[15:0];
+      end
+      if (valid_tree[1]) begin
+        acc_sum[31:16] <= acc_next[31:16];
+      end
+    end
+  end
+
+  assign accumulate_start = valid_tree[0] && clear_tree[0];
+
+endmodule
