@@ -1,0 +1,95 @@
+# ==========================================================================
+# Makefile: build, check and sign-off targets for vdec
+# ==========================================================================
+
+SHELL := /bin/bash
+
+BUILD      := build
+CONFIG     := signoff/vdec.toml
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/vdec.v
+SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha256
+SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.tcl
+
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: all synth bench floorplan place equiv early ci ci-checks FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# --------------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------------
+
+# The stages run in this order, each from the one before:
+#
+#   synth      netlist at the slow corner      build/synth/vdec.v
+#   floorplan  outline, macros, pins, grid     flow/flow.mk
+#   place      scan, global placement          flow/flow.mk
+#
+# The layout flow defines floorplan and place, and may name the placed DEF
+# and its last netlist for the checks below.
+-include flow/flow.mk
+
+PLACED_DEF    ?= $(BUILD)/pnr/placed.def
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAMP   := $(EQUIV_DIR)/inputs.sha256
+EQUIV_INPUTS  := $(RTL_FILES) $(EQUIV_NETLIST) tools/equiv.sh tools/equiv.yaml
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# The stamp holds the sha256 of every input and is rewritten only when one
+# of them differs, so its date moves only then.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_STAMP): FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(EQUIV_STAMP): $(EQUIV_NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_INPUTS))
+
+FORCE:
+
+# --------------------------------------------------------------------------
+# Tool commands and rules
+# --------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+bench:
+	scripts/run_bench.sh
+
+# The last netlist of the flow against the RTL, with scan held off
+equiv: $(EQUIV_DIR)/pass
+
+# Constraint checks on the placed DEF, or on the netlist before one exists
+early: $(SYNTH_NETLIST)
+	@input=$(SYNTH_NETLIST); \
+	if [ -f $(PLACED_DEF) ] && [ $(PLACED_DEF) -nt $(SYNTH_NETLIST) ]; then input=$(PLACED_DEF); fi; \
+	echo "signoff run $(CONFIG) --early $$input"; \
+	signoff run $(CONFIG) --early $$input --out $(BUILD)/signoff/early
+
+# Sign-off checks that need only the sources
+CI_CHECKS ?= lock,design,bench
+
+ci-checks:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# The layout flow adds its own floorplan and scan checks to CI_FLOW_CHECKS
+ci: ci-checks place equiv early $(CI_FLOW_CHECKS)

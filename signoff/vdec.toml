@@ -1,0 +1,89 @@
+# ==========================================================================
+# vdec.toml: sign-off configuration of the vdec block
+# ==========================================================================
+
+include = "signoff/vdec.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/vdec.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vdec_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Memories
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+# Shift mode first: the chains load every synchronizer stage but the first
+# through the scan multiplexers, so no synchronizer keeps its form there.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "fab_rst_n", "u_ahb.req_toggle", "u_ahb.event_seen", "u_regs.ack_toggle", "u_regs.event_toggle", "u_core_reset_sync.second_stage", "u_fab_reset_sync.second_stage"]
+reason = "scan shift loads the synchronizer stages from the chains, and no functional transfer crosses while scan_en is high"
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "fab_rst_n"]
+reason = "each asynchronous reset port enters its own domain through a two-stage reset synchronizer"
+
+# Toggles and reset flags into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_ahb.req_toggle", "u_ahb.event_seen", "u_regs.ack_toggle", "u_regs.event_toggle", "u_core_reset_sync.second_stage", "u_fab_reset_sync.second_stage"]
+reason = "request, acknowledge and event toggles and each domain's reset flag pass through vdec_sync"
+
+# Held AHB request and read data
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.ack_rdata"]
+reason = "address, write data and read data are held stable until the synchronized request or acknowledge toggle enables their capture"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
