@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench_sim.sh: every bench run in the Poppy simulator
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build_dir=${BENCH_BUILD_DIR:-build/bench-poppy}
+period_ns=${PERIOD_NS:-1.0}
+kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+mkdir -p "$build_dir"
+files="$build_dir/files.f"
+: > "$files"
+for file in rtl/*_pkg.sv; do
+  [ -e "$file" ] && echo "$file" >> "$files"
+done
+for file in rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) [ -e "$file" ] && echo "$file" >> "$files" ;;
+  esac
+done
+for file in tb/models/*.sv tb/*_pkg.sv; do
+  [ -e "$file" ] && echo "$file" >> "$files"
+done
+for file in tb/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) echo "$file" >> "$files" ;;
+  esac
+done
+if grep -qs "ICGx1_ASAP7_75t_R" rtl/*.sv && [ -e "$kit_cells" ]; then
+  echo "-v $kit_cells" >> "$files"
+fi
+
+passed=0
+failed=0
+run=0
+while read -r line; do
+  case "$line" in
+    ""|"#"*) continue ;;
+  esac
+  run=$((run + 1))
+  name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
+  log="$build_dir/$(echo "$name" | tr '=,' '_-').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 600 poppy sim -f "$files" --top vdec_tb --seed "$run" --threads 4 --cache "$build_dir/cache" \
+    $line "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS  %-28s %7.2f s\n" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-28s %7.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 -i "error" "$log")"
+  fi
+done < tests/bench.list
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
