@@ -1,0 +1,100 @@
+# ==========================================================================
+# detail_place.tcl: electrical repair, legal placement, timing report
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+
+set block [ord::get_db_block]
+global_connect
+
+# --------------------------------------------------------------------------
+# Repair and legalization
+# --------------------------------------------------------------------------
+
+# A buffer at each port keeps the pin's wire off the register behind it,
+# above all the last flip-flop of each scan chain, whose output also feeds
+# logic.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db  $stage_out
+write_def [file rootname $stage_out].def
+
+# --------------------------------------------------------------------------
+# Timing at the slow corner, ideal clocks
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+
+# Worst and total negative slack per clock, in ps
+puts [format "\n%-10s %10s %12s %10s" clock wns tns failing]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_delay max -path_group $name -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
+    set failing [lmap slack $slacks { expr {$slack < 0 ? $slack : [continue]} }]
+    puts [format "%-10s %10.1f %12.1f %10d" $name [tcl::mathfunc::min {*}$slacks] \
+              [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
+    dict set clock_ends $name $ends
+}
+
+# Pipeline stages of the convolution path, each named by the endpoints that
+# close it. The stages from the bank read to the accumulators must lie
+# within 60 ps of each other after routing.
+set stages {
+    index_address {u_index_table.macro/*}
+    window        {u_seq.entry_*}
+    bank_address  {u_feature_bank*.macro/*}
+    bank_read     {u_gather.operand_*}
+    weight_read   {*u_column.weight_word*}
+    products      {*u_column.product*}
+    tree          {*u_column.tree_*}
+    accumulate    {*u_column.acc_sum*}
+}
+set spread_stages {bank_read products tree accumulate}
+
+dict for {stage pattern} $stages {
+    dict set stage_slack $stage {}
+}
+foreach end [dict get $clock_ends core_clk] {
+    set pin [get_full_name [$end pin]]
+    dict for {stage pattern} $stages {
+        if {[string match $pattern $pin]} {
+            dict lappend stage_slack $stage [sta::time_sta_ui [$end slack]]
+            break
+        }
+    }
+}
+
+puts [format "\n%-14s %10s %10s" stage endpoints wns]
+dict for {stage slacks} $stage_slack {
+    if {[llength $slacks] == 0} {
+        puts [format "%-14s %10d %10s" $stage 0 none]
+        continue
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    puts [format "%-14s %10d %10.1f" $stage [llength $slacks] $worst]
+    if {$stage in $spread_stages} {
+        lappend spread $worst
+    }
+}
+if {[info exists spread] && [llength $spread] == [llength $spread_stages]} {
+    puts [format "Stage spread, bank read to accumulate: %.1f ps" \
+              [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+}
+
+puts "\nTwenty worst setup paths per clock"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1
+
+puts "\nCell density per band"
+report_band_densities $block

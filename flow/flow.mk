@@ -1,0 +1,184 @@
+# ==========================================================================
+# flow.mk: layout stages from floorplan to detailed placement
+# ==========================================================================
+
+PNR_DIR     := $(BUILD)/pnr
+PNR_THREADS ?= 8
+OPENROAD    ?= openroad
+
+# Every stage reads the platform, the constraints and the band geometry.
+PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc
+
+# The scan stages join the chain once their scripts exist.
+SCAN_SWAP_SCRIPT   := $(wildcard flow/scan_swap.tcl)
+SCAN_STITCH_SCRIPT := $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_IN    := $(PNR_DIR)/$(if $(SCAN_SWAP_SCRIPT),2_scan_swap,1_floorplan).odb
+DETAIL_PLACE_IN    := $(PNR_DIR)/$(if $(SCAN_STITCH_SCRIPT),4_scan_stitch,3_global_place).odb
+PLACED_STAGE       := $(PNR_DIR)/5_detail_place
+
+# Results that the checks in the Makefile read
+PLACED_DEF    := $(PLACED_STAGE).def
+EQUIV_NETLIST := $(PNR_DIR)/placed.v
+CI_FLOW_CHECKS += check-floorplan
+
+.PHONY: floorplan place layout-pictures check-floorplan
+
+# Placement runs on to the legal placement, which the checks read.
+floorplan:       $(PNR_DIR)/1_floorplan.odb
+place:           $(PLACED_STAGE).odb $(PLACED_DEF)
+layout-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/density.png
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+# One stage: name, input database or netlist, script. It is run again when
+# the content of its input, its script or the common files changes, and
+# leaves no database behind when it fails.
+define pnr_stage
+$(PNR_DIR)/$(1).sha256: $(2) FORCE
+	$$(call content_stamp,$(2) $(3) $(PNR_COMMON))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
+	@mkdir -p $(PNR_DIR)
+	@echo "layout stage $(1)"
+	@STAGE_IN=$(2) STAGE_OUT=$$@ THREADS=$(PNR_THREADS) \
+	    $$(PNR) -exit -no_init -threads $(PNR_THREADS) $(3) > $(PNR_DIR)/$(1).log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/$(1).log; rm -f $$@ $(PNR_DIR)/$(1).def; exit 1)
+
+$(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
+	@test -f $$@
+endef
+
+$(eval $(call pnr_stage,1_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl))
+$(if $(SCAN_SWAP_SCRIPT),$(eval $(call pnr_stage,2_scan_swap,$(PNR_DIR)/1_floorplan.odb,$(SCAN_SWAP_SCRIPT))))
+$(eval $(call pnr_stage,3_global_place,$(GLOBAL_PLACE_IN),flow/global_place.tcl))
+$(if $(SCAN_STITCH_SCRIPT),$(eval $(call pnr_stage,4_scan_stitch,$(PNR_DIR)/3_global_place.odb,$(SCAN_STITCH_SCRIPT))))
+$(eval $(call pnr_stage,5_detail_place,$(DETAIL_PLACE_IN),flow/detail_place.tcl))
+
+# Netlist of the last placed stage, for the equivalence check
+$(EQUIV_NETLIST): $(PLACED_STAGE).odb flow/write_netlist.tcl
+	@STAGE_IN=$< STAGE_OUT=$@ THREADS=$(PNR_THREADS) \
+	    $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/write_netlist.tcl > $(PNR_DIR)/placed_netlist.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/placed_netlist.log; rm -f $@; exit 1)
+
+# --------------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------------
+
+# Floorplan, density and scan targets on the placed design
+check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
+	@set -o pipefail; CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_NETLIST) THREADS=$(PNR_THREADS) \
+	    $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(PNR_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL|PENDING|Floorplan|Error)"
+
+# Pictures are drawn from the DEF by OpenROAD's viewer, without a display.
+$(PNR_DIR)/layout.png $(PNR_DIR)/density.png &: $(PLACED_DEF) flow/report.tcl
+	@PICTURE_DEF=$< PICTURE_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl > $(PNR_DIR)/report.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/report.log; exit 1)
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# --------------------------------------------------------------------------
+
+CTS_STAGE   := $(PNR_DIR)/6_cts
+ROUTE_STAGE := $(PNR_DIR)/7_route
+FINAL_STAGE := $(PNR_DIR)/8_final
+FINAL_FILES := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+
+.PHONY: cts route final gds views
+
+cts:   $(CTS_STAGE).odb
+route: $(ROUTE_STAGE).odb
+final: $(FINAL_STAGE).odb $(FINAL_FILES) $(PNR_DIR)/final.png
+gds:   $(PNR_DIR)/final.gds
+
+# From the tree on, setup is repaired at the slow corner and hold at the
+# fast one, and the stages after it read propagated clocks. The settings
+# are private, so that the stages before stay with the slow corner.
+$(CTS_STAGE).odb $(ROUTE_STAGE).odb $(FINAL_STAGE).odb: private export CORNERS := slow fast
+$(ROUTE_STAGE).odb $(FINAL_STAGE).odb: private export CLOCK_TREE_BUILT := 1
+
+$(eval $(call pnr_stage,6_cts,$(PLACED_STAGE).odb,flow/cts.tcl))
+$(eval $(call pnr_stage,7_route,$(CTS_STAGE).odb,flow/route.tcl))
+$(eval $(call pnr_stage,8_final,$(ROUTE_STAGE).odb,flow/finish.tcl))
+
+$(FINAL_FILES): $(FINAL_STAGE).odb
+	@test -f $@
+
+# --------------------------------------------------------------------------
+# GDS and picture
+# --------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT      ?= klayout
+
+# The SRAMs have no layout of their own and stay empty cells in the GDS.
+$(PNR_DIR)/final_gds.sha256: $(PNR_DIR)/final.def FORCE
+	$(call content_stamp,$(PNR_DIR)/final.def flow/stream_gds.py)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
+	@echo "layout stage final.gds"
+	@$(KLAYOUT) -b -r flow/stream_gds.py -rd def_file=$(PNR_DIR)/final.def \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	    -rd gds_files="$(GDS_CELLS)" -rd out_file=$@ > $(PNR_DIR)/final_gds.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/final_gds.log; rm -f $@; exit 1)
+
+$(PNR_DIR)/final_picture.sha256: $(PNR_DIR)/final.def FORCE
+	$(call content_stamp,$(PNR_DIR)/final.def flow/final_picture.tcl)
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
+	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/final_picture.log; rm -f $@; exit 1)
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+VIEWS_DIR   := $(BUILD)/views
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/vdec,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_SDC    := $(VIEWS_DIR)/timing_model.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/vdec.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/vdec.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/vdec_%.spef: $(PNR_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One view session: output, script, extra environment
+define view_session
+	@mkdir -p $(VIEWS_DIR)
+	@echo "view $(notdir $(1))"
+	@STAGE_IN=$(FINAL_STAGE).odb STAGE_OUT=$(1) THREADS=$(PNR_THREADS) CLOCK_TREE_BUILT=1 $(3) \
+	    $(PNR) -exit -no_init -threads $(PNR_THREADS) $(2) > $(1).log 2>&1 \
+	    || (tail -30 $(1).log; rm -f $(1); exit 1)
+endef
+
+$(VIEWS_DIR)/vdec.lef: $(FINAL_STAGE).odb flow/abstract.tcl $(PNR_COMMON)
+	$(call view_session,$@,flow/abstract.tcl,)
+
+# The models are timed without the driving cells of the inputs, which
+# write_timing_model would count into every arc.
+$(VIEW_SDC): constraints/vdec_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/vdec_%.lib: $(FINAL_STAGE).odb $(PNR_DIR)/final_%.spef $(VIEW_SDC) flow/timing_view.tcl $(PNR_COMMON)
+	$(call view_session,$@,flow/timing_view.tcl,CORNERS=$* SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(PNR_DIR)/final_$*.spef)
+
+$(VIEWS_DIR)/vdec_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
+	$(call view_session,$@,flow/mode_constraints.tcl,SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)

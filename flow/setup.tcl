@@ -1,0 +1,102 @@
+# ==========================================================================
+# setup.tcl: libraries, design and constraints of every stage
+# ==========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# --------------------------------------------------------------------------
+# Technology and cells
+# --------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+
+# Placement times the slow corner alone. The stages from the clock tree on
+# name the fast corner too (CORNERS), and a timing view loads one corner.
+set corners     [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
+# The SRAMs have a typical view only, which serves every corner.
+set liberty_dir $platform/lib/NLDM
+foreach corner $corners {
+    set tag   [dict get $corner_tags $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty {*}$scope $liberty_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty {*}$scope $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty {*}$scope $liberty_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+    }
+    foreach master $sram_masters {
+        read_liberty {*}$scope $liberty_dir/$master.lib
+    }
+}
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+set stage_in  $::env(STAGE_IN)
+set stage_out $::env(STAGE_OUT)
+
+if {[file extension $stage_in] eq ".v"} {
+    read_verilog $stage_in
+    link_design vdec
+} else {
+    read_db $stage_in
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Ideal clocks until the tree is built, and scan_en left free so that the
+# shift paths are placed and repaired too. The stages after the tree set
+# CLOCK_TREE_BUILT, and the constraints of a mode for the hand-off views
+# are written with SCAN_ENABLE_FREE at 0.
+set ::clock_tree_built  [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 0}]
+set ::scan_enable_free  [expr {[info exists ::env(SCAN_ENABLE_FREE)] ? $::env(SCAN_ENABLE_FREE) : 1}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/vdec_func.sdc"}]
+utl::teeStringBegin
+read_sdc $sdc_file
+set sdc_messages [utl::teeStringEnd]
+
+# --------------------------------------------------------------------------
+# Wire models
+# --------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis,
+# so they take the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Signals stay on M7 and below, and M1 holds the rails and the cells' pins.
+# The floorplan sets the tracks that this needs.
+if {[llength [[ord::get_db_block] getRows]] > 0} {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+# --------------------------------------------------------------------------
+# Cells kept out of repair
+# --------------------------------------------------------------------------
+
+# Scan flip-flops stay free to resize. Clock gates come from the RTL alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL*}

@@ -1,0 +1,59 @@
+# ==========================================================================
+# signoff.mk: sign-off run and the project's own checks
+# ==========================================================================
+
+OWN_DIR       := $(BUILD)/signoff/own
+OWN_MISSES    := $(OWN_DIR)/misses
+CHECK_THREADS ?= 4
+
+# The floorplan that the utilization target binds holds the scan flip-flops.
+SCAN_FLOORPLAN = $(PNR_DIR)/$(if $(SCAN_SWAP_SCRIPT),2_scan_swap,1_floorplan).odb
+
+# One layout check in its own session: key, script, environment
+define layout_check
+	@scripts/record_check.sh $(1) $(OWN_DIR)/$(1).log \
+	    env $(3) $(PNR) -exit -no_init -threads $(CHECK_THREADS) $(2) || echo $(1) >> $(OWN_MISSES)
+endef
+
+# One simulation check: key, script, environment
+define simulation_check
+	@scripts/record_check.sh $(1) $(OWN_DIR)/$(1).log env $(3) $(2) || echo $(1) >> $(OWN_MISSES)
+endef
+
+.PHONY: signoff
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Every check runs, whatever the one before gave. Each miss of an own check
+# is written to signoff/pending with its figure, and the target fails on
+# any miss and on any verdict of the sign-off command but SIGNOFF PASS.
+signoff: final gds
+	@rm -rf $(OWN_DIR)
+	@mkdir -p $(OWN_DIR)
+	@touch $(OWN_MISSES)
+
+	@echo "own checks, logs in $(OWN_DIR)"
+	$(call layout_check,fanout,scripts/check_fanout.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
+	$(call layout_check,stage_spread,scripts/check_stage_spread.tcl,CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef)
+	$(call layout_check,vt_share,scripts/check_vt_share.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
+	$(call layout_check,utilization,scripts/check_utilization.tcl,CHECK_STAGE=floorplan CHECK_LAYOUT=$(SCAN_FLOORPLAN))
+	$(call simulation_check,latency,scripts/check_latency.sh,LATENCY_BUILD_DIR=$(OWN_DIR)/latency)
+	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)
+	$(call simulation_check,reset_xcheck,tools/reset_xcheck.sh,XCHECK_BUILD_DIR=$(OWN_DIR)/reset_xcheck)
+
+# Figures that are reported only
+	@CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/check_fanout.tcl \
+	    > $(OWN_DIR)/fanout_synthesis.log 2>&1 || echo fanout_synthesis >> $(OWN_MISSES)
+	@grep -h "^INFO" $(OWN_DIR)/fanout_synthesis.log || true
+	@CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb $(PNR) -exit -no_init -threads $(CHECK_THREADS) \
+	    scripts/check_utilization.tcl > $(OWN_DIR)/utilization_routed.log 2>&1 || echo utilization_routed >> $(OWN_MISSES)
+	@grep -h "^INFO" $(OWN_DIR)/utilization_routed.log || true
+
+	@echo "signoff run $(CONFIG)"
+	@signoff run $(CONFIG) 2>&1 | tee $(OWN_DIR)/signoff.log
+	@tail -n 1 $(OWN_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo signoff >> $(OWN_MISSES)
+
+	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
+	@echo "Sign-off passed"
