@@ -217,7 +217,20 @@ set index_box [$index_table getBBox]
 set keep_out [format "bottom:%.3f-%.3f" \
                   [expr {double([$index_box xMin]) / $dbu - $halo}] \
                   [expr {double([$index_box xMax]) / $dbu + $halo}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -exclude $keep_out
+# The top M6 straps lie within 0.1 um of the die's edge, so an M7 pin over
+# the end of an M7 strap has no way down. Pins keep clear of those straps.
+set exclusions [list -exclude $keep_out]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+                lappend exclusions -exclude [format "top:%.3f-%.3f" \
+                    [expr {double([$wire xMin]) / $dbu - 0.2}] [expr {double([$wire xMax]) / $dbu + 0.2}]]
+            }
+        }
+    }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 {*}$exclusions
 
 write_db  $stage_out
 write_def [file rootname $stage_out].def

@@ -241,10 +241,10 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
         set master_name [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master_name]} {
             incr [expr {$inverted ? "inverted_pins" : "scan_en_pins"}]
-        } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
-                lappend tree_nets [list $output [expr {$inverted ^ [string match INV* $master_name]}]]
+                lappend tree_nets [list $output [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
             }
         }
     }
