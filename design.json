@@ -20,39 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vdec_tb",
-    "files": ["tb/vdec_model_pkg.sv", "tb/vdec_tb.sv"],
+    "files": [
+      "tb/vdec_model_pkg.sv",
+      "tb/vdec_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=regs",
+      "+test=workload",
       "+test=random +seed=1",
-      "+test=tile +seed=2",
-      "+test=unpool +seed=3",
-      "+test=shapes +seed=4",
-      "+test=chain +seed=5",
-      "+test=errors +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=fab_reset +seed=8",
-      "+test=both_resets +seed=9",
-      "+test=workload"
+      "+test=random +seed=2",
+      "+test=tile +seed=3",
+      "+test=unpool +seed=4",
+      "+test=shapes +seed=5",
+      "+test=chain +seed=6",
+      "+test=regs +seed=7",
+      "+test=errors +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fab_reset +seed=10",
+      "+test=both_resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vdec_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/vdec_func.sdc"]},
-  "goal": {"figure": "bench_vertex_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/vdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vertex_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

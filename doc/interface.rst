@@ -285,8 +285,10 @@ of output channel 4g + c, and bits 128 + 16c + 15 to 128 + 16c hold its
 unsigned 16-bit scale, for c from 0 to 3. Bits 255:192 are ignored.
 
 Weight blocks fill the two weight buffers alternately, starting with buffer 0
-after a core reset. A weight header is accepted only when the buffer to be
-filled is empty. Until then ``ld_ready`` stays low with the header waiting.
+after a core reset. A weight header is taken at once. While the buffer to be
+filled is still full, ``ld_ready`` then stays low and the block's first data
+beat waits. The header itself cannot be held, because ``ld_ready`` comes from
+a flip-flop and is never formed from ``ld_data`` in the same cycle.
 A weight header with COUNT 0 writes nothing, marks no buffer full and leaves
 the fill pointer unchanged.
 When the last word of a block is written, that buffer is marked full. A
@@ -397,7 +399,7 @@ Case                                            Outcome
 Start while ``BUSY``                            Ignored, ``ERR_BUSY`` and ``ERROR`` event
 Start while a feature or index block loads      Pass waits for the block to complete
 Feature or index header during a pass           Block dropped, ``ERR_LOAD`` and ``ERROR``
-Weight header while the target buffer is full   Header waits with ``ld_ready`` low
+Weight header while the target buffer is full   Header taken, data waits (``ld_ready`` low)
 ``LAYER`` or ``QUANT`` write during a pass      Register changes, the pass is unaffected
 ``STATUS`` flag set and W1C in one cycle        Flag stays set
 ``IRQ_STATUS`` event and W1C in one cycle       Bit stays set

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh: build the testbench once and run every bench run
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build_dir=${BENCH_BUILD_DIR:-build/bench}
+period_ns=${PERIOD_NS:-1.0}
+threads=${BENCH_THREADS:-4}
+kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Source list: packages first, then the other RTL, models and the bench
+sources=()
+for file in rtl/*_pkg.sv; do
+  [ -e "$file" ] && sources+=("$file")
+done
+for file in rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) [ -e "$file" ] && sources+=("$file") ;;
+  esac
+done
+for file in tb/models/*.sv tb/*_pkg.sv; do
+  [ -e "$file" ] && sources+=("$file")
+done
+for file in tb/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) sources+=("$file") ;;
+  esac
+done
+
+# The clock-gate cell comes from the kit's own Verilog
+library=()
+if grep -qs "ICGx1_ASAP7_75t_R" rtl/*.sv && [ -e "$kit_cells" ]; then
+  library=(-v "$kit_cells")
+fi
+
+# Build
+mkdir -p "$build_dir"
+echo "building the bench in $build_dir"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --top-module vdec_tb -Mdir "$build_dir" -j "$threads" \
+    "${library[@]}" "${sources[@]}" > "$build_dir/build.log" 2>&1; then
+  grep -m 20 "%Error" "$build_dir/build.log"
+  echo "build failed, see $build_dir/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Runs
+passed=0
+failed=0
+while read -r line; do
+  case "$line" in
+    ""|"#"*) continue ;;
+  esac
+  name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
+  log="$build_dir/$(echo "$name" | tr '=,' '_-').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 60 "$build_dir/Vvdec_tb" $line "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  figure=$(grep -h "^FIGURE" "$log" | tr '\n' ' ')
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS  %-28s %6.2f s  %s\n" "$name" "$seconds" "$figure"
+  else
+    failed=$((failed + 1))
+    printf "FAIL  %-28s %6.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 "ERROR" "$log")"
+  fi
+done < tests/bench.list
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
