@@ -56,7 +56,7 @@ while read -r line; do
     printf "PASS  %-28s %7.2f s\n" "$name" "$seconds"
   else
     failed=$((failed + 1))
-    printf "FAIL  %-28s %7.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 -i "error" "$log")"
+    printf "FAIL  %-28s %7.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 "ERROR" "$log")"
   fi
 done < tests/bench.list
 
