@@ -5,6 +5,7 @@
 OWN_DIR       := $(BUILD)/signoff/own
 OWN_MISSES    := $(OWN_DIR)/misses
 CHECK_THREADS ?= 4
+SIGNOFF       ?= signoff
 
 # The floorplan that the utilization target binds holds the scan flip-flops.
 SCAN_FLOORPLAN = $(PNR_DIR)/$(if $(SCAN_SWAP_SCRIPT),2_scan_swap,1_floorplan).odb
@@ -12,7 +13,7 @@ SCAN_FLOORPLAN = $(PNR_DIR)/$(if $(SCAN_SWAP_SCRIPT),2_scan_swap,1_floorplan).od
 # One layout check in its own session: key, script, environment
 define layout_check
 	@scripts/record_check.sh $(1) $(OWN_DIR)/$(1).log \
-	    env $(3) $(PNR) -exit -no_init -threads $(CHECK_THREADS) $(2) || echo $(1) >> $(OWN_MISSES)
+	    env THREADS=$(CHECK_THREADS) $(3) $(PNR) -exit -no_init -threads $(CHECK_THREADS) $(2) || echo $(1) >> $(OWN_MISSES)
 endef
 
 # One simulation check: key, script, environment
@@ -52,7 +53,7 @@ signoff: final gds
 	@grep -h "^INFO" $(OWN_DIR)/utilization_routed.log || true
 
 	@echo "signoff run $(CONFIG)"
-	@signoff run $(CONFIG) 2>&1 | tee $(OWN_DIR)/signoff.log
+	@$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(OWN_DIR)/signoff.log
 	@tail -n 1 $(OWN_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo signoff >> $(OWN_MISSES)
 
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
