@@ -100,6 +100,7 @@ EOF
 summary=$(awk '
   /^#/ || NF < 4 { next }
   {
+    if ($2 != count[$1] + 0) { print "error chain " $1 " skips position " count[$1] + 0; exit }
     count[$1]++
     if (($1 in clock) && clock[$1] != $3) { print "error chain " $1 " has two clocks"; exit }
     clock[$1] = $3
@@ -121,10 +122,12 @@ lengths=$(awk '{ printf "%s%d", (NR > 1 ? ", " : ""), $2 }' <<< "$summary")
 fab_chains=$(awk '{ printf "%s%d", (NR > 1 ? ", " : ""), ($3 == "fab_clk") }' <<< "$summary")
 longest=$(awk '$2 > max { max = $2 } END { print max }' <<< "$summary")
 flops=$(awk '{ total += $2 } END { print total }' <<< "$summary")
-if awk '$3 != "core_clk" && $3 != "fab_clk" { bad = 1 } END { exit !bad }' <<< "$summary"; then
-  fail "chain file $chains names a clock other than core_clk and fab_clk"
-fi
 [ "$chain_count" -eq 9 ] || fail "chain file $chains has $chain_count chains, the block has 9"
+
+# Chains 0 to 7 run on core_clk and chain 8 on fab_clk.
+if awk '($1 < 8) != ($3 == "core_clk") || ($1 == 8) != ($3 == "fab_clk") { bad = 1 } END { exit !bad }' <<< "$summary"; then
+  fail "chain file $chains puts a chain on the wrong clock: $(awk '{ printf "%s:%s ", $1, $3 }' <<< "$summary")"
+fi
 cycles=$((longest + 128))
 
 # ----------------------------------------------------------------------------
@@ -269,6 +272,10 @@ status=$?
 grep "^chain" "$log"
 if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$log"; then
   grep -m 5 -i -E "error|SCAN FAIL" "$log"
-  fail "$(grep -c "mismatches" "$log") chains simulated, $(grep -m 1 -o "SCAN FAIL.*" "$log" || echo "no result"), see $log"
+  failed=$(grep -m 1 -o "SCAN FAIL [0-9]*" "$log" | grep -o "[0-9]*$")
+  if [ -n "$failed" ]; then
+    fail "$failed of $chain_count chains do not shift as $chains gives, see $log"
+  fi
+  fail "no result (exit $status), see $log"
 fi
 echo "PASS    scan_shift: $chain_count chains of $flops flip-flops shift from scan_in to scan_out in $netlist"
