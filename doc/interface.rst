@@ -66,7 +66,9 @@ The block never waits for ``ld_valid`` before it raises ``ld_ready``, and the
 stream source may hold ``ld_valid`` low between any two beats.
 
 The scan ports are present in the RTL with ``scan_out`` driven low. The chains
-are stitched during layout. ``scan_en`` must be 0 in functional operation.
+are stitched during layout, after which each ``scan_out`` bit follows the last
+flip-flop of its chain in functional operation too, so its value must be
+ignored there. ``scan_en`` must be 0 in functional operation.
 
 3 Clocks and resets
 ===================

@@ -93,8 +93,9 @@ module vdec_result #(
   logic [COUNT_WIDTH-1:0]               count;
   logic [63:0]                          head;
   logic                                 take;
+  logic                                 valid_register;
 
-  assign take = (~res_valid | res_ready) & (count != '0);
+  assign take = (~valid_register | res_ready) & (count != '0);
 
   always_comb begin
     head = '0;
@@ -137,19 +138,23 @@ module vdec_result #(
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      res_valid <= 1'b0;
+      valid_register <= 1'b0;
       res_data <= '0;
       credit_return <= 1'b0;
     end else begin
       if (take) begin
-        res_valid <= 1'b1;
+        valid_register <= 1'b1;
         res_data <= head;
       end else if (res_ready) begin
-        res_valid <= 1'b0;
+        valid_register <= 1'b0;
       end
       credit_return <= res_valid & res_ready;
     end
   end
+
+  // The reset flag masks the port one edge before the register clears, so
+  // res_valid is low from the second edge after core_rst_n falls.
+  assign res_valid = valid_register & ~core_rst;
 
   // ------------------------------------------------------------------------
   // Checks

@@ -49,6 +49,25 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
 # --------------------------------------------------------------------------
+# Netlist structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize"]
+reason = "every AHB transfer is taken as a 32-bit access to the word at ahb_haddr[11:2], so the size and the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which get the same zero-wait OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]"]
+reason = "no register holds a field in write-data bits 23 to 19"
+
+# --------------------------------------------------------------------------
 # Clock-domain crossings
 # --------------------------------------------------------------------------
 
