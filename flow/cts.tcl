@@ -70,8 +70,11 @@ if {$sram_faults > 0} {
 
 # Setup binds at the slow corner and hold at the fast one. With scan_en
 # free, the shift paths get their hold buffers too.
+# The setup margin brings the register-launched stages of the convolution
+# pipeline near the bank read stage, whose routed slack is about 360 ps.
+set setup_margin 300
 set hold_margin 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -31,10 +31,11 @@ report_tns -min -digits 1
 # Repair on global routes
 # --------------------------------------------------------------------------
 
+set setup_margin 300
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

@@ -98,5 +98,7 @@ if {[llength [[ord::get_db_block] getRows]] > 0} {
 # Cells kept out of repair
 # --------------------------------------------------------------------------
 
-# Scan flip-flops stay free to resize. Clock gates come from the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DHL* DLL*}
+# Scan flip-flops stay free to resize, but not to RVT, whose clock-to-output
+# is about 35 ps longer and would come off every stage that a register
+# launches, not off the bank read. Clock gates come from the RTL alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* SDFH*_ASAP7_75t_R ICG* DHL* DLL*}

@@ -75,12 +75,12 @@ module vdec_gather #(
 
   // Bank selects are one-hot and all zero for an idle or null port, which
   // masks the port. Copy i of a select drives bits 16i to 16i+15 of the
-  // port word, and quad select copy h of a column drives its operand bits
-  // 16h to 16h+15.
+  // port word, and quad select copy q of a column drives its operand bits
+  // 8q to 8q+7.
   logic [3:0][3:0]             select_a;
   logic [3:0][3:0]             select_b;
-  logic [NUM_COLUMNS-1:0][1:0] quad_a;
-  logic [NUM_COLUMNS-1:0][1:0] quad_b;
+  logic [NUM_COLUMNS-1:0][3:0] quad_a;
+  logic [NUM_COLUMNS-1:0][3:0] quad_b;
 
   // In an unpooling pass column copy 0 takes the low half and copy 1 the
   // high half of each port word, which together form the interpolator's
@@ -95,8 +95,8 @@ module vdec_gather #(
       select_a <= {4{hit_a}};
       select_b <= {4{hit_b}};
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        quad_a[c] <= {2{unpool_mode ? (c == 1) : port_a_quad}};
-        quad_b[c] <= {2{unpool_mode ? (c == 1) : port_b_quad}};
+        quad_a[c] <= {4{unpool_mode ? (c == 1) : port_a_quad}};
+        quad_b[c] <= {4{unpool_mode ? (c == 1) : port_b_quad}};
       end
     end
   end
@@ -125,9 +125,9 @@ module vdec_gather #(
       operand_b <= '0;
     end else begin
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        for (int h = 0; h < 2; h++) begin
-          operand_a[c][16*h +: 16] <= quad_a[c][h] ? port_word_a[32+16*h +: 16] : port_word_a[16*h +: 16];
-          operand_b[c][16*h +: 16] <= quad_b[c][h] ? port_word_b[32+16*h +: 16] : port_word_b[16*h +: 16];
+        for (int q = 0; q < 4; q++) begin
+          operand_a[c][8*q +: 8] <= quad_a[c][q] ? port_word_a[32+8*q +: 8] : port_word_a[8*q +: 8];
+          operand_b[c][8*q +: 8] <= quad_b[c][q] ? port_word_b[32+8*q +: 8] : port_word_b[8*q +: 8];
         end
       end
     end

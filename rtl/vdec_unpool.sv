@@ -20,8 +20,8 @@ module vdec_unpool (
 
   localparam int LANES         = 8;
   localparam int SUM_WIDTH     = 18;
-  localparam int WEIGHT_COPIES = 4;
-  localparam int LANES_PER_COPY = LANES / WEIGHT_COPIES;
+  localparam int WORD_COPIES   = 4;
+  localparam int LANES_PER_COPY = LANES / WORD_COPIES;
   localparam int CLEAR_SPAN    = 9;
   localparam int TREE_LEVELS   = 6;
   localparam int TREE_ROWS [0:TREE_LEVELS] = '{16, 11, 8, 6, 4, 3, 2};
@@ -49,13 +49,14 @@ module vdec_unpool (
   // Stage 0: operand registers
   // ------------------------------------------------------------------------
 
-  // Each weight bit reaches 64 partial-product gates, so the weights and
-  // their valid flag are held in four copies of two lanes each.
+  // Each weight bit reaches 64 partial-product gates, so the weights are
+  // held in a copy per lane. A cycle without valid operands loads zero
+  // weights. A separate valid register would be merged into every
+  // partial-product gate by synthesis, far over the fan-out limit.
   logic [63:0]                    operand_a;
   logic [63:0]                    operand_b;
-  logic [WEIGHT_COPIES-1:0][7:0]  weight_a_copy;
-  logic [WEIGHT_COPIES-1:0][7:0]  weight_b_copy;
-  logic [WEIGHT_COPIES-1:0]       valid_copy;
+  logic [LANES-1:0][7:0]          weight_a_copy;
+  logic [LANES-1:0][7:0]          weight_b_copy;
   logic                           stage0_first;
   logic                           stage0_last;
   logic                           word_open;
@@ -66,7 +67,6 @@ module vdec_unpool (
       operand_b <= '0;
       weight_a_copy <= '0;
       weight_b_copy <= '0;
-      valid_copy <= '0;
       stage0_valid <= 1'b0;
       stage0_first <= 1'b0;
       stage0_last <= 1'b0;
@@ -74,9 +74,8 @@ module vdec_unpool (
     end else begin
       operand_a <= unpool_a;
       operand_b <= unpool_b;
-      weight_a_copy <= {WEIGHT_COPIES{unpool_weight_a}};
-      weight_b_copy <= {WEIGHT_COPIES{unpool_weight_b}};
-      valid_copy <= {WEIGHT_COPIES{unpool_valid}};
+      weight_a_copy <= {LANES{unpool_weight_a & {8{unpool_valid}}}};
+      weight_b_copy <= {LANES{unpool_weight_b & {8{unpool_valid}}}};
       stage0_valid <= unpool_valid;
       stage0_first <= unpool_valid & unpool_first;
       stage0_last <= unpool_valid & unpool_last;
@@ -92,12 +91,10 @@ module vdec_unpool (
   // Stage 1: partial products to carry-save form
   // ------------------------------------------------------------------------
 
-  // A cycle without valid operands gets zero weights, so its products are
+  // A cycle without valid operands has zero weights, so its products are
   // zero and the accumulators can add on every edge. Rows use an inverted
   // sign bit, and each product folds its constant 2^17 + 2^16 + 2^15 + 2^7
   // into its first row in place of sign extension.
-  logic [WEIGHT_COPIES-1:0][7:0]  weight_a_live;
-  logic [WEIGHT_COPIES-1:0][7:0]  weight_b_live;
   logic [LANES-1:0][7:0]          sign_a;
   logic [LANES-1:0][7:0]          sign_b;
   logic [SUM_WIDTH-1:0]           tree [0:LANES-1][0:TREE_LEVELS][0:15];
@@ -105,13 +102,6 @@ module vdec_unpool (
   logic [LANES-1:0][SUM_WIDTH-1:0] product_carry;
   logic [LANES-1:0][1:0]          first_copy;
   logic                           stage1_last;
-
-  always_comb begin
-    for (int copy = 0; copy < WEIGHT_COPIES; copy++) begin
-      weight_a_live[copy] = weight_a_copy[copy] & {8{valid_copy[copy]}};
-      weight_b_live[copy] = weight_b_copy[copy] & {8{valid_copy[copy]}};
-    end
-  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -122,11 +112,11 @@ module vdec_unpool (
       end
 
       for (int k = 0; k < 8; k++) begin
-        sign_a[lane][k] = operand_a[8*lane + 7] & weight_a_live[lane / LANES_PER_COPY][k];
-        sign_b[lane][k] = operand_b[8*lane + 7] & weight_b_live[lane / LANES_PER_COPY][k];
+        sign_a[lane][k] = operand_a[8*lane + 7] & weight_a_copy[lane][k];
+        sign_b[lane][k] = operand_b[8*lane + 7] & weight_b_copy[lane][k];
         for (int j = 0; j < 7; j++) begin
-          tree[lane][0][k][j + k] = operand_a[8*lane + j] & weight_a_live[lane / LANES_PER_COPY][k];
-          tree[lane][0][8 + k][j + k] = operand_b[8*lane + j] & weight_b_live[lane / LANES_PER_COPY][k];
+          tree[lane][0][k][j + k] = operand_a[8*lane + j] & weight_a_copy[lane][k];
+          tree[lane][0][8 + k][j + k] = operand_b[8*lane + j] & weight_b_copy[lane][k];
         end
         tree[lane][0][k][7 + k] = ~sign_a[lane][k];
         tree[lane][0][8 + k][7 + k] = ~sign_b[lane][k];
@@ -178,7 +168,7 @@ module vdec_unpool (
   // before the final shift.
   logic [LANES-1:0][SUM_WIDTH-1:0] accumulator;
   logic [LANES-1:0][SUM_WIDTH-1:0] base;
-  logic [WEIGHT_COPIES-1:0]        complete_copy;
+  logic [WORD_COPIES-1:0]          complete_copy;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -202,7 +192,7 @@ module vdec_unpool (
         accumulator[lane] <= base[lane] + product_sum[lane] + product_carry[lane];
       end
       complete <= stage1_last;
-      complete_copy <= {WEIGHT_COPIES{stage1_last}};
+      complete_copy <= {WORD_COPIES{stage1_last}};
     end
   end
 
