@@ -37,11 +37,14 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 # without that twin is barred, and the flip-flops come from LVT alone. The
 # fractional-drive cells follow the platform's own list, which the layout
 # flow also keeps out of repair. Clock gates are only those in the RTL.
+# The full-adder cell is barred because its sum output, behind its own carry,
+# came out near 120 ps a level after routing, far over the estimate, and the
+# column tree stage fell 200 ps behind the bank read.
 set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN*
     DHL* DLL* SDF* ICG*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-    *x1p*_ASAP7* *xp*_ASAP7*
+    *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*
 }
 
 # --------------------------------------------------------------------------
@@ -74,7 +77,13 @@ read_sdc -read_dir /opt/signoff constraints/vdec_func.sdc
 # Aim 15% below the period. At the full period the multiplier stage came out
 # 66 ps short in the timing of the whole, and the layout still has its
 # wires and clock skew to come.
-set_layout_estimate -figures {aim 0.85}
+#
+# Paths between registers are also lengthened by 90%, which spares the port
+# paths. The bank read stage starts at the SRAM clock-to-output and can't be
+# slowed, so the logic stages behind it are built about as fast as synthesis
+# can make them, to keep the routed stage slacks close together. An aim
+# alone stops at the reach of the slowest port path.
+set_layout_estimate -figures {aim 0.85 derate 0.9}
 
 synthesize -effort medium -stages $out_dir/stages
 
