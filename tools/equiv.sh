@@ -36,6 +36,9 @@ for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
 (cd "$root" && "${SYNTH:-gatesyn}" ref --top vdec "${lib_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@")
 
+# Values that the RTL leaves open, which golden_x lets the netlist choose
+grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true
+
 # Netlist copy with scan_out turned into an internal wire
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
