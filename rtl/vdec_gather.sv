@@ -119,6 +119,44 @@ module vdec_gather #(
     end
   end
 
+  logic [NUM_COLUMNS-1:0][3:0][7:0] feature_a;
+  logic [NUM_COLUMNS-1:0][3:0][7:0] feature_b;
+
+  always_comb begin
+    for (int c = 0; c < NUM_COLUMNS; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        feature_a[c][q] = quad_a[c][q] ? port_word_a[32+8*q +: 8] : port_word_a[8*q +: 8];
+        feature_b[c][q] = quad_b[c][q] ? port_word_b[32+8*q +: 8] : port_word_b[8*q +: 8];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Booth recoding
+  // --------------------------------------------------------------------------
+
+  // Each feature is held as four radix-4 Booth digits of two bits. Bit
+  // 2i + 1 is the digit's sign, feature bit 2i + 1 itself, and bit 2i is
+  // feature bits 2i and 2i - 1 exclusive-ored, set for a digit of +-1. The
+  // columns derive the +-2 case from the signs of digits i and i - 1.
+  function automatic logic [7:0] booth_digits(input logic [7:0] feature);
+    logic [7:0] digits;
+    digits = feature;
+    for (int i = 1; i < 4; i++) begin
+      digits[2*i] = feature[2*i] ^ feature[2*i - 1];
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [7:0] booth_feature(input logic [7:0] digits);
+    logic [7:0] feature;
+    feature = digits;
+    for (int i = 1; i < 4; i++) begin
+      feature[2*i] = digits[2*i] ^ digits[2*i - 1];
+    end
+    return feature;
+  endfunction
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       operand_a <= '0;
@@ -126,15 +164,20 @@ module vdec_gather #(
     end else begin
       for (int c = 0; c < NUM_COLUMNS; c++) begin
         for (int q = 0; q < 4; q++) begin
-          operand_a[c][8*q +: 8] <= quad_a[c][q] ? port_word_a[32+8*q +: 8] : port_word_a[8*q +: 8];
-          operand_b[c][8*q +: 8] <= quad_b[c][q] ? port_word_b[32+8*q +: 8] : port_word_b[8*q +: 8];
+          operand_a[c][8*q +: 8] <= booth_digits(feature_a[c][q]);
+          operand_b[c][8*q +: 8] <= booth_digits(feature_b[c][q]);
         end
       end
     end
   end
 
-  assign unpool_a = {operand_a[1], operand_a[0]};
-  assign unpool_b = {operand_b[1], operand_b[0]};
+  // Interpolator words, decoded back to plain features
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      unpool_a[8*q +: 8] = booth_feature(operand_a[q / 4][8*(q % 4) +: 8]);
+      unpool_b[8*q +: 8] = booth_feature(operand_b[q / 4][8*(q % 4) +: 8]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks

@@ -77,7 +77,9 @@ module vdec_mac_column (
     return {carry, sum};
   endfunction
 
-  // Lanes 0 to 3 take the port A features, lanes 4 to 7 port B.
+  // Lanes 0 to 3 take the port A features, lanes 4 to 7 port B. Each
+  // feature arrives as four Booth digits, bit 2i + 1 the sign of digit i and
+  // bit 2i set for a digit of +-1.
   logic [7:0][7:0] feature;
   logic [7:0][7:0] weight;
 
@@ -89,51 +91,68 @@ module vdec_mac_column (
     weight = weight_word;
   end
 
-  // Baugh-Wooley rows of feature x weight, plus 2^15. With the sign terms
-  // inverted every row is non-negative and the rows add up to the signed
-  // product plus 2^15, which lies in 0 to 2^16 - 1. No carry leaves bit 15
-  // at any level, so each lane ends as an exact sum and carry pair. Sum bit
-  // 15 and carry bits 4 to 0 are zero for every operand, and are not stored.
-  logic [7:0][7:0][15:0] product_row;
+  // Digit selects
+  logic [7:0][3:0] digit_negative;
+  logic [7:0][3:0] digit_one;
+  logic [7:0][3:0] digit_two;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        digit_negative[l][i] = feature[l][2*i + 1];
+        digit_one[l][i]      = feature[l][2*i];
+      end
+      digit_two[l][0] = !feature[l][0] && feature[l][1];
+      for (int i = 1; i < 4; i++) begin
+        digit_two[l][i] = !feature[l][2*i] && (feature[l][2*i + 1] ^ feature[l][2*i - 1]);
+      end
+    end
+  end
+
+  // Row i holds the multiple of the weight chosen by digit i, inverted for
+  // a negative digit, with its sign bit inverted. The +1 of a negative digit
+  // sits in a free bit of the next row, that of digit 3 in a fifth row. Row
+  // 0 also holds the sign constants and 2^15, so the rows add up to the
+  // signed product plus 2^15, which lies in 0 to 2^16 - 1. No carry leaves
+  // bit 15 at any level, so each lane ends as an exact sum and carry pair.
+  // Sum bit 15 and carry bits 1 and 0 are zero for every operand, and are
+  // not stored.
+  logic [7:0][3:0][8:0]  multiple;
+  logic [7:0][4:0][15:0] product_row;
   logic [7:0][15:0]      product_sum_next;
   logic [7:0][15:1]      product_carry_next;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      for (int j = 0; j < 7; j++) begin
-        product_row[l][j] = {8'd0, ~(feature[l][7] & weight[l][j]), feature[l][6:0] & {7{weight[l][j]}}} << j;
+      for (int i = 0; i < 4; i++) begin
+        multiple[l][i] = (({9{digit_one[l][i]}} & {weight[l][7], weight[l]})
+                       | ({9{digit_two[l][i]}} & {weight[l], 1'b0}))
+                       ^ {9{digit_negative[l][i]}};
       end
-      product_row[l][7] = {1'b0, feature[l][7] & weight[l][7], ~(feature[l][6:0] & {7{weight[l][7]}}), 7'd0};
-      product_row[l][0][8] = 1'b1;
+      product_row[l][0] = {2'b00, 1'b1, 1'b0, 1'b1, ~multiple[l][0][8], multiple[l][0][8], multiple[l][0]};
+      product_row[l][1] = {5'b00000, ~multiple[l][1][8], multiple[l][1][7:0], 1'b0, digit_negative[l][0]};
+      product_row[l][2] = {3'b000, ~multiple[l][2][8], multiple[l][2][7:0], 1'b0, digit_negative[l][1], 2'b00};
+      product_row[l][3] = {1'b0, ~multiple[l][3][8], multiple[l][3][7:0], 1'b0, digit_negative[l][2], 4'b0000};
+      product_row[l][4] = {9'd0, digit_negative[l][3], 6'd0};
     end
   end
 
-  logic [7:0][5:0][15:0] lane_level1;
-  logic [7:0][3:0][15:0] lane_level2;
-  logic [7:0][2:0][15:0] lane_level3;
+  logic [7:0][3:0][15:0] lane_level;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      {lane_level1[l][1], lane_level1[l][0]} = compress16(product_row[l][0], product_row[l][1], product_row[l][2]);
-      {lane_level1[l][3], lane_level1[l][2]} = compress16(product_row[l][3], product_row[l][4], product_row[l][5]);
-      lane_level1[l][4] = product_row[l][6];
-      lane_level1[l][5] = product_row[l][7];
+      {lane_level[l][1], lane_level[l][0]} = compress16(product_row[l][1], product_row[l][2], product_row[l][3]);
+      {lane_level[l][3], lane_level[l][2]} = compress16(lane_level[l][0], lane_level[l][1], product_row[l][0]);
 
-      {lane_level2[l][1], lane_level2[l][0]} = compress16(lane_level1[l][0], lane_level1[l][1], lane_level1[l][2]);
-      {lane_level2[l][3], lane_level2[l][2]} = compress16(lane_level1[l][3], lane_level1[l][4], lane_level1[l][5]);
-
-      {lane_level3[l][1], lane_level3[l][0]} = compress16(lane_level2[l][0], lane_level2[l][1], lane_level2[l][2]);
-      lane_level3[l][2] = lane_level2[l][3];
-
-      product_sum_next[l]   = lane_level3[l][0] ^ lane_level3[l][1] ^ lane_level3[l][2];
-      product_carry_next[l] = (lane_level3[l][0][14:0] & lane_level3[l][1][14:0])
-                            | (lane_level3[l][0][14:0] & lane_level3[l][2][14:0])
-                            | (lane_level3[l][1][14:0] & lane_level3[l][2][14:0]);
+      product_sum_next[l]   = lane_level[l][2] ^ lane_level[l][3] ^ product_row[l][4];
+      product_carry_next[l] = (lane_level[l][2][14:0] & lane_level[l][3][14:0])
+                            | (lane_level[l][2][14:0] & product_row[l][4][14:0])
+                            | (lane_level[l][3][14:0] & product_row[l][4][14:0]);
     end
   end
 
   logic [7:0][14:0] product_sum;
-  logic [7:0][15:5] product_carry;
+  logic [7:0][15:2] product_carry;
 
   always_ff @(posedge column_clk) begin
     if (core_rst) begin
@@ -144,7 +163,7 @@ module vdec_mac_column (
     end else begin
       for (int l = 0; l < 8; l++) begin
         product_sum[l]   <= product_sum_next[l][14:0];
-        product_carry[l] <= product_carry_next[l][15:5];
+        product_carry[l] <= product_carry_next[l][15:2];
       end
       valid_product <= valid_operand;
       clear_product <= clear_operand;
@@ -179,7 +198,7 @@ module vdec_mac_column (
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       tree_row[2*l]     = {4'b0000, product_sum[l]};
-      tree_row[2*l + 1] = {3'b000, product_carry[l], 5'b00000};
+      tree_row[2*l + 1] = {3'b000, product_carry[l], 2'b00};
     end
 
     for (int g = 0; g < 5; g++) begin

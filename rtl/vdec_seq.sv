@@ -79,7 +79,10 @@ module vdec_seq #(
   logic [3:0] layer_neighbors;
   logic [2:0] layer_chunks;
   logic [5:0] layer_groups;
+  logic [5:0] block_words;
 
+  // The weight words per block are registered with the layer copies to keep
+  // the multiply off the bias read address to the weight buffers.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       layer_unpool    <= 1'b0;
@@ -88,6 +91,7 @@ module vdec_seq #(
       layer_neighbors <= '0;
       layer_chunks    <= '0;
       layer_groups    <= '0;
+      block_words     <= '0;
     end else begin
       layer_unpool    <= cfg_unpool;
       pass_unpool     <= cfg_unpool;
@@ -95,16 +99,15 @@ module vdec_seq #(
       layer_neighbors <= cfg_neighbors;
       layer_chunks    <= cfg_chunks;
       layer_groups    <= cfg_groups;
+      block_words     <= {2'b00, cfg_neighbors} * {3'b000, cfg_chunks};
     end
   end
 
   logic [3:0] last_quad;
   logic [3:0] last_chunk;
-  logic [5:0] block_words;
 
   assign last_quad   = {layer_chunks, 1'b0} - 4'd1;
   assign last_chunk  = {1'b0, layer_chunks} - 4'd1;
-  assign block_words = {2'b00, layer_neighbors} * {3'b000, layer_chunks};
 
   // --------------------------------------------------------------------------
   // Slot decode
