@@ -83,7 +83,7 @@ read_sdc -read_dir /opt/signoff constraints/vdec_func.sdc
 # slowed, so the logic stages behind it are built about as fast as synthesis
 # can make them, to keep the routed stage slacks close together. An aim
 # alone stops at the reach of the slowest port path.
-set_layout_estimate -figures {aim 0.85 derate 0.9}
+set_layout_estimate -figures {aim 0.85 derate 0.7}
 
 synthesize -effort medium -stages $out_dir/stages
 
