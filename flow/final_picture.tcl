@@ -13,7 +13,11 @@ foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 read_def $::env(PICTURE_DEF)
 
 # Signal and clock wires over the cells, without the power grid
-save_image -resolution 0.08 \
+set resolution 0.08
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(PICTURE_FILE)

@@ -21,7 +21,7 @@ PLACED_DEF    := $(PLACED_STAGE).def
 EQUIV_NETLIST := $(PNR_DIR)/placed.v
 CI_FLOW_CHECKS += check-floorplan
 
-.PHONY: floorplan place layout-pictures check-floorplan
+.PHONY: floorplan place layout-pictures check-floorplan readme-picture
 
 # Placement runs on to the legal placement, which the checks read.
 floorplan:       $(PNR_DIR)/1_floorplan.odb
@@ -131,6 +131,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 
 $(PNR_DIR)/final_picture.sha256: $(PNR_DIR)/final.def FORCE
 	$(call content_stamp,$(PNR_DIR)/final.def flow/final_picture.tcl)
+
+# Small copy of the routed picture for the README, committed with its run
+readme-picture: $(PNR_DIR)/final.def
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=doc/figures/vdec_layout.png PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl \
+	    > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
