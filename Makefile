@@ -87,7 +87,7 @@ early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $$input --out $(BUILD)/signoff/early
 
 # Sign-off checks that need only the sources
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-checks:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci

@@ -34,12 +34,20 @@ set aspect      1.5
 set row_height  0.27
 set site_width  0.054
 
-# An even row count makes the width a whole number of sites at exactly 1.5:1.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows      [expr {2 * round(sqrt($core_area / $aspect) / $row_height / 2)}]
-set sites     [expr {round($rows * $row_height * $aspect / $site_width)}]
+# The outline was set at RTL freeze from 5,164.9 um2 of cells (scan
+# flip-flops counted) and 7,325.6 um2 of macros at 56% utilization, with an
+# even row count so that the width is a whole number of sites at exactly
+# 1.5:1. It never grows: a netlist that no longer fits stops here.
+set rows       452
+set sites      3390
 set die_width  [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
+
+set fitted_rows [expr {2 * round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $row_height / 2)}]
+if {$fitted_rows > $rows} {
+    error [format "netlist needs %d rows at %.0f%% utilization, the frozen outline has %d" \
+               $fitted_rows [expr {100 * $utilization}] $rows]
+}
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
           $cell_area $macro_area $die_width $die_height \

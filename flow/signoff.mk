@@ -53,7 +53,7 @@ signoff: final gds
 	@grep -h "^INFO" $(OWN_DIR)/utilization_routed.log || true
 
 	@echo "signoff run $(CONFIG)"
-	@$(SIGNOFF) run $(CONFIG) 2>&1 | tee $(OWN_DIR)/signoff.log
+	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff.log
 	@tail -n 1 $(OWN_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo signoff >> $(OWN_MISSES)
 
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi

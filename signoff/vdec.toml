@@ -11,6 +11,18 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
 # --------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# --------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+max    = 183.06
+
+[[goal]]
+figure = "die_height_um"
+max    = 122.04
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 
