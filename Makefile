@@ -93,4 +93,16 @@ ci-checks:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # The layout flow adds its own floorplan and scan checks to CI_FLOW_CHECKS
-ci: ci-checks place equiv early $(CI_FLOW_CHECKS)
+# Every step runs, whatever the one before gave, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in ci-checks place equiv early $(CI_FLOW_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

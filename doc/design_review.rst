@@ -85,7 +85,8 @@ The findings are listed in the following table. A name of the form
      - Every datapath and pipeline-control register is copied in the RTL to
        at most 16 loads at synthesis, and synthesis keeps the copies. A split
        pair reads the weight word again instead of holding it.
-     - Fanout report on the routed database
+     - Fanout report on the routed database (worst 21 loads). At synthesis
+       20 registers still exceed the 16-load guide, by up to 8 loads
    * - R6
      - Clocking the SRAMs about 70 ps early to save hold buffers added that
        much slack to the bank stage, and a spare stage of wire only would
@@ -95,7 +96,8 @@ The findings are listed in the following table. A name of the form
      - The SRAM clocks are balanced with the register tree, with about two
        hold buffers per SRAM input in the cell budget. Every stage is cut to
        600 to 650 ps, and no stage holds only wire.
-     - Stage-spread report at SS after routing, latency assertion
+     - Stage-spread report at SS after routing (still 66 ps against 60 ps
+       after three attempts, listed as open), latency assertion
        (``latency_limit``) in the sequencer
    * - R7
      - With bands of 24, 20.7, 57.4 and 35.3 um, the 58.6 um MAC band held

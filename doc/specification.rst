@@ -13,8 +13,7 @@ Triglyph-VDEC is the mesh-convolution vertex decoder of the headset
 codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
 a mesh tile of up to 256 vertices, halo included, or one unpooling step to
 the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
-``vdec``, which contains seven SRAM macros and about 50,000 placed cells
-(estimate). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C), and hold is
+``vdec``, which contains seven SRAM macros and about 39,000 placed cells. ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C), and hold is
 met at FF as well. The NPU carries four instances, one for each decoded
 avatar stream, so the area of the block is paid four times.
 
@@ -87,39 +86,43 @@ bounds check, so the 32-bit accumulator needs no saturation.
 ==============
 
 The block is built from the units in the following table, each a module in a
-file of its own. The cell counts are first estimates of synthesized cells at
-``NUM_COLUMNS`` = 4, before scan, hold buffers and the clock tree.
+file of its own. The cell counts are the first estimates of synthesized cells
+at ``NUM_COLUMNS`` = 4, before scan, hold buffers and the clock tree, beside
+the counts of the frozen RTL's synthesis.
 
-==================== ================================================================= ============
-Unit                 Function                                                          Cells
-==================== ================================================================= ============
-``vdec_ahb``         AHB-Lite slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``        1,200
+==================== ================================================================= ========== ==========
+Unit                 Function                                                          Estimate   Frozen
+==================== ================================================================= ========== ==========
+``vdec_ahb``         AHB-Lite slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``        1,200      244
                      in fab_clk, request handshake to core_clk
-``vdec_regs``        Command, layer and status registers in core_clk, start checks,    800
+``vdec_regs``        Command, layer and status registers in core_clk, start checks,    800        408
                      event toggles
-``vdec_load``        Header decode, address counters, weight word assembly, writes to  1,500
+``vdec_load``        Header decode, address counters, weight word assembly, writes to  1,500      1,775
                      all seven SRAMs
-``vdec_seq``         Pass, group, vertex and item counters, window register, pair      1,500
+``vdec_seq``         Pass, group, vertex and item counters, window register, pair      1,500      1,324
                      selection, weight buffer use, result credits
-``vdec_gather``      Bank mapping, conflict check and bubbles, 4x2 crossbar, null      1,500
-                     masking, operand copies
-``vdec_mac_column``  Eight 8x8 signed multipliers, column adder tree, INT32            5,000 each
+``vdec_gather``      Bank mapping, conflict check and bubbles, 4x2 crossbar, null      1,500      1,304
+                     masking, Booth recoding, operand copies
+``vdec_mac_column``  Eight 8x8 signed multipliers, column adder tree, INT32            5,000 each 2,909 each
                      accumulator (four instances)
-``vdec_requant``     Bias, scale, shift, rounding, saturation and ReLU, one channel    3,500
+``vdec_requant``     Bias, scale, shift, rounding, saturation and ReLU, one channel    3,500      4,541
                      per cycle, shared by the columns
-``vdec_unpool``      Eight lanes of two Q0.8 by INT8 multipliers, round half up,       4,500
+``vdec_unpool``      Eight lanes of two Q0.8 by INT8 multipliers, round half up,       4,500      6,782
                      saturation
-``vdec_result``      Beat packing, 16-beat output queue, credit return                 2,000
-``vdec_sync``        Two-flop synchronizer wrapper                                     small
-``vdec_reset_sync``  Reset synchronizer wrapper                                        small
-``vdec_clock_gate``  ICG wrapper                                                       small
-``vdec_sram_*``      Wrappers of the feature, index and weight macros                  macros
-Total                                                                                  about 36,500
-==================== ================================================================= ============
+``vdec_result``      Beat packing, 16-beat output queue, credit return                 2,000      3,394
+``vdec_sync``        Two-flop synchronizer wrapper                                     small      9
+``vdec_reset_sync``  Reset synchronizer wrapper                                        small      8
+``vdec_clock_gate``  ICG wrapper (nine instances)                                      small      26
+``vdec_sram_*``      Wrappers of the feature, index and weight macros                  macros     210
+Top level            Inverters behind the flip-flops' inverted outputs                            1,395
+Total                                                                                  36,500     33,070
+==================== ================================================================= ========== ==========
 
 Register copies are written in the RTL and kept by synthesis (section 5.3).
-Scan, hold buffers at the SRAM inputs (about 1,900, section 12.5), timing
-repair and the clock tree are expected to bring the placed count near 50,000.
+Scan, hold buffers at the SRAM inputs, timing repair and the clock tree bring
+the frozen design to 38,789 placed cells, so the planned size of about 50,000
+placed cells is corrected to about 39,000. The MAC columns came out smaller
+than estimated, and four columns are the most that are accepted.
 
 The number of MAC columns moves the size most. It is planned at 4 and
 accepted from 2 to 4, at 8 MACs per column per cycle. The first synthesis
@@ -527,10 +530,9 @@ shift     1           100 MHz     100 MHz     40% of the period on every port
 Full scan replaces every flip-flop with a scan flip-flop (SDFH) after the
 floorplan, except the first stage of each synchronizer, which stays a plain
 flip-flop on no chain. The chains are stitched by location after the first
-global placement. Chains 0 to 7 hold the ``core_clk`` flip-flops, about 500
-each (estimate), and their lengths lie within 10% of each other. Chain 8
-holds every ``fab_clk`` flip-flop, about 110 to 240 (estimate), and is
-shorter. No chain mixes the two clocks, so no lockup latch is needed.
+global placement. Chains 0 to 7 hold the ``core_clk`` flip-flops, about 700
+each in the frozen design, and their lengths lie within 10% of each other.
+Chain 8 holds every ``fab_clk`` flip-flop, 93 of them, and is shorter. No chain mixes the two clocks, so no lockup latch is needed.
 
 11.3 Clock gating
 -----------------
@@ -647,24 +649,26 @@ planned. Both figures rest on the typical-only SRAM views and are estimates.
 13.1 Outline
 ------------
 
-The outline is a rectangle 1.5 times as wide as it is high. It is set at RTL
+The outline is a rectangle 1.5 times as wide as it is high. It was set at RTL
 freeze so that the synthesized cell area, with scan flip-flops, and the macro
-area fill 56% of the core, and it does not grow afterwards. The provisional
-size is derived in the following table.
+area fill 56% of the core, and it does not grow afterwards. The frozen size is
+derived in the following table.
 
 =============================================== ===============
 Item                                            Area (um2)
 =============================================== ===============
-Feature banks, 4 x 16.72 x 42.0                 2,809
-Index table, 16.72 x 84.0                       1,404
-Weight buffers, 2 x 33.25 x 46.8                3,112
-Synthesized cells, 36,500 at about 0.19 um2     about 7,050
-Total                                           about 14,380
-Core at 56%                                     about 25,680
+Feature banks, 4 x 16.72 x 42.0                 2,809.0
+Index table, 16.72 x 84.0                       1,404.5
+Weight buffers, 2 x 33.25 x 46.8                3,112.2
+Synthesized cells, 33,070, scan flip-flops      5,164.9
+Total                                           12,490.5
+Core at 56%                                     22,304
 =============================================== ===============
 
-At a width of 1.5 times the height, 25,680 um2 gives about 196 x 131 um. The
-cell area is an estimate until the first synthesis.
+At a width of 1.5 times the height, and with an even number of 0.27 um rows
+so that the width is a whole number of 0.054 um sites, the core is
+183.06 x 122.04 um (452 rows of 3,390 sites, 22,341 um2, 55.9% filled). The
+die equals the core.
 
 13.2 Bands
 ----------
@@ -689,7 +693,7 @@ Feature   57.4       2 + 16.72 + 20 channel + 16.72 + 2        Two columns of tw
                                                                that holds the bank control and the crossbar. The
                                                                requantizer and the interpolator fill the rows
                                                                above and below the bank columns
-MAC       56.6       196.0 - 10.0 - 28.7 - 57.4 - 43.3         Four column strips, features entering from the
+MAC       43.7       183.06 - 10.0 - 28.7 - 57.4 - 43.3        Four column strips, features entering from the
                                                                west and weights from the east, and nothing else
 Weight    43.3       8 strip, 2 halo, 33.25, flush east        Both weight buffers, pins west. The weight select
                                                                and the weight register sit in the strip at
@@ -705,24 +709,24 @@ inside the die.
 13.3 Density
 ------------
 
-No band may exceed 65% cell density at global placement. The estimates in
-the following table use the same 0.19 um2 per synthesized cell as the
-outline. Hold buffers and the clock tree come after global placement and are
-left out.
+No band may exceed 65% cell density at global placement. The density of each
+band at the global placement of the frozen design (commit c569668) is listed
+in the following table. Hold buffers and the clock tree come after global
+placement and are left out.
 
-========= =========== ========= ========== ==============================================
-Band      Free (um2)  Cells     Density    Units
-========= =========== ========= ========== ==============================================
-Stream    1,310       2,400     35%        Port registers, result queue
-Index     1,980       5,000     48%        AHB slave, registers, load unit, sequencer
-Feature   3,880       9,500     47%        Gather, requantizer, interpolator
-MAC       7,410       20,000    51%        Four MAC columns
-Weight    2,220       500       4%         Weight select and weight register
-========= =========== ========= ========== ==============================================
+========= ============== =========== =========== ========
+Band      x (um)         Rows (um2)  Cells (um2) Density
+========= ============== =========== =========== ========
+Stream    0 to 10.0          1,219.5        60.8     5.0%
+Index     10.0 to 38.7       1,719.7       546.4    31.8%
+Feature   38.7 to 96.2       3,349.8     1,743.1    52.0%
+MAC       96.2 to 139.8      5,325.8     2,673.0    50.2%
+Weight    139.8 to 183.1     1,822.2       340.0    18.7%
+========= ============== =========== =========== ========
 
-The MAC band is the densest, and it holds the columns alone, so its figure
-moves with ``NUM_COLUMNS``. The density map of the first global placement
-confirms the bands or moves them.
+The placer spreads the interpolator and the requantizer into the MAC band and
+part of the MAC columns into the weight band, so the bands hold more mixed
+logic than section 13.2 plans, while every band stays under the limit.
 
 13.4 Macro placement
 --------------------
