@@ -18,7 +18,7 @@ EQUIV_DIR := $(BUILD)/equiv
 .PHONY: all synth bench floorplan place equiv early ci ci-checks FORCE
 .DELETE_ON_ERROR:
 
-all: synth
+all: views
 
 # --------------------------------------------------------------------------
 # Layout stages

@@ -15,15 +15,15 @@ flip-flops counted as SDFH) and 7,325.6 um2 of macros at 56% utilization:
 The cell density of each band after global placement is listed in the
 following table. Every band is under the 65% limit.
 
-========= ========== =========== ========
-Band      x (um)     Cells (um2) Density
-========= ========== =========== ========
-stream    0 to 10         72.2    6.1%
-index     10 to 38.7     572.7   35.5%
-feature   38.7 to 96.2  1527.0   48.7%
-mac       96.2 to 134.1 2128.6   47.4%
-weight    134.1 to 177.4 288.7   17.4%
-========= ========== =========== ========
+======= ============== =========== =======
+Band    x (um)         Cells (um2) Density
+======= ============== =========== =======
+stream  0 to 10        72.2        6.1%
+index   10 to 38.7     572.7       35.5%
+feature 38.7 to 96.2   1,527.0     48.7%
+mac     96.2 to 134.1  2,128.6     47.4%
+weight  134.1 to 177.4 288.7       17.4%
+======= ============== =========== =======
 
 After detailed placement, with ideal clocks, 5% OCV (10% on the SRAMs) and
 the specification's uncertainty, core_clk had +69.0 ps of worst setup slack

@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. runs.rst: table of the layout runs
+.. ===========================================================================
+
+==============
+vdec Run Table
+==============
+
+Each run that decided something is listed in the following table, with its
+record. Slacks are at SS for setup and FF for hold, in ps, from the flow's
+own timing unless the stage is the sign-off command's. Cells are placed
+standard cells without taps and fill. Area is the flow's design area of
+cells, taps and macros, or the synthesized area for run 01.
+
+=== ========================== ======== ========== ===== ===== ======== ======== ===== ========
+Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC      Cells Area
+                                                                                       (um2)
+=== ========================== ======== ========== ===== ===== ======== ======== ===== ========
+01  56ac679                    synth    +99 (est.) 0     n/a   n/a      n/a      26922 11,141
+02  56ac679                    place    +69.0      0     n/a   n/a      n/a      28199 11,915
+03  1bf5ef0 (e59c815 bench)    signoff  +49.2      0     +5.6  0        0        30273 12,132
+04  a597a7f, 9e93c38           route    +104.3     0     +5.4  0        0        40772 13,242
+04  e4ca603 (derate 0.9)       route    +72.3      0     +2.4  0        0        37355 13,026
+05  c569668                    signoff  +158.0     0     +5.7  0        0        38789 13,121
+=== ========================== ======== ========== ===== ===== ======== ======== ===== ========
+
+Records:
+
+- Run 01, first synthesis and the column count
+- Run 02, first placement
+- Run 03, first full pass and sign-off
+- Run 04, stage spread and fanout (three attempts, ten routed runs)
+- Run 05, full pass at RTL freeze
