@@ -92,23 +92,7 @@ estimate_parasitics -placement
 report_design_area
 report_cell_usage
 
-foreach corner $corners {
-    puts "\nCorner $corner"
-    report_clock_latency -scenes $corner -digits 1
-    report_clock_skew -scenes $corner -digits 1
-    report_clock_skew -hold -scenes $corner -digits 1
-}
-
-# Worst clock pin slew over both corners
-set worst_slew 0.0
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin  [get_full_name $pin]
-    }
-}
-puts [format "\nWorst clock pin slew: %.1f ps at %s" $worst_slew $worst_pin]
+report_clock_tree $corners
 
 puts "\nSetup, slow corner"
 report_worst_slack -max -digits 1

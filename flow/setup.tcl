@@ -102,3 +102,28 @@ if {[llength [[ord::get_db_block] getRows]] > 0} {
 # is about 35 ps longer and would come off every stage that a register
 # launches, not off the bank read. Clock gates come from the RTL alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* SDFH*_ASAP7_75t_R ICG* DHL* DLL*}
+
+# --------------------------------------------------------------------------
+# Clock tree report
+# --------------------------------------------------------------------------
+
+# Latency and skew per corner, and the worst clock-pin slew over them
+proc report_clock_tree {corners} {
+    foreach corner $corners {
+        puts "\nCorner $corner"
+        report_clock_latency -scenes $corner -digits 1
+        report_clock_skew -scenes $corner -digits 1
+        report_clock_skew -hold -scenes $corner -digits 1
+    }
+
+    set worst_slew 0.0
+    set worst_pin  none
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  [get_full_name $pin]
+        }
+    }
+    puts [format "\nWorst clock pin slew: %.1f ps at %s" $worst_slew $worst_pin]
+}
