@@ -25,25 +25,7 @@ fail() {
 rm -rf "$build_dir"
 mkdir -p "$build_dir"
 
-sources=()
-for file in "$rtl_dir"/*_pkg.sv; do
-  [ -e "$file" ] && sources+=("$file")
-done
-for file in "$rtl_dir"/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) sources+=("$file") ;;
-  esac
-done
-for file in tb/models/*.sv tb/*_pkg.sv; do
-  [ -e "$file" ] && sources+=("$file")
-done
-for file in tb/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) sources+=("$file") ;;
-  esac
-done
+mapfile -t sources < <(scripts/bench_sources.sh "$rtl_dir")
 
 library=()
 if grep -qs "ICGx1_ASAP7_75t_R" "$rtl_dir"/*.sv; then

@@ -11,26 +11,8 @@ period_ns=${PERIOD_NS:-1.0}
 threads=${BENCH_THREADS:-4}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Source list: packages first, then the other RTL, models and the bench
-sources=()
-for file in rtl/*_pkg.sv; do
-  [ -e "$file" ] && sources+=("$file")
-done
-for file in rtl/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) [ -e "$file" ] && sources+=("$file") ;;
-  esac
-done
-for file in tb/models/*.sv tb/*_pkg.sv; do
-  [ -e "$file" ] && sources+=("$file")
-done
-for file in tb/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) sources+=("$file") ;;
-  esac
-done
+# Source list
+mapfile -t sources < <(scripts/bench_sources.sh rtl)
 
 # The clock-gate cell comes from the kit's own Verilog
 library=()
