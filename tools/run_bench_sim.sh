@@ -12,25 +12,7 @@ kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p
 
 mkdir -p "$build_dir"
 files="$build_dir/files.f"
-: > "$files"
-for file in rtl/*_pkg.sv; do
-  [ -e "$file" ] && echo "$file" >> "$files"
-done
-for file in rtl/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) [ -e "$file" ] && echo "$file" >> "$files" ;;
-  esac
-done
-for file in tb/models/*.sv tb/*_pkg.sv; do
-  [ -e "$file" ] && echo "$file" >> "$files"
-done
-for file in tb/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) echo "$file" >> "$files" ;;
-  esac
-done
+scripts/bench_sources.sh rtl > "$files"
 if grep -qs "ICGx1_ASAP7_75t_R" rtl/*.sv && [ -e "$kit_cells" ]; then
   echo "-v $kit_cells" >> "$files"
 fi
