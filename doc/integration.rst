@@ -12,9 +12,9 @@ Triglyph-VDEC Integration Notes
 ``vdec`` is the mesh-convolution vertex decoder of the NPU, hardened in
 ASAP7 as one flat macro with seven SRAM macros. The NPU carries four
 instances, one for each decoded avatar stream, and all four use the same
-views. The outline is a rectangle 1.5 times as wide as it is high, fixed at
-RTL freeze, about 196 x 131 um until then (Triglyph-VDEC Design
-Specification, section 13.1). The ports and registers are specified in the
+views. The outline is a rectangle of 183.06 x 122.04 um, 1.5 times as wide
+as it is high, fixed at RTL freeze (Triglyph-VDEC Design Specification,
+section 13.1). The ports and registers are specified in the
 Triglyph-VDEC Interface Specification.
 
 2 Views
@@ -129,7 +129,6 @@ The following figures are estimates:
 
 * every timing figure that includes an SRAM, because the SRAM Liberty views
   are typical only and are derated by 10% for the slow and fast corners,
-* the cell count, the area and the outline until RTL freeze,
 * the hold buffering at the SRAM inputs,
 * the SRAM power of 2 mW each, and the IR drop computed from it.
 
