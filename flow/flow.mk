@@ -138,6 +138,12 @@ readme-picture: $(PNR_DIR)/final.def
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=doc/figures/vdec_layout.png PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl \
 	    > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
+	@mkdir -p $(PNR_DIR)/small
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(PNR_DIR)/small PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl \
+	    > $(PNR_DIR)/readme_placed.log 2>&1 || (tail -30 $(PNR_DIR)/readme_placed.log; exit 1)
+	cp $(PNR_DIR)/small/layout.png doc/figures/vdec_placed.png
+	cp $(PNR_DIR)/small/density.png doc/figures/vdec_density.png
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -13,9 +13,13 @@ foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 read_def $::env(PICTURE_DEF)
 
 set picture_dir $::env(PICTURE_DIR)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
 
 # Placed cells and macros, without the power grid
-save_image -resolution 0.1 \
+save_image -resolution $resolution \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $picture_dir/layout.png
@@ -24,7 +28,7 @@ save_image -resolution 0.1 \
 gui::set_heatmap Placement GridX 5
 gui::set_heatmap Placement GridY 5
 gui::set_heatmap Placement ShowLegend 1
-save_image -resolution 0.1 \
+save_image -resolution $resolution \
     -display_option {{Heat Maps/Placement Density} true} \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \

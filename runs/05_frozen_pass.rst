@@ -14,6 +14,72 @@ antenna rules in the kit, no rebuilt view, no hardened block, no planted
 fault). The run took 10.6 minutes, and the figures it wrote are committed in
 ``runs/signoff.csv``.
 
+The sign-off command's verdict lines and the project's own checks of this run
+are excerpted below from the log of ``make signoff``.
+
+::
+
+    PASS    fanout: worst register drives 21 loads, 0 of 5750 over 24
+    FAIL    stage_spread: 66 ps against 60 ps after routing
+    PASS    vt_share: SLVT 7.6% of 38789 cells against 35%
+    PASS    utilization: cells and macros fill 55.9% of the core (56.4% with taps) at floorplan, target 56%
+    PASS    latency: 6 edges from index read to accumulator over 768 vertices, limit 9
+    PASS    scan_shift: 9 chains of 5740 flip-flops shift from scan_in to scan_out in build/pnr/final.v
+    PASS    reset_xcheck: ld_ready, res_valid, ahb_hreadyout, ahb_hresp and irq known in all 300 samples after both resets
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  crossings    6 of 6 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  parasitics   3 of 3 items passed, 141 s
+    PASS  electrical   13 of 13 items passed, 142 s
+    PASS  macros       15 of 15 items passed, 145 s
+    PASS  slack        36 of 36 items passed, 147 s
+    PASS  corners      11 of 11 items passed, 150 s
+    PASS  coverage     3 of 3 items passed, 161 s
+    PASS  lvs          7 of 7 items passed, 210 s
+    PASS  bench        16 of 16 items passed, 294 s
+    PASS  rtl          6 of 6 items passed, 302 s
+    PASS  clocks       16 of 16 items passed, 356 s
+    PASS  constrained  19 of 19 items passed, 357 s
+    PASS  exceptions   3 of 3 items passed, 357 s
+    PASS  sdc          21 of 21 items passed, 358 s
+    PASS  gatesim      24 of 24 items passed, 420 s
+    PASS  power        4 of 4 items passed, 430 s
+    PASS  routing      6 of 6 items passed, 467 s
+    PASS  drc          3 of 3 items passed, 484 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    PASS  ir           2 of 2 items passed, 556 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routed layout, the placed layout and its cell density are shown below,
+drawn by ``make readme-picture`` from this run's DEF files.
+
+.. figure:: ../doc/figures/vdec_layout.png
+   :width: 500
+
+   Routed layout, power grid hidden.
+
+.. figure:: ../doc/figures/vdec_placed.png
+   :width: 500
+
+   Placed layout after detailed placement, before the clock tree.
+
+.. figure:: ../doc/figures/vdec_density.png
+   :width: 500
+
+   Cell density after detailed placement, in bins of 5 um.
+
 The layout figures are listed in the following table.
 
 ========================== ===============================================
