@@ -62,6 +62,14 @@ Booth, derate 0.5                 192.4  308.2    305.9 246.3 269.8    116
 Booth, no derate                  233.6  323.1    296.8 241.2 232.2     91
 =============================== ======= ====== ======== ===== ===== ====== ======== =====
 
+After RTL freeze one more change was tried in a build of its own, for the
+stage-spread miss: one 3:2 level moved from the tree into the products stage
+(12 rows handed over instead of 16). The tree gained 52 ps and products lost
+16 ps, but the bank address stage fell by 68 ps to 227.5 ps, because the
+clock of the sequencer register that launches its worst path arrived 39 ps
+after the SRAM's, and the routed spread came out at 75 ps. The change was not
+adopted, and the frozen RTL stands.
+
 The best spread is 66 ps, with the bank read stage still the fastest and the
 tree the slowest. The spread moves by 20 to 40 ps a stage between runs for
 small netlist changes, mostly in the address stage, whose paths end at the
