@@ -90,7 +90,7 @@ Synthesized cells          33,063 (5,750 registers)
 Placed cells               38,789 (5,690 um2), utilization 58.7%
 Global routing             no overflow, 12.5% of the tracks used
 Router markers             0
-DRC                        0 beyond the 40,786 stock markers, on 44 windows
+DRC                        0 beyond the 40,786 stock markers, 50 windows
 Wire length                237,508 um
 Clock latency, SS          305 ps (core_clk)
 Clock skew, port skew      17.2 ps, 9.3 ps
