@@ -168,8 +168,8 @@ module vdec #(
   logic [7:0]         index_wr_addr;
   logic [127:0]       index_wr_data;
   logic [1:0]         weight_wr_en;
-  logic [5:0]         weight_wr_addr;
-  logic [255:0]       weight_wr_data;
+  logic [1:0][5:0]    weight_wr_addr;
+  logic [1:0][255:0]  weight_wr_data;
 
   vdec_load u_load (
     .core_clk        (core_clk),
@@ -264,8 +264,8 @@ module vdec #(
     .rd_addr (weight_rd_addr),
     .rd_data (weight_rd_data[0]),
     .wr_en   (weight_wr_en[0]),
-    .wr_addr (weight_wr_addr),
-    .wr_data (weight_wr_data)
+    .wr_addr (weight_wr_addr[0]),
+    .wr_data (weight_wr_data[0])
   );
 
   vdec_sram_weight u_weight_buffer1 (
@@ -274,8 +274,8 @@ module vdec #(
     .rd_addr (weight_rd_addr),
     .rd_data (weight_rd_data[1]),
     .wr_en   (weight_wr_en[1]),
-    .wr_addr (weight_wr_addr),
-    .wr_data (weight_wr_data)
+    .wr_addr (weight_wr_addr[1]),
+    .wr_data (weight_wr_data[1])
   );
 
   // --------------------------------------------------------------------------

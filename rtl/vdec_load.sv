@@ -3,28 +3,28 @@
 // ==========================================================================
 
 module vdec_load (
-  input  logic             core_clk,
-  input  logic             core_rst,
-  input  logic             scan_en,
-  input  logic             ld_valid,
-  input  logic [127:0]     ld_data,
-  output logic             ld_ready,
-  input  logic             pass_active,
-  output logic             load_active,
-  output logic             load_block_busy,
-  output logic             err_load,
-  output logic             err_kind,
-  output logic [1:0]       wbuf_full,
-  input  logic [1:0]       wbuf_release,
-  output logic [3:0]       feat_wr_en,
-  output logic [3:0][7:0]  feat_wr_addr,
-  output logic [3:0][63:0] feat_wr_data,
-  output logic             index_wr_en,
-  output logic [7:0]       index_wr_addr,
-  output logic [127:0]     index_wr_data,
-  output logic [1:0]       weight_wr_en,
-  output logic [5:0]       weight_wr_addr,
-  output logic [255:0]     weight_wr_data
+  input  logic              core_clk,
+  input  logic              core_rst,
+  input  logic              scan_en,
+  input  logic              ld_valid,
+  input  logic [127:0]      ld_data,
+  output logic              ld_ready,
+  input  logic              pass_active,
+  output logic              load_active,
+  output logic              load_block_busy,
+  output logic              err_load,
+  output logic              err_kind,
+  output logic [1:0]        wbuf_full,
+  input  logic [1:0]        wbuf_release,
+  output logic [3:0]        feat_wr_en,
+  output logic [3:0][7:0]   feat_wr_addr,
+  output logic [3:0][63:0]  feat_wr_data,
+  output logic              index_wr_en,
+  output logic [7:0]        index_wr_addr,
+  output logic [127:0]      index_wr_data,
+  output logic [1:0]        weight_wr_en,
+  output logic [1:0][5:0]   weight_wr_addr,
+  output logic [1:0][255:0] weight_wr_data
 );
 
   // Block decode modes
@@ -378,60 +378,64 @@ module vdec_load (
   // Memory write registers
   // ------------------------------------------------------------------------
 
-  // The four banks share one address and one data register, each bit
-  // driving four macro pins.
-  logic [7:0]  feature_addr;
-  logic [63:0] feature_data;
-  logic        weight_last;
+  // Each memory has its own copy of the write registers, placed beside its
+  // pins, so that no register drives the pins of two macros.
+  logic [3:0][7:0]  feature_addr;
+  logic [3:0][63:0] feature_data;
+  logic             weight_last;
 
   always_ff @(posedge load_clk) begin
     if (core_rst) begin
       feature_enable <= 4'd0;
-      feature_addr <= 8'd0;
-      feature_data <= 64'd0;
+      feature_addr <= '0;
+      feature_data <= '0;
       index_enable <= 1'b0;
       index_wr_addr <= 8'd0;
       index_wr_data <= 128'd0;
       weight_enable <= 2'd0;
-      weight_wr_addr <= 6'd0;
+      weight_wr_addr <= '0;
       weight_last <= 1'b0;
     end else begin
       feature_enable <= feature_write ? 4'(1 << position[1:0]) : 4'd0;
-      feature_addr <= row_base + 8'(word);
-      for (int part = 0; part < 8; part++) begin
-        feature_data[8*part +: 8] <= half_copy[part] ? beat[64 + 8*part +: 8] : beat[8*part +: 8];
+      for (int bank = 0; bank < 4; bank++) begin
+        feature_addr[bank] <= row_base + 8'(word);
+        for (int part = 0; part < 8; part++) begin
+          feature_data[bank][8*part +: 8] <= half_copy[part] ? beat[64 + 8*part +: 8] : beat[8*part +: 8];
+        end
       end
       index_enable <= index_write;
       index_wr_addr <= position;
       index_wr_data <= beat;
       weight_enable <= weight_write ? (fill_select ? 2'b10 : 2'b01) : 2'b00;
-      weight_wr_addr <= position[5:0];
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        weight_wr_addr[buffer] <= position[5:0];
+      end
       weight_last <= weight_write & block_last;
     end
   end
 
   // Low half is taken in the low phase whether or not a beat is present,
   // the high half on every edge. Only the beats that end a phase matter.
+  // Both buffers share the data register, which drives their write data
+  // pins alone and no read path.
+  logic [255:0] weight_data;
+
   always_ff @(posedge load_clk) begin
     if (core_rst) begin
-      weight_wr_data <= 256'd0;
+      weight_data <= '0;
     end else begin
       for (int part = 0; part < 16; part++) begin
         if (weight_low_copy[part]) begin
-          weight_wr_data[8*part +: 8] <= beat[8*part +: 8];
+          weight_data[8*part +: 8] <= beat[8*part +: 8];
         end
       end
-      weight_wr_data[255:128] <= beat;
+      weight_data[255:128] <= beat;
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      feat_wr_addr[bank] = feature_addr;
-      feat_wr_data[bank] = feature_data;
-    end
-  end
-
+  assign weight_wr_data = {2{weight_data}};
+  assign feat_wr_addr = feature_addr;
+  assign feat_wr_data = feature_data;
   assign feat_wr_en = feature_enable;
   assign index_wr_en = index_enable;
   assign weight_wr_en = weight_enable;

@@ -138,21 +138,42 @@ module vdec_mac_column (
   end
 
   logic [7:0][3:0][15:0] lane_level;
+  logic [7:0][15:0]      lane_sum;
+  logic [7:0][15:1]      lane_carry;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       {lane_level[l][1], lane_level[l][0]} = compress16(product_row[l][1], product_row[l][2], product_row[l][3]);
       {lane_level[l][3], lane_level[l][2]} = compress16(lane_level[l][0], lane_level[l][1], product_row[l][0]);
 
-      product_sum_next[l]   = lane_level[l][2] ^ lane_level[l][3] ^ product_row[l][4];
-      product_carry_next[l] = (lane_level[l][2][14:0] & lane_level[l][3][14:0])
-                            | (lane_level[l][2][14:0] & product_row[l][4][14:0])
-                            | (lane_level[l][3][14:0] & product_row[l][4][14:0]);
+      lane_sum[l]   = lane_level[l][2] ^ lane_level[l][3] ^ product_row[l][4];
+      lane_carry[l] = (lane_level[l][2][14:0] & lane_level[l][3][14:0])
+                    | (lane_level[l][2][14:0] & product_row[l][4][14:0])
+                    | (lane_level[l][3][14:0] & product_row[l][4][14:0]);
     end
   end
 
-  logic [7:0][14:0] product_sum;
-  logic [7:0][15:2] product_carry;
+  // Lane pairs
+  // Each pair of lanes adds the sum and carry of its even lane and the sum
+  // of its odd lane in one more level, which takes that level out of the
+  // column tree. The three rows add up to less than 2^17, so the pair ends
+  // as an exact sum (bits 15 to 0) and carry (bits 15 to 1).
+  logic [3:0][15:0] pair_sum_next;
+  logic [3:0][15:0] pair_carry_next;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      {pair_carry_next[p], pair_sum_next[p]} = compress16({1'b0, lane_sum[2*p][14:0]},
+                                                          {lane_carry[2*p][15:2], 2'b00},
+                                                          {1'b0, lane_sum[2*p + 1][14:0]});
+    end
+  end
+
+  // Entry 2p of product_carry holds the carry of pair p, entry 2p + 1 the
+  // carry of odd lane 2p + 1. Bit 1 of an odd lane's carry is always zero,
+  // is never read, and leaves no register after synthesis.
+  logic [3:0][15:0] product_sum;
+  logic [7:0][15:1] product_carry;
 
   always_ff @(posedge column_clk) begin
     if (core_rst) begin
@@ -161,9 +182,10 @@ module vdec_mac_column (
       valid_product <= 1'b0;
       clear_product <= 1'b0;
     end else begin
-      for (int l = 0; l < 8; l++) begin
-        product_sum[l]   <= product_sum_next[l][14:0];
-        product_carry[l] <= product_carry_next[l][15:2];
+      for (int p = 0; p < 4; p++) begin
+        product_sum[p]         <= pair_sum_next[p];
+        product_carry[2*p]     <= pair_carry_next[p][15:1];
+        product_carry[2*p + 1] <= {lane_carry[2*p + 1][15:2], 1'b0};
       end
       valid_product <= valid_operand;
       clear_product <= clear_operand;
@@ -174,9 +196,9 @@ module vdec_mac_column (
   // Column tree
   // --------------------------------------------------------------------------
 
-  // Sixteen rows reduce to two in six levels of 3:2 compressors. The rows
+  // Twelve rows reduce to two in five levels of 3:2 compressors. The rows
   // sum to the eight products plus 2^18, which is taken back at the
-  // accumulator, and stay below 2^19. Carry bits 2 to 0 are always zero
+  // accumulator, and stay below 2^19. Carry bits 1 and 0 are always zero
   // and are not stored.
   function automatic logic [37:0] compress19(input logic [18:0] x, input logic [18:0] y, input logic [18:0] z);
     logic [18:0] sum;
@@ -186,53 +208,46 @@ module vdec_mac_column (
     return {carry, sum};
   endfunction
 
-  logic [15:0][18:0] tree_row;
-  logic [10:0][18:0] tree_level1;
-  logic [7:0][18:0]  tree_level2;
-  logic [5:0][18:0]  tree_level3;
-  logic [3:0][18:0]  tree_level4;
-  logic [2:0][18:0]  tree_level5;
+  logic [11:0][18:0] tree_row;
+  logic [7:0][18:0]  tree_level1;
+  logic [5:0][18:0]  tree_level2;
+  logic [3:0][18:0]  tree_level3;
+  logic [2:0][18:0]  tree_level4;
   logic [18:0]       tree_sum_next;
-  logic [18:3]       tree_carry_next;
+  logic [18:2]       tree_carry_next;
 
   always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      tree_row[2*l]     = {4'b0000, product_sum[l]};
-      tree_row[2*l + 1] = {3'b000, product_carry[l], 2'b00};
+    for (int p = 0; p < 4; p++) begin
+      tree_row[3*p]     = {3'b000, product_sum[p]};
+      tree_row[3*p + 1] = {3'b000, product_carry[2*p], 1'b0};
+      tree_row[3*p + 2] = {3'b000, product_carry[2*p + 1][15:2], 2'b00};
     end
 
-    for (int g = 0; g < 5; g++) begin
+    for (int g = 0; g < 4; g++) begin
       {tree_level1[2*g + 1], tree_level1[2*g]} = compress19(tree_row[3*g], tree_row[3*g + 1], tree_row[3*g + 2]);
     end
-    tree_level1[10] = tree_row[15];
 
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < 2; g++) begin
       {tree_level2[2*g + 1], tree_level2[2*g]} = compress19(tree_level1[3*g], tree_level1[3*g + 1], tree_level1[3*g + 2]);
     end
-    tree_level2[6] = tree_level1[9];
-    tree_level2[7] = tree_level1[10];
+    tree_level2[4] = tree_level1[6];
+    tree_level2[5] = tree_level1[7];
 
     for (int g = 0; g < 2; g++) begin
       {tree_level3[2*g + 1], tree_level3[2*g]} = compress19(tree_level2[3*g], tree_level2[3*g + 1], tree_level2[3*g + 2]);
     end
-    tree_level3[4] = tree_level2[6];
-    tree_level3[5] = tree_level2[7];
 
-    for (int g = 0; g < 2; g++) begin
-      {tree_level4[2*g + 1], tree_level4[2*g]} = compress19(tree_level3[3*g], tree_level3[3*g + 1], tree_level3[3*g + 2]);
-    end
+    {tree_level4[1], tree_level4[0]} = compress19(tree_level3[0], tree_level3[1], tree_level3[2]);
+    tree_level4[2] = tree_level3[3];
 
-    {tree_level5[1], tree_level5[0]} = compress19(tree_level4[0], tree_level4[1], tree_level4[2]);
-    tree_level5[2] = tree_level4[3];
-
-    tree_sum_next   = tree_level5[0] ^ tree_level5[1] ^ tree_level5[2];
-    tree_carry_next = (tree_level5[0][17:2] & tree_level5[1][17:2])
-                    | (tree_level5[0][17:2] & tree_level5[2][17:2])
-                    | (tree_level5[1][17:2] & tree_level5[2][17:2]);
+    tree_sum_next   = tree_level4[0] ^ tree_level4[1] ^ tree_level4[2];
+    tree_carry_next = (tree_level4[0][17:1] & tree_level4[1][17:1])
+                    | (tree_level4[0][17:1] & tree_level4[2][17:1])
+                    | (tree_level4[1][17:1] & tree_level4[2][17:1]);
   end
 
   logic [18:0] tree_sum;
-  logic [18:3] tree_carry;
+  logic [18:2] tree_carry;
 
   always_ff @(posedge column_clk) begin
     if (core_rst) begin
@@ -258,7 +273,7 @@ module vdec_mac_column (
   logic [31:0] acc_base;
   logic [31:0] acc_next;
 
-  assign carry_word = {{14{~tree_carry[18]}}, tree_carry[17:3], 3'b000};
+  assign carry_word = {{14{~tree_carry[18]}}, tree_carry[17:2], 2'b00};
   assign acc_base   = {acc_sum[31:16] & {16{~clear_tree[1]}}, acc_sum[15:0] & {16{~clear_tree[0]}}};
   assign acc_next   = acc_base + {13'd0, tree_sum} + carry_word;
 

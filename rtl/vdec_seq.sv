@@ -169,6 +169,17 @@ module vdec_seq #(
   logic                 entry_b_valid;
   logic [7:0]           entry_a_weight;
 
+  // The pair index passes entry 8 only after the last pair of a window has
+  // issued. Entries 9 to 15 read as null, so that no read of the window is
+  // ever unknown.
+  logic [15:0]          window_entry_valid;
+  logic [15:0][1:0]     window_entry_bank;
+  logic [15:0][7:0]     window_entry_base;
+
+  assign window_entry_valid = {7'd0, entry_valid};
+  assign window_entry_bank  = {{7{2'd0}}, entry_bank};
+  assign window_entry_base  = {{7{8'd0}}, entry_base};
+
   // Pair p takes entries 2p and 2p + 1. An odd last neighbor takes both
   // ports, and unpooling uses pair 0 for entries 0 and 1, pair 1 for entry 2.
   assign single         = !layer_unpool && ({pair_index, 1'b1} == layer_neighbors);
@@ -176,8 +187,8 @@ module vdec_seq #(
                                        : (!single && !pair_index[2] && pair_conflict[pair_index[1:0]]);
   assign entry_a_index  = {pair_index, 1'b0};
   assign entry_b_index  = single ? entry_a_index : {pair_index, 1'b1};
-  assign entry_a_valid  = entry_valid[entry_a_index];
-  assign entry_b_valid  = entry_valid[entry_b_index];
+  assign entry_a_valid  = window_entry_valid[entry_a_index];
+  assign entry_b_valid  = window_entry_valid[entry_b_index];
   assign entry_a_weight = pair_index[0] ? entry_weight[2] : entry_weight[0];
 
   // A vertex never stalls once its window is in.
@@ -192,10 +203,10 @@ module vdec_seq #(
     port_a_valid  = slot_issue && entry_a_valid && !(conflict && split_phase);
     port_b_valid  = slot_issue && entry_b_valid && !(conflict && !split_phase)
                     && !(layer_unpool && pair_index[0]);
-    port_a_bank   = entry_bank[entry_a_index];
-    port_a_base   = entry_base[entry_a_index];
-    port_b_bank   = entry_bank[entry_b_index];
-    port_b_base   = entry_base[entry_b_index];
+    port_a_bank   = window_entry_bank[entry_a_index];
+    port_a_base   = window_entry_base[entry_a_index];
+    port_b_bank   = window_entry_bank[entry_b_index];
+    port_b_base   = window_entry_base[entry_b_index];
     if (layer_unpool) begin
       slot_chunk  = quad_count[2:0];
       port_a_quad = 1'b0;
