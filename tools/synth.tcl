@@ -37,14 +37,11 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 # without that twin is barred, and the flip-flops come from LVT alone. The
 # fractional-drive cells follow the platform's own list, which the layout
 # flow also keeps out of repair. Clock gates are only those in the RTL.
-# The full-adder cell is barred because its sum output, behind its own carry,
-# came out near 120 ps a level after routing, far over the estimate, and the
-# column tree stage fell 200 ps behind the bank read.
 set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN*
     DHL* DLL* SDF* ICG*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-    *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*
+    *x1p*_ASAP7* *xp*_ASAP7*
 }
 
 # --------------------------------------------------------------------------

@@ -7,9 +7,12 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
-SYNTH_THREADS ?= 8
+SYNTH_THREADS ?= 4
 
-export SYNTH PNR SIM EQUIV
+# Options of the layout tool beyond OpenROAD's, sourced by every stage
+PNR_SETTINGS := tools/pnr_settings.tcl
+
+export SYNTH PNR SIM EQUIV PNR_SETTINGS
 
 # --------------------------------------------------------------------------
 # Synthesis

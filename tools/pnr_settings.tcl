@@ -1,0 +1,8 @@
+# ==========================================================================
+# pnr_settings.tcl: layout tool options outside OpenROAD's own
+# ==========================================================================
+
+# Setup repair with a margin goes by the worst end and stops there. The
+# stages of the convolution pipeline are each within reach of the margin,
+# so repair closes every end that can reach it.
+set_opt_config -close_reachable 1
