@@ -60,6 +60,7 @@ report_design_area
 report_cell_usage
 
 report_clock_tree $corners
+report_sram_hold_buffers
 
 # Worst and total negative slack per corner and check, in ps
 puts [format "\n%-8s %-6s %10s %12s" corner check wns tns]

@@ -124,6 +124,96 @@ foreach inst [concat $index_table $feature_banks $weight_buffers] {
 }
 
 # --------------------------------------------------------------------------
+# SRAM pin aprons
+# --------------------------------------------------------------------------
+
+# The registers that launch into one SRAM alone (its write address, enable
+# and data copies) are held to a strip beside its pins, so that their wires
+# and hold buffers are the same in every run. A register that also feeds
+# other logic than the SRAM (its own enable loop aside) stays free.
+proc sram_launch_registers {sram} {
+    set macro_master [get_property $sram ref_name]
+    set registers {}
+    set pins [get_pins -of_objects $sram -filter "direction == input"]
+    foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
+        if {![get_property $cell is_sequential] || [get_property $cell ref_name] eq $macro_master} {
+            continue
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set ends {}
+        foreach end [get_fanout -from $outputs -endpoints_only -only_cells] {
+            if {[get_full_name $end] ne [get_full_name $cell]} {
+                lappend ends [get_full_name $end]
+            }
+        }
+        if {$ends eq [list [get_full_name $sram]]} {
+            lappend registers $cell
+        }
+    }
+    return $registers
+}
+
+# Side of the macro that holds its signal pins, from their mean position
+proc pin_side {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+                incr count
+            }
+        }
+    }
+    set master [$inst getMaster]
+    set middle [expr {[$master getWidth] / 2.0}]
+    set west [expr {$sum / $count < $middle}]
+    if {[$inst getOrient] in {MY R180}} {
+        set west [expr {!$west}]
+    }
+    return [expr {$west ? "west" : "east"}]
+}
+
+set apron_faults 0
+foreach inst [concat $index_table $feature_banks $weight_buffers] {
+    set name  [$inst getName]
+    set box   [$inst getBBox]
+    set side  [pin_side $inst]
+    if {$side eq "west"} {
+        set x_high [expr {double([$box xMin]) / $dbu - $halo}]
+        set x_low  [expr {$x_high - $pin_apron}]
+    } else {
+        set x_low  [expr {double([$box xMax]) / $dbu + $halo}]
+        set x_high [expr {$x_low + $pin_apron}]
+    }
+    set y_low  [expr {double([$box yMin]) / $dbu}]
+    set y_high [expr {double([$box yMax]) / $dbu}]
+
+    set registers [sram_launch_registers [get_cells $name]]
+    if {[llength $registers] == 0} {
+        puts "Apron $name: no register launches into this macro alone"
+        incr apron_faults
+        continue
+    }
+    set region [odb::dbRegion_create $block "apron_[string map {. _} $name]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+        [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+    set group [odb::dbGroup_create $region "apron_[string map {. _} $name]"]
+    foreach cell $registers {
+        $group addInst [$block findInst [get_full_name $cell]]
+    }
+    puts [format "Apron %-24s %-4s x %7.2f to %7.2f, y %7.2f to %7.2f, %d registers" \
+              $name $side $x_low $x_high $y_low $y_high [llength $registers]]
+}
+if {$apron_faults > 0} {
+    error "floorplan: $apron_faults SRAMs without launch registers"
+}
+
+# --------------------------------------------------------------------------
 # Rows and taps
 # --------------------------------------------------------------------------
 

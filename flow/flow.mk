@@ -3,7 +3,7 @@
 # ==========================================================================
 
 PNR_DIR     := $(BUILD)/pnr
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
 OPENROAD    ?= openroad
 
 # Every stage reads the platform, the constraints and the band geometry.
@@ -195,3 +195,28 @@ $(VIEWS_DIR)/vdec_%.lib: $(FINAL_STAGE).odb $(PNR_DIR)/final_%.spef $(VIEW_SDC) 
 
 $(VIEWS_DIR)/vdec_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/mode_constraints.tcl,SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
+
+# --------------------------------------------------------------------------
+# View checks
+# --------------------------------------------------------------------------
+
+PORT_SLACK := $(PNR_DIR)/port_slack_slow.rpt
+FAULT_DIR  := $(BUILD)/view_faults
+
+.PHONY: check-views check-views-faults
+
+# Setup slack at each port of the routed layout, under the hand-off
+# constraints of the functional mode
+$(PORT_SLACK): $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/vdec_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
+	@echo "port slack $(notdir $@)"
+	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/vdec_func.sdc \
+	    REPORT_FILE=$@ THREADS=$(PNR_THREADS) $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_port_slack.tcl \
+	    > $(PNR_DIR)/port_slack.log 2>&1 || (tail -30 $(PNR_DIR)/port_slack.log; rm -f $@; exit 1)
+
+check-views: $(VIEW_FILES) $(PORT_SLACK)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PORT_SLACK)
+
+# The check run on a LEF without one pin and on a Liberty view without one
+# arc. The target passes only when the check fails on both.
+check-views-faults: $(VIEW_FILES) $(PORT_SLACK)
+	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PORT_SLACK) $(FAULT_DIR)

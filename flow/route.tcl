@@ -35,8 +35,15 @@ set setup_margin 300
 set hold_margin 5
 global_route -start_incremental
 repair_design
+
+# Setup in functional mode, hold with scan_en free, as in the tree stage
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+set wrapper_nets [sram_wrapper_nets]
+set_dont_touch $wrapper_nets
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $wrapper_nets
 global_connect
 detailed_placement
 check_placement -verbose

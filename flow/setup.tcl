@@ -62,6 +62,12 @@ if {[file extension $stage_in] eq ".v"} {
     read_db $stage_in
 }
 
+# Options of the layout tool that OpenROAD lacks come from the tool's own
+# settings file, where the make include names one.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
+
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
@@ -126,4 +132,58 @@ proc report_clock_tree {corners} {
         }
     }
     puts [format "\nWorst clock pin slew: %.1f ps at %s" $worst_slew $worst_pin]
+}
+
+# --------------------------------------------------------------------------
+# SRAM wrapper nets
+# --------------------------------------------------------------------------
+
+# Nets that the gates of an SRAM wrapper drive, such as its choice of read
+# or write address. Hold repair leaves them alone, so that the delay for
+# the short write branch lands on that branch, ahead of the wrapper, and not
+# on the long read path that shares the macro pin.
+proc sram_wrapper_nets {} {
+    set nets {}
+    foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+        set wrapper [file rootname [get_full_name $sram]]
+        foreach cell [get_cells -quiet "$wrapper.*"] {
+            if {[get_property $cell is_sequential] || [string match fakeram* [get_property $cell ref_name]]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend nets {*}[get_nets -quiet -of_objects $pin]
+            }
+        }
+    }
+    return $nets
+}
+
+# --------------------------------------------------------------------------
+# Hold buffers into SRAMs
+# --------------------------------------------------------------------------
+
+# Hold buffers whose paths end only at SRAM pins, per SRAM
+proc report_sram_hold_buffers {} {
+    set counts {}
+    foreach cell [get_cells hold*] {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set srams {}
+        foreach end [get_fanout -from $outputs -endpoints_only -only_cells] {
+            if {![string match fakeram* [get_property $end ref_name]]} {
+                set srams {}
+                break
+            }
+            lappend srams [get_full_name $end]
+        }
+        foreach sram [lsort -unique $srams] {
+            dict incr counts $sram
+        }
+    }
+    puts "\nHold buffers ending only at SRAM pins"
+    set total 0
+    foreach sram [lsort [dict keys $counts]] {
+        puts [format "%-24s %6d" $sram [dict get $counts $sram]]
+        incr total [dict get $counts $sram]
+    }
+    puts [format "%-24s %6d" total $total]
 }

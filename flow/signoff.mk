@@ -30,7 +30,7 @@ endef
 # Every check runs, whatever the one before gave. Each miss of an own check
 # is written to signoff/pending with its figure, and the target fails on
 # any miss and on any verdict of the sign-off command but SIGNOFF PASS.
-signoff: final gds
+signoff: final gds views
 	@rm -rf $(OWN_DIR)
 	@mkdir -p $(OWN_DIR)
 	@touch $(OWN_MISSES)
@@ -43,6 +43,7 @@ signoff: final gds
 	$(call simulation_check,latency,scripts/check_latency.sh,LATENCY_BUILD_DIR=$(OWN_DIR)/latency)
 	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)
 	$(call simulation_check,reset_xcheck,tools/reset_xcheck.sh,XCHECK_BUILD_DIR=$(OWN_DIR)/reset_xcheck)
+	@scripts/record_check.sh views $(OWN_DIR)/views.log $(MAKE) --no-print-directory check-views || echo views >> $(OWN_MISSES)
 
 # Figures that are reported only
 	@CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/check_fanout.tcl \

@@ -1,0 +1,927 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_views.py: hand-off views checked against each other
+# ==========================================================================
+
+import argparse
+import bisect
+import os
+import re
+import struct
+import sys
+
+# Model against routed port slack (ps), and the frozen outline (um)
+TOLERANCE = 10.0
+DIE       = (183.06, 122.04)
+
+# Period and setup uncertainty per clock, in ps
+CLOCKS = {
+    "core_clk": {"period": 1000.0, "uncertainty": 30.0},
+    "fab_clk":  {"period": 2000.0, "uncertainty": 60.0},
+}
+
+# Port budgets: pattern, clock, input delay, output delay (ps)
+BUDGETS = [
+    (r"ld_valid|ld_data\[\d+\]|res_ready",                 "core_clk", 500.0, None),
+    (r"ld_ready|res_valid|res_data\[\d+\]",                "core_clk", None,  450.0),
+    (r"ahb_h(sel|addr|trans|write|size|wdata|ready)\b.*",  "fab_clk",  800.0, None),
+    (r"ahb_h(readyout|resp|rdata)\b.*",                    "fab_clk",  None,  800.0),
+    (r"irq",                                               "fab_clk",  None,  400.0),
+    (r"scan_en|scan_in\[[0-7]\]",                          "core_clk", 400.0, None),
+    (r"scan_out\[[0-7]\]",                                 "core_clk", None,  400.0),
+    (r"scan_in\[8\]",                                      "fab_clk",  800.0, None),
+    (r"scan_out\[8\]",                                     "fab_clk",  None,  800.0),
+]
+
+# Edges, layers and pin counts of the pin plan
+EDGES = [
+    (r"ld_.*|res_.*|core_clk|core_rst_n",  "west",  {"M4", "M6"}, 198),
+    (r"ahb_.*|irq|fab_clk|fab_rst_n",      "north", {"M5", "M7"}, 89),
+    (r"scan_.*",                           "south", {"M5", "M7"}, 19),
+]
+
+RESETS       = {"core_rst_n": "core_clk", "fab_rst_n": "fab_clk"}
+BLOCKED      = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYER = "M9"
+STRAP_LAYER  = "M8"
+OUTPUT_LOAD  = 4.0
+
+
+class ViewError(Exception):
+    pass
+
+
+# --------------------------------------------------------------------------
+# Verdicts
+# --------------------------------------------------------------------------
+
+failures = 0
+
+
+def verdict(passed, key, text):
+    global failures
+    if not passed:
+        failures += 1
+    print(f"{'PASS' if passed else 'FAIL'}    {key}: {text}")
+
+
+def listed(names, limit=8):
+    names = sorted(names, key=natural)
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return ", ".join(names[:limit]) + more
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"no such file: {path}")
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        return handle.read()
+
+
+# --------------------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------------------
+
+def parse_lef(path, macro_name):
+    tokens = re.sub(r"#[^\n]*", " ", read_text(path)).split()
+    macro = None
+    position = 0
+    while position < len(tokens):
+        if tokens[position] == "MACRO" and tokens[position + 1] == macro_name:
+            macro = {"size": None, "pins": {}, "obs": {}, "class": None}
+            position += 2
+            break
+        position += 1
+    if macro is None:
+        raise ViewError(f"{path}: no MACRO {macro_name}")
+
+    def statement():
+        nonlocal position
+        end = tokens.index(";", position)
+        words = tokens[position:end]
+        position = end + 1
+        return words
+
+    def shapes(stop):
+        nonlocal position
+        found = []
+        layer = None
+        while tokens[position] != stop:
+            word = tokens[position]
+            if word == "LAYER":
+                layer = statement()[1]
+            elif word == "RECT":
+                values = statement()[1:]
+                if values and values[0] == "MASK":
+                    values = values[2:]
+                if len(values) != 4 or layer is None:
+                    raise ViewError(f"{path}: bad RECT near token {position}")
+                found.append((layer, tuple(float(value) for value in values)))
+            elif word in ("POLYGON", "VIA"):
+                raise ViewError(f"{path}: {word} shapes are not read")
+            else:
+                statement()
+        position += 1
+        return found
+
+    while True:
+        word = tokens[position]
+        if word == "END" and tokens[position + 1] == macro_name:
+            break
+        if word == "SIZE":
+            words = statement()
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif word == "CLASS":
+            macro["class"] = " ".join(statement()[1:])
+        elif word == "PIN":
+            name = tokens[position + 1]
+            position += 2
+            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+            while not (tokens[position] == "END" and tokens[position + 1] == name):
+                if tokens[position] == "PORT":
+                    position += 1
+                    pin["shapes"].extend(shapes("END"))
+                elif tokens[position] == "DIRECTION":
+                    pin["direction"] = statement()[1].lower()
+                elif tokens[position] == "USE":
+                    pin["use"] = statement()[1]
+                else:
+                    statement()
+            position += 2
+            macro["pins"][name] = pin
+        elif word == "OBS":
+            position += 1
+            for layer, rect in shapes("END"):
+                macro["obs"].setdefault(layer, []).append(rect)
+        else:
+            statement()
+    return macro
+
+
+# --------------------------------------------------------------------------
+# DEF pins
+# --------------------------------------------------------------------------
+
+ORIENTATIONS = {
+    "N":  lambda x, y: (x, y),    "S":  lambda x, y: (-x, -y),
+    "W":  lambda x, y: (-y, x),   "E":  lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),   "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),    "FE": lambda x, y: (-y, -x),
+}
+
+
+def parse_def_pins(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"no such file: {path}")
+    units = None
+    die = None
+    section = []
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers
+            elif line.startswith("PINS"):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                section.append(line)
+    if units is None or die is None or not section:
+        raise ViewError(f"{path}: no UNITS, DIEAREA or PINS section")
+
+    pins = {}
+    for text in " ".join(section).split(";"):
+        words = text.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ViewError(f"{path}: unparsable pin entry: {' '.join(words[:6])}")
+        name = words[1]
+        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        layers = []
+        position = 2
+        while position < len(words):
+            word = words[position]
+            if word == "DIRECTION":
+                pin["direction"] = words[position + 1].lower()
+            elif word == "USE":
+                pin["use"] = words[position + 1]
+            elif word == "PORT":
+                layers.append(None)
+            elif word == "LAYER":
+                numbers = [float(value) for value in words[position + 2:position + 10] if value not in ("(", ")")]
+                if not layers or layers[-1] is not None:
+                    layers.append(None)
+                layers[-1] = (words[position + 1], numbers[:4])
+            elif word in ("FIXED", "PLACED", "COVER"):
+                x, y, orientation = float(words[position + 2]), float(words[position + 3]), words[position + 5]
+                layer, (x1, y1, x2, y2) = layers[-1]
+                corners = [ORIENTATIONS[orientation](px, py) for px, py in ((x1, y1), (x2, y2))]
+                xs = [x + cx for cx, _ in corners]
+                ys = [y + cy for _, cy in corners]
+                pin["shapes"].append((layer, (min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units)))
+            position += 1
+        pins[name] = pin
+    size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    return size, pins
+
+
+# --------------------------------------------------------------------------
+# Verilog ports
+# --------------------------------------------------------------------------
+
+def parse_verilog_ports(path, module):
+    text = read_text(path)
+    start = re.search(r"\bmodule\s+" + re.escape(module) + r"\s*\(([^;]*)\)\s*;", text)
+    if not start:
+        raise ViewError(f"{path}: no module {module}")
+    header = [name.strip() for name in start.group(1).split(",") if name.strip()]
+    body = text[start.end():text.index("endmodule", start.end())]
+    ports = {}
+    ranges = {}
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);",
+                             body, re.M):
+        direction, bus, high, low, names = match.groups()
+        for name in (word.strip() for word in names.split(",")):
+            if bus:
+                ranges[name] = (int(high), int(low))
+                step = 1 if int(low) >= int(high) else -1
+                for bit in range(int(high), int(low) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    declared = {re.sub(r"\[\d+\]$", "", name) for name in ports}
+    if declared != set(header):
+        raise ViewError(f"{path}: header and declarations differ: {listed(declared ^ set(header))}")
+    return ports, ranges
+
+
+# --------------------------------------------------------------------------
+# Liberty
+# --------------------------------------------------------------------------
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse_liberty(path):
+    text = read_text(path)
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise ViewError(f"{path}: unreadable text at offset {position}")
+        token = match.group(0)
+        position = match.end()
+        if token.isspace() or token.startswith("/*") or token == "\\\n":
+            continue
+        tokens.append(token)
+
+    index = 0
+
+    def expect(token):
+        nonlocal index
+        if index >= len(tokens) or tokens[index] != token:
+            found = tokens[index] if index < len(tokens) else "end of file"
+            raise ViewError(f"{path}: expected '{token}', found '{found}' (token {index})")
+        index += 1
+
+    def arguments():
+        nonlocal index
+        expect("(")
+        values = []
+        while tokens[index] != ")":
+            if tokens[index] != ",":
+                values.append(tokens[index].strip('"'))
+            index += 1
+        index += 1
+        return values
+
+    def group_body(group):
+        nonlocal index
+        expect("{")
+        while tokens[index] != "}":
+            name = tokens[index]
+            index += 1
+            if tokens[index] == ":":
+                index += 1
+                words = []
+                while tokens[index] != ";":
+                    if tokens[index] in ("{", "}"):
+                        raise ViewError(f"{path}: attribute {name} has no ';' (token {index})")
+                    words.append(tokens[index].strip('"'))
+                    index += 1
+                index += 1
+                group.attributes[name] = " ".join(words)
+            elif tokens[index] == "(":
+                args = arguments()
+                if tokens[index] == "{":
+                    child = Group(name, args)
+                    group_body(child)
+                    group.groups.append(child)
+                else:
+                    expect(";")
+                    group.complex[name] = args
+            else:
+                raise ViewError(f"{path}: unexpected '{tokens[index]}' after {name} (token {index})")
+        index += 1
+
+    try:
+        name = tokens[0]
+        index = 1
+        library = Group(name, arguments())
+        group_body(library)
+    except IndexError:
+        raise ViewError(f"{path}: ends inside a group")
+    if library.kind != "library":
+        raise ViewError(f"{path}: no library group")
+    return library
+
+
+def liberty_cell(library, name, path):
+    cells = [cell for cell in library.find("cell") if cell.args == [name]]
+    if len(cells) != 1:
+        raise ViewError(f"{path}: no single cell {name}")
+    return cells[0]
+
+
+def liberty_pins(cell, path):
+    pins = {}
+    ranges = {}
+    for pin in cell.find("pin"):
+        pins[pin.args[0]] = pin
+    for bus in cell.find("bus"):
+        name = bus.args[0]
+        ranges[name] = None
+        for pin in bus.find("pin"):
+            if not re.fullmatch(re.escape(name) + r"\[\d+\]", pin.args[0]):
+                raise ViewError(f"{path}: bus {name} holds pin {pin.args[0]}")
+            pin.attributes.setdefault("direction", bus.attributes.get("direction"))
+            pins[pin.args[0]] = pin
+        ranges[name] = bus.attributes.get("bus_type")
+    return pins, ranges
+
+
+def bus_ranges(library, type_names):
+    ranges = {}
+    types = {group.args[0]: group for group in library.find("type")}
+    for bus, type_name in type_names.items():
+        group = types.get(type_name)
+        if group is None:
+            ranges[bus] = None
+            continue
+        ranges[bus] = (int(group.attributes["bit_from"]), int(group.attributes["bit_to"]))
+    return ranges
+
+
+class Table:
+    def __init__(self, group, templates, path):
+        self.variables = []
+        self.indexes = []
+        template = templates.get(group.args[0]) if group.args else None
+        for number in (1, 2):
+            variable = template.attributes.get(f"variable_{number}") if template else None
+            index = group.complex.get(f"index_{number}") or (template.complex.get(f"index_{number}") if template else None)
+            if variable and index:
+                self.variables.append(variable)
+                self.indexes.append([float(value) for value in index[0].split(",")])
+        rows = group.complex.get("values")
+        if not rows:
+            raise ViewError(f"{path}: table {group.kind} has no values")
+        self.values = [[float(value) for value in row.split(",")] for row in rows]
+        if len(self.indexes) == 1 and len(self.values) == 1:
+            self.values = [[value] for value in self.values[0]]
+
+    def lookup(self, **points):
+        def locate(axis, point):
+            if len(axis) == 1:
+                return 0, 0, 0.0
+            upper = min(max(bisect.bisect_left(axis, point), 1), len(axis) - 1)
+            lower = upper - 1
+            return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+        if not self.indexes:
+            return self.values[0][0]
+        spots = [locate(axis, points[variable]) for axis, variable in zip(self.indexes, self.variables)]
+        if len(spots) == 1:
+            lower, upper, share = spots[0]
+            return self.values[lower][0] + share * (self.values[upper][0] - self.values[lower][0])
+        (row_low, row_high, row_share), (col_low, col_high, col_share) = spots
+        low = self.values[row_low][col_low] + col_share * (self.values[row_low][col_high] - self.values[row_low][col_low])
+        high = self.values[row_high][col_low] + col_share * (self.values[row_high][col_high] - self.values[row_high][col_low])
+        return low + row_share * (high - low)
+
+
+def arcs_of(pin):
+    arcs = []
+    for timing in pin.find("timing"):
+        arcs.append({
+            "clock": timing.attributes.get("related_pin"),
+            "type": timing.attributes.get("timing_type", "combinational"),
+            "early": "sdf_cond" in timing.attributes,
+            "group": timing,
+        })
+    return arcs
+
+
+def worst_arc(arc, kinds, templates, path, **points):
+    tables = [Table(table, templates, path) for table in arc["group"].groups if table.kind in kinds]
+    if not tables:
+        raise ViewError(f"{path}: {arc['type']} arc has no {' or '.join(kinds)} table")
+    return max(table.lookup(**points) for table in tables)
+
+
+# --------------------------------------------------------------------------
+# Hand-off constraints and port slack
+# --------------------------------------------------------------------------
+
+def parse_sdc(path):
+    delays = {}
+    clocks = {}
+    load = None
+    derate = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if line.startswith("create_clock"):
+            match = re.search(r"-name (\S+) -period ([\d.]+)", line)
+            clocks.setdefault(match.group(1), {})["period"] = float(match.group(2))
+        elif line.startswith("set_clock_uncertainty -setup"):
+            words = line.split()
+            clocks.setdefault(words[3], {})["uncertainty"] = float(words[2])
+        elif line.startswith(("set_input_delay", "set_output_delay")) and " -max " in line:
+            match = re.match(r"set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\S+)\}\] .*"
+                             r"\[get_ports \{(\S+)\}\]$", line)
+            if not match:
+                raise ViewError(f"{path}:{number}: unparsable port delay")
+            direction, value, clock, port = match.groups()
+            delays[port] = (direction, clock, float(value))
+        elif line.startswith("set_load") and load is None:
+            load = float(line.split()[2])
+        elif re.fullmatch(r"set_timing_derate -late [\d.]+", line.strip()):
+            derate = float(line.split()[2])
+    if derate is None:
+        raise ViewError(f"{path}: no late derate")
+    return clocks, delays, load, derate
+
+
+def parse_port_slack(path):
+    clocks = {}
+    ports = {}
+    complete = False
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words == ["end"]:
+                complete = True
+            elif words[0] == "clock" and len(words) == 6:
+                clocks[words[1]] = {"early": float(words[3]), "late": float(words[4]), "slew": float(words[5])}
+            elif words[0] in ("input", "output") and words[2:] == ["-", "none"]:
+                ports.setdefault(words[1], {})
+            elif words[0] == "input" and len(words) == 6:
+                ports.setdefault(words[1], {})[words[2]] = {
+                    "slack": float(words[3]), "arrival": float(words[4]), "slew": float(words[5])}
+            elif words[0] == "output" and len(words) == 6:
+                ports.setdefault(words[1], {})[words[2]] = {
+                    "slack": float(words[3]), "latency": float(words[4]), "crpr": float(words[5])}
+            else:
+                raise ValueError
+        except ValueError:
+            raise ViewError(f"{path}:{number}: unparsable line: {line.strip()}")
+    if not clocks or not ports or not complete:
+        raise ViewError(f"{path}: no clock or port lines, or no end line")
+    return clocks, ports
+
+
+def gds_structures(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"no such file: {path}")
+    names = set()
+    referenced = set()
+    with open(path, "rb") as handle:
+        data = handle.read()
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[position:position + 4])
+        if length < 4:
+            break
+        if record in (0x0606, 0x1206):
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+            (names if record == 0x0606 else referenced).add(name)
+        elif record == 0x0400:
+            return names - referenced
+        position += length
+    raise ViewError(f"{path}: no ENDLIB record")
+
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+def rect_text(rect):
+    return "(" + " ".join(f"{value:g}" for value in rect) + ")"
+
+
+def same_rect(first, second):
+    return all(abs(a - b) < 0.0006 for a, b in zip(first, second))
+
+
+def covers(rect, area):
+    return rect[0] <= area[0] + 1e-6 and rect[1] <= area[1] + 1e-6 and rect[2] >= area[2] - 1e-6 and rect[3] >= area[3] - 1e-6
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def edge_of(rect, size):
+    touching = []
+    if rect[0] <= 1e-6:
+        touching.append("west")
+    if rect[2] >= size[0] - 1e-6:
+        touching.append("east")
+    if rect[1] <= 1e-6:
+        touching.append("south")
+    if rect[3] >= size[1] - 1e-6:
+        touching.append("north")
+    return touching[0] if len(touching) == 1 else "none"
+
+
+def check_files(views, design):
+    names = [f"{design}{suffix}" for suffix in
+             (".gds", ".lef", ".v", "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef", "_func.sdc", "_shift.sdc")]
+    missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
+               or os.path.getsize(os.path.join(views, name)) == 0]
+    verdict(not missing, "files", f"missing or empty: {listed(missing)}" if missing else f"{len(names)} views in {views}")
+
+
+def check_lef(lef, def_size, def_pins):
+    size = lef["size"]
+    verdict(size is not None and same_rect(size, DIE) and same_rect(size, def_size) and lef["class"] == "BLOCK",
+            "lef_outline", f"CLASS {lef['class']}, SIZE {size}, die of the DEF {def_size}")
+
+    signals = {name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supplies = {name for name in lef["pins"] if name not in signals}
+
+    faults = []
+    for name in sorted(signals & set(def_pins), key=natural):
+        lef_shapes = lef["pins"][name]["shapes"]
+        def_shapes = def_pins[name]["shapes"]
+        if len(lef_shapes) != 1 or len(def_shapes) != 1:
+            faults.append(f"{name} has {len(lef_shapes)} LEF and {len(def_shapes)} DEF shapes")
+            continue
+        (lef_layer, lef_rect), (def_layer, def_rect) = lef_shapes[0], def_shapes[0]
+        if lef_layer != def_layer or not same_rect(lef_rect, def_rect):
+            faults.append(f"{name} {lef_layer} {rect_text(lef_rect)} against {def_layer} {rect_text(def_rect)}")
+    extra = signals ^ {name for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    if extra:
+        faults.append(f"in one of LEF and DEF only: {listed(extra)}")
+    verdict(not faults, "lef_pin_boxes",
+            "; ".join(faults[:6]) if faults else f"{len(signals)} signal pins on the layer and box of the DEF")
+
+    faults = []
+    counts = {}
+    for name in sorted(signals, key=natural):
+        rule = next((rule for rule in EDGES if re.fullmatch(rule[0], name)), None)
+        if rule is None:
+            faults.append(f"{name} is in no edge group")
+            continue
+        layer, rect = lef["pins"][name]["shapes"][0]
+        counts[rule[1]] = counts.get(rule[1], 0) + 1
+        edge = edge_of(rect, size)
+        if edge != rule[1] or layer not in rule[2]:
+            faults.append(f"{name} on {edge} {layer}, planned {rule[1]} {'/'.join(sorted(rule[2]))}")
+    for _, edge, _, count in EDGES:
+        if counts.get(edge, 0) != count:
+            faults.append(f"{counts.get(edge, 0)} pins on the {edge} edge, planned {count}")
+    verdict(not faults, "lef_pin_edges", "; ".join(faults[:6]) if faults else
+            ", ".join(f"{edge} {counts.get(edge, 0)}" for _, edge, _, _ in EDGES))
+
+    faults = []
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = lef["pins"].get(name)
+        if pin is None or pin["use"] != use:
+            faults.append(f"{name} is no {use} pin")
+            continue
+        layers = {layer for layer, _ in pin["shapes"]}
+        if layers != {SUPPLY_LAYER}:
+            faults.append(f"{name} on {', '.join(sorted(layers))}")
+        lef_shapes = sorted(pin["shapes"])
+        def_shapes = sorted(def_pins.get(name, {}).get("shapes", []))
+        if len(lef_shapes) != len(def_shapes) or not all(
+                first[0] == second[0] and same_rect(first[1], second[1])
+                for first, second in zip(lef_shapes, def_shapes)):
+            faults.append(f"{name} has {len(lef_shapes)} shapes unlike the {len(def_shapes)} of the DEF")
+    if supplies - {"VDD", "VSS"}:
+        faults.append(f"other supply pins: {listed(supplies - {'VDD', 'VSS'})}")
+    straps = sum(len(lef["pins"].get(name, {"shapes": []})["shapes"]) for name in ("VDD", "VSS"))
+    verdict(not faults, "lef_supply", "; ".join(faults) if faults else
+            f"VDD and VSS on {straps} {SUPPLY_LAYER} straps, as in the DEF")
+
+    faults = []
+    die = (0.0, 0.0) + tuple(size)
+    for layer in BLOCKED:
+        if not any(covers(rect, die) for rect in lef["obs"].get(layer, [])):
+            faults.append(f"{layer} not blocked over the die")
+    if not lef["obs"].get(STRAP_LAYER):
+        faults.append(f"no {STRAP_LAYER} straps")
+    elif any(covers(rect, die) for rect in lef["obs"][STRAP_LAYER]):
+        faults.append(f"{STRAP_LAYER} blocked over the whole die")
+    supply_shapes = [rect for name in ("VDD", "VSS") for layer, rect in lef["pins"].get(name, {"shapes": []})["shapes"]]
+    if any(overlaps(rect, pin) for rect in lef["obs"].get(SUPPLY_LAYER, []) for pin in supply_shapes):
+        faults.append(f"{SUPPLY_LAYER} obstruction over the supply pins")
+    verdict(not faults, "lef_obstructions", "; ".join(faults) if faults else
+            f"{BLOCKED[0]} to {BLOCKED[-1]} over the die, {len(lef['obs'][STRAP_LAYER])} {STRAP_LAYER} straps, "
+            f"{SUPPLY_LAYER} left to the pins")
+
+    lef_directions = {name: lef["pins"][name]["direction"] for name in signals}
+    return lef_directions
+
+
+def check_ports(lef_directions, netlist, netlist_ranges, liberty_views):
+    views = {"LEF": lef_directions, "netlist": netlist}
+    for corner, (pins, _) in liberty_views.items():
+        views[f"Liberty {corner}"] = {name: pin.attributes.get("direction") for name, pin in pins.items()}
+    faults = []
+    reference = views["netlist"]
+    for view, directions in views.items():
+        if view == "netlist":
+            continue
+        extra = set(directions) - set(reference)
+        absent = set(reference) - set(directions)
+        flipped = [name for name in set(directions) & set(reference) if directions[name] != reference[name]]
+        if extra:
+            faults.append(f"{view} only: {listed(extra)}")
+        if absent:
+            faults.append(f"not in {view}: {listed(absent)}")
+        if flipped:
+            faults.append(f"{view} direction differs: {listed(flipped)}")
+    for corner, (_, ranges) in liberty_views.items():
+        bad = [bus for bus in set(ranges) | set(netlist_ranges) if ranges.get(bus) != netlist_ranges.get(bus)]
+        if bad:
+            faults.append(f"Liberty {corner} bus ranges differ: {listed(bad)}")
+    verdict(not faults, "port_names", "; ".join(faults[:6]) if faults else
+            f"{len(reference)} ports alike in LEF, netlist and {len(liberty_views)} Liberty views, "
+            f"{len(netlist_ranges)} buses of equal range")
+
+
+def check_liberty(corner, cell, pins, netlist, delays, clock_ports, timed):
+    faults = []
+    area = float(cell.attributes.get("area", "0"))
+    if abs(area - DIE[0] * DIE[1]) > 0.5:
+        faults.append(f"area {area:g} um2 is not the die's {DIE[0] * DIE[1]:.1f}")
+    leakage = cell.attributes.get("cell_leakage_power")
+    if leakage is None or float(leakage) <= 0:
+        faults.append("no cell leakage")
+    for clock in clock_ports:
+        pin = pins.get(clock)
+        if pin is None or pin.attributes.get("clock") != "true" or float(pin.attributes.get("capacitance", "0")) <= 0:
+            faults.append(f"{clock} is no clock pin with capacitance")
+    verdict(not faults, f"liberty_cell_{corner}", "; ".join(faults) if faults else
+            f"area {area:g} um2, leakage {float(leakage) * 1e-9:.3f} mW, "
+            + ", ".join(f"{clock} {float(pins[clock].attributes['capacitance']):.2f} fF" for clock in clock_ports))
+
+    faults = []
+    counted = {"setup": 0, "hold": 0, "output": 0, "untimed": []}
+    for name, direction in sorted(netlist.items(), key=lambda item: natural(item[0])):
+        if name in clock_ports:
+            continue
+        if name not in pins:
+            faults.append(f"{name} is not in the Liberty view")
+            continue
+        arcs = arcs_of(pins[name])
+        clock = RESETS.get(name) or (delays[name][1] if name in delays else None)
+        if name not in timed:
+            if arcs:
+                faults.append(f"{name} has arcs but no timed path")
+            else:
+                counted["untimed"].append(name)
+            continue
+        if clock is None:
+            faults.append(f"{name} has no clock in the constraints")
+            continue
+        types = {arc["type"] for arc in arcs if arc["clock"] == clock}
+        if direction == "input":
+            need = {"setup_rising"} | (set() if name in RESETS else {"hold_rising"})
+            counted["setup"] += "setup_rising" in types
+            counted["hold"] += "hold_rising" in types
+        else:
+            need = {"rising_edge"}
+            counted["output"] += "rising_edge" in types
+            late = [arc for arc in arcs if arc["type"] == "rising_edge" and not arc["early"]]
+            early = [arc for arc in arcs if arc["type"] == "rising_edge" and arc["early"]]
+            if not late or not early:
+                faults.append(f"{name} lacks its late or early clock-to-output arc")
+        if need - types:
+            faults.append(f"{name} lacks {', '.join(sorted(need - types))} to {clock}")
+    verdict(not faults, f"liberty_arcs_{corner}", "; ".join(faults[:6]) + (f" ({len(faults)} faults)" if len(faults) > 6 else "")
+            if faults else
+            f"{counted['setup']} setup and {counted['hold']} hold arcs, {counted['output']} outputs with "
+            f"clock-to-output, no arc and no timed path at {len(counted['untimed'])} unread inputs "
+            f"({listed(counted['untimed'], 4)})")
+
+
+def check_corners(liberty, netlist):
+    faults = []
+    names = {corner: entry[0].args[0] for corner, entry in liberty.items()}
+    voltages = {corner: float(entry[0].attributes.get("nom_voltage", "0")) for corner, entry in liberty.items()}
+    if not voltages["fast"] > voltages["slow"] > 0:
+        faults.append(f"nominal voltages {voltages}")
+    slower = 0
+    outputs = [name for name, direction in netlist.items() if direction == "output"]
+    for name in outputs:
+        delays = {}
+        for corner, (library, _, pins, _) in liberty.items():
+            templates = {group.args[0]: group for group in library.find("lu_table_template")}
+            late = [arc for arc in arcs_of(pins[name]) if arc["type"] == "rising_edge" and not arc["early"]]
+            if late:
+                delays[corner] = worst_arc(late[0], ("cell_rise", "cell_fall"), templates, name,
+                                           input_net_transition=20.0, total_output_net_capacitance=OUTPUT_LOAD)
+        if len(delays) == 2 and delays["fast"] >= delays["slow"]:
+            slower += 1
+    if slower:
+        faults.append(f"{slower} outputs as slow or slower in the fast view")
+    verdict(not faults, "liberty_corners", "; ".join(faults) if faults else
+            f"{names['slow']} at {voltages['slow']:g} V and {names['fast']} at {voltages['fast']:g} V, "
+            f"every clock-to-output faster in the fast view")
+
+
+def check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slack_clocks, slacks, path):
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+
+    faults = []
+    for clock, spec in CLOCKS.items():
+        if sdc_clocks.get(clock) != spec:
+            faults.append(f"{clock} {sdc_clocks.get(clock)} against {spec}")
+    for name in sorted(netlist, key=natural):
+        if name in CLOCKS or name in RESETS:
+            continue
+        rule = next((rule for rule in BUDGETS if re.fullmatch(rule[0], name)), None)
+        if rule is None:
+            faults.append(f"{name} has no budget")
+            continue
+        kind = "input" if rule[2] is not None else "output"
+        expected = (kind, rule[1], rule[2] if kind == "input" else rule[3])
+        if delays.get(name) != expected or netlist[name] != kind:
+            faults.append(f"{name} {delays.get(name)} against {expected}")
+    if load != OUTPUT_LOAD:
+        faults.append(f"output load {load} fF against {OUTPUT_LOAD}")
+    verdict(not faults, "sdc_budgets", "; ".join(faults[:6]) if faults else
+            f"{len(delays)} port delays and both clocks of the hand-off constraints as specified")
+
+    rows = []
+    missing = []
+    for name in sorted(netlist, key=natural):
+        if name in CLOCKS or name in RESETS or name not in delays:
+            continue
+        direction, clock, budget = delays[name]
+        timed = slacks.get(name, {}).get(clock)
+        arcs = [arc for arc in arcs_of(pins[name]) if arc["clock"] == clock] if name in pins else []
+        if timed is None and not arcs:
+            continue
+        if timed is None or not arcs:
+            missing.append(f"{name} ({'no timed path' if timed is None else 'no arc'})")
+            continue
+        period = CLOCKS[clock]["period"]
+        uncertainty = CLOCKS[clock]["uncertainty"]
+        clock_port = slack_clocks[clock]
+        if direction == "input":
+            setup = [arc for arc in arcs if arc["type"] == "setup_rising"]
+            if not setup:
+                missing.append(f"{name} (no setup arc)")
+                continue
+            arc = worst_arc(setup[0], ("rise_constraint", "fall_constraint"), templates, path,
+                            related_pin_transition=clock_port["slew"], constrained_pin_transition=timed["slew"])
+            model = period - budget - arc
+            bound = model
+            # The constraints launch the input at the reference register's
+            # clock plus the budget, after the port driver, the model at the
+            # clock pin; the capture clock also carries its port driver.
+            launch = timed["arrival"] - budget
+            expected = model - uncertainty - launch + clock_port["early"]
+        else:
+            late = [arc for arc in arcs if arc["type"] == "rising_edge" and not arc["early"]]
+            if not late:
+                missing.append(f"{name} (no clock-to-output arc)")
+                continue
+            arc = worst_arc(late[0], ("cell_rise", "cell_fall"), templates, path,
+                            input_net_transition=clock_port["slew"], total_output_net_capacitance=load)
+            model = period - budget - arc
+            # Clock-to-output arcs are written without the late derate, which
+            # the instance takes from the derate of the top, so the budget is
+            # judged on the derated arc.
+            bound = period - budget - arc * derate
+            # The constraints capture at the reference register's clock, with
+            # the pessimism of the common clock path removed, and launch through the
+            # clock port's driver.
+            expected = bound - uncertainty + timed["latency"] + timed["crpr"] - clock_port["late"]
+        rows.append((name, direction, clock, budget, arc, model, timed["slack"], expected - timed["slack"], bound))
+
+    verdict(not missing, "budget_coverage", f"arc or path missing: {listed(missing)}" if missing else
+            f"{len(rows)} timed ports with a Liberty arc and a routed path")
+
+    short = [row for row in rows if row[8] < 0]
+    worst = min(rows, key=lambda row: row[8]) if rows else None
+    verdict(bool(rows) and not short, "budget_slow",
+            f"Liberty arc plus budget misses the period at {listed([row[0] for row in short])}" if short else
+            f"worst {worst[8]:.1f} ps at {worst[0]} (period - budget - arc, outputs derated by {derate:g})"
+            if worst else "no port timed")
+
+    apart = [row for row in rows if abs(row[7]) > TOLERANCE]
+    spread = max(rows, key=lambda row: abs(row[7])) if rows else None
+    verdict(bool(rows) and not apart, "slack_match_slow",
+            "; ".join(f"{row[0]} model {row[5]:.1f}, routed {row[6]:.1f}, off by {row[7]:+.1f} ps" for row in apart[:6])
+            + (f" ({len(apart)} ports)" if len(apart) > 6 else "") if apart else
+            f"every port within {TOLERANCE:g} ps of the routed slack after the known offsets, "
+            f"largest {spread[7]:+.1f} ps at {spread[0]}" if spread else "no port timed")
+
+    print()
+    print(f"{'port':<16} {'clock':<9} {'budget':>7} {'arc':>8} {'model':>8} {'derated':>8} {'routed':>8} {'residual':>8}")
+    for group in (r"ld_valid", r"ld_data", r"res_ready", r"ld_ready", r"res_valid", r"res_data", r"ahb_h\w+", r"irq",
+                  r"scan_en", r"scan_in", r"scan_out"):
+        members = [row for row in rows if re.fullmatch(group + r"(\[\d+\])?", row[0])]
+        if members:
+            row = min(members, key=lambda row: row[6])
+            print(f"{row[0]:<16} {row[2]:<9} {row[3]:7.0f} {row[4]:8.1f} {row[5]:8.1f} {row[8]:8.1f} {row[6]:8.1f} {row[7]:+8.1f}")
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views against each other.")
+    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--design", default="vdec")
+    parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
+    parser.add_argument("--slack", default="build/pnr/port_slack_slow.rpt")
+    parser.add_argument("--lef", help="LEF in place of the one in --views")
+    parser.add_argument("--slow-lib", help="SS Liberty in place of the one in --views")
+    arguments = parser.parse_args()
+
+    views = arguments.views
+    design = arguments.design
+    lef_path = arguments.lef or os.path.join(views, f"{design}.lef")
+    lib_paths = {"slow": arguments.slow_lib or os.path.join(views, f"{design}_slow.lib"),
+                 "fast": os.path.join(views, f"{design}_fast.lib")}
+
+    check_files(views, design)
+    try:
+        def_size, def_pins = parse_def_pins(arguments.def_file)
+        lef = parse_lef(lef_path, design)
+        netlist, netlist_ranges = parse_verilog_ports(os.path.join(views, f"{design}.v"), design)
+        liberty = {}
+        for corner, path in lib_paths.items():
+            library = parse_liberty(path)
+            cell = liberty_cell(library, design, path)
+            pins, types = liberty_pins(cell, path)
+            liberty[corner] = (library, cell, pins, bus_ranges(library, types))
+        sdc_clocks, delays, load, derate = parse_sdc(os.path.join(views, f"{design}_func.sdc"))
+        slack_clocks, slacks = parse_port_slack(arguments.slack)
+        tops = gds_structures(os.path.join(views, f"{design}.gds"))
+    except (ViewError, ValueError, KeyError, IndexError) as error:
+        verdict(False, "views", f"cannot read the views: {error}")
+        print(f"check_views: {failures} failed")
+        return 1
+
+    verdict(tops == {design}, "gds_top", f"top cells {listed(tops)}")
+    lef_directions = check_lef(lef, def_size, def_pins)
+    check_ports(lef_directions, netlist, netlist_ranges,
+                {corner: (entry[2], entry[3]) for corner, entry in liberty.items()})
+
+    clock_ports = sorted(CLOCKS)
+    timed = {name for name, clocks in slacks.items() if clocks}
+    try:
+        for corner, (_, cell, pins, _) in liberty.items():
+            check_liberty(corner, cell, pins, netlist, delays, clock_ports, timed)
+        check_corners(liberty, netlist)
+        library, _, pins, _ = liberty["slow"]
+        check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slack_clocks, slacks,
+                      lib_paths["slow"])
+    except (ViewError, ValueError, KeyError, IndexError) as error:
+        verdict(False, "views", f"cannot check the views: {error}")
+
+    print(f"check_views: {failures} failed" if failures else "check_views: every check passed")
+    print(f"{'FAIL' if failures else 'PASS'}    views: {failures} of the view checks failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
