@@ -162,7 +162,9 @@ proc sram_wrapper_nets {} {
 # Hold buffers into SRAMs
 # --------------------------------------------------------------------------
 
-# Hold buffers whose paths end only at SRAM pins, per SRAM
+# Hold buffers whose paths end only at SRAM pins, per SRAM, by the side that
+# launches into them: the load unit's write registers, or any other (the
+# read side), which should hold none
 proc report_sram_hold_buffers {} {
     set counts {}
     foreach cell [get_cells hold*] {
@@ -175,15 +177,31 @@ proc report_sram_hold_buffers {} {
             }
             lappend srams [get_full_name $end]
         }
+        if {[llength $srams] == 0} {
+            continue
+        }
+        set side write
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+            if {![string match u_load.* [get_full_name $start]]} {
+                set side read
+            }
+        }
         foreach sram [lsort -unique $srams] {
-            dict incr counts $sram
+            dict incr counts "$sram $side"
         }
     }
     puts "\nHold buffers ending only at SRAM pins"
-    set total 0
-    foreach sram [lsort [dict keys $counts]] {
-        puts [format "%-24s %6d" $sram [dict get $counts $sram]]
-        incr total [dict get $counts $sram]
+    puts [format "%-24s %6s %6s" sram write read]
+    set totals {write 0 read 0}
+    foreach sram [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]] {
+        set row {}
+        foreach side {write read} {
+            set count [expr {[dict exists $counts "$sram $side"] ? [dict get $counts "$sram $side"] : 0}]
+            lappend row $count
+            dict incr totals $side $count
+        }
+        puts [format "%-24s %6d %6d" $sram {*}$row]
     }
-    puts [format "%-24s %6d" total $total]
+    puts [format "%-24s %6d %6d" total [dict get $totals write] [dict get $totals read]]
 }
