@@ -13,7 +13,9 @@ The plan in the Triglyph-VDEC Design Specification was reviewed twice, each
 time against the requirements and the plan alone. The reviewers worked
 concrete cases through the plan and reported the faults that they could
 show. Findings R1 to R11 come from the first review and S1 to S6 from the
-second. Each fix is now part of the Triglyph-VDEC Design Specification or the
+second. T1 to T3 come from a third review, of the changes made after RTL
+freeze for the stage spread (Triglyph-VDEC Design Specification, sections
+5.1, 5.3, 12.3, 12.5 and 13.7). Each fix is now part of the Triglyph-VDEC Design Specification or the
 Triglyph-VDEC Interface Specification, and no target was relaxed.
 
 The findings are listed in the following table. A name of the form
@@ -201,6 +203,40 @@ The findings are listed in the following table. A name of the form
        raised meanwhile merge into one.
      - ``test=errors`` (two headers back to back and two cycles apart),
        ``test=regs`` (event against W1C)
+   * - T1
+     - The spread depends on where each SRAM clock lands, and the apron
+       rule leaves a window of about 20 ps. If the apron middles of the two
+       banks that took a delay buffer in run 06 came a few ps closer to
+       their SRAM clocks, neither would get one, the latest SRAM clock would
+       be 9.7 ps earlier, and the read stage would gain about 10 ps: a
+       spread of about 64 ps.
+     - medium
+     - Open. A fixed SRAM clock target 20 to 40 ps after the registers' mean
+       was built and gave 85 ps with 372 hold buffers into the SRAMs, and a
+       tree without skew on purpose gave 120 ps. The spread passes with
+       6 ps to spare, and the check stays in every sign-off run.
+     - ``stage_spread`` in ``make signoff``, run 06
+   * - T2
+     - The count of hold buffers on SRAM address and enable pins is zero by
+       construction, since repair may not touch the wrapper nets. A hold
+       buffer on the read side ahead of the wrapper would be counted like a
+       write-side one.
+     - low
+     - The tree and final stages report hold buffers into the SRAMs by the
+       side that launches them. Run 06 has 12 on the read side (3 into one
+       feature bank, 9 into the index table) against 1,620 on the write
+       side.
+     - Final stage report, run 06
+   * - T3
+     - The write enables and the shared 256-bit weight write data register
+       launch into SRAMs but join no apron and no clock check, so their
+       placement and clock against the SRAM are not held.
+     - low
+     - Stated in the specification, section 13.7. The enables also feed the
+       load unit's own state, and the weight data feeds both buffers. A copy
+       of the weight data for each buffer was built and failed the clock
+       check of the apron structure.
+     - Run 06, section 4
 
 2 Runs
 ======

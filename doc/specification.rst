@@ -204,8 +204,9 @@ Edge Stage         Work
                    buffer sample their addresses
 3    Operand       Bank data pass the crossbar and the null masks into one operand register
                    per column. The weight word is selected and registered
-4    Products      Partial products and first compression
-5    Tree          Column tree of eight products to carry-save form
+4    Products      Partial products, compression of each lane and one 3:2 level across
+                   each pair of lanes
+5    Tree          Column tree of twelve rows to carry-save form
 6    Accumulate    The accumulator takes acc + sum + carry, with clear and valid
 ==== ============= ===========================================================================
 
@@ -262,6 +263,8 @@ following table.
 ========================== ======================= =================== ==============
 Register                   Loads without copies    Copies              Loads per copy
 ========================== ======================= =================== ==============
+Feature write data,        4 macros                4, one per bank     1 macro pin
+address
 Feature operand, per bit   32, 8 in each column    4, one per column   8
 Valid and clear            32 in each column       2 per column        16
 Weight-buffer select       256 mux selects         16                  16
@@ -271,6 +274,12 @@ Null mask                  32                      2                   16
 
 The weight word is not held on a split pair but read again (section 6.2),
 because a hold enable would reach all 256 bits of the weight register.
+
+The feature write registers have one copy for each bank and the weight write
+address one for each buffer, so that every register that launches into an
+SRAM drives that SRAM alone and can stand beside its pins (section 13.7). The
+256-bit weight write data register is shared by both buffers. Its pins take
+no read path, and 256 copies would cost about 80 um2.
 
 6 Issue order and conflicts
 ===========================
@@ -615,13 +624,23 @@ select and the setup, with uncertainty and derating. It takes about 650 ps
 the next issue cycle of the same vertex needs the sum at the following edge.
 
 Every stage from the bank read to the accumulator is cut to use 600 to
-650 ps at SS, uncertainty and derating included, to match the loop. Each
-stage then has 350 to 400 ps of slack, a spread of 50 ps against the 60 ps
-allowed. Two things would widen the spread and are avoided. An SRAM clock
-that leads the register tree adds its lead to the bank stage's slack, about
-70 ps for a lead large enough to save the hold buffers. A stage of wire only
-would have about 700 ps of slack. The SRAM clocks are therefore balanced
-with the register tree, and no stage holds only wire.
+650 ps at SS, uncertainty and derating included, to match the loop. The
+column tree holds twelve rows in five 3:2 levels, one level having moved into
+the products stage, because the tree was the slowest stage of the frozen
+design (run 04). Setup repair after the clock tree and after global routing
+runs in functional mode with a margin of 300 ps and closes every end that
+can reach it, which lifts the logic stages toward the bank read stage. That
+stage starts at the SRAM clock-to-output and cannot be slowed, so it stays
+the fastest. The routed stage slacks of run 06 lie between 324 and 378 ps, a
+spread of 54 ps against the 60 ps allowed.
+
+The bank address stage ends at the SRAM pins, where the read address and
+the write address meet in the wrapper. Hold buffers at those pins lay on the
+read path too and moved that stage by 20 to 70 ps from run to run. The
+write registers now stand beside the pins, hold repair leaves the wrapper's
+nets alone so that the hold delay lands on the short write branch ahead of
+the wrapper (section 12.5), and each SRAM clock is balanced with its write
+registers (section 13.7). No stage holds only wire.
 
 12.4 Exceptions
 ---------------
@@ -637,11 +656,27 @@ stage of its own reset synchronizer.
 ----------------------------
 
 The macros need 50 ps of hold, 55 ps with the 10% derating, and the hold
-uncertainty adds 8 ps. With the SRAM clocks balanced to the register tree,
-the clock-to-output of a flip-flop at FF covers only part of this, and about
-two hold buffers are needed at each SRAM input. The seven macros have 962
-inputs (addresses, write data and enables), so about 1,900 buffers are
-planned. Both figures rest on the typical-only SRAM views and are estimates.
+uncertainty adds 8 ps. The clock-to-output of a flip-flop at FF covers only
+part of this, so the short paths into the macros need hold buffers. The
+write registers launch straight into the pins and take most of them. Hold
+repair runs with the nets inside the SRAM wrappers set dont_touch, so that
+these buffers stand on the write branch ahead of the wrapper's choice of
+read or write address and never on the read path behind it. Short read
+paths still take a few hold buffers of their own ahead of the wrapper.
+
+The hold buffers of the frozen design and of run 06 are counted in the
+following table.
+
+=============================================== =========== ==========
+Count                                           Run 05      Run 06
+=============================================== =========== ==========
+Hold buffers driving an SRAM input pin          1,189       215
+Of those on address and enable pins             66          0
+Hold buffers whose paths end only at SRAM pins  2,521       1,632
+Of those launched from the read side            not counted 12
+=============================================== =========== ==========
+
+The figures rest on the typical-only SRAM views and are estimates.
 
 13 Floorplan
 ============
@@ -789,3 +824,36 @@ The static IR drop must stay within 3% of the supply on each rail, about
 SRAM is counted at 2 mW at 1 GHz, 14 mW for the seven, in place of the power
 figures of its view. The logic power comes from the activity of the workload
 run. The IR figures rest on these counts and are estimates.
+
+13.7 SRAM pin aprons
+--------------------
+
+Every register that launches into one SRAM alone is held to a strip 8 um wide
+beside that SRAM's pins, after its 2 um halo. The floorplan script finds the
+registers from the timing graph (the fan-in of the macro's input pins whose
+fan-out reaches that macro alone) and puts them in an inclusive region and
+group, so other logic may share the strip. The aprons are listed in the
+following table.
+
+================= ======= ================ ================================
+SRAM              Side    Registers        Contents
+================= ======= ================ ================================
+Index table       East    136              Write address and data
+Feature bank (4)  Facing  72 each          Write address and data copies
+                  channel
+Weight buffer (2) West    6 each           Write address copies
+================= ======= ================ ================================
+
+The write enables (``feature_enable``, ``index_enable``, ``weight_enable``)
+also feed the load unit's own state, and the weight write data register
+feeds both weight buffers, so these registers join no apron and no clock
+check. The weight buffers' 215 hold buffers at their data pins stand behind
+that shared register.
+
+The apron registers hang on the load unit's gated clock, while the tree
+builder gives each SRAM a leaf buffer of its own on the free clock. After the
+tree is built, an SRAM whose clock arrives more than 10 ps before the middle
+of its apron's arrivals gets delay buffers on its clock pin, one at a time.
+The tree stage then checks the arrival difference of every apron register
+and its SRAM at both corners against the tree's skew bound of 30 ps, and
+stops over it. In run 06 the largest difference was 17.2 ps.

@@ -22,6 +22,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 04  a597a7f, 9e93c38           route    +104.3     0     +5.4  0        0        40772 13,242
 04  e4ca603 (derate 0.9)       route    +72.3      0     +2.4  0        0        37355 13,026
 05  c569668                    signoff  +158.0     0     +5.7  0        0        38789 13,121
+06  b89a140                    signoff  +140.0     0     +5.1  0        0        35120 12,703
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -31,3 +32,6 @@ Records:
 - Run 03, first full pass and sign-off
 - Run 04, stage spread and fanout (three attempts, ten routed runs)
 - Run 05, full pass at RTL freeze
+- Run 06, closure of the stage spread (aprons, hold on the write branch,
+  repair of every reachable end, one tree level moved, settings taken out one
+  at a time, about twenty routed builds)
