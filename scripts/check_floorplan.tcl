@@ -111,8 +111,9 @@ set aspect [expr {$die_width / $die_height}]
 result floorplan_aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
     [format "die %.3f x %.3f um, aspect %.4f against %.1f" $die_width $die_height $aspect $target_aspect]
 
-# The outline is sized from the synthesized netlist, each DFFHQN counted as
-# the SDFH of the same drive.
+# The outline was sized from the synthesized netlist at RTL freeze, each
+# DFFHQN counted as the SDFH of the same drive, and it never changes after.
+# A later netlist must fit it at no more than the target utilization.
 set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -136,7 +137,7 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set sized [expr {($netlist_area + $macro_area) / $core_area}]
-result floorplan_utilization [expr {abs($sized - $target_utilization) <= $utilization_margin}] \
+result floorplan_utilization [expr {$sized <= $target_utilization + $utilization_margin}] \
     [format "synthesized cells with scan %.1f um2 and macros %.1f um2 fill %.1f%% of the core, target %.0f%%;\
              placed cells %.1f um2 fill %.1f%%" \
          $netlist_area $macro_area [expr {100 * $sized}] [expr {100 * $target_utilization}] \
