@@ -10,54 +10,232 @@ Triglyph-VDEC Integration Notes
 =======
 
 ``vdec`` is the mesh-convolution vertex decoder of the NPU, hardened in
-ASAP7 as one flat macro with seven SRAM macros. The NPU carries four
-instances, one for each decoded avatar stream, and all four use the same
-views. The outline is a rectangle of 183.06 x 122.04 um, 1.5 times as wide
-as it is high, fixed at RTL freeze (Triglyph-VDEC Design Specification,
-section 13.1). The ports and registers are specified in the
-Triglyph-VDEC Interface Specification.
+ASAP7 as one flat macro that contains seven SRAM macros. The NPU carries
+four instances, one for each decoded avatar stream, and all four use the
+same views. The datapath runs on ``core_clk`` at 1.0 GHz and the AHB-Lite
+slave on ``fab_clk`` at 500 MHz, asynchronous to it. The ports and registers
+are specified in the Triglyph-VDEC Interface Specification, and the
+architecture and floorplan in the Triglyph-VDEC Design Specification.
+
+Every figure in these notes comes from run 06, the closure run, unless
+another run is named. The sign-off command gave SIGNOFF PASS for that run,
+and the project's own checks passed. Its main figures are listed in the
+following table.
+
+=================================== ================================================
+Figure                              Run 06
+=================================== ================================================
+Outline                             183.06 x 122.04 um, die equal to core
+Setup slack, func, SS               +140.0 ps
+Hold slack, func, FF                +5.1 ps
+Setup slack, shift, SS              +5,559.1 ps
+Workload power, TT                  48.8 mW (estimate, section 8)
+Static IR drop per rail             0.67% (estimate, section 8), limit 3%
+Scan                                9 chains, 5,758 flip-flops
+=================================== ================================================
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C). Setup is closed at SS and hold at SS and FF.
 
 2 Views
 =======
 
 Chip integration receives the views in the following table, all built from
-the final routed database.
+the routed database of run 06.
 
-============== ================== ===========================================================
-View           Corners or modes   Contents
-============== ================== ===========================================================
-GDS            none               Routed layout, merged with the cells and the SRAM macros
-LEF            none               Outline, pins, obstructions, power pins on M9
-Netlist        none               Final Verilog, scan chains stitched
-Liberty        SS, FF             Timing model of the ports, clock insertion included
-SPEF           SS, FF             Parasitics of the routed block, for flat timing
-SDC            func, shift        Constraints the block was closed with
-============== ================== ===========================================================
+============== ==================== ============= =============================================
+View           File                 Corners,      Contents
+                                    modes
+============== ==================== ============= =============================================
+GDS            ``vdec.gds``         none          Routed layout, top cell ``vdec``, with the
+                                                  standard-cell layouts of the kit merged. The
+                                                  kit ships no layout for its SRAM macros, so
+                                                  the three SRAM cells (``fakeram_256x64``,
+                                                  ``fakeram_256x128``, ``fakeram7_64x256``)
+                                                  are empty and placed seven times, and the
+                                                  SRAM layouts must be merged at chip level
+LEF            ``vdec.lef``         none          CLASS BLOCK abstract with the outline, 306
+                                                  signal pins, VDD and VSS on 18 M9 straps and
+                                                  the obstructions of section 3.4
+Netlist        ``vdec.v``           none          Final Verilog with the clock tree, the hold
+                                                  buffers and the stitched scan chains. It
+                                                  holds no tap or fill cells
+Liberty        ``vdec_slow.lib``,   SS, FF        Timing model of the ports with the clock
+               ``vdec_fast.lib``                  insertion delay, the die area and the leakage
+SPEF           ``vdec_slow.spef``,  SS, FF        Parasitics of the routed block for flat
+               ``vdec_fast.spef``                 timing. Both files come from one extraction
+                                                  and are identical, because one set of RC
+                                                  rules serves both corners
+SDC            ``vdec_func.sdc``,   func, shift   Constraints of the final layout, with
+               ``vdec_shift.sdc``                 propagated clocks, port delays referenced to
+                                                  the mean clock arrival (section 4.1) and
+                                                  ``scan_en`` held at 0 or 1
+============== ==================== ============= =============================================
 
-The SS corner is 0.63 V and 100 C. Hold is closed at FF as well as at SS.
+The layout reaches up to 0.023 um past the north and south edges of the
+outline, and the LEF obstructions include that margin.
 
-3 Pins and placement
+3 Placement and pins
 ====================
 
-The load and result streams, ``core_clk`` and ``core_rst_n`` are on the
-west edge, where the NPU's shared memory is expected. AHB-Lite, ``irq``,
-``fab_clk`` and ``fab_rst_n`` are on the north edge, and the scan ports on
-the south edge. The east edge has no pins. West pins use M4 and M6, and north
-and south pins M5 and M7. The pins are listed by edge in the Triglyph-VDEC
-Design Specification, section 13.5. An instance that is mirrored has its pin
-sides mirrored with it.
+3.1 Outline and orientation
+---------------------------
 
-Signals inside the block use M1 to M7, and M8 and M9 carry its power straps
-over the whole outline.
+The outline is 183.06 x 122.04 um (22,341 um2, 452 rows of 3,390 sites),
+with the origin at the lower left corner. The die equals the core, and the
+block has no halo of its own, because its rows and SRAMs reach the die edge.
 
-4 Timing at the ports
-=====================
+An instance can be placed in R0, MX, MY or R180. Rotated placements are not
+allowed, because the pins of each edge lie on the layers that run across that
+edge and the supply straps on M9 must stay vertical. The LEF carries no
+SYMMETRY statement, so the orientation of each instance is set when it is
+placed. The pins move with the orientation as in the following table.
 
-The block is closed in functional mode with the external delays in the
-following table. The NPU must deliver each input within the input delay after
-the clock edge at the block, and must take each output within the output
-delay. Minimum delays are 0 ns. Every input is driven by
-``BUFx2_ASAP7_75t_L`` in the model, and every output drives 4 fF.
+=========== =========== ==================================== =========== ====================
+Orientation Stream pins AHB-Lite, ``irq``, ``fab_*`` pins    Scan pins   M9 pair, west to east
+=========== =========== ==================================== =========== ====================
+R0          West        North, near the west corner          South       VSS, VDD
+MX          West        South, near the west corner          North       VSS, VDD
+MY          East        North, near the east corner          South       VDD, VSS
+R180        East        South, near the east corner          North       VDD, VSS
+=========== =========== ==================================== =========== ====================
+
+The layers of the pins do not change with the orientation.
+
+3.2 Spacing between instances
+-----------------------------
+
+Instances must not abut, because the layout crosses the outline by up to
+0.023 um and no DRC was run across the boundary of two instances. The gaps
+in the following table are recommended. They are derived from the pin
+layers, the 21.6 um pitch of the block's M8 and M9 straps and the routing
+the NPU needs beside each edge, and they were not checked.
+
+=========== ======== ==================================================================
+Gap         Value    Derivation
+=========== ======== ==================================================================
+East-west   11.34 um The instance pitch is 194.4 um (9 x 21.6 um), so one NPU grid on
+                     M9 at 21.6 um lands on the supply pins of every instance. The gap
+                     holds 236 M5 and 177 M7 tracks, where the 198 west pins, which
+                     leave on M4 and M6, turn north or south or rise to M8 and M9
+North-south 7.56 um  The instance pitch is 129.6 um (6 x 21.6 um), which keeps the M8
+                     straps in step. The gap holds 157 M4 and 118 M6 tracks for the 89
+                     north and 19 south pins, which leave on M5 and M7
+=========== ======== ==================================================================
+
+The gaps assume neighbours of the same orientation. Between instances that
+are mirrored against each other the gap is set in the same way from the strap
+positions of section 8.
+
+3.3 Pins
+--------
+
+The signal pins are listed by edge in the following table. Positions are the
+centres of the pins along the edge, counted from the south corner on the west
+edge and from the west corner on the north and south edges. The east edge has
+no pins.
+
+======== ==================== ==== ================== ==================
+Edge     Pins                 Dir  Layers (pins)      Position (um)
+======== ==================== ==== ================== ==================
+West     ``res_data[63:0]``   out  M4 (39), M6 (25)   2.89 to 13.64
+         ``res_ready``        in   M4                 18.16
+         ``core_clk``         in   M6                 33.68
+         ``ld_data[127:0]``   in   M4 (87), M6 (41)   49.36 to 96.91
+         ``res_valid``        out  M6                 86.67
+         ``ld_ready``         out  M4                 96.59
+         ``ld_valid``         in   M4                 98.41
+         ``core_rst_n``       in   M4                 107.05
+North    ``ahb_hwdata[31:0]`` in   M5 (16), M7 (16)   2.51 to 29.33
+         ``fab_rst_n``        in   M5                 15.08
+         ``irq``              out  M5                 16.72
+         ``ahb_haddr[11:0]``  in   M5 (8), M7 (4)     16.91 to 38.70
+         ``ahb_hreadyout``    out  M7                 17.42
+         ``ahb_hready``       in   M5                 17.48
+         ``ahb_htrans[1:0]``  in   M5 (1), M7 (1)     17.58 to 38.42
+         ``ahb_hsel``         in   M5                 17.68
+         ``ahb_hwrite``       in   M7                 18.96
+         ``ahb_hresp``        out  M5                 19.40
+         ``ahb_hrdata[31:0]`` out  M5 (14), M7 (18)   20.24 to 30.10
+         ``fab_clk``          in   M7                 21.90
+         ``ahb_hsize[2:0]``   in   M5 (2), M7 (1)     38.51 to 38.60
+South    ``scan_in[8:0]``     in   M5 (5), M7 (4)     2.03 to 180.97
+         ``scan_en``          in   M7                 65.55
+         ``scan_out[8:0]``    out  M5 (5), M7 (4)     109.36 to 110.70
+======== ==================== ==== ================== ==================
+
+The west edge holds 198 pins, the north edge 89 and the south edge 19. Pins
+on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6 and M7
+0.032 um wide and 0.069 um deep, each touching the die edge. The pin
+positions changed between runs, so the NPU must take them from the LEF of
+run 06.
+
+3.4 Routing over the block
+--------------------------
+
+The layers over the block are used as in the following table, as stated by
+the LEF of run 06.
+
+========== =================================================================================
+Layer      Over the block
+========== =================================================================================
+M1 to M7   Blocked over the whole outline, and 0.023 um past the north and south edges
+M8         Blocked only by 12 horizontal straps of 1.6 um in VSS and VDD pairs at 21.6 um
+           pitch, VSS from y = 3.2 + 21.6 k and VDD from y = 6.4 + 21.6 k um (k = 0 to 5).
+           The channels between pairs are 16.8 um wide
+M9         Nothing but the 18 vertical VDD and VSS pin straps of section 8. The channels
+           between pairs are 16.8 um wide
+========== =================================================================================
+
+The NPU may route on M8 and M9 in the channels between the strap pairs. Its
+wires there lie over the block's M7 and M8 wiring, and their coupling is not
+in the block's SPEF.
+
+4 Clocks and port timing
+========================
+
+4.1 Clocks
+----------
+
+The block takes the clocks in the following table. Neither clock is divided
+inside the block, and every register samples on the rising edge.
+
+=============== ========== ========== ================================================
+Clock           Func       Shift      Requirement
+=============== ========== ========== ================================================
+``core_clk``    1.0 GHz    100 MHz    Closed with 30 ps setup and 8 ps hold uncertainty
+``fab_clk``     500 MHz    100 MHz    Asynchronous to ``core_clk`` in both modes.
+                                      Closed with 60 ps setup and 8 ps hold uncertainty
+=============== ========== ========== ================================================
+
+The clock insertion delay of the Liberty models is listed in the following
+table, for the rising edge at an input transition of 20 ps, close to the
+18 ps that the assumed driver gives at the clock ports. The models tabulate it
+from 0 to 320 ps of input transition.
+
+=============== ======== ============== ============== ==================
+Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
+=============== ======== ============== ============== ==================
+``core_clk``    SS       297.1          357.0          2.22 fF
+``core_clk``    FF       163.0          201.2          2.65 fF
+``fab_clk``     SS       77.9           84.3           2.05 fF
+``fab_clk``     FF       45.0           48.9           2.27 fF
+=============== ======== ============== ============== ==================
+
+The port budgets of section 4.2 are counted from the mean arrival of the
+clock at the block's registers. The block's constraints take a register clock
+pin at that mean arrival as the reference of every port delay. When the NPU
+balances the insertion delay of each instance like the clock of its own
+registers, each budget is a time after the clock edge at the NPU's registers.
+
+4.2 Port budgets
+----------------
+
+In functional mode the NPU must meet the port budgets in the following table.
+Each input must arrive within its input delay after the clock edge, and each
+output is available to the NPU after its output delay. Minimum delays are
+0 ps. Every input is modelled as driven by ``BUFx2_ASAP7_75t_L`` and every
+output as loaded with 4 fF.
 
 =================================================== ========== ============ =============
 Ports                                               Clock      Input delay  Output delay
@@ -72,65 +250,243 @@ AHB-Lite inputs                                     fab_clk    800 ps
 =================================================== ========== ============ =============
 
 ``ld_ready`` and ``res_ready`` take the budget of their direction, not of
-their stream. The scan ports have 40% of the period of their clock. In shift
-mode both clocks run at 100 MHz and every port has 4 ns, 40% of the period.
-``irq`` is registered and is a level.
+their stream. ``scan_en`` stays at 0 in functional operation (section 9). The
+scan ports have 40% of the period of their chain's clock. In shift mode both
+clocks run at 100 MHz and every port has 4 ns, 40% of the period.
 
-5 Clocks and resets
-===================
+``core_rst_n`` and ``fab_rst_n`` are not timed against a clock. Inside the
+block their wires are held to 1.0 ns in functional mode, and they have no
+hold requirement. Eleven inputs are not read and have no arc:
+``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[23:19]``.
 
-The NPU provides the clocks and resets in the following table.
+4.3 Timing models
+-----------------
 
-=============== =============== =============================================================
-Port            Rate or length  Requirement
-=============== =============== =============================================================
-``core_clk``    1.0 GHz         Functional mode. 100 MHz in shift mode
-``fab_clk``     500 MHz         Asynchronous to core_clk. 100 MHz in shift mode
-``core_rst_n``  16 core_clk     Active low, asserted asynchronously, at least 16 rising edges
-                edges           of core_clk long
-``fab_rst_n``   8 fab_clk       Active low, asserted asynchronously, at least 8 rising edges
-                edges           of fab_clk long
-=============== =============== =============================================================
+The Liberty models of run 06 hold 183 setup arcs, 181 hold arcs and a
+clock-to-output arc at each of the 110 outputs. Each clock-to-output arc
+appears twice, the early times in the group that carries an ``sdf_cond`` and
+the late times in the other. The models contain no combinational arc, so no
+path runs from an input port to an output port without a register. They were
+written without driving cells, so the NPU's own drivers and loads apply.
 
-Both clocks must run during either reset, because every reset inside the
-block is synchronous and each domain must see the other's reset flag. The
-two resets may be asserted together or alone. A reset of one domain alone
-and the minimum lengths are specified in the Triglyph-VDEC Interface
-Specification, sections 3.1 and 3.2. The reset ports are not timed against a
-clock and need no release timing from the NPU.
+The clock-to-output arcs carry no late derate of the block. The NPU must
+apply its own 5% late OCV derate to each instance, as the block was closed
+with it. With that derate the worst output, ``res_data[19]`` with a 489.3 ps
+arc at SS, leaves 36.2 ps of the period after its 450 ps budget, before
+uncertainty. Every port of the SS model agrees with the routed slack within
+10 ps (largest difference 6.7 ps, at ``res_data[9]``).
 
-Note that ``ahb_hreadyout`` is low during a fabric reset and for four
-``fab_clk`` cycles after it. An interconnect that expects every slave to
-drive HREADYOUT high during reset must not select the block in that time.
+No data port reaches an SRAM without a register between, so the port arcs
+contain no SRAM delay. Only ``core_clk`` reaches the SRAMs.
 
-6 Power
-=======
+5 Resets
+========
 
-VDD and VSS are pins on the M9 straps of the block. The NPU's grid connects
-to them on M9. The block's static IR drop is held within 3% of the supply on
-each rail, measured from its M9 pins, so the NPU's own drop to those pins
-adds to it and must be budgeted at the NPU level. Each SRAM is counted at
-2 mW at 1 GHz in that analysis.
+The NPU provides the resets in the following table. Both are active low, and
+both edges of each are synchronized inside the block, so assertion and
+release need no timing against a clock.
 
-7 Scan
-======
+=============== ========================== ===================================================
+Port            Minimum length             Behaviour
+=============== ========================== ===================================================
+``core_rst_n``  16 rising edges of         ``ld_ready`` and ``res_valid`` are low from the
+                ``core_clk``               second ``core_clk`` edge after assertion until the
+                                           reset ends. The first load beat can be accepted on
+                                           the fourth ``core_clk`` edge after release
+``fab_rst_n``   8 rising edges of          ``ahb_hreadyout`` is low from the second
+                ``fab_clk``                ``fab_clk`` edge after assertion until the sixth
+                                           edge after release. The first transfer can start
+                                           on the seventh ``fab_clk`` edge after release
+=============== ========================== ===================================================
 
-The block is fully scanned with nine chains. Chains 0 to 7 hold the
-``core_clk`` flip-flops and are balanced within 10% of each other. Chain 8
-holds the ``fab_clk`` flip-flops and is shorter. Shift mode has ``scan_en``
-at 1 and both clocks at 100 MHz, and every clock gate is open while
-``scan_en`` is high. ``scan_en`` must be 0 in functional operation. The first
-stage of each synchronizer is on no chain.
+Both clocks must run during either reset, because each domain must see the
+other's reset flag. Either reset may come first, alone or together with the
+other. A pulse shorter than the minimum length is outside the specification.
+The effects of each reset alone are listed in the Triglyph-VDEC Interface
+Specification, section 3.1, and the lengths are derived in the Triglyph-VDEC
+Design Specification, section 10.2.
 
-8 Estimates
+The ``ahb_hreadyout`` figures are those of the Triglyph-VDEC Interface
+Specification, section 3.1, and agree with the RTL. The internal reset flag clears on the
+second ``fab_clk`` edge after ``fab_rst_n`` rises, and ``ahb_hreadyout``
+stays low for four more cycles, up to the sixth edge. An interconnect that
+expects every slave to drive HREADYOUT high during reset must not select the
+block in that time. The outputs are undefined until the first reset of their
+domain has taken effect, because every reset inside the block is
+synchronous.
+
+A core register access ends with an ERROR response while the core domain is
+in reset, and until the fabric domain has seen the end of the core reset (up
+to three ``fab_clk`` cycles) and for two cycles after.
+
+6 AHB-Lite slave
+================
+
+The AHB-Lite slave runs on ``fab_clk`` and takes every transfer as a 32-bit
+access to the word at ``ahb_haddr[11:2]``. The responses are listed in the
+following table.
+
+=================================== ========================= ====================
+Access                              Wait states (fab_clk)     Response
+=================================== ========================= ====================
+``ID``, ``IRQ_STATUS``,             0                         OKAY
+``IRQ_ENABLE``
+``CTRL``, ``STATUS``, ``LAYER``,    Typically 4 to 6          OKAY, or ERROR
+``QUANT``                                                     around a core reset
+Unlisted addresses, IDLE and BUSY   0                         OKAY
+=================================== ========================= ====================
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
+``ahb_hresp`` high and the second with both high.
+
+The core registers are reached across the clocks. The fabric side registers
+and holds the address, direction and write data, and flips a request toggle
+that a two-flop synchronizer carries into ``core_clk``. The core side
+performs the access, holds the read data and returns an acknowledge toggle
+through a two-flop synchronizer into ``fab_clk``. The wait states come from
+these two synchronizers (Triglyph-VDEC Design Specification, section 9.1).
+Every path between the domains is bounded to 1.0 ns, and none is timed for
+hold. No combinational path crosses between the domains, and none runs from
+an input port to an output port.
+
+7 Interrupt
 ===========
 
-The following figures are estimates:
+``irq`` is an active-high level, registered in the ``fab_clk`` domain. It is
+high in the cycle after ``IRQ_STATUS & IRQ_ENABLE`` becomes non-zero and low
+in the cycle after it becomes zero, so the NPU clears it by a W1C write of
+``IRQ_STATUS`` or by clearing ``IRQ_ENABLE``. Its output delay is 400 ps in
+functional mode and 4 ns in shift mode. A fabric reset clears it, and a core
+reset leaves it unchanged.
 
-* every timing figure that includes an SRAM, because the SRAM Liberty views
-  are typical only and are derated by 10% for the slow and fast corners,
-* the hold buffering at the SRAM inputs,
-* the SRAM power of 2 mW each, and the IR drop computed from it.
+8 Power
+=======
 
-Whether a set of views comes from a signed-off database is stated with the
-hand-off.
+VDD and VSS are pins on the M9 straps in the following table. Each strap is
+1.6 um wide and runs the full height of the block, so the NPU's M9 grid
+connects to it from the north or the south edge or over the block. The
+positions are those of R0, measured from the west edge to the west side of
+the strap.
+
+======= ===== ====== ==================================
+Net     Layer Straps Position (um), k = 0 to 8
+======= ===== ====== ==================================
+VSS     M9    9      3.2 + 21.6 k
+VDD     M9    9      6.4 + 21.6 k
+======= ===== ====== ==================================
+
+In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
+2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
+instance must follow that order.
+
+The power figures of run 06 are listed in the following table. The
+sign-off command reports power at TT only. Every figure here includes the
+SRAMs, whose power comes from their typical views and a fixed count per
+macro, and is therefore an estimate.
+
+=================================== ==================== ==========================================
+Figure                              Value                Condition
+=================================== ==================== ==========================================
+Power on the workload               48.8 mW              TT, 0.70 V, functional mode, both clocks
+                                                         at full rate
+SRAMs, of that power                33.9 mW              4.8 to 4.9 mW for each SRAM
+Clock network, of that power        2.5 mW
+Leakage, of that power              1.0 mW
+Supply current                      69.8 mA              TT, 48.8 mW at 0.70 V
+Supply current at SS                77.5 mA (estimate)   The TT power at 0.63 V. No SS power
+                                                         figure was reported
+Leakage in the Liberty models       1.61 mW SS,          SRAMs counted at typical in both
+                                    0.97 mW FF
+Static IR drop, VDD                 0.67% (4.67 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.67% (4.66 mV)      TT, limit 3% of the supply
+=================================== ==================== ==========================================
+
+The IR drop is measured from the block's M9 pins, with the supply taken as
+ideal at those pins. The worst point lies at a feature bank near
+(85.8, 82.3) um. The NPU's own drop to the pins adds to the block's and must
+be budgeted at the NPU level.
+
+9 Scan
+======
+
+The block is fully scanned with the nine chains in the following table.
+Chain 8 holds every ``fab_clk`` flip-flop, and no chain mixes the clocks, so
+no lockup latch is needed. Each chain runs from ``scan_in[n]`` to
+``scan_out[n]``.
+
+======= ============== ============ =====================
+Chain   Clock          Flip-flops   At ``scan_out[n]``
+======= ============== ============ =====================
+0       ``core_clk``   708          As shifted in
+1       ``core_clk``   708          As shifted in
+2       ``core_clk``   708          As shifted in
+3       ``core_clk``   708          As shifted in
+4       ``core_clk``   708          As shifted in
+5       ``core_clk``   708          As shifted in
+6       ``core_clk``   708          As shifted in
+7       ``core_clk``   709          Complemented
+8       ``fab_clk``    93           Complemented
+======= ============== ============ =====================
+
+The scan flip-flop of the kit (SDFH) has only an inverted output, QN, and
+every stage takes SI from the QN of the stage before, with no inverter added.
+A chain of even length therefore delivers the shifted pattern unchanged at
+``scan_out``, and a chain of odd length delivers its complement. The
+flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
+the ``scan_in`` bit complemented k times, and a value it captures leaves at
+``scan_out`` complemented L - k times, where L is the chain length. The
+tester patterns must be generated from the netlist of run 06, which holds
+this order.
+
+Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
+gate is open while ``scan_en`` is high. ``scan_en`` must be held at 0 in
+functional operation, where each ``scan_out`` follows the last flip-flop of
+its chain and must be ignored. The ten first-stage flip-flops of the
+synchronizers stay plain flip-flops on no chain, so no chain starts or ends
+on one.
+
+``scan_en`` has an input delay of 400 ps at ``core_clk`` in the functional
+constraints and 4 ns in the shift constraints. Both hand-off modes hold it
+constant, so its transitions are timed in neither. Timed as a switching input
+at 1.0 GHz, its paths inside the block miss the 400 ps budget by 141.8 ps at
+SS (run 06). It must therefore change only while the clocks are stopped or run
+at the shift rate.
+
+10 SRAM views
+=============
+
+The SRAM macros have typical Liberty views only. The same typical view serves
+the SS and the FF sessions, and the constraints derate the SRAMs by 0.90 early
+and 1.10 late, against 0.95 and 1.05 for the cells and nets. The port arcs of
+the hand-off models contain no SRAM delay (section 4.3), but their leakage
+counts the SRAMs at typical in both corners. Every figure that includes an
+SRAM is an estimate. That covers the internal paths through the SRAMs, the
+hold buffering at their inputs, the leakage of the models, the power and the
+IR drop.
+
+11 What was not checked
+=======================
+
+The following were not checked for the hand-off of run 06:
+
+* flat timing of the four instances in the NPU, and timing between an
+  instance and the NPU other than through the budgets of section 4.2, for
+  hold as well as setup,
+* the 5% late derate of the clock-to-output arcs inside the NPU, which the
+  check of the views applied to the model only,
+* the transitions of ``scan_en`` in either hand-off mode (section 9),
+* antenna rules, which the kit does not have. The LEF carries no antenna
+  data,
+* LVS beyond the sign-off command's trace of the GDS's metal and vias to the
+  cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
+  pins,
+* DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
+  The 43,694 markers in 15 rules that stock blocks also break were not
+  judged,
+* DRC across the boundary of two instances, and the spacing of section 3.2,
+* coupling between NPU wires on M8 and M9 and the block's wiring,
+* power at SS and FF, glitch power, dynamic IR drop and electromigration,
+* equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
+  compared, and the chains were checked by a shift simulation of the final
+  netlist instead.
