@@ -54,5 +54,10 @@ result.create_cell(top.name).copy_tree(top)
 for cell in result.each_cell():
     cell.ghost_cell = False
 
-result.write(out_file)
+# The GDS header holds the write time unless told not to, which would make
+# every rebuild differ from the last.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print("wrote %s: %d cells, top %s" % (out_file, result.cells(), top.name))
