@@ -72,7 +72,8 @@ Hold buffers ending at SRAMs    2,521        1,632
 
 The builds that decided each step are listed in the following table. All
 have the apron structure, the functional-mode repair and the tree level in
-the products stage.
+the products stage. Cells are synthesized cells. Power was measured by the
+sign-off command for runs 05 and 06 only, not for these builds.
 
 ============================================ ======= ===== ===== ===== ===== ===== ======
 Build                                        Cells   Addr  Read  Prod  Tree  Acc   Spread
