@@ -16,10 +16,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The slew aim keeps 10 ps of the 60 ps clock pin limit for the routed
-# wires, at the slow corner.
+# wires, at the slow corner. The layout tool's settings file turns the
+# bounds into its own options, where it has them.
 set max_skew 30
 set max_slew 50
-clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+set bounds {}
+if {[info commands clock_tree_bounds] ne ""} {
+    set bounds [clock_tree_bounds $max_skew $max_slew]
+}
+clock_tree_synthesis {*}$bounds
 global_connect
 report_cts
 

@@ -6,7 +6,8 @@ PNR_DIR     := $(BUILD)/pnr
 PNR_THREADS ?= 4
 OPENROAD    ?= openroad
 
-# Every stage reads the platform, the constraints and the band geometry.
+# Every stage reads the platform, the constraints and the band geometry,
+# and the layout tool's settings file that the tool include names.
 PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc
 
 # The scan stages join the chain once their scripts exist.
@@ -37,7 +38,7 @@ layout-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/density.png
 # leaves no database behind when it fails.
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: $(2) FORCE
-	$$(call content_stamp,$(2) $(3) $(PNR_COMMON))
+	$$(call content_stamp,$(2) $(3) $(PNR_COMMON) $$(PNR_SETTINGS))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	@mkdir -p $(PNR_DIR)
