@@ -23,6 +23,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 04  e4ca603 (derate 0.9)       route    +72.3      0     +2.4  0        0        37355 13,026
 05  c569668                    signoff  +158.0     0     +5.7  0        0        38789 13,121
 06  b89a140                    signoff  +140.0     0     +5.1  0        0        35120 12,703
+07  e128aaa (release 1.0)      signoff  +140.0     0     +5.1  0        0        35120 12,703
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -35,3 +36,4 @@ Records:
 - Run 06, closure of the stage spread (aprons, hold on the write branch,
   repair of every reachable end, one tree level moved, settings taken out one
   at a time, about twenty routed builds)
+- Run 07, hand-off views and the fresh-clone rebuild of release 1.0
