@@ -15,7 +15,7 @@ SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth bench floorplan place equiv early ci ci-checks FORCE
+.PHONY: all synth bench sram-activity floorplan place equiv early ci ci-checks FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -75,6 +75,10 @@ synth: $(SYNTH_NETLIST)
 
 bench:
 	scripts/run_bench.sh
+
+# Read, write and idle cycles of each SRAM in the workload run
+sram-activity:
+	scripts/sram_activity.sh
 
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass

@@ -41,9 +41,11 @@ while read -r line; do
   esac
   name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
   log="$build_dir/$(echo "$name" | tr '=,' '_-').log"
+  activity="${log%.log}.sram"
+  rm -f "$activity"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 60 "$build_dir/Vvdec_tb" $line "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 60 "$build_dir/Vvdec_tb" $line "+period_ns=$period_ns" "+sram_activity=$activity" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# ============================================================================
+# sram_activity.sh: SRAM access table of the workload run
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+counts=${1:-build/bench/test_workload.sram}
+if [ ! -s "$counts" ]; then
+  echo "FAIL    sram_activity: no counts in $counts (run make bench first)"
+  exit 1
+fi
+
+# One line per wrapper: instance, cycles, reads, writes, idle cycles
+awk '
+  NF != 5 { print "FAIL    sram_activity: unread line: " $0; bad = 1; exit 1 }
+  {
+    name = $1
+    sub(/\.activity$/, "", name)
+    sub(/^.*\.u_/, "u_", name)
+    accessed = $3 + $4
+    printf "%-18s %8d %8d %8d %8d %7.1f%%\n", name, $2, $3, $4, $5, 100 * accessed / $2
+    lines++
+  }
+  BEGIN { printf "%-18s %8s %8s %8s %8s %8s\n", "sram", "cycles", "read", "written", "idle", "accessed" }
+  END {
+    if (bad) exit 1
+    if (lines != 7) { print "FAIL    sram_activity: " lines " wrappers counted, expected 7"; exit 1 }
+  }
+' "$counts"
