@@ -112,8 +112,9 @@ Unit                 Function                                                   
 ``vdec_result``      Beat packing, 16-beat output queue, credit return                 2,000      3,394
 ``vdec_sync``        Two-flop synchronizer wrapper                                     small      9
 ``vdec_reset_sync``  Reset synchronizer wrapper                                        small      8
-``vdec_clock_gate``  ICG wrapper (nine instances)                                      small      26
-``vdec_sram_*``      Wrappers of the feature, index and weight macros                  macros     210
+``vdec_clock_gate``  ICG wrapper (nine instances at freeze, seventeen in release 1.1)  small      26
+``vdec_sram_*``      Wrappers of the feature, index and weight macros, each with the   macros     210
+                     clock gate of its macro
 Top level            Inverters behind the flip-flops' inverted outputs                            1,395
 Total                                                                                  36,500     33,070
 ==================== ================================================================= ========== ==========
@@ -152,6 +153,14 @@ estimate for that reason. The signal pins lie on M4 along the left edge in
 R0, with read data lowest and address and control highest. The power pins are
 on M4 as well. The simulator uses the project's own model of each macro, with
 plain write semantics.
+
+The macro's clock pin is driven by a clock gate in its wrapper (section
+11.3), so the macro sees a rising edge only in a cycle in which it is read
+or written. A view charges its clock pin at every edge, whether or not the
+chip enable is high, and the gate removes that charge in the idle cycles. The
+chip enable stays connected as before. Read data are held while the clock
+is stopped, as they are over an ungated cycle without a read, so the
+operand stage sees the same values as without the gate.
 
 4.1 Bank interleaving
 ---------------------
@@ -547,12 +556,39 @@ Chain 8 holds every ``fab_clk`` flip-flop, 93 of them, and is shorter. No chain 
 -----------------
 
 Each unit that idles has clock gates of its own, each a ``vdec_clock_gate``
-with an ICGx1 cell whose SE pin is tied to ``scan_en``. There are nine: one
-in each MAC column, one in the interpolator, one in the load unit and three
-in the requantizer, for its pipeline, its capture of the sums and its bias
-and scale registers. The enable of each gate includes the domain's reset, so
-that the gated registers see their synchronous reset, and it is computed
-from ungated signals. In shift mode every gate is open.
+with an ICGx1 cell whose SE pin is tied to ``scan_en``. The seventeen gates
+are listed in the following table. The enable of each register gate
+includes the domain's reset, so that the gated registers see their
+synchronous reset, and every enable is computed from ungated signals. In
+shift mode every gate is open.
+
+======================= ===== ===================================================================
+Gate                    Count Enable
+======================= ===== ===================================================================
+MAC column              4     Reset, an issue cycle of the column or a valid product, tree or sum
+Interpolator            1     Reset or any stage of the interpolator holding a valid word
+Load unit               1     Reset, a beat offered or held, a write to an SRAM or a load error
+Requantizer pipeline    1     Reset or a channel in the pipeline
+Requantizer capture     1     Reset or the accumulators' last sum of a vertex
+Requantizer bias        1     Reset or the read of the group's bias and scale word
+Result queue            1     Reset or a result beat written into the queue
+SRAM macro              7     A read or a write of that macro in this cycle
+======================= ===== ===================================================================
+
+The result queue's gate covers its sixteen 64-bit entries, which change only
+when a beat is written. Its pointers and the port register stay on the free
+clock.
+
+The gate of an SRAM lies in the macro's wrapper, between ``core_clk`` and
+the macro's clock pin, and its enable is the wrapper's own chip enable (the
+OR of the read and write enables). The gate's latch samples the enable while
+the clock is low, so the macro sees the edge at which it samples its address
+exactly when its chip enable is high at that edge. The macros have no reset,
+so the SRAM enables do not include it. During a reset the read and write
+enables are low and the macros see no edge. Scan capture uses the functional
+enables, so a macro clocks in a capture cycle only if the captured state reads
+or writes it. In shift mode the gate is open and the macro sees every edge,
+as it did without the gate.
 
 12 Timing budgets
 =================
@@ -641,6 +677,15 @@ write registers now stand beside the pins, hold repair leaves the wrapper's
 nets alone so that the hold delay lands on the short write branch ahead of
 the wrapper (section 12.5), and each SRAM clock is balanced with its write
 registers (section 13.7). No stage holds only wire.
+
+The enable of each SRAM's clock gate is the same chip enable that the
+macro samples, computed in the bank address stage from the sequencer's
+registers, and it ends at the gate's latch in the same cycle. The gates
+therefore count among the ends of the bank address stage in the
+stage-spread check, beside the macros. Their enables see the gate's clock,
+which arrives one gate delay ahead of the macro's, so they are that much
+shorter than the address paths and will usually set the stage's slack.
+Leaving them out would hide the shortest path of the stage.
 
 12.4 Exceptions
 ---------------
@@ -844,6 +889,10 @@ Feature bank (4)  Facing  72 each          Write address and data copies
 Weight buffer (2) West    6 each           Write address copies
 ================= ======= ================ ================================
 
+Each SRAM's clock gate is placed beside the macro's clock pin, just outside
+its halo, where the script finds the pin by query. The gate is fixed before
+global placement, so the placer builds the aprons around it.
+
 The write enables (``feature_enable``, ``index_enable``, ``weight_enable``)
 also feed the load unit's own state, and the weight write data register
 feeds both weight buffers, so these registers join no apron and no clock
@@ -851,9 +900,62 @@ check. The weight buffers' 215 hold buffers at their data pins stand behind
 that shared register.
 
 The apron registers hang on the load unit's gated clock, while the tree
-builder gives each SRAM a leaf buffer of its own on the free clock. After the
-tree is built, an SRAM whose clock arrives more than 10 ps before the middle
-of its apron's arrivals gets delay buffers on its clock pin, one at a time.
-The tree stage then checks the arrival difference of every apron register
-and its SRAM at both corners against the tree's skew bound of 30 ps, and
-stops over it. In run 06 the largest difference was 17.2 ps.
+builder gives each SRAM's clock gate a leaf buffer of its own on the free
+clock. After the tree is built, an SRAM whose gated clock arrives more than
+10 ps before the middle of its apron's arrivals gets delay buffers at the
+clock input of its gate, one at a time. The buffers stand ahead of the gate
+rather than behind it, so that they delay the gate's latch together with the
+macro and leave the enable's setup time unchanged. The tree stage then
+checks the arrival difference of every apron register and its SRAM's gated
+clock pin at both corners against the tree's skew bound of 30 ps, and stops
+over it. In run 06, without the gates, the largest difference was 17.2 ps.
+
+14 Power
+========
+
+14.1 SRAM clocks
+----------------
+
+The SRAM views charge 2.69 pJ at every rising edge of the clock pin, which
+is 2.69 mW for each macro clocked at every cycle, and 18.8 mW for the seven.
+The workload run of the testbench (two passes of 32 and 64 vertices, nine
+neighbors, 32 input and 32 output channels, with their loads) lasts 29,091
+core cycles. The cycles in which each macro is read, written or idle in that
+run are counted in the following table, together with the clock-pin power
+without and with the SRAM clock gates.
+
+================= ======== ======== ======== ======== ========= ========= ========
+SRAM              Read     Written  Idle     Accessed Ungated   Gated     Saving
+                                                      (mW)      (mW)      (mW)
+================= ======== ======== ======== ======== ========= ========= ========
+Feature bank 0    14,656   128      14,307   50.8%    2.69      1.37      1.32
+Feature bank 1    13,504   128      15,459   46.9%    2.69      1.26      1.43
+Feature bank 2    11,168   128      17,795   38.8%    2.69      1.04      1.65
+Feature bank 3    12,640   128      16,323   43.9%    2.69      1.18      1.51
+Index table       768      64       28,259   2.9%     2.69      0.08      2.61
+Weight buffer 0   13,832   296      14,963   48.6%    2.69      1.31      1.38
+Weight buffer 1   13,832   296      14,963   48.6%    2.69      1.31      1.38
+Total                                                 18.83     7.54      11.29
+================= ======== ======== ======== ======== ========= ========= ========
+
+The feature banks serve two reads in each issue cycle between them, so each
+is idle in about half of the cycles. The index table is read once for each
+output vertex of each group, and the loading weight buffer is written 37
+times a group while the other one is read in every issue cycle.
+
+14.2 Result queue
+-----------------
+
+The sixteen entries of the result queue take 1.11 mW in the release 1.0
+power report on the same run, nearly all of it at their clock pins, while
+the queue takes a beat in only 384 of the 29,091 cycles (1.3%). Gating the
+entries on a written beat saves about 1.1 mW.
+
+14.3 Expected total
+-------------------
+
+Release 1.0 takes 48.8 mW on the workload at TT, of which 14.0 mW is the
+2 mW per SRAM that the sign-off configuration adds for the IR analysis. The
+SRAM clock gates remove about 11.3 mW and the result queue's gate about
+1.1 mW, which gives about 36.4 mW, against a goal of at most 40.0 mW. The
+eight new gate cells take a few microwatts each.
