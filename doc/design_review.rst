@@ -15,7 +15,9 @@ concrete cases through the plan and reported the faults that they could
 show. Findings R1 to R11 come from the first review and S1 to S6 from the
 second. T1 to T3 come from a third review, of the changes made after RTL
 freeze for the stage spread (Triglyph-VDEC Design Specification, sections
-5.1, 5.3, 12.3, 12.5 and 13.7). Each fix is now part of the Triglyph-VDEC Design Specification or the
+5.1, 5.3, 12.3, 12.5 and 13.7). U1 to U4 come from a fourth review, of the
+clock gates of the SRAMs and the result queue added for release 1.1
+(sections 4, 11.3, 12.3, 13.6, 13.7 and 14). Each fix is now part of the Triglyph-VDEC Design Specification or the
 Triglyph-VDEC Interface Specification, and no target was relaxed.
 
 The findings are listed in the following table. A name of the form
@@ -237,6 +239,48 @@ The findings are listed in the following table. A name of the form
        of the weight data for each buffer was built and failed the clock
        check of the apron structure.
      - Run 06, section 4
+   * - U1
+     - The gate enables count among the ends of the bank address stage and
+       see the gate's clock, one gate delay ahead of the macro's. With the
+       run 06 slacks (324 ps at the bank address stage, 378 ps at the bank
+       read stage) any gate delay over 6 ps puts the spread over 60 ps, and
+       setup repair at a 300 ps margin would not lift those ends.
+     - high
+     - Measured rather than assumed. The gate's setup time is shorter than
+       the macro's, so the gate enables keep more slack than the address
+       pins (331 ps against 287 ps in run 08), and the gate delay makes the
+       bank read stage start later (324 ps). The spread is 37 ps. The
+       stage-spread check reports the gate enables on their own.
+     - ``stage_spread`` in ``make signoff``, run 08
+   * - U2
+     - The expected total of 36.4 mW subtracts view clock-pin power from a
+       total that, by the wording of section 13.6, held the 2 mW per SRAM in
+       place of the views' power. Read so, the expected figure is 41.2 mW,
+       over the 40.0 mW goal, and the goal has no source.
+     - medium
+     - The sign-off command adds the configured 2 mW to each view's power.
+       Section 13.6 now says so, section 14.3 breaks the 48.8 mW down by
+       part, and the goal is stated as the project's own. Run 08 measures
+       35.5 mW against the expected 36.4 mW.
+     - Sign-off power check and goal, run 08
+   * - U3
+     - Sixteen gated entries and a free-running port register make 17 beats
+       against the 16 of section 7. A gated port register would send a beat
+       twice.
+     - low
+     - The beat array has fifteen entries, all behind the gate, and the port
+       register holds the sixteenth beat on the free clock. Sections 11.3 and
+       14.2 now say so. The 1.11 mW counted covers the fifteen entries only.
+     - ``test=random`` (random ``res_ready``), ``test=core_reset``
+   * - U4
+     - The chip enable stays on the macro, so a gate enable that is high too
+       often gives the same results, and no test would see it.
+     - low
+     - A bound check counts the clock edges of each macro against its reads
+       and writes and fails on an edge in a cycle without either. It is seen
+       to fail with a feature bank's gate held open, and the sign-off
+       command's fault run holds the index table's gate open.
+     - ``make check-sram-gates``, fault ``sram_gate_open``
 
 2 Runs
 ======
@@ -245,3 +289,16 @@ This table names the runs and does not record their results, which are kept
 with the run records. The fanout and stage-spread reports read the routed
 database, and the density map the placed one, so they cover a finding only
 once the layout flow has reached that stage.
+
+================================ ==============================================================
+Run                              What it is
+================================ ==============================================================
+``test=NAME``                    A run of the top-level testbench, in ``make bench`` and in the
+                                 sign-off command's bench, gate-level and mutant checks
+``stage_spread``                 Own check on the routed database in ``make signoff``
+``make check-sram-gates``        Gate check on four bench runs and on a copy of the RTL with a
+                                 feature bank's clock gate held open, in CI and ``make signoff``
+Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
+Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
+Run NN                           A run record, with its commit and figures
+================================ ==============================================================

@@ -575,17 +575,19 @@ Result queue            1     Reset or a result beat written into the queue
 SRAM macro              7     A read or a write of that macro in this cycle
 ======================= ===== ===================================================================
 
-The result queue's gate covers its sixteen 64-bit entries, which change only
-when a beat is written. Its pointers and the port register stay on the free
-clock.
+The result queue's gate covers the fifteen 64-bit entries of its beat array,
+which change only when a beat is written. The pointers, the count and the
+port register, which holds the sixteenth beat, stay on the free clock.
 
 The gate of an SRAM lies in the macro's wrapper, between ``core_clk`` and
 the macro's clock pin, and its enable is the wrapper's own chip enable (the
 OR of the read and write enables). The gate's latch samples the enable while
 the clock is low, so the macro sees the edge at which it samples its address
 exactly when its chip enable is high at that edge. The macros have no reset,
-so the SRAM enables do not include it. During a reset the read and write
-enables are low and the macros see no edge. Scan capture uses the functional
+so the SRAM enables do not include it. The first edge of the core reset flag
+clears the registers that drive the read and write enables, and a write
+already under way completes at that edge as it did without the gate. After
+it the macros see no edge until the reset ends. Scan capture uses the functional
 enables, so a macro clocks in a capture cycle only if the captured state reads
 or writes it. In shift mode the gate is open and the macro sees every edge,
 as it did without the gate.
@@ -682,10 +684,13 @@ The enable of each SRAM's clock gate is the same chip enable that the
 macro samples, computed in the bank address stage from the sequencer's
 registers, and it ends at the gate's latch in the same cycle. The gates
 therefore count among the ends of the bank address stage in the
-stage-spread check, beside the macros. Their enables see the gate's clock,
-which arrives one gate delay ahead of the macro's, so they are that much
-shorter than the address paths and will usually set the stage's slack.
-Leaving them out would hide the shortest path of the stage.
+stage-spread check, beside the macros, and the check also reports them on
+their own. Their enables see the gate's clock, which arrives one gate delay
+ahead of the macro's, but the gate's setup time is shorter than the macro's
+55 ps, so they need not set the stage's slack. In run 08 the gate enables
+kept 331 ps and the address pins 287 ps. The gate delay also makes the bank
+read stage start later, which brought its slack from 378 ps to 324 ps and
+the spread from 54 ps to 37 ps.
 
 12.4 Exceptions
 ---------------
@@ -865,10 +870,13 @@ M8, M9      Straps. The block's VDD and VSS pins are on M9
 =========== ================================================================
 
 The static IR drop must stay within 3% of the supply on each rail, about
-19 mV at 0.63 V, measured from the block's M9 pins. For this analysis each
-SRAM is counted at 2 mW at 1 GHz, 14 mW for the seven, in place of the power
-figures of its view. The logic power comes from the activity of the workload
-run. The IR figures rest on these counts and are estimates.
+19 mV at 0.63 V, measured from the block's M9 pins. For this analysis the
+sign-off configuration gives each SRAM 2 mW at 1 GHz, 14 mW for the seven.
+The sign-off command adds that figure to the power of the macro's view, in
+the IR analysis and in the power figure alike, so each SRAM is counted at its
+view's power plus 2 mW (4.8 to 4.9 mW in release 1.0), which makes the drop
+conservative. The logic power comes from the activity of the workload run.
+The IR figures rest on these counts and are estimates.
 
 13.7 SRAM pin aprons
 --------------------
@@ -946,7 +954,7 @@ times a group while the other one is read in every issue cycle.
 14.2 Result queue
 -----------------
 
-The sixteen entries of the result queue take 1.11 mW in the release 1.0
+The fifteen entries of the result queue's beat array take 1.11 mW in the release 1.0
 power report on the same run, nearly all of it at their clock pins, while
 the queue takes a beat in only 384 of the 29,091 cycles (1.3%). Gating the
 entries on a written beat saves about 1.1 mW.
@@ -954,8 +962,25 @@ entries on a written beat saves about 1.1 mW.
 14.3 Expected total
 -------------------
 
-Release 1.0 takes 48.8 mW on the workload at TT, of which 14.0 mW is the
-2 mW per SRAM that the sign-off configuration adds for the IR analysis. The
-SRAM clock gates remove about 11.3 mW and the result queue's gate about
-1.1 mW, which gives about 36.4 mW, against a goal of at most 40.0 mW. The
-eight new gate cells take a few microwatts each.
+Release 1.0 takes 48.8 mW on the workload at TT, made up as in the following
+table. The sign-off command adds the 2 mW per SRAM of its configuration to
+the power of each macro's view (section 13.6), so 14.0 mW of the total is
+that figure and not a power that the views give.
+
+=============================================== ==========
+Part                                            mW
+=============================================== ==========
+SRAM views, of which 18.8 at the clock pins     19.9
+2 mW per SRAM added by the configuration        14.0
+Clock tree                                      2.5
+Registers                                       7.1
+Combinational logic                             5.3
+Total                                           48.8
+=============================================== ==========
+
+The SRAM clock gates remove about 11.3 mW of the views' clock-pin power and
+the result queue's gate about 1.1 mW of register power, which gives about
+36.4 mW, of which 14.0 mW is still the configured figure. The eight new gate
+cells take a few microwatts each. Release 1.1 is held to at most 40.0 mW on
+this workload at TT, the configured 14.0 mW included. The requirements set no
+power target, so this figure is a goal of the project.
