@@ -202,6 +202,7 @@ module vdec #(
 
   vdec_sram_feature u_feature_bank0 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (bank_rd_en[0]),
     .rd_addr (bank_rd_addr[0]),
     .rd_data (bank_rd_data[0]),
@@ -212,6 +213,7 @@ module vdec #(
 
   vdec_sram_feature u_feature_bank1 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (bank_rd_en[1]),
     .rd_addr (bank_rd_addr[1]),
     .rd_data (bank_rd_data[1]),
@@ -222,6 +224,7 @@ module vdec #(
 
   vdec_sram_feature u_feature_bank2 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (bank_rd_en[2]),
     .rd_addr (bank_rd_addr[2]),
     .rd_data (bank_rd_data[2]),
@@ -232,6 +235,7 @@ module vdec #(
 
   vdec_sram_feature u_feature_bank3 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (bank_rd_en[3]),
     .rd_addr (bank_rd_addr[3]),
     .rd_data (bank_rd_data[3]),
@@ -246,6 +250,7 @@ module vdec #(
 
   vdec_sram_index u_index_table (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (index_rd_en),
     .rd_addr (index_rd_addr),
     .rd_data (index_rd_data),
@@ -260,6 +265,7 @@ module vdec #(
 
   vdec_sram_weight u_weight_buffer0 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (weight_rd_en[0]),
     .rd_addr (weight_rd_addr),
     .rd_data (weight_rd_data[0]),
@@ -270,6 +276,7 @@ module vdec #(
 
   vdec_sram_weight u_weight_buffer1 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .rd_en   (weight_rd_en[1]),
     .rd_addr (weight_rd_addr),
     .rd_data (weight_rd_data[1]),
@@ -475,6 +482,7 @@ module vdec #(
   ) u_result (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .quad_valid    (quad_valid),
     .quad_data     (quad_data),
     .quad_last     (quad_last),

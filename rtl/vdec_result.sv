@@ -7,6 +7,7 @@ module vdec_result #(
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        scan_en,
   input  logic        quad_valid,
   input  logic [31:0] quad_data,
   input  logic        quad_last,
@@ -94,6 +95,8 @@ module vdec_result #(
   logic [63:0]                          head;
   logic                                 take;
   logic                                 valid_register;
+  logic                                 entry_enable;
+  logic                                 entry_clk;
 
   assign take = (~valid_register | res_ready) & (count != '0);
 
@@ -106,18 +109,36 @@ module vdec_result #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Entries change only with a beat written
+  assign entry_enable = core_rst | beat_valid;
+
+  vdec_clock_gate entry_gate (
+    .clk       (core_clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (core_rst) begin
       entry <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (beat_valid & write_select[i]) begin
+          entry[i] <= beat_data;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       write_select <= ENTRIES'(1);
       read_select <= ENTRIES'(1);
       read_copy <= (ENTRIES * READ_COPIES)'({READ_COPIES{1'b1}});
       count <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (beat_valid & write_select[i]) begin
-          entry[i] <= beat_data;
-        end
         if (beat_valid) begin
           write_select[i] <= write_select[(i + ENTRIES - 1) % ENTRIES];
         end

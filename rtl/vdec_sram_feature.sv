@@ -4,6 +4,7 @@
 
 module vdec_sram_feature (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -13,15 +14,24 @@ module vdec_sram_feature (
 );
 
   logic        enable;
+  logic        gated_clk;
   logic [7:0]  address;
 
   assign enable = rd_en | wr_en;
   assign address = wr_en ? wr_addr : rd_addr;
 
+  // The macro sees an edge only in a cycle that reads or writes it
+  vdec_clock_gate clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // Read data appears after the edge that samples rd_en and holds until
   // the next read.
   fakeram_256x64 macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (wr_en),
     .addr_in (address),
