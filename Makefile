@@ -15,7 +15,7 @@ SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth bench sram-activity floorplan place equiv early ci ci-checks FORCE
+.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci ci-checks FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -80,6 +80,11 @@ bench:
 sram-activity:
 	scripts/sram_activity.sh
 
+# A clock edge at each SRAM in exactly its access cycles, and a gate held
+# open seen by that check
+check-sram-gates:
+	scripts/check_sram_gates.sh
+
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass
 
@@ -100,7 +105,7 @@ ci-checks:
 # Every step runs, whatever the one before gave, and the last line counts them
 ci:
 	@passed=0; failed=0; \
-	for step in ci-checks place equiv early $(CI_FLOW_CHECKS); do \
+	for step in ci-checks place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \

@@ -9,14 +9,16 @@ cd "$(dirname "$0")/.."
 build_dir=${BENCH_BUILD_DIR:-build/bench}
 period_ns=${PERIOD_NS:-1.0}
 threads=${BENCH_THREADS:-4}
+rtl_dir=${BENCH_RTL_DIR:-rtl}
+run_list=${BENCH_LIST:-tests/bench.list}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Source list
-mapfile -t sources < <(scripts/bench_sources.sh rtl)
+mapfile -t sources < <(scripts/bench_sources.sh "$rtl_dir")
 
 # The clock-gate cell comes from the kit's own Verilog
 library=()
-if grep -qs "ICGx1_ASAP7_75t_R" rtl/*.sv && [ -e "$kit_cells" ]; then
+if grep -qs "ICGx1_ASAP7_75t_R" "$rtl_dir"/*.sv && [ -e "$kit_cells" ]; then
   library=(-v "$kit_cells")
 fi
 
@@ -57,7 +59,7 @@ while read -r line; do
     failed=$((failed + 1))
     printf "FAIL  %-28s %6.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 "ERROR" "$log")"
   fi
-done < tests/bench.list
+done < "$run_list"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -12,18 +12,18 @@ if [ ! -s "$counts" ]; then
   exit 1
 fi
 
-# One line per wrapper: instance, cycles, reads, writes, idle cycles
+# One line per wrapper: instance, cycles, reads, writes, idle cycles and
+# the clock edges that reached the macro
 awk '
-  NF != 5 { print "FAIL    sram_activity: unread line: " $0; bad = 1; exit 1 }
+  BEGIN { printf "%-18s %8s %8s %8s %8s %9s %8s\n", "sram", "cycles", "read", "written", "idle", "accessed", "edges" }
+  NF != 6 { print "FAIL    sram_activity: unread line: " $0; bad = 1; exit 1 }
   {
     name = $1
     sub(/\.activity$/, "", name)
     sub(/^.*\.u_/, "u_", name)
-    accessed = $3 + $4
-    printf "%-18s %8d %8d %8d %8d %7.1f%%\n", name, $2, $3, $4, $5, 100 * accessed / $2
+    printf "%-18s %8d %8d %8d %8d %8.1f%% %8d\n", name, $2, $3, $4, $5, 100 * ($3 + $4) / $2, $6
     lines++
   }
-  BEGIN { printf "%-18s %8s %8s %8s %8s %8s\n", "sram", "cycles", "read", "written", "idle", "accessed" }
   END {
     if (bad) exit 1
     if (lines != 7) { print "FAIL    sram_activity: " lines " wrappers counted, expected 7"; exit 1 }

@@ -22,6 +22,11 @@ max    = 183.06
 figure = "die_height_um"
 max    = 122.04
 
+# Power on the workload at TT, with the SRAM clock gates of release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 40.0
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
@@ -118,3 +123,13 @@ reason = "address, write data and read data are held stable until the synchroniz
 
 [power]
 workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# Faults
+# --------------------------------------------------------------------------
+
+[[fault]]
+name    = "sram_gate_open"
+patch   = "tests/faults/sram_gate_open.patch"
+command = "scripts/check_sram_gates.sh"
+says    = "SRAM gate check"

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_sram_gates.sh: SRAM clock gate check, on the design and on a fault
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build_dir=${GATE_BUILD_DIR:-build/sram_gates}
+runs="+test=workload
++test=random +seed=1
++test=core_reset +seed=9
++test=both_resets +seed=11"
+
+rm -rf "$build_dir"
+mkdir -p "$build_dir"
+printf "%s\n" "$runs" > "$build_dir/runs.list"
+printf "%s\n" "+test=workload" > "$build_dir/fault.list"
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+# Every run passes with the gate check bound into each SRAM wrapper, and
+# the workload's clock edges equal its accesses.
+BENCH_BUILD_DIR=$build_dir/design BENCH_LIST=$build_dir/runs.list scripts/run_bench.sh \
+  > "$build_dir/design.log" 2>&1
+design_status=$?
+cat "$build_dir/design.log"
+scripts/sram_activity.sh "$build_dir/design/test_workload.sram" | tee "$build_dir/activity.txt"
+table_status=${PIPESTATUS[0]}
+unequal=$(awk 'NR > 1 && $3 + $4 != $7' "$build_dir/activity.txt" | wc -l)
+
+# --------------------------------------------------------------------------
+# Fault: one feature bank's gate held open
+# --------------------------------------------------------------------------
+
+mkdir -p "$build_dir/fault_rtl"
+cp rtl/*.sv "$build_dir/fault_rtl/"
+sed -i 's/^\(    \.enable *\)(enable),/\1(1'"'"'b1),/' "$build_dir/fault_rtl/vdec_sram_feature.sv"
+if cmp -s rtl/vdec_sram_feature.sv "$build_dir/fault_rtl/vdec_sram_feature.sv"; then
+  echo "FAIL    sram_gates: the fault could not be made in vdec_sram_feature.sv"
+  exit 1
+fi
+BENCH_BUILD_DIR=$build_dir/fault BENCH_RTL_DIR=$build_dir/fault_rtl BENCH_LIST=$build_dir/fault.list \
+  scripts/run_bench.sh > "$build_dir/fault.log" 2>&1
+fault_status=$?
+fault_seen=$(grep -c "SRAM gate check" "$build_dir/fault/test_workload.log" 2>/dev/null)
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+echo "gate held open: bench status $fault_status, ${fault_seen:-0} gate check messages"
+if [ $design_status -ne 0 ] || [ $table_status -ne 0 ] || [ "$unequal" -ne 0 ]; then
+  grep -h -m 1 "SRAM gate check" "$build_dir"/design/*.log
+  echo "FAIL    sram_gates: design runs status $design_status, $unequal SRAMs with edges unequal to accesses"
+  exit 1
+fi
+if [ $fault_status -eq 0 ] || [ "${fault_seen:-0}" -eq 0 ]; then
+  echo "FAIL    sram_gates: a gate held open was not seen"
+  exit 1
+fi
+echo "PASS    sram_gates: every SRAM clock edge in an access cycle, and a gate held open is seen"
