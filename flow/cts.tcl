@@ -66,10 +66,20 @@ if {[llength $aprons] != 14} {
     error "cts: found [expr {[llength $aprons] / 2}] apron groups, expected 7"
 }
 
-# The tree builder gives each SRAM a leaf buffer of its own on the free
-# clock, while its apron registers hang on the load unit's gated clock. An
-# SRAM clocked earlier than its apron gets delay buffers on its clock pin,
-# until it lies within 10 ps of the middle of the apron's arrivals.
+# The tree builder gives each SRAM's clock gate a leaf buffer of its own on
+# the free clock, while its apron registers hang on the load unit's gated
+# clock. An SRAM clocked earlier than its apron gets delay buffers at its
+# gate's clock input, until it lies within 10 ps of the middle of the
+# apron's arrivals. Ahead of the gate they delay its latch as well, so the
+# enable keeps its setup time.
+proc sram_clock_gate {sram} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" "[file rootname [$sram getName]].*"]
+    if {[llength $gates] != 1} {
+        error "cts: found [llength $gates] clock gates in the wrapper of [$sram getName]"
+    }
+    return $gates
+}
+
 proc apron_offset {group sram corner} {
     set sram_arrival [clock_arrival [get_pins [$sram getName]/clk] $corner]
     set differences {}
@@ -83,7 +93,7 @@ proc apron_offset {group sram corner} {
 
 foreach {group sram} $aprons {
     set name [string map {. _} [$sram getName]]
-    set pin  [get_pins [$sram getName]/clk]
+    set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
     for {set step 0} {$step < 6} {incr step} {
         set offset [apron_offset $group $sram slow]
         if {$offset < 10} {

@@ -136,7 +136,8 @@ proc sram_launch_registers {sram} {
     set registers {}
     set pins [get_pins -of_objects $sram -filter "direction == input"]
     foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
-        if {![get_property $cell is_sequential] || [get_property $cell ref_name] eq $macro_master} {
+        if {![get_property $cell is_sequential] || [get_property $cell ref_name] eq $macro_master
+            || [string match ICG* [get_property $cell ref_name]]} {
             continue
         }
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -233,6 +234,80 @@ foreach inst [concat $index_table $feature_banks $weight_buffers] {
 # inside the 30 um rule.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -distance 25 -halo_width_x $halo -halo_width_y $halo
+
+# --------------------------------------------------------------------------
+# SRAM clock gates
+# --------------------------------------------------------------------------
+
+# The cell that drives an SRAM's clock pin is the gate of its wrapper.
+proc clock_gate_of {sram} {
+    set net [[$sram findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    error "floorplan: nothing drives the clock pin of [$sram getName]"
+}
+
+# Free sites of a row span, left of the macro going west or right of it
+# going east, are tried in turn from the halo's edge outwards.
+proc place_beside_clock_pin {gate sram side} {
+    global block dbu halo
+    set pin_box  [[$sram findITerm clk] getBBox]
+    set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box      [$sram getBBox]
+    set width    [[$gate getMaster] getWidth]
+    set edge     [expr {$side eq "west" ? [$box xMin] - round($halo * $dbu) : [$box xMax] + round($halo * $dbu)}]
+
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && $inst ne $sram} {
+            set other [$inst getBBox]
+            if {[$other yMin] <= $pin_y && $pin_y < [$other yMax]} {
+                lappend taken [list [$other xMin] [$other xMax]]
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$pin_y < [$row_box yMin] || $pin_y >= [$row_box yMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        for {set step 0} {$step < 40} {incr step} {
+            if {$side eq "west"} {
+                set x [expr {$edge - $width - $step * $site}]
+            } else {
+                set x [expr {$edge + $step * $site}]
+            }
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+            if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+                continue
+            }
+            set free 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $gate setOrient [$row getOrient]
+                $gate setLocation $x [$row_box yMin]
+                $gate setPlacementStatus FIRM
+                return [list [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}]]
+            }
+        }
+    }
+    error "floorplan: no free site beside the clock pin of [$sram getName]"
+}
+
+foreach sram [concat $index_table $feature_banks $weight_buffers] {
+    set gate [clock_gate_of $sram]
+    lassign [place_beside_clock_pin $gate $sram [pin_side $sram]] x y
+    puts [format "Clock gate %-34s at %7.2f %7.2f beside %s" [$gate getName] $x $y [$sram getName]]
+}
 
 # --------------------------------------------------------------------------
 # Power grid

@@ -204,4 +204,61 @@ proc report_sram_hold_buffers {} {
         puts [format "%-24s %6d %6d" $sram {*}$row]
     }
     puts [format "%-24s %6d %6d" total [dict get $totals write] [dict get $totals read]]
+
+    # Hold buffers in the chain straight ahead of each SRAM input pin, for
+    # the pin groups that have any
+    puts "\nHold buffers driving SRAM input pins"
+    puts [format "%-24s %-8s %6s %8s %8s" sram pins count buffers longest]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set classes {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set class [regsub {\[.*} [[$iterm getMTerm] getName] {}]
+            set length [hold_chain_length $iterm]
+            if {![dict exists $classes $class]} {
+                dict set classes $class {0 0 0}
+            }
+            lassign [dict get $classes $class] pins buffers longest
+            dict set classes $class [list [incr pins] [incr buffers $length] [expr {max($longest, $length)}]]
+            incr total $length
+        }
+        foreach class [lsort [dict keys $classes]] {
+            if {[lindex [dict get $classes $class] 1] == 0} {
+                continue
+            }
+            puts [format "%-24s %-8s %6d %8d %8d" [$inst getName] $class {*}[dict get $classes $class]]
+        }
+    }
+    puts [format "%-24s %-8s %6s %8d" total "" "" $total]
+}
+
+# Hold buffers in a row ahead of one input pin
+proc hold_chain_length {iterm} {
+    set length 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![string match hold* [[$driver getInst] getName]]} {
+            break
+        }
+        incr length
+        set net "NULL"
+        foreach other [[$driver getInst] getITerms] {
+            if {[$other isInputSignal]} {
+                set net [$other getNet]
+            }
+        }
+    }
+    return $length
 }

@@ -64,11 +64,14 @@ if {$stage eq "placed"} {
 # Stage registers and macros
 # --------------------------------------------------------------------------
 
-# Each group is a pattern on the instance name, or on the macro's master.
+# Each group is a pattern on a register's or clock gate's instance name, or
+# on the macro's master. The enable of an SRAM's clock gate is the chip
+# enable of the bank address stage, so the gate ends that stage too.
 set groups {
     sequencer      {name {^u_seq\.}}
     feature_banks  {master {^fakeram_256x64$}}
     weight_buffers {master {^fakeram7_64x256$}}
+    sram_gates     {gate {^u_(feature_bank[0-3]|weight_buffer[01])\.}}
     operands       {name {^u_gather\.operand_[ab]\[}}
     weights        {name {^gen_column\[[0-9]+\]\.u_column\.weight_word\[}}
     products       {name {^gen_column\[[0-9]+\]\.u_column\.product_(sum|carry)\[}}
@@ -89,13 +92,15 @@ foreach cell [get_cells *] {
             lappend members($group) $cell
         } elseif {$kind eq "name" && $register && [regexp $pattern $name]} {
             lappend members($group) $cell
+        } elseif {$kind eq "gate" && [string match ICG* $master] && [regexp $pattern $name]} {
+            lappend members($group) $cell
         }
     }
 }
 
 # Stages in pipeline order: name, start groups, end groups
 set stages {
-    bank_address  {sequencer}                     {feature_banks weight_buffers}
+    bank_address  {sequencer}                     {feature_banks weight_buffers sram_gates}
     bank_read     {feature_banks weight_buffers}  {operands weights}
     products      {operands weights}              {products}
     tree          {products}                      {tree}
@@ -147,6 +152,15 @@ puts [format "%-14s %10s  %s" stage "slack (ps)" "worst path"]
 foreach row $rows {
     lassign $row name slack start end
     puts [format "%-14s %10.1f  %s -> %s" $name $slack $start $end]
+}
+
+# The SRAM gate enables on their own, as part of the bank address stage
+set paths [find_timing_paths -from [cells_of sequencer] -to [cells_of sram_gates] -path_delay max \
+               -group_path_count 1 -endpoint_path_count 1]
+if {[llength $paths] > 0} {
+    set path [lindex $paths 0]
+    puts [format "%-14s %10.1f  %s -> %s" "(gate enables)" [sta::time_sta_ui [$path slack]] \
+              [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
 
 set slacks [lmap row $rows { lindex $row 1 }]
