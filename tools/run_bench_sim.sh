@@ -8,12 +8,14 @@ cd "$(dirname "$0")/.."
 
 build_dir=${BENCH_BUILD_DIR:-build/bench-poppy}
 period_ns=${PERIOD_NS:-1.0}
+rtl_dir=${BENCH_RTL_DIR:-rtl}
+run_list=${BENCH_LIST:-tests/bench.list}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 mkdir -p "$build_dir"
 files="$build_dir/files.f"
-scripts/bench_sources.sh rtl > "$files"
-if grep -qs "ICGx1_ASAP7_75t_R" rtl/*.sv && [ -e "$kit_cells" ]; then
+scripts/bench_sources.sh "$rtl_dir" > "$files"
+if grep -qs "ICGx1_ASAP7_75t_R" "$rtl_dir"/*.sv && [ -e "$kit_cells" ]; then
   echo "-v $kit_cells" >> "$files"
 fi
 
@@ -27,10 +29,12 @@ while read -r line; do
   run=$((run + 1))
   name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
   log="$build_dir/$(echo "$name" | tr '=,' '_-').log"
+  activity="${log%.log}.sram"
+  rm -f "$activity"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 600 poppy sim -f "$files" --top vdec_tb --seed "$run" --threads 4 --cache "$build_dir/cache" \
-    $line "+period_ns=$period_ns" > "$log" 2>&1
+    $line "+period_ns=$period_ns" "+sram_activity=$activity" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
@@ -40,7 +44,7 @@ while read -r line; do
     failed=$((failed + 1))
     printf "FAIL  %-28s %7.2f s  %s\n" "$name" "$seconds" "$(grep -m 1 "ERROR" "$log")"
   fi
-done < tests/bench.list
+done < "$run_list"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -7,6 +7,9 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
+# Bench runner in the simulator, for the checks that run the bench
+SIM_BENCH := tools/run_bench_sim.sh
+
 SYNTH_THREADS ?= 4
 
 # Options of the layout tool beyond OpenROAD's, sourced by every stage
