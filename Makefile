@@ -83,7 +83,7 @@ sram-activity:
 # A clock edge at each SRAM in exactly its access cycles, and a gate held
 # open seen by that check
 check-sram-gates:
-	scripts/check_sram_gates.sh
+	BENCH_RUNNER=$(SIM_BENCH) scripts/check_sram_gates.sh
 
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass

@@ -7,6 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build_dir=${GATE_BUILD_DIR:-build/sram_gates}
+runner=${BENCH_RUNNER:-scripts/run_bench.sh}
 runs="+test=workload
 +test=random +seed=1
 +test=core_reset +seed=9
@@ -23,7 +24,7 @@ printf "%s\n" "+test=workload" > "$build_dir/fault.list"
 
 # Every run passes with the gate check bound into each SRAM wrapper, and
 # the workload's clock edges equal its accesses.
-BENCH_BUILD_DIR=$build_dir/design BENCH_LIST=$build_dir/runs.list scripts/run_bench.sh \
+BENCH_BUILD_DIR=$build_dir/design BENCH_LIST=$build_dir/runs.list "$runner" \
   > "$build_dir/design.log" 2>&1
 design_status=$?
 cat "$build_dir/design.log"
@@ -43,7 +44,7 @@ if cmp -s rtl/vdec_sram_feature.sv "$build_dir/fault_rtl/vdec_sram_feature.sv"; 
   exit 1
 fi
 BENCH_BUILD_DIR=$build_dir/fault BENCH_RTL_DIR=$build_dir/fault_rtl BENCH_LIST=$build_dir/fault.list \
-  scripts/run_bench.sh > "$build_dir/fault.log" 2>&1
+  "$runner" > "$build_dir/fault.log" 2>&1
 fault_status=$?
 fault_seen=$(grep -c "SRAM gate check" "$build_dir/fault/test_workload.log" 2>/dev/null)
 

@@ -131,5 +131,5 @@ workload = "test=workload"
 [[fault]]
 name    = "sram_gate_open"
 patch   = "tests/faults/sram_gate_open.patch"
-command = "scripts/check_sram_gates.sh"
+command = "make check-sram-gates"
 says    = "SRAM gate check"
