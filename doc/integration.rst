@@ -17,20 +17,26 @@ slave on ``fab_clk`` at 500 MHz, asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-Every figure in these notes comes from run 06, the closure run, unless
-another run is named. The sign-off command gave SIGNOFF PASS for that run,
-and the project's own checks passed. Its main figures are listed in the
-following table.
+These notes describe release 1.1, built from run 08. Release 1.1 adds a
+clock gate in front of each SRAM macro and one for the result queue's entries
+(section 4.4), which brings the workload power from 48.8 mW in release 1.0
+(run 06) down to 35.5 mW. The ports, modes and port budgets are those of
+release 1.0, while the pin positions and the timing models are new
+(sections 3.3 and 4.3).
+
+Every figure in these notes comes from run 08 unless another run is named.
+The sign-off command gave SIGNOFF PASS for that run, and the project's own
+checks passed. Its main figures are listed in the following table.
 
 =================================== ================================================
-Figure                              Run 06
+Figure                              Run 08
 =================================== ================================================
 Outline                             183.06 x 122.04 um, die equal to core
-Setup slack, func, SS               +140.0 ps
-Hold slack, func, FF                +5.1 ps
-Setup slack, shift, SS              +5,559.1 ps
-Workload power, TT                  48.8 mW (estimate, section 8)
-Static IR drop per rail             0.67% (estimate, section 8), limit 3%
+Setup slack, func, SS               +96.6 ps
+Hold slack, func, FF                +2.9 ps
+Setup slack, shift, SS              +5,520.7 ps
+Workload power, TT                  35.5 mW (estimate, section 8)
+Static IR drop, worst rail          0.53% (estimate, section 8), limit 3%
 Scan                                9 chains, 5,758 flip-flops
 =================================== ================================================
 
@@ -41,7 +47,7 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 =======
 
 Chip integration receives the views in the following table, all built from
-the routed database of run 06.
+the routed database of run 08.
 
 ============== ==================== ============= =============================================
 View           File                 Corners,      Contents
@@ -138,43 +144,43 @@ no pins.
 ======== ==================== ==== ================== ==================
 Edge     Pins                 Dir  Layers (pins)      Position (um)
 ======== ==================== ==== ================== ==================
-West     ``res_data[63:0]``   out  M4 (39), M6 (25)   2.89 to 13.64
-         ``res_ready``        in   M4                 18.16
-         ``core_clk``         in   M6                 33.68
-         ``ld_data[127:0]``   in   M4 (87), M6 (41)   49.36 to 96.91
-         ``res_valid``        out  M6                 86.67
-         ``ld_ready``         out  M4                 96.59
-         ``ld_valid``         in   M4                 98.41
-         ``core_rst_n``       in   M4                 107.05
-North    ``ahb_hwdata[31:0]`` in   M5 (16), M7 (16)   2.51 to 29.33
-         ``fab_rst_n``        in   M5                 15.08
-         ``irq``              out  M5                 16.72
-         ``ahb_haddr[11:0]``  in   M5 (8), M7 (4)     16.91 to 38.70
-         ``ahb_hreadyout``    out  M7                 17.42
-         ``ahb_hready``       in   M5                 17.48
-         ``ahb_htrans[1:0]``  in   M5 (1), M7 (1)     17.58 to 38.42
-         ``ahb_hsel``         in   M5                 17.68
-         ``ahb_hwrite``       in   M7                 18.96
-         ``ahb_hresp``        out  M5                 19.40
-         ``ahb_hrdata[31:0]`` out  M5 (14), M7 (18)   20.24 to 30.10
-         ``fab_clk``          in   M7                 21.90
-         ``ahb_hsize[2:0]``   in   M5 (2), M7 (1)     38.51 to 38.60
+West     ``res_data[63:0]``   out  M4 (51), M6 (13)   18.73 to 96.59
+         ``ld_data[127:0]``   in   M4 (85), M6 (43)   39.95 to 107.05
+         ``core_clk``         in   M4                 63.85
+         ``res_ready``        in   M4                 90.64
+         ``res_valid``        out  M4                 92.17
+         ``core_rst_n``       in   M4                 104.17
+         ``ld_ready``         out  M4                 106.96
+         ``ld_valid``         in   M4                 108.20
+North    ``ahb_hwdata[31:0]`` in   M5 (19), M7 (13)   2.51 to 38.60
+         ``ahb_htrans[1:0]``  in   M5 (2)             3.66 to 37.93
+         ``ahb_hsize[2:0]``   in   M5 (2), M7 (1)     3.73 to 3.85
+         ``ahb_hrdata[31:0]`` out  M5 (13), M7 (19)   29.71 to 38.67
+         ``ahb_haddr[11:0]``  in   M5 (6), M7 (6)     36.11 to 38.54
+         ``fab_clk``          in   M5                 36.88
+         ``irq``              out  M5                 37.45
+         ``fab_rst_n``        in   M7                 37.78
+         ``ahb_hsel``         in   M7                 37.90
+         ``ahb_hready``       in   M5                 38.03
+         ``ahb_hreadyout``    out  M7                 38.03
+         ``ahb_hresp``        out  M5                 38.32
+         ``ahb_hwrite``       in   M5                 38.70
 South    ``scan_in[8:0]``     in   M5 (5), M7 (4)     2.03 to 180.97
-         ``scan_en``          in   M7                 65.55
-         ``scan_out[8:0]``    out  M5 (5), M7 (4)     109.36 to 110.70
+         ``scan_en``          in   M5                 87.08
+         ``scan_out[8:0]``    out  M5 (3), M7 (6)     97.26 to 98.51
 ======== ==================== ==== ================== ==================
 
 The west edge holds 198 pins, the north edge 89 and the south edge 19. Pins
 on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6 and M7
 0.032 um wide and 0.069 um deep, each touching the die edge. The pin
-positions changed between runs, so the NPU must take them from the LEF of
-run 06.
+positions changed between runs and differ from those of release 1.0, so the
+NPU must take them from the LEF of run 08.
 
 3.4 Routing over the block
 --------------------------
 
 The layers over the block are used as in the following table, as stated by
-the LEF of run 06.
+the LEF of run 08.
 
 ========== =================================================================================
 Layer      Over the block
@@ -198,7 +204,8 @@ in the block's SPEF.
 ----------
 
 The block takes the clocks in the following table. Neither clock is divided
-inside the block, and every register samples on the rising edge.
+inside the block, and every register samples on the rising edge. The SRAM
+macros take ``core_clk`` through clock gates (section 4.4).
 
 =============== ========== ========== ================================================
 Clock           Func       Shift      Requirement
@@ -209,17 +216,17 @@ Clock           Func       Shift      Requirement
 =============== ========== ========== ================================================
 
 The clock insertion delay of the Liberty models is listed in the following
-table, for the rising edge at an input transition of 20 ps, close to the
-18 ps that the assumed driver gives at the clock ports. The models tabulate it
-from 0 to 320 ps of input transition.
+table, for the rising edge at an input transition of 20 ps. The assumed
+driver gives 12 ps at ``core_clk`` and 17 ps at ``fab_clk``. The models
+tabulate the delay from 0 to 320 ps of input transition.
 
 =============== ======== ============== ============== ==================
 Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
 =============== ======== ============== ============== ==================
-``core_clk``    SS       297.1          357.0          2.22 fF
-``core_clk``    FF       163.0          201.2          2.65 fF
-``fab_clk``     SS       77.9           84.3           2.05 fF
-``fab_clk``     FF       45.0           48.9           2.27 fF
+``core_clk``    SS       293.6          341.1          1.15 fF
+``core_clk``    FF       158.2          189.2          1.36 fF
+``fab_clk``     SS       77.8           83.4           2.05 fF
+``fab_clk``     FF       44.8           48.1           2.27 fF
 =============== ======== ============== ============== ==================
 
 The port budgets of section 4.2 are counted from the mean arrival of the
@@ -263,7 +270,7 @@ hold requirement. Eleven inputs are not read and have no arc:
 4.3 Timing models
 -----------------
 
-The Liberty models of run 06 hold 183 setup arcs, 181 hold arcs and a
+The Liberty models of run 08 hold 183 setup arcs, 181 hold arcs and a
 clock-to-output arc at each of the 110 outputs. Each clock-to-output arc
 appears twice, the early times in the group that carries an ``sdf_cond`` and
 the late times in the other. The models contain no combinational arc, so no
@@ -272,13 +279,45 @@ written without driving cells, so the NPU's own drivers and loads apply.
 
 The clock-to-output arcs carry no late derate of the block. The NPU must
 apply its own 5% late OCV derate to each instance, as the block was closed
-with it. With that derate the worst output, ``res_data[19]`` with a 489.3 ps
-arc at SS, leaves 36.2 ps of the period after its 450 ps budget, before
+with it. With that derate the worst output, ``ld_ready`` with a 504.5 ps arc
+at SS, leaves 20.2 ps of the period after its 450 ps budget, before
 uncertainty. Every port of the SS model agrees with the routed slack within
-10 ps (largest difference 6.7 ps, at ``res_data[9]``).
+10 ps (largest difference 9.2 ps, at ``scan_out[0]``).
 
 No data port reaches an SRAM without a register between, so the port arcs
-contain no SRAM delay. Only ``core_clk`` reaches the SRAMs.
+contain no SRAM delay. Only ``core_clk`` reaches the SRAMs, through their
+clock gates (section 4.4).
+
+4.4 SRAM clock gates
+--------------------
+
+Each of the seven SRAM macros takes ``core_clk`` through a clock gate inside
+the block. The gate is an ICGx1 cell in the macro's wrapper, placed beside
+the macro's clock pin. It is enabled only in a cycle in which that macro is
+read or written, so the macro sees no clock edge while it is idle, and it is
+open whenever ``scan_en`` is high. The fifteen entries of the result queue's
+beat array hang on one more gate, which is enabled by reset or by a written
+beat.
+
+Nothing at the ports changes. The gates add no port, mode, budget or reset
+requirement, and the NPU drives ``core_clk`` and ``scan_en`` as before.
+
+The power of the macros therefore follows their access rate. The share of
+cycles in which each macro was read or written in the workload run is listed
+in the following table.
+
+================= ====== =========================
+SRAM              Count  Cycles accessed
+================= ====== =========================
+Index table       1      2.9%
+Feature bank      4      39 to 51%
+Weight buffer     2      48.6% each
+================= ====== =========================
+
+A workload that accesses the macros more often draws more power than
+section 8 gives. A macro accessed in every cycle takes 2.69 mW at its clock
+pin, as every macro did in release 1.0. In a scan capture cycle a macro is
+clocked only if the captured state reads or writes it.
 
 5 Resets
 ========
@@ -380,32 +419,37 @@ In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
 2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
 instance must follow that order.
 
-The power figures of run 06 are listed in the following table. The
-sign-off command reports power at TT only. Every figure here includes the
-SRAMs, whose power comes from their typical views and a fixed count per
-macro, and is therefore an estimate.
+The power figures of run 08 are listed in the following table, beside the
+workload power of release 1.0. The sign-off command reports power at TT
+only. Its configuration counts each SRAM at the power of the macro's typical
+view plus 2 mW, 14.0 mW for the seven, so every figure here that includes the
+SRAMs is an estimate.
 
 =================================== ==================== ==========================================
 Figure                              Value                Condition
 =================================== ==================== ==========================================
-Power on the workload               48.8 mW              TT, 0.70 V, functional mode, both clocks
-                                                         at full rate
-SRAMs, of that power                33.9 mW              4.8 to 4.9 mW for each SRAM
-Clock network, of that power        2.5 mW
+Power on the workload               35.5 mW              TT, 0.70 V, functional mode, both clocks
+                                                         at full rate. Release 1.0 (run 06)
+                                                         took 48.8 mW
+SRAMs, of that power                22.6 mW              2.2 to 3.5 mW for each SRAM, of which
+                                                         2 mW is the configured figure
+SRAM views alone                    8.6 mW               The SRAMs without the configured 14.0 mW
+Clock network, of that power        2.0 mW
 Leakage, of that power              1.0 mW
-Supply current                      69.8 mA              TT, 48.8 mW at 0.70 V
-Supply current at SS                77.5 mA (estimate)   The TT power at 0.63 V. No SS power
+Supply current                      50.8 mA              TT, the workload power at 0.70 V
+Supply current at SS                56.4 mA (estimate)   The TT power at 0.63 V. No SS power
                                                          figure was reported
 Leakage in the Liberty models       1.61 mW SS,          SRAMs counted at typical in both
                                     0.97 mW FF
-Static IR drop, VDD                 0.67% (4.67 mV)      TT, limit 3% of the supply
-Static IR drop, VSS                 0.67% (4.66 mV)      TT, limit 3% of the supply
+Static IR drop, VDD                 0.45% (3.17 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.53% (3.73 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
 
-The IR drop is measured from the block's M9 pins, with the supply taken as
-ideal at those pins. The worst point lies at a feature bank near
-(85.8, 82.3) um. The NPU's own drop to the pins adds to the block's and must
-be budgeted at the NPU level.
+The SRAM power depends on the workload through the clock gates of
+section 4.4. The IR drop is measured from the block's M9 pins, with the
+supply taken as ideal at those pins. The worst point lies at the clock buffer
+``clkbuf_leaf_0_core_clk`` near (97.1, 60.2) um. The NPU's own drop to the
+pins adds to the block's and must be budgeted at the NPU level.
 
 9 Scan
 ======
@@ -436,7 +480,7 @@ A chain of even length therefore delivers the shifted pattern unchanged at
 flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
 the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
-tester patterns must be generated from the netlist of run 06, which holds
+tester patterns must be generated from the netlist of run 08, which holds
 this order.
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
@@ -449,9 +493,9 @@ on one.
 ``scan_en`` has an input delay of 400 ps at ``core_clk`` in the functional
 constraints and 4 ns in the shift constraints. Both hand-off modes hold it
 constant, so its transitions are timed in neither. Timed as a switching input
-at 1.0 GHz, its paths inside the block miss the 400 ps budget by 141.8 ps at
-SS (run 06). It must therefore change only while the clocks are stopped or run
-at the shift rate.
+at 1.0 GHz, its paths inside the block miss the 400 ps budget by 162.2 ps at
+SS. It must therefore change only while the clocks are stopped or run at the
+shift rate.
 
 10 SRAM views
 =============
@@ -468,7 +512,7 @@ IR drop.
 11 What was not checked
 =======================
 
-The following were not checked for the hand-off of run 06:
+The following were not checked for the hand-off of run 08:
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -482,7 +526,7 @@ The following were not checked for the hand-off of run 06:
   cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
   pins,
 * DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
-  The 43,694 markers in 15 rules that stock blocks also break were not
+  The 43,588 markers in 13 rules that stock blocks also break were not
   judged,
 * DRC across the boundary of two instances, and the spacing of section 3.2,
 * coupling between NPU wires on M8 and M9 and the block's wiring,

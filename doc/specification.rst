@@ -714,19 +714,23 @@ these buffers stand on the write branch ahead of the wrapper's choice of
 read or write address and never on the read path behind it. Short read
 paths still take a few hold buffers of their own ahead of the wrapper.
 
-The hold buffers of the frozen design and of run 06 are counted in the
-following table.
+The hold buffers of the frozen design, of run 06 and of run 08, the first
+with SRAM clock gates, are counted in the following table.
 
-=============================================== =========== ==========
-Count                                           Run 05      Run 06
-=============================================== =========== ==========
-Hold buffers driving an SRAM input pin          1,189       215
-Of those on address and enable pins             66          0
-Hold buffers whose paths end only at SRAM pins  2,521       1,632
-Of those launched from the read side            not counted 12
-=============================================== =========== ==========
+=============================================== =========== ========== ==========
+Count                                           Run 05      Run 06     Run 08
+=============================================== =========== ========== ==========
+Hold buffers driving an SRAM input pin          1,189       215        942
+Of those on address and enable pins             66          0          13
+Hold buffers whose paths end only at SRAM pins  2,521       1,632      2,654
+Of those launched from the read side            not counted 12         31
+=============================================== =========== ========== ==========
 
-The figures rest on the typical-only SRAM views and are estimates.
+The gates put each macro's clock pin later against the registers that
+launch into it, and the delay buffers of section 13.7 can only move an SRAM
+clock later, so run 08 takes more hold buffers, most of them at the weight
+buffers' data pins behind the shared weight data register. The figures rest
+on the typical-only SRAM views and are estimates.
 
 13 Floorplan
 ============
@@ -916,7 +920,8 @@ rather than behind it, so that they delay the gate's latch together with the
 macro and leave the enable's setup time unchanged. The tree stage then
 checks the arrival difference of every apron register and its SRAM's gated
 clock pin at both corners against the tree's skew bound of 30 ps, and stops
-over it. In run 06, without the gates, the largest difference was 17.2 ps.
+over it. The largest difference was 17.2 ps in run 06, without the gates,
+and 22.3 ps in run 08.
 
 14 Power
 ========

@@ -24,6 +24,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 05  c569668                    signoff  +158.0     0     +5.7  0        0        38789 13,121
 06  b89a140                    signoff  +140.0     0     +5.1  0        0        35120 12,703
 07  e128aaa (release 1.0)      signoff  +140.0     0     +5.1  0        0        35120 12,703
+08  9423e15                    signoff  +96.6      0     +2.9  0        0        34152 12,629
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -37,3 +38,5 @@ Records:
   repair of every reachable end, one tree level moved, settings taken out one
   at a time, about twenty routed builds)
 - Run 07, hand-off views and the fresh-clone rebuild of release 1.0
+- Run 08, SRAM clock gates and power recovery (release 1.1): access counts,
+  power before and after, stage slacks, hold buffers and SRAM clocks
