@@ -390,7 +390,8 @@ Two clocks enter the block. ``core_clk`` runs at 1.0 GHz and clocks the
 datapath, the SRAMs, both streams and the core registers. ``fab_clk`` runs at
 500 MHz, asynchronous to ``core_clk``, and clocks only the AHB-Lite slave,
 ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``. Neither clock is divided inside
-the block.
+the block. The SRAMs and the units that idle take ``core_clk`` through
+clock gates (section 11.3).
 
 Every signal that crosses between the domains passes through ``vdec_sync``,
 a two-flop synchronizer without reset. The crossings are listed in the

@@ -207,14 +207,28 @@ Weight buffer 1   1.6, 1.8       14.1, 14.3     -15.6, -15.5   -12.1, -12.0   0 
 ================= ============== ============== ============== ============== ===== =====
 
 The largest difference rose from 17.2 ps to 22.3 ps, inside the 30 ps bound.
-The hold buffers rose because the gate and the tree's buffer behind it
-(38 ps at FF) put each macro pin later against the registers that launch
-into it. The delay buffers can only move an SRAM clock later, and at FF the
-weight buffers' clocks now lie 15 to 30 ps after the shared weight data
-register, which takes three buffers a bit. A build that took out the tree's
-buffer behind each gate made the ICGx1 drive the 25 fF clock pin alone, put
-the macro clocks about 100 ps late at SS, and stopped at the apron check; it
-was not adopted. The hold buffers cost area and power that the figures
+
+Most of the added hold buffers stand at the weight buffers' data pins, which
+the shared weight data register drives. That register hangs on the load
+unit's gated clock but joins no apron, so no check holds its clock to the
+weight buffers'. On sample paths at FF it launches 4 to 12 ps before the
+weight buffer's clock pin in run 06 and 17 to 27 ps before it in run 08. The
+tree reaches the load unit's gate 21 ps sooner than in run 06, through as
+many buffers but more lightly loaded ones, and its registers launch about
+25 ps earlier, while each macro clock now lies behind its own gate and the
+tree's buffer that follows the gate (38 ps at FF).
+The delay buffers of the apron check can only move an SRAM clock later, so
+they cannot close that gap. Two builds tried to take the gate's delay out:
+
+* The tree's buffer behind each gate taken out, with the wrapper's ICGx1
+  driving the macro's 25 fF clock pin alone. The macro clocks came about
+  100 ps late at SS, and the tree stage stopped at the apron check.
+* Each SRAM gate sized up to ICGx4 in the floorplan and the tree's buffer
+  taken out. The macro clocks came 20 to 40 ps earlier, but the build had
+  974 hold buffers at SRAM pins, 20 of them on address pins, a hold miss of
+  1.5 ps at FF before sign-off, and a spread of 94 ps.
+
+Neither was adopted. The hold buffers cost area and power that the figures
 above already include.
 
 5 Sign-off

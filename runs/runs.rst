@@ -25,6 +25,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 06  b89a140                    signoff  +140.0     0     +5.1  0        0        35120 12,703
 07  e128aaa (release 1.0)      signoff  +140.0     0     +5.1  0        0        35120 12,703
 08  9423e15                    signoff  +96.6      0     +2.9  0        0        34152 12,629
+09  aabd322 (release 1.1)      signoff  +96.6      0     +2.9  0        0        34152 12,629
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -40,3 +41,4 @@ Records:
 - Run 07, hand-off views and the fresh-clone rebuild of release 1.0
 - Run 08, SRAM clock gates and power recovery (release 1.1): access counts,
   power before and after, stage slacks, hold buffers and SRAM clocks
+- Run 09, fresh-clone rebuild of release 1.1
