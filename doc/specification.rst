@@ -551,7 +551,11 @@ floorplan, except the first stage of each synchronizer, which stays a plain
 flip-flop on no chain. The chains are stitched by location after the first
 global placement. Chains 0 to 7 hold the ``core_clk`` flip-flops, about 700
 each in the frozen design, and their lengths lie within 10% of each other.
-Chain 8 holds every ``fab_clk`` flip-flop, 93 of them, and is shorter. No chain mixes the two clocks, so no lockup latch is needed.
+Chain 8 holds every ``fab_clk`` flip-flop, 93 of them, and is shorter. No
+chain mixes the two clocks, so no lockup latch is needed. The ports of
+chains 0 to 7 lie on the south edge below their columns and those of chain
+8 on the north edge above the AHB-Lite slave (section 13.5). Each chain
+starts at its ``scan_in`` pin's side of its column.
 
 11.3 Clock gating
 -----------------
@@ -756,9 +760,15 @@ Core at 56%                                     22,304
 =============================================== ===============
 
 At a width of 1.5 times the height, and with an even number of 0.27 um rows
-so that the width is a whole number of 0.054 um sites, the core is
-183.06 x 122.04 um (452 rows of 3,390 sites, 22,341 um2, 55.9% filled). The
-die equals the core.
+so that the width is a whole number of 0.054 um sites, the outline is
+183.06 x 122.04 um (452 rows of 3,390 sites, 22,341 um2, 55.9% filled).
+
+The rails, wells and implants of a standard cell reach 22 nm past the edges
+of its row. From release 1.2 the rows therefore stop one row short of the
+north and south edges, so the core holds 450 rows (0.27 to 121.77 um) and
+no shape of the layout crosses the outline. The two empty strips take
+98.8 um2, 0.4% of the outline. The core reaches the east and west edges,
+where no cell shape passes the end of its row.
 
 13.2 Bands
 ----------
@@ -774,7 +784,7 @@ Band      Width (um) Derivation                                Contents
 Stream    10.0       Port logic only                           Port registers, skid buffers and the result queue
                                                                of both streams, beside the ``ld_*`` and ``res_*``
                                                                pins
-Index     28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, flush with the south edge, pins east,
+Index     28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, on the south edge of the core, pins east,
                                                                and the sequencer in the strip beside its pins.
                                                                Above the table, under the north pins, the AHB
                                                                slave, the registers, the interrupt logic and the
@@ -792,9 +802,9 @@ Weight    43.3       8 strip, 2 halo, 33.25, flush east        Both weight buffe
 ========= ========== ========================================= ===================================================
 
 The channel between the bank columns leaves 16 um of rows between the halos,
-above the 14 um that a row beside a macro needs for tap cells. Macros that
-touch the die edge abut it for the same reason, and the core has no margin
-inside the die.
+above the 14 um that a row beside a macro needs for tap cells. For the same
+reason the weight buffers abut the east edge and the index table the south
+edge of the core.
 
 13.3 Density
 ------------
@@ -828,7 +838,7 @@ pair's centre height, and the weight buffers likewise meet at mid-height.
 ================ ======================== =========== =====================================
 Macro            Position                 Orientation Pins
 ================ ======================== =========== =====================================
-Index table      Index band, flush south  MY          East, read data lowest
+Index table      Index band, core south   MY          East, read data lowest
 Feature bank     West column, upper       MY          East, read data lowest
 Feature bank     West column, lower       R180        East, read data highest
 Feature bank     East column, upper       R0          West, read data lowest
@@ -843,19 +853,99 @@ and place them from these tables.
 13.5 Pins
 ---------
 
-The pins are placed by edge as in the following table. Pins on the west
-edge use the horizontal layers M4 and M6, and pins on the north and south
-edges the vertical layers M5 and M7. The east edge has no pins, and the
-south edge has none under the index table.
+Every signal pin has a fixed position, derived in this section from the
+outline, the index table, the supply straps and the registers behind the
+pins. The floorplan script computes the positions from these alone, finds
+the ports by name and places each pin, so no netlist change can move a pin.
+The pin plan holds from release 1.2 on, and any later change to it is a
+change of the block's interface.
 
-======= ======== ============================================================= =======
-Edge    Layers   Pins                                                          Count
-======= ======== ============================================================= =======
-West    M4, M6   ``ld_valid``, ``ld_data``, ``ld_ready``, ``res_valid``,           198
-                 ``res_data``, ``res_ready``, ``core_clk``, ``core_rst_n``
-North   M5, M7   ``ahb_*``, ``irq``, ``fab_clk``, ``fab_rst_n``                     89
-South   M5, M7   ``scan_en``, ``scan_in``, ``scan_out``                             19
-======= ======== ============================================================= =======
+Each pin is 0.024 um wide and 0.084 um deep and touches the die edge. Pins
+on the west edge use M4, which runs across that edge, and pins on the north
+and south edges use M5. M4 carries no supply strap. M5 holds a VDD and a VSS
+strap in every 2.16 um, and a pin keeps 0.048 um clear of each, so a pin
+that would land on a strap moves to the next free track and the group goes
+on from there. The east edge has no pins, because the weight buffers fill
+it. Positions are the pin centres, measured from the south corner on the
+west edge and from the west corner on the north and south edges. Each group
+is listed in the following table with its layer, its pitch in tracks of
+0.048 um and the position of its ends.
+
+======= ================================================ ===== ===== =================
+Edge    Group, in order of position                      Layer Pitch Position (um)
+======= ================================================ ===== ===== =================
+West    ``res_data[0]`` to ``res_data[63]``,             M4    16    8.124 to 58.044
+        ``res_valid``, ``res_ready``
+West    ``core_rst_n``                                   M4          60.060
+West    ``core_clk``                                     M4          61.020
+West    ``ld_ready``, ``ld_valid``,                      M4    5     86.316 to 117.276
+        ``ld_data[0]`` to ``ld_data[127]``
+North   ``ahb_hwdata[31:0]``, ``ahb_haddr[11:0]``,       M5    5     9.996 to 34.236
+        ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, each
+        from bit 0, then ``ahb_hwrite``, ``ahb_hsel``,
+        ``ahb_hready``, ``fab_rst_n``, ``fab_clk``,
+        ``ahb_hreadyout``, ``ahb_hresp``,
+        ``ahb_hrdata[31:0]`` from bit 0, ``irq``,
+        ``scan_in[8]``, ``scan_out[8]``
+South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    5     4.860 to 172.284
+        7, one pair for each chain
+South   ``scan_en``                                      M5          91.548
+======= ================================================ ===== ===== =================
+
+Every bus runs in bit order with bit 0 at the south end on the west edge and
+at the west end on the north edge, and each stream's handshake pins stand at
+the end of its bus nearest ``core_clk``. The groups lie where they are for
+the following reasons.
+
+* ``core_clk`` is the root of the clock tree. It lies at mid-height (61.02
+  um), the point of the west edge closest to the centre of the clock
+  sinks, where the two bank pairs and the two weight buffers meet.
+  ``core_rst_n`` lies beside it, 0.96 um to the south.
+* The result queue fills the stream band beside the index table, with its
+  fifteen entries and the ``res_data`` port register. The result pins spread
+  over the same height at 0.768 um, so each bit's read multiplexer and port
+  register sit beside its pin. The group ends 2.0 um south of
+  ``core_rst_n``.
+* The load stream enters above the index table, from the track at or above
+  the table's halo (86.29 um) northwards at 0.24 um. Each ``ld_data`` wire
+  runs straight east on M4 into the index column, where the load unit and
+  its beat register sit above the table, and none has to pass the table.
+  The group ends 4.8 um below the north edge.
+* The AHB-Lite slave, the register file, the reset synchronizer of
+  ``fab_clk`` and the interrupt logic sit above the index table under the
+  north edge. Their pins start at the west end of the index column (10.0
+  um) and run east at 0.24 um, with write data and address first, the
+  control inputs, then ``fab_clk`` at the middle of the group, the
+  response and the read data. ``fab_clk`` roots the tree of the slave. Chain
+  8 holds only ``fab_clk`` flip-flops, so its two pins join this group.
+* Chains 0 to 7 are cut from the ``core_clk`` flip-flops by position in x
+  (section 11.2), so each pair lies below its column of the block. Chain 0
+  takes the stream band (pair at 5.0 um) and chains 1 to 7 the middles of
+  seven equal columns from the east side of the index table's halo to the
+  east edge (41.6 to 172.2 um). No pin lies under the index table.
+  ``scan_en`` lies at the middle of the south edge, where the buffer tree
+  that reaches every flip-flop starts.
+
+The port registers behind the pins are listed in the following table.
+
+=============================== ========================================== =========================
+Pins                            Register                                   Band
+=============================== ========================================== =========================
+``ld_data``                     Load beat register, by byte                Index, above the table
+``ld_valid``, ``ld_ready``      Ready copies and the ready port register   Index, above the table
+``res_data``, ``res_valid``     Result queue port register and valid       Stream
+``res_ready``                   Result queue read side                     Stream
+AHB-Lite inputs and outputs     Slave's request and response registers     Index, under north edge
+``scan_in``, ``scan_out``       First and last flip-flop of each chain     Chain's column
+=============================== ========================================== =========================
+
+The west edge holds 198 pins over 109.2 um, the north edge 91 over 24.2 um
+and the south edge 17 pins. In the NPU the four instances stand in one
+column along the shared memory, west edges in line, at a pitch of 129.6 um.
+Instances of one orientation present the same pins at the same offsets from
+their origin. An instance mirrored in X (MX) presents the west pins at
+122.04 um minus their plan position and swaps the north and south groups,
+and mirroring in Y would turn the streams away from the memory.
 
 13.6 Power grid and IR drop
 ---------------------------
@@ -873,6 +963,9 @@ M5, M6      Straps over the core and over each macro, where they reach the
 M7          Straps between the M6 and M8 straps
 M8, M9      Straps. The block's VDD and VSS pins are on M9
 =========== ================================================================
+
+The straps end with the rows at the core's north and south edges, 0.27 um
+inside the outline, as do the M9 supply pins.
 
 The static IR drop must stay within 3% of the supply on each rail, about
 19 mV at 0.63 V, measured from the block's M9 pins. For this analysis the
