@@ -17,8 +17,11 @@ second. T1 to T3 come from a third review, of the changes made after RTL
 freeze for the stage spread (Triglyph-VDEC Design Specification, sections
 5.1, 5.3, 12.3, 12.5 and 13.7). U1 to U4 come from a fourth review, of the
 clock gates of the SRAMs and the result queue added for release 1.1
-(sections 4, 11.3, 12.3, 13.6, 13.7 and 14). Each fix is now part of the Triglyph-VDEC Design Specification or the
-Triglyph-VDEC Interface Specification, and no target was relaxed.
+(sections 4, 11.3, 12.3, 13.6, 13.7 and 14). P1 to P5 come from a fifth
+review, of the fixed pin plan and the rows inside the outline of release
+1.2 (sections 11.2, 13.1, 13.5 and 13.6). Each fix is now part of the
+Triglyph-VDEC Design Specification or the Triglyph-VDEC Interface
+Specification, and no target was relaxed.
 
 The findings are listed in the following table. A name of the form
 ``test=NAME`` is a run of the top-level testbench.
@@ -281,6 +284,59 @@ The findings are listed in the following table. A name of the form
        to fail with a feature bank's gate held open, and the sign-off
        command's fault run holds the index table's gate open.
      - ``make check-sram-gates``, fault ``sram_gate_open``
+   * - P1
+     - With 450 rows the core is 22,241.8 um2, but section 13.1 derived the
+       outline as the core at 56% (22,304 um2). The frozen cells and macros
+       fill 56.2% of the new core, and the text still spoke of the core.
+     - medium
+     - The 56% is stated against the outline, as the requirements set it,
+       and section 13.1 gives the 56.2% of the core as a derived figure. The
+       utilization check reads the placed cells over the core against the
+       56% target.
+     - ``utilization`` in ``make signoff``, run 10
+   * - P2
+     - The M5 strap edges were not given, so the frozen pin positions could
+       be read two ways. Under one reading 12 north pins stand 0.032 um
+       from a strap against the 0.048 um rule, and the south pairs of
+       chains 3 to 6 land on straps and move.
+     - medium
+     - Section 13.6 gives the strap edges measured on the floorplan (VSS
+       0.94 to 1.06 um, VDD 1.132 to 1.252 um in each 2.16 um), and section
+       13.5 lists every south pair. The plan is computed from the straps the
+       floorplan built, the integration notes carry every pin, and the
+       floorplan check holds each placed pin to the plan and fails on a
+       moved pin.
+     - ``make check-floorplan``, ``make check-floorplan-faults``, pin
+       table check in ``make check-views``
+   * - P3
+     - The scan pins sit below columns of equal width, while the chains are
+       cut by equal count. Chain 7's planned column cannot hold its share,
+       so real columns shift west and a chain's pins can lie about 16 um
+       outside its column. A chain stitched from south to north would end
+       121 um from its ``scan_out``.
+     - low
+     - Accepted at 100 MHz shift: section 13.5 states that a column may lie
+       up to about 20 um beside its pins. The stitch walks each chain in an
+       even number of lanes, so both ends reach the edge of its pins, and
+       chain 8 starts from the north.
+     - Scan shift simulation in ``make signoff``, shift-mode timing
+   * - P4
+     - Only R0 keeps the streams on the west and AHB-Lite on the north edge.
+       MX moves AHB-Lite and ``irq`` south, MY and R180 turn the streams away
+       from the memory and put the north and south pins off the M5 grid.
+     - low
+     - Section 13.5 and the integration notes place all four instances in
+       R0, in one column at 129.6 um.
+     - Integration notes, section 3
+   * - P5
+     - Sections 12.1 and 13.2 still put the load port registers in the
+       stream band, while section 13.5 puts them above the index table, and
+       the result pins did not span the height that the text gave.
+     - low
+     - Sections 12.1, 13.2 and 13.5 agree: the beat register and the ready
+       copies sit above the index table, the result queue and its port
+       register in the stream band, with the result pins over 50 um of it.
+     - Port budget paths in the sign-off slack check, run 10
 
 2 Runs
 ======
@@ -298,6 +354,9 @@ Run                              What it is
 ``stage_spread``                 Own check on the routed database in ``make signoff``
 ``make check-sram-gates``        Gate check on four bench runs and on a copy of the RTL with a
                                  feature bank's clock gate held open, in CI and ``make signoff``
+``make check-floorplan``         Floorplan, pin plan and scan targets on the placed layout, in CI
+``make check-floorplan-faults``  The floorplan check on a copy with one pin moved, in CI
+``make check-views``             View check with the pin table, in ``make signoff``
 Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
 Run NN                           A run record, with its commit and figures

@@ -553,9 +553,11 @@ global placement. Chains 0 to 7 hold the ``core_clk`` flip-flops, about 700
 each in the frozen design, and their lengths lie within 10% of each other.
 Chain 8 holds every ``fab_clk`` flip-flop, 93 of them, and is shorter. No
 chain mixes the two clocks, so no lockup latch is needed. The ports of
-chains 0 to 7 lie on the south edge below their columns and those of chain
-8 on the north edge above the AHB-Lite slave (section 13.5). Each chain
-starts at its ``scan_in`` pin's side of its column.
+chains 0 to 7 lie on the south edge and those of chain 8 on the north edge
+above the AHB-Lite slave (section 13.5). The chains are cut by count, so a
+chain's column need not lie exactly above its pins. Each chain walks its
+column in an even number of lanes, up and down in turn, so that it starts
+and ends at the edge of its pins.
 
 11.3 Clock gating
 -----------------
@@ -631,9 +633,11 @@ AHB-Lite inputs and outputs          800 ps     1,140 ps
 ``irq``                              400 ps     1,540 ps
 ==================================== ========== ================================
 
-The stream ports therefore have their registers beside the pins, in the
-stream band of section 13.2. For the AHB paths the time inside is
-2000 - 800 - 60 = 1,140 ps.
+The stream ports therefore have their registers near the pins: the result
+queue's port register in the stream band beside the ``res_*`` pins, and
+the load unit's beat register and ready copies in the index band above
+the index table, beside the ``ld_*`` pins (section 13.5). For the AHB paths
+the time inside is 2000 - 800 - 60 = 1,140 ps.
 
 12.2 Bank read stage
 --------------------
@@ -745,7 +749,7 @@ on the typical-only SRAM views and are estimates.
 
 The outline is a rectangle 1.5 times as wide as it is high. It was set at RTL
 freeze so that the synthesized cell area, with scan flip-flops, and the macro
-area fill 56% of the core, and it does not grow afterwards. The frozen size is
+area fill 56% of the outline, and it does not grow afterwards. The frozen size is
 derived in the following table.
 
 =============================================== ===============
@@ -756,7 +760,7 @@ Index table, 16.72 x 84.0                       1,404.5
 Weight buffers, 2 x 33.25 x 46.8                3,112.2
 Synthesized cells, 33,070, scan flip-flops      5,164.9
 Total                                           12,490.5
-Core at 56%                                     22,304
+Outline at 56%                                  22,304
 =============================================== ===============
 
 At a width of 1.5 times the height, and with an even number of 0.27 um rows
@@ -765,9 +769,10 @@ so that the width is a whole number of 0.054 um sites, the outline is
 
 The rails, wells and implants of a standard cell reach 22 nm past the edges
 of its row. From release 1.2 the rows therefore stop one row short of the
-north and south edges, so the core holds 450 rows (0.27 to 121.77 um) and
-no shape of the layout crosses the outline. The two empty strips take
-98.8 um2, 0.4% of the outline. The core reaches the east and west edges,
+north and south edges, so the core holds 450 rows (0.27 to 121.77 um,
+22,241.8 um2) and no shape of the layout crosses the outline. The two empty
+strips take 98.8 um2, 0.4% of the outline, and the frozen cells and macros
+fill 56.2% of the core. The core reaches the east and west edges,
 where no cell shape passes the end of its row.
 
 13.2 Bands
@@ -781,14 +786,15 @@ buffers. The MAC array takes what remains.
 ========= ========== ========================================= ===================================================
 Band      Width (um) Derivation                                Contents
 ========= ========== ========================================= ===================================================
-Stream    10.0       Port logic only                           Port registers, skid buffers and the result queue
-                                                               of both streams, beside the ``ld_*`` and ``res_*``
-                                                               pins
+Stream    10.0       Port logic only                           The result queue and its port register beside the
+                                                               ``res_*`` pins. The ``ld_*`` wires pass north of
+                                                               the index table
 Index     28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, on the south edge of the core, pins east,
                                                                and the sequencer in the strip beside its pins.
                                                                Above the table, under the north pins, the AHB
                                                                slave, the registers, the interrupt logic and the
-                                                               load unpacker
+                                                               load unit with its beat register and ready copies,
+                                                               beside the ``ld_*`` pins
 Feature   57.4       2 + 16.72 + 20 channel + 16.72 + 2        Two columns of two banks facing a 20 um channel
                                                                that holds the bank control and the crossbar. The
                                                                requantizer and the interpolator fill the rows
@@ -902,10 +908,11 @@ the following reasons.
   sinks, where the two bank pairs and the two weight buffers meet.
   ``core_rst_n`` lies beside it, 0.96 um to the south.
 * The result queue fills the stream band beside the index table, with its
-  fifteen entries and the ``res_data`` port register. The result pins spread
-  over the same height at 0.768 um, so each bit's read multiplexer and port
-  register sit beside its pin. The group ends 2.0 um south of
-  ``core_rst_n``.
+  fifteen entries, its read multiplexers and the ``res_data`` port register.
+  The result pins spread at 0.768 um over 50 um of that band, south of the
+  clock pin, so that each bit's port register and multiplexer sit beside
+  its pin and the entries fill the band around them. The group ends 2.0 um
+  south of ``core_rst_n``.
 * The load stream enters above the index table, from the track at or above
   the table's halo (86.29 um) northwards at 0.24 um. Each ``ld_data`` wire
   runs straight east on M4 into the index column, where the load unit and
@@ -919,10 +926,13 @@ the following reasons.
   response and the read data. ``fab_clk`` roots the tree of the slave. Chain
   8 holds only ``fab_clk`` flip-flops, so its two pins join this group.
 * Chains 0 to 7 are cut from the ``core_clk`` flip-flops by position in x
-  (section 11.2), so each pair lies below its column of the block. Chain 0
-  takes the stream band (pair at 5.0 um) and chains 1 to 7 the middles of
+  into columns of equal count (section 11.2). The pins cannot follow the
+  placed flip-flops, so they stand at fixed points of the floorplan: chain
+  0 in the stream band (pair at 5.0 um) and chains 1 to 7 at the middles of
   seven equal columns from the east side of the index table's halo to the
-  east edge (41.6 to 172.2 um). No pin lies under the index table.
+  east edge (41.6 to 172.2 um). A chain's column can therefore lie up to
+  about 20 um beside its pins, which costs only wire at 100 MHz. No pin
+  lies under the index table.
   ``scan_en`` lies at the middle of the south edge, where the buffer tree
   that reaches every flip-flop starts.
 
@@ -940,12 +950,34 @@ AHB-Lite inputs and outputs     Slave's request and response registers     Index
 =============================== ========================================== =========================
 
 The west edge holds 198 pins over 109.2 um, the north edge 91 over 24.2 um
-and the south edge 17 pins. In the NPU the four instances stand in one
-column along the shared memory, west edges in line, at a pitch of 129.6 um.
-Instances of one orientation present the same pins at the same offsets from
-their origin. An instance mirrored in X (MX) presents the west pins at
-122.04 um minus their plan position and swaps the north and south groups,
-and mirroring in Y would turn the streams away from the memory.
+and the south edge 17 pins. The pairs of the south edge are listed in the
+following table.
+
+======= =========== ============
+Chain   ``scan_in`` ``scan_out``
+======= =========== ============
+0       4.860       5.100
+1       41.484      41.724
+2       63.228      63.468
+3       85.020      85.596
+4       107.196     107.436
+5       128.796     129.036
+6       150.396     150.636
+7       172.044     172.284
+======= =========== ============
+
+The Triglyph-VDEC Integration Notes list the position of every pin, written
+from the final layout, and the project's floorplan check holds every placed
+pin to this plan.
+
+In the NPU the four instances stand in one column along the shared memory,
+all in R0, west edges in line, at a pitch of 129.6 um, so that every
+instance presents the same pins at the same offsets from its origin. Only
+R0 puts the streams on the west and AHB-Lite on the north edge, as the NPU
+needs. MX would move AHB-Lite and ``irq`` to the south edge, and MY and
+R180 would turn the streams away from the memory and put the north and
+south pins off the M5 track grid, because the width is not a whole number
+of M5 pitches from the first track.
 
 13.6 Power grid and IR drop
 ---------------------------
@@ -965,7 +997,10 @@ M8, M9      Straps. The block's VDD and VSS pins are on M9
 =========== ================================================================
 
 The straps end with the rows at the core's north and south edges, 0.27 um
-inside the outline, as do the M9 supply pins.
+inside the outline, as do the M9 supply pins. On M5 each 2.16 um holds a
+VSS strap from 0.94 to 1.06 um and a VDD strap from 1.132 to 1.252 um,
+counted from the west edge, and the signal pins of the north and south
+edges keep clear of both (section 13.5).
 
 The static IR drop must stay within 3% of the supply on each rail, about
 19 mV at 0.63 V, measured from the block's M9 pins. For this analysis the
