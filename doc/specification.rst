@@ -563,8 +563,9 @@ and ends at the edge of its pins.
 -----------------
 
 Each unit that idles has clock gates of its own, each a ``vdec_clock_gate``
-with an ICGx1 cell whose SE pin is tied to ``scan_en``. The seventeen gates
-are listed in the following table. The enable of each register gate
+with an ICGx1 cell whose SE pin is tied to ``scan_en``. The floorplan sizes
+the load unit's gate and the seven SRAM gates up to ICGx5 (section 13.7).
+The seventeen gates are listed in the following table. The enable of each register gate
 includes the domain's reset, so that the gated registers see their
 synchronous reset, and every enable is computed from ungated signals. In
 shift mode every gate is open.
@@ -636,8 +637,16 @@ AHB-Lite inputs and outputs          800 ps     1,140 ps
 The stream ports therefore have their registers near the pins: the result
 queue's port register in the stream band beside the ``res_*`` pins, and
 the load unit's beat register and ready copies in the index band above
-the index table, beside the ``ld_*`` pins (section 13.5). For the AHB paths
-the time inside is 2000 - 800 - 60 = 1,140 ps.
+the index table, beside the ``ld_*`` pins (section 13.5). The buffer of
+each stream and AHB-Lite port is placed at its pin and kept there, so that
+every wire of a port path lies behind the buffer. For the AHB paths the
+time inside is 2000 - 800 - 60 = 1,140 ps.
+
+The NPU reads the ports through the Liberty models, whose arcs start at
+the ``core_clk`` pin and contain the whole clock insertion delay. After the
+main setup repair, the tree and routing stages repair the stream outputs
+and ``scan_en`` once more against the ``core_clk`` pin, so that their arcs
+fit the budgets with 30 ps to spare, and restore the budgets afterwards.
 
 12.2 Bank read stage
 --------------------
@@ -694,12 +703,21 @@ macro samples, computed in the bank address stage from the sequencer's
 registers, and it ends at the gate's latch in the same cycle. The gates
 therefore count among the ends of the bank address stage in the
 stage-spread check, beside the macros, and the check also reports them on
-their own. Their enables see the gate's clock, which arrives one gate delay
-ahead of the macro's, but the gate's setup time is shorter than the macro's
-55 ps, so they need not set the stage's slack. In run 08 the gate enables
-kept 331 ps and the address pins 287 ps. The gate delay also makes the bank
-read stage start later, which brought its slack from 378 ps to 324 ps and
-the spread from 54 ps to 37 ps.
+their own. In run 08 the gate enables kept 331 ps and the address pins
+287 ps. The ICGx1 gate delay also made the bank read stage start later,
+which brought its slack from 378 ps to 324 ps and the spread from 54 ps to
+37 ps.
+
+From release 1.2 the SRAM gates are ICGx5 cells (section 13.7), whose
+shorter delay left the bank read stage 80 ps above the logic stages. The
+tree stage therefore sets each SRAM clock at least 30 ps after the mean
+arrival at the registers at SS, with delay buffers ahead of the gate. A
+later SRAM clock gives the enable and address paths into the SRAMs hold
+misses at FF, and hold buffers there cost the bank address stage its setup
+slack (306 ps in a trial build). Hold repair therefore keeps 30 ps more
+setup slack than the setup margin, so that its buffers go on the short
+branches, which brought the bank address stage back to 337 ps in that
+build.
 
 12.4 Exceptions
 ---------------
@@ -723,23 +741,36 @@ these buffers stand on the write branch ahead of the wrapper's choice of
 read or write address and never on the read path behind it. Short read
 paths still take a few hold buffers of their own ahead of the wrapper.
 
-The hold buffers of the frozen design, of run 06 and of run 08, the first
-with SRAM clock gates, are counted in the following table.
+The hold buffers of the frozen design, of run 06, of run 08, the first
+with SRAM clock gates, and of run 10 are counted in the following table.
 
-=============================================== =========== ========== ==========
-Count                                           Run 05      Run 06     Run 08
-=============================================== =========== ========== ==========
-Hold buffers driving an SRAM input pin          1,189       215        942
-Of those on address and enable pins             66          0          13
-Hold buffers whose paths end only at SRAM pins  2,521       1,632      2,654
-Of those launched from the read side            not counted 12         31
-=============================================== =========== ========== ==========
+=============================================== =========== ========== ========== ==========
+Count                                           Run 05      Run 06     Run 08     Run 10
+=============================================== =========== ========== ========== ==========
+Hold buffers driving an SRAM input pin          1,189       215        942        200
+Of those on address and enable pins             66          0          13         26
+Hold buffers whose paths end only at SRAM pins  2,521       1,632      2,654      1,418
+Of those launched from the read side            not counted 12         31         96
+=============================================== =========== ========== ========== ==========
 
 The gates put each macro's clock pin later against the registers that
 launch into it, and the delay buffers of section 13.7 can only move an SRAM
 clock later, so run 08 takes more hold buffers, most of them at the weight
-buffers' data pins behind the shared weight data register. The figures rest
-on the typical-only SRAM views and are estimates.
+buffers' data pins behind the shared weight data register. In run 10 the
+load unit's gate and the SRAM gates are balanced against each other
+(section 13.7), so the weight data register launches with the weight
+buffers' clocks and their data pins took 174 buffers against 929. The
+SRAM lag of section 12.3 puts more hold buffers on the read side (96), and
+hold repair keeps them off the setup-critical address paths. The figures
+rest on the typical-only SRAM views and are estimates.
+
+Hold repair estimates the routed wires. On the extracted wires of run 10,
+hold missed by up to 3.7 ps at a few ends (8 under 2 ps), so an ECO stage on the routed
+database extracts the layout, mends only those ends, to 2 ps and with the
+setup margin kept, and routes the changed nets again (9 hold buffers in
+run 10). The same stage splits the loads of any register that drives more
+than 24 (two in run 10) behind a buffer, because repair can merge loads
+back onto a register that the RTL copied.
 
 13 Floorplan
 ============
@@ -1037,20 +1068,43 @@ global placement, so the placer builds the aprons around it.
 The write enables (``feature_enable``, ``index_enable``, ``weight_enable``)
 also feed the load unit's own state, and the weight write data register
 feeds both weight buffers, so these registers join no apron and no clock
-check. The weight buffers' 215 hold buffers at their data pins stand behind
-that shared register.
+check. Most hold buffers at the weight buffers' data pins stand behind that
+shared register.
 
 The apron registers hang on the load unit's gated clock, while the tree
 builder gives each SRAM's clock gate a leaf buffer of its own on the free
-clock. After the tree is built, an SRAM whose gated clock arrives more than
-10 ps before the middle of its apron's arrivals gets delay buffers at the
-clock input of its gate, one at a time. The buffers stand ahead of the gate
-rather than behind it, so that they delay the gate's latch together with the
-macro and leave the enable's setup time unchanged. The tree stage then
-checks the arrival difference of every apron register and its SRAM's gated
-clock pin at both corners against the tree's skew bound of 30 ps, and stops
-over it. The largest difference was 17.2 ps in run 06, without the gates,
-and 22.3 ps in run 08.
+clock. The load unit's gate clocks 954 registers from the index table's
+apron to the weight buffers, so the floorplan fixes it at the middle of
+the bank channel at mid-height, the centre of its registers, where the
+script finds it as the gate that drives the apron registers. With the new
+pins the placer had moved it to the load control in the north-west, and
+the load registers then arrived 70 to 100 ps after the rest of the tree,
+which broke the sign-off port skew check at the ``ld_*`` registers. The
+floorplan also sizes that gate and the seven SRAM gates to ICGx5, because
+an ICGx1 at the root of a subtree over the whole die added 60 to 80 ps at
+SS, and an SRAM behind an ICGx1 came out up to 48 ps after its apron.
+
+After the tree is built, the tree stage sets the SRAM clocks in three
+steps, all with delay buffers at the clock input of a gate. The buffers
+stand ahead of the gate rather than behind it, so that they delay the
+gate's latch together with the macro and leave the enable's setup time
+unchanged.
+
+1. Each SRAM clock is set at least 30 ps after the mean arrival at the
+   registers at SS (section 12.3). Run 10 took one or two buffers for each
+   SRAM, which put them 30 to 51 ps after the mean at SS.
+2. The load unit's gate takes buffers one at a time, as long as each
+   lowers the largest arrival difference between an apron and its SRAM
+   over all aprons and both corners. Run 10 took one.
+3. Each SRAM whose apron is still clocked after it takes buffers in the
+   same way, one SRAM at a time. Run 10 took one at the index table and one
+   at feature bank 0.
+
+A buffer that lowers nothing is taken out again. The tree stage then checks
+the arrival difference of every apron register and its SRAM's gated clock
+pin at both corners against the tree's skew bound of 30 ps, and stops over
+it. The largest difference was 17.2 ps in run 06, without the gates,
+22.3 ps in run 08 and 24.8 ps in run 10.
 
 14 Power
 ========

@@ -66,12 +66,6 @@ if {[llength $aprons] != 14} {
     error "cts: found [expr {[llength $aprons] / 2}] apron groups, expected 7"
 }
 
-# The tree builder gives each SRAM's clock gate a leaf buffer of its own on
-# the free clock, while its apron registers hang on the load unit's gated
-# clock. An SRAM clocked earlier than its apron gets delay buffers at its
-# gate's clock input, until it lies within 10 ps of the middle of the
-# apron's arrivals. Ahead of the gate they delay its latch as well, so the
-# enable keeps its setup time.
 proc sram_clock_gate {sram} {
     set gates [get_cells -quiet -filter "ref_name =~ ICG*" "[file rootname [$sram getName]].*"]
     if {[llength $gates] != 1} {
@@ -80,7 +74,8 @@ proc sram_clock_gate {sram} {
     return $gates
 }
 
-proc apron_offset {group sram corner} {
+# Smallest and largest arrival of the apron's registers after the SRAM's
+proc apron_differences {group sram corner} {
     set sram_arrival [clock_arrival [get_pins [$sram getName]/clk] $corner]
     set differences {}
     foreach inst [$group getInsts] {
@@ -88,22 +83,139 @@ proc apron_offset {group sram corner} {
             lappend differences [expr {[clock_arrival [sta::find_pin "[$inst getName]/CLK"] $corner] - $sram_arrival}]
         }
     }
-    expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}
+    list [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]
 }
 
+proc apron_worst {group sram} {
+    set worst 0.0
+    foreach corner $::corners {
+        lassign [apron_differences $group $sram $corner] low high
+        set worst [expr {max($worst, abs($low), abs($high))}]
+    }
+    return $worst
+}
+
+proc largest_apron_difference {aprons} {
+    set worst 0.0
+    foreach {group sram} $aprons {
+        set worst [expr {max($worst, [apron_worst $group $sram])}]
+    }
+    return $worst
+}
+
+proc insert_delay_buffer {pin name} {
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
+        -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+}
+
+# The buffer's input net takes its loads back. The tool may append a
+# number to the name it was given.
+proc remove_delay_buffer {name} {
+    set block  [ord::get_db_block]
+    set found  [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "$name*"]
+    if {[llength $found] != 1} {
+        error "cts: found [llength $found] delay buffers named $name"
+    }
+    set buffer [$block findInst [lindex $found 0]]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+# The clock gate behind the tree's buffers at a register's clock pin
+proc clock_gate_above {inst} {
+    while 1 {
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set driver NULL
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "cts: no clock gate above [$inst getName]"
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set inst $driver
+    }
+}
+
+# SRAM lag. The bank read stage starts at the SRAM clock. Behind ICGx5
+# gates the SRAMs are clocked with the registers, which left that stage
+# about 80 ps above the logic stages, so each SRAM clock is first set at
+# least 30 ps after the mean arrival at the registers at SS, with whole
+# delay buffers ahead of its gate.
+set sram_lag 30.0
 foreach {group sram} $aprons {
     set name [string map {. _} [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
-    for {set step 0} {$step < 6} {incr step} {
-        set offset [apron_offset $group $sram slow]
-        if {$offset < 10} {
+    for {set step 0} {$step < 4} {incr step} {
+        set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
+        if {$lag >= $sram_lag} {
             break
         }
-        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
-            -buffer_name clkdelay_${name}_$step -net_name clkdelay_${name}_$step
-        estimate_parasitics -placement
+        insert_delay_buffer $pin clklag_${name}_$step
     }
-    puts [format "SRAM %-24s %d delay buffers, clock %.1f ps before the middle of its apron" [$sram getName] $step $offset]
+    puts [format "SRAM %-24s %d lag buffers, %.1f ps after the mean" [$sram getName] $step $lag]
+}
+
+# Load unit gate. Every apron register hangs on it, so it gets delay
+# buffers at its clock input as long as each lowers the largest difference
+# between an apron and its SRAM, over all aprons and both corners. A
+# buffer that does not is taken out again.
+set load_gate [clock_gate_above [lindex [[lindex $aprons 0] getInsts] 0]]
+set load_pin  [get_pins "[$load_gate getName]/CLK"]
+set worst [largest_apron_difference $aprons]
+set count 0
+for {set step 0} {$step < 4} {incr step} {
+    insert_delay_buffer $load_pin clkdelay_load_$step
+    set trial [largest_apron_difference $aprons]
+    if {$trial >= $worst} {
+        remove_delay_buffer clkdelay_load_$step
+        break
+    }
+    set worst $trial
+    incr count
+}
+puts [format "Load unit gate %s: %d delay buffers, largest apron difference %.1f ps" [$load_gate getName] $count $worst]
+
+# Each SRAM whose apron is still clocked after it gets more delay buffers
+# ahead of its gate in the same way, one SRAM at a time. Ahead of the gate
+# they delay its latch as well, so the enable keeps its setup time.
+foreach {group sram} $aprons {
+    set name  [string map {. _} [$sram getName]]
+    set pin   [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
+    set worst [apron_worst $group $sram]
+    set count 0
+    for {set step 0} {$step < 6} {incr step} {
+        lassign [apron_differences $group $sram slow] low high
+        if {$high <= 0} {
+            break
+        }
+        insert_delay_buffer $pin clkdelay_${name}_$step
+        set trial [apron_worst $group $sram]
+        if {$trial >= $worst} {
+            remove_delay_buffer clkdelay_${name}_$step
+            break
+        }
+        set worst $trial
+        incr count
+    }
+    puts [format "SRAM %-24s %d delay buffers, largest apron difference %.1f ps" [$sram getName] $count $worst]
 }
 estimate_parasitics -placement
 
@@ -168,10 +280,28 @@ set hold_margin 5
 # times, and left the pipeline stages short of the margin by chance.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
+
+# The NPU reads the stream outputs and scan_en through the Liberty model,
+# whose arcs start at the core_clk pin and hold the whole insertion delay.
+# A second repair times them so, against the core_clk pin rather than the
+# mean register arrival, and closes them with 30 ps to spare. The flag
+# scan_en runs to every flip-flop in a tree that no other repair times.
+# The budgets return afterwards.
+set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
+set scan_enable    [get_ports scan_en]
+set_output_delay -clock core_clk -max 450 $stream_outputs
+set_input_delay  -clock core_clk -max 400 $scan_enable
+unset_case_analysis $scan_enable
+repair_timing -setup -setup_margin 30
+set_output_delay {*}[at_mean_arrival core_clk] -max 450 $stream_outputs
+set_input_delay  {*}[at_mean_arrival core_clk] -max 400 $scan_enable
+
+# Hold repair keeps 30 ps more than the setup margin, so that its buffers
+# go on short branches and not on the enable and address paths into the
+# SRAMs, which the SRAM lag gives hold misses at FF.
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
 unset_dont_touch $wrapper_nets
 global_connect
 

@@ -16,12 +16,56 @@ global_connect
 # above all the last flip-flop of each scan chain, whose output also feeds
 # logic.
 buffer_ports
+
+# The buffer of each stream and AHB-Lite port stands at its pin and keeps
+# its cell and its pin's net, so that the pin's wire is a few microns long
+# and the timing model's arcs hold every wire behind it. Left to the
+# placer, the result stream's buffers sat up to 33 um from their pins,
+# which the model read 19 ps short. The scan ports keep their buffers
+# beside the chain ends.
+set port_buffers {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1
+        || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] placed x y
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y_row [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+        if {$y_row >= [$box yMin] && $y_row < [$box yMax] && abs($y - $y_row) < [$box dy]} {
+            set site   [[$row getSite] getWidth]
+            set width  [[$buffer getMaster] getWidth]
+            set x_cell [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+            set x_cell [expr {[$box xMin] + (($x_cell - [$box xMin]) / $site) * $site}]
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $x_cell [$box yMin]
+            break
+        }
+    }
+    lappend port_buffers $buffer
+    lappend port_nets $net
+}
+puts "Port buffers at their pins: [llength $port_buffers]"
+
 estimate_parasitics -placement
 repair_design
 
 detailed_placement
 improve_placement
 check_placement -verbose
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
+foreach net $port_nets {
+    $net setDoNotTouch 1
+}
 
 write_db  $stage_out
 write_def [file rootname $stage_out].def

@@ -53,10 +53,12 @@ puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, util
           $cell_area $macro_area $die_width $die_height \
           [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
 
-# Macros abut the die edge, so the core has no margin.
+# The cells' rails, wells and implants reach 22 nm past their row, so the
+# rows stop one row short of the north and south edges and every shape
+# stays inside the outline. The macros still abut the die edge.
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # --------------------------------------------------------------------------
@@ -100,9 +102,9 @@ set stream_band  10.0
 set bank_channel 20.0
 set middle       [expr {$die_height / 2}]
 
-# Index table on the south edge, pins east towards the sequencer
+# Index table on the south edge of the core, pins east towards the sequencer
 set index_x [expr {$stream_band + $halo}]
-place_sram $index_table $index_x 0 MY
+place_sram $index_table $index_x $row_height MY
 
 # Feature banks: two facing columns, each pair's read data at its centre
 set bank_width [width_of [lindex $feature_banks 0]]
@@ -303,11 +305,85 @@ proc place_beside_clock_pin {gate sram side} {
     error "floorplan: no free site beside the clock pin of [$sram getName]"
 }
 
+# The SRAM gates are sized like the load unit's gate, so that an SRAM and
+# its apron see the same gate delay. Behind an ICGx1 an SRAM came out up
+# to 48 ps after its apron.
 foreach sram [concat $index_table $feature_banks $weight_buffers] {
     set gate [clock_gate_of $sram]
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
     lassign [place_beside_clock_pin $gate $sram [pin_side $sram]] x y
     puts [format "Clock gate %-34s at %7.2f %7.2f beside %s" [$gate getName] $x $y [$sram getName]]
 }
+
+# --------------------------------------------------------------------------
+# Load unit clock gate
+# --------------------------------------------------------------------------
+
+# One gate clocks the load unit, whose registers stand in every SRAM's
+# apron from the index table to the weight buffers. Left to the placer it
+# followed the load control into the north-west, and its registers were
+# clocked 70 to 100 ps after the rest of the tree. It is fixed at the
+# middle of the bank channel at mid-height, the centre of its registers.
+proc register_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "floorplan: no clock gate drives [$inst getName]"
+}
+
+proc place_near {inst x_target y_target} {
+    global block
+    set dbu   [$block getDbUnitsPerMicron]
+    set x_aim [expr {round($x_target * $dbu)}]
+    set y_aim [expr {round($y_target * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$y_aim < [$row_box yMin] || $y_aim >= [$row_box yMax] || $x_aim < [$row_box xMin] || $x_aim >= [$row_box xMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        for {set step 0} {$step < 80} {incr step} {
+            set x [expr {[$row_box xMin] + (($x_aim - [$row_box xMin]) / $site + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $site}]
+            set free 1
+            foreach other [$block getInsts] {
+                if {$other eq $inst || ![$other isPlaced]} {
+                    continue
+                }
+                set box [$other getBBox]
+                if {$x < [$box xMax] && $x + $width > [$box xMin] && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                return [list [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}]]
+            }
+        }
+    }
+    error "floorplan: no free site near $x_target $y_target for [$inst getName]"
+}
+
+set load_gate [register_clock_gate [lindex [[lindex [$block getGroups] 0] getInsts] 0]]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        if {[$inst findITerm CLK] ne "NULL" && [register_clock_gate $inst] ne $load_gate} {
+            error "floorplan: apron register [$inst getName] is not on the load unit's gate"
+        }
+    }
+}
+# An ICGx1 at the root of a subtree over the whole die took 60 to 80 ps at
+# SS, so the gate is sized up.
+$load_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set channel_middle [expr {([[$bank0 getBBox] xMax] + [[$bank2 getBBox] xMin]) / 2.0 / $dbu}]
+lassign [place_near $load_gate $channel_middle $middle] x y
+puts [format "Clock gate %-34s at %7.2f %7.2f, middle of the bank channel" [$load_gate getName] $x $y]
 
 # --------------------------------------------------------------------------
 # Power grid
@@ -371,39 +447,35 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # --------------------------------------------------------------------------
-# Pins by edge
+# Pins
 # --------------------------------------------------------------------------
 
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+source [file join [file dirname [info script]] pin_plan.tcl]
+
+foreach entry [pin_plan] {
+    lassign $entry port edge layer position
+    switch $edge {
+        west  { set location [list [expr {$::pin_depth / 2.0}] $position]
+                set size     [list $::pin_depth $::pin_width] }
+        north { set location [list $position [expr {$die_height - $::pin_depth / 2.0}]]
+                set size     [list $::pin_width $::pin_depth] }
+        south { set location [list $position [expr {$::pin_depth / 2.0}]]
+                set size     [list $::pin_width $::pin_depth] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
 }
 
-# The AHB pins stay over the index column, where the slave and the
-# registers sit above the index table.
-set index_column_end [format %.3f [expr {$west_x - $halo}]]
-set_io_pin_constraint -region left:*   -pin_names [port_names {ld_* res_* core_clk core_rst_n}]
-set_io_pin_constraint -region top:0-$index_column_end -pin_names [port_names {ahb_* irq fab_clk fab_rst_n}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_*}]
-
-# No pins where the index table sits on the south edge
-set index_box [$index_table getBBox]
-set keep_out [format "bottom:%.3f-%.3f" \
-                  [expr {double([$index_box xMin]) / $dbu - $halo}] \
-                  [expr {double([$index_box xMax]) / $dbu + $halo}]]
-# The top M6 straps lie within 0.1 um of the die's edge, so an M7 pin over
-# the end of an M7 strap has no way down. Pins keep clear of those straps.
-set exclusions [list -exclude $keep_out]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
-                lappend exclusions -exclude [format "top:%.3f-%.3f" \
-                    [expr {double([$wire xMin]) / $dbu - 0.2}] [expr {double([$wire xMax]) / $dbu + 0.2}]]
-            }
-        }
+# The plan names every signal port exactly once.
+set planned [lsort [lmap entry [pin_plan] { lindex $entry 0 }]]
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
     }
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 {*}$exclusions
+if {$planned ne [lsort $ports]} {
+    error "floorplan: the pin plan and the ports differ"
+}
 
 write_db  $stage_out
 write_def [file rootname $stage_out].def

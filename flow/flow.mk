@@ -20,9 +20,9 @@ PLACED_STAGE       := $(PNR_DIR)/5_detail_place
 # Results that the checks in the Makefile read
 PLACED_DEF    := $(PLACED_STAGE).def
 EQUIV_NETLIST := $(PNR_DIR)/placed.v
-CI_FLOW_CHECKS += check-floorplan
+CI_FLOW_CHECKS += check-floorplan check-floorplan-faults
 
-.PHONY: floorplan place layout-pictures check-floorplan readme-picture
+.PHONY: floorplan place layout-pictures check-floorplan check-floorplan-faults readme-picture
 
 # Placement runs on to the legal placement, which the checks read.
 floorplan:       $(PNR_DIR)/1_floorplan.odb
@@ -73,6 +73,12 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	    $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(PNR_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL|PENDING|Floorplan|Error)"
 
+# The floorplan check run on a copy of the placed DEF with one pin moved
+# along its edge. The target passes only when the pin check fails there.
+check-floorplan-faults: $(PLACED_DEF) $(SYNTH_NETLIST)
+	@PNR=$(PNR) THREADS=$(PNR_THREADS) \
+	    scripts/check_floorplan_faults.sh $(PLACED_DEF) $(SYNTH_NETLIST) $(PNR_DIR)/floorplan_faults
+
 # Pictures are drawn from the DEF by OpenROAD's viewer, without a display.
 $(PNR_DIR)/layout.png $(PNR_DIR)/density.png &: $(PLACED_DEF) flow/report.tcl
 	@PICTURE_DEF=$< PICTURE_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
@@ -85,10 +91,11 @@ $(PNR_DIR)/layout.png $(PNR_DIR)/density.png &: $(PLACED_DEF) flow/report.tcl
 
 CTS_STAGE   := $(PNR_DIR)/6_cts
 ROUTE_STAGE := $(PNR_DIR)/7_route
+ECO_STAGE   := $(PNR_DIR)/7_eco
 FINAL_STAGE := $(PNR_DIR)/8_final
 FINAL_FILES := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 
-.PHONY: cts route final gds views
+.PHONY: cts route final gds views pin-table
 
 cts:   $(CTS_STAGE).odb
 route: $(ROUTE_STAGE).odb
@@ -98,12 +105,13 @@ gds:   $(PNR_DIR)/final.gds
 # From the tree on, setup is repaired at the slow corner and hold at the
 # fast one, and the stages after it read propagated clocks. The settings
 # are private, so that the stages before stay with the slow corner.
-$(CTS_STAGE).odb $(ROUTE_STAGE).odb $(FINAL_STAGE).odb: private export CORNERS := slow fast
-$(ROUTE_STAGE).odb $(FINAL_STAGE).odb: private export CLOCK_TREE_BUILT := 1
+$(CTS_STAGE).odb $(ROUTE_STAGE).odb $(ECO_STAGE).odb $(FINAL_STAGE).odb: private export CORNERS := slow fast
+$(ROUTE_STAGE).odb $(ECO_STAGE).odb $(FINAL_STAGE).odb: private export CLOCK_TREE_BUILT := 1
 
 $(eval $(call pnr_stage,6_cts,$(PLACED_STAGE).odb,flow/cts.tcl))
 $(eval $(call pnr_stage,7_route,$(CTS_STAGE).odb,flow/route.tcl))
-$(eval $(call pnr_stage,8_final,$(ROUTE_STAGE).odb,flow/finish.tcl))
+$(eval $(call pnr_stage,7_eco,$(ROUTE_STAGE).odb,flow/eco.tcl))
+$(eval $(call pnr_stage,8_final,$(ECO_STAGE).odb,flow/finish.tcl))
 
 $(FINAL_FILES): $(FINAL_STAGE).odb
 	@test -f $@
@@ -133,7 +141,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 $(PNR_DIR)/final_picture.sha256: $(PNR_DIR)/final.def FORCE
 	$(call content_stamp,$(PNR_DIR)/final.def flow/final_picture.tcl)
 
-# Small copy of the routed picture for the README, committed with its run
+# Small copy of the routed picture for the README and the pin plan drawn
+# from the final DEF, committed with their run
 readme-picture: $(PNR_DIR)/final.def
 	@mkdir -p doc/figures
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=doc/figures/vdec_layout.png PICTURE_RESOLUTION=0.25 \
@@ -145,6 +154,9 @@ readme-picture: $(PNR_DIR)/final.def
 	    > $(PNR_DIR)/readme_placed.log 2>&1 || (tail -30 $(PNR_DIR)/readme_placed.log; exit 1)
 	cp $(PNR_DIR)/small/layout.png doc/figures/vdec_placed.png
 	cp $(PNR_DIR)/small/density.png doc/figures/vdec_density.png
+	$(KLAYOUT) -zz -r flow/pin_picture.py -rd def_file=$(PNR_DIR)/final.def -rd out_file=doc/figures/vdec_pins.png \
+	    -rd lef_files="$(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)" \
+	    > $(PNR_DIR)/pin_picture.log 2>&1 || (tail -30 $(PNR_DIR)/pin_picture.log; exit 1)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -160,6 +172,10 @@ VIEW_FILES  := $(addprefix $(VIEWS_DIR)/vdec,.gds .lef .v _slow.lib _fast.lib _s
 VIEW_SDC    := $(VIEWS_DIR)/timing_model.sdc
 
 views: $(VIEW_FILES)
+
+# Pin table of the datasheet, written from the final DEF
+pin-table: $(PNR_DIR)/final.def
+	python3 scripts/pin_table.py --def $< --output doc/pin_table.rst
 
 $(VIEWS_DIR)/vdec.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -215,9 +231,29 @@ $(PORT_SLACK): $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/vdec_f
 	    > $(PNR_DIR)/port_slack.log 2>&1 || (tail -30 $(PNR_DIR)/port_slack.log; rm -f $@; exit 1)
 
 check-views: $(VIEW_FILES) $(PORT_SLACK)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PORT_SLACK)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PORT_SLACK) \
+	    --pin-table doc/pin_table.rst
 
 # The check run on a LEF without one pin and on a Liberty view without one
 # arc. The target passes only when the check fails on both.
 check-views-faults: $(VIEW_FILES) $(PORT_SLACK)
 	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PORT_SLACK) $(FAULT_DIR)
+
+# --------------------------------------------------------------------------
+# Outline checks
+# --------------------------------------------------------------------------
+
+PYTHON_EXE        ?= python3
+OUTLINE_FAULT_DIR := $(BUILD)/outline_faults
+
+.PHONY: check-outline check-outline-faults
+
+# Every GDS shape and DEF object inside the die area of the final DEF
+check-outline: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	$(PYTHON_EXE) scripts/check_outline.py --gds $(PNR_DIR)/final.gds --def $(PNR_DIR)/final.def
+
+# The check run on a GDS with one shape moved past the north edge and on a
+# DEF with one pin moved past the west edge. The target passes only when
+# each copy fails with exactly one shape more than the layout.
+check-outline-faults: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	PYTHON_EXE=$(PYTHON_EXE) scripts/check_outline_faults.sh $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(OUTLINE_FAULT_DIR)

@@ -12,9 +12,8 @@ set block [ord::get_db_block]
 
 # Flip-flops {inst x y} are cut into vertical lanes of about sqrt(3 A / n),
 # which keeps the path short, and the lanes are walked up and down in turn.
-# An even lane count brings the chain back to the south edge, where its
-# ports are.
-proc serpentine {flops west_first} {
+# An even lane count brings the chain back to the edge of its ports.
+proc serpentine {flops west_first south_first} {
     set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
     set ys [lsort -real [lmap flop $flops {lindex $flop 2}]]
     set width  [expr {max([lindex $xs end] - [lindex $xs 0], 1.0)}]
@@ -35,7 +34,7 @@ proc serpentine {flops west_first} {
 
     set order {}
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+        set direction [expr {($lane % 2) == $south_first ? "-decreasing" : "-increasing"}]
         lappend order {*}[lsort -real $direction -index 2 $members($lane)]
     }
     return $order
@@ -124,6 +123,11 @@ proc port_x {name} {
     lindex [port_location $name] 0
 }
 
+proc port_on_south_half {name} {
+    set die [[ord::get_db_block] getDieArea]
+    expr {[lindex [port_location $name] 1] < ([$die yMin] + [$die yMax]) / 2}
+}
+
 # Core flip-flops are cut by x into eight columns of equal count, and each
 # column goes to the chain whose ports lie closest to it.
 set core_chains 8
@@ -139,12 +143,12 @@ for {set column 0} {$column < $core_chains} {incr column} {
     set first [expr {$column * $count / $core_chains}]
     set last  [expr {($column + 1) * $count / $core_chains - 1}]
     set west_first [expr {[port_x "scan_in\[$chain\]"] <= [port_x "scan_out\[$chain\]"]}]
-    set chain_flops($chain) [serpentine [lrange $core_flops $first $last] $west_first]
+    set chain_flops($chain) [serpentine [lrange $core_flops $first $last] $west_first [port_on_south_half "scan_in\[$chain\]"]]
     set chain_clock($chain) core_clk
 }
 
 set west_first [expr {[port_x "scan_in\[8\]"] <= [port_x "scan_out\[8\]"]}]
-set chain_flops(8) [serpentine $fab_flops $west_first]
+set chain_flops(8) [serpentine $fab_flops $west_first [port_on_south_half "scan_in\[8\]"]]
 set chain_clock(8) fab_clk
 
 # --------------------------------------------------------------------------

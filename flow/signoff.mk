@@ -45,6 +45,8 @@ signoff: final gds views
 	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)
 	$(call simulation_check,reset_xcheck,tools/reset_xcheck.sh,XCHECK_BUILD_DIR=$(OWN_DIR)/reset_xcheck)
 	@scripts/record_check.sh views $(OWN_DIR)/views.log $(MAKE) --no-print-directory check-views || echo views >> $(OWN_MISSES)
+	@scripts/record_check.sh outline $(OWN_DIR)/outline.log $(MAKE) --no-print-directory check-outline || echo outline >> $(OWN_MISSES)
+	@scripts/record_check.sh outline_faults $(OWN_DIR)/outline_faults.log $(MAKE) --no-print-directory check-outline-faults || echo outline_faults >> $(OWN_MISSES)
 
 # Figures that are reported only
 	@CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/check_fanout.tcl \

@@ -27,6 +27,7 @@ set utilization_margin  0.005
 set target_aspect       1.5
 set aspect_margin       0.005
 set halo                $::band_halo
+set track_lift          0.024
 set stream_band         {8.0 12.0}
 set bank_channel        {19.5 20.5}
 set pair_joint_margin   1.0
@@ -34,31 +35,20 @@ set middle_margin       2.0
 set density_limit       0.65
 set top_signal_layer    7
 set supply_pin_layer    M9
+set pin_margin          0.001
 set core_chain_count    8
 set chain_balance       0.10
-
-# Ports by edge, with the layers that run across that edge
-set edge_ports {
-    left   {ld_* res_* core_clk core_rst_n}
-    top    {ahb_* irq fab_clk fab_rst_n}
-    bottom {scan_*}
-}
-set edge_layers {
-    left   {M4 M6}
-    right  {M4 M6}
-    top    {M5 M7}
-    bottom {M5 M7}
-}
 
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
 
 # Misses listed in signoff/pending (a key, then its reason) are reported
-# as pending and do not fail the check.
+# as pending and do not fail the check. PENDING_FILE names another list.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "$root/signoff/pending"}]
 set pending {}
-if {[file exists $root/signoff/pending]} {
-    set file [open $root/signoff/pending]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^\s*(floorplan_\w+)\s} $line -> key]} {
             lappend pending $key
@@ -179,13 +169,17 @@ proc check_pair {key lower upper lower_orients upper_orients} {
 }
 
 if {$macro_count_ok} {
-    # Index table: south edge, pins east, behind the stream band
+    # Index table: south edge of the core, pins east, behind the stream
+    # band. place_macro lifts it by up to half an M4 pitch to put its pins
+    # on the tracks, so it may sit that far above the lowest row.
     set index [lindex $index_table 0]
     lassign [box_of $index] x0 y0 x1 y1
     set band [expr {$x0 - $halo}]
-    result floorplan_macros [expr {$y0 == 0 && [$index getOrient] in {MY R180} &&
+    set lift [expr {$y0 - $core_low_y}]
+    result floorplan_macros [expr {$lift >= -0.001 && $lift <= $track_lift + 0.001 && [$index getOrient] in {MY R180} &&
                                    $band >= [lindex $stream_band 0] && $band <= [lindex $stream_band 1]}] \
-        [format "index table %s at (%.3f, %.3f), stream band %.2f um" [$index getOrient] $x0 $y0 $band]
+        [format "index table %s at (%.3f, %.3f), %.3f um above the core, stream band %.2f um" \
+             [$index getOrient] $x0 $y0 $lift $band]
 
     # Feature banks: two columns, the west one facing east
     set columns {}
@@ -242,50 +236,98 @@ result floorplan_halo [expr {[llength $intrusions] == 0}] \
 # Pins
 # --------------------------------------------------------------------------
 
-proc edge_of {box} {
-    lassign $box x0 y0 x1 y1
-    if {$x0 <= 0.001} { return left }
-    if {$y0 <= 0.001} { return bottom }
-    if {abs($x1 - $::die_width) <= 0.001} { return right }
-    if {abs($y1 - $::die_height) <= 0.001} { return top }
-    return inside
+source $root/flow/pin_plan.tcl
+
+# Edges a box touches
+proc edges_touched {x0 y0 x1 y1} {
+    set edges {}
+    if {abs($x0) <= $::pin_margin}                { lappend edges west }
+    if {abs($x1 - $::die_width) <= $::pin_margin}  { lappend edges east }
+    if {abs($y0) <= $::pin_margin}                { lappend edges south }
+    if {abs($y1 - $::die_height) <= $::pin_margin} { lappend edges north }
+    return $edges
 }
 
-set misplaced {}
-set signal_pins 0
+set plan {}
+set mismatches {}
+if {[catch {pin_plan} entries]} {
+    lappend mismatches "no pin plan: $entries"
+    set entries {}
+}
+foreach entry $entries {
+    lassign $entry port edge layer position
+    if {[dict exists $plan $port]} {
+        lappend mismatches "$port planned twice"
+    }
+    dict set plan $port [list $edge $layer $position]
+}
+
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
+set checked 0
+set supply_shapes 0
+set found {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] \
+                                [expr {[um [$box xMin]] - $die_x0}] [expr {[um [$box yMin]] - $die_y0}] \
+                                [expr {[um [$box xMax]] - $die_x0}] [expr {[um [$box yMax]] - $die_y0}]]
+        }
+    }
+
+    # Supply pins
     if {[$bterm getSigType] in {POWER GROUND}} {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-                    lappend misplaced "$name on [[$box getTechLayer] getName]"
-                }
+        foreach shape $shapes {
+            incr supply_shapes
+            if {[lindex $shape 0] ne $supply_pin_layer} {
+                lappend mismatches "$name on [lindex $shape 0]"
             }
         }
         continue
     }
-    set expected ""
-    dict for {edge patterns} $edge_ports {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set expected $edge
-            }
-        }
+
+    # Signal pins against the plan
+    incr checked
+    dict set found $name 1
+    if {![dict exists $plan $name]} {
+        lappend mismatches "$name not in the plan"
+        continue
     }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            incr signal_pins
-            set layer [[$box getTechLayer] getName]
-            set edge [edge_of [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
-            if {$edge ne $expected || ![dict exists $edge_layers $edge] || $layer ni [dict get $edge_layers $edge]} {
-                lappend misplaced "$name on $edge $layer, expected $expected"
-            }
-        }
+    lassign [dict get $plan $name] planned_edge planned_layer planned_position
+    if {[llength [$bterm getBPins]] != 1 || [llength $shapes] != 1} {
+        lappend mismatches "$name has [llength [$bterm getBPins]] pins and [llength $shapes] shapes"
+        continue
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    set edges [edges_touched $x0 $y0 $x1 $y1]
+    if {$planned_edge eq "west"} {
+        set position [expr {($y0 + $y1) / 2.0}]
+        set across   [expr {$y1 - $y0}]
+        set depth    [expr {$x1 - $x0}]
+    } else {
+        set position [expr {($x0 + $x1) / 2.0}]
+        set across   [expr {$x1 - $x0}]
+        set depth    [expr {$y1 - $y0}]
+    }
+    if {$edges ne [list $planned_edge] || $layer ne $planned_layer ||
+        abs($position - $planned_position) > $pin_margin ||
+        abs($across - $::pin_width) > $pin_margin || abs($depth - $::pin_depth) > $pin_margin} {
+        lappend mismatches [format "%s on %s %s at %.3f (%.3f x %.3f), planned %s %s at %.3f" \
+            $name [expr {[llength $edges] ? [join $edges /] : "no edge"}] $layer $position $across $depth \
+            $planned_edge $planned_layer $planned_position]
     }
 }
-result floorplan_pins [expr {[llength $misplaced] == 0 && $signal_pins > 0}] \
-    "$signal_pins signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+foreach port [dict keys $plan] {
+    if {![dict exists $found $port]} {
+        lappend mismatches "$port planned but not a port"
+    }
+}
+result floorplan_pins [expr {[llength $mismatches] == 0 && $checked > 0 && $checked == [dict size $plan]}] \
+    "$checked signal pins against [dict size $plan] planned, $supply_shapes supply shapes on $supply_pin_layer,\
+     [llength $mismatches] off the plan [lrange $mismatches 0 4]"
 
 # --------------------------------------------------------------------------
 # Routing layers and placement density settings

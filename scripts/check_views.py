@@ -35,10 +35,11 @@ BUDGETS = [
 
 # Edges, layers and pin counts of the pin plan
 EDGES = [
-    (r"ld_.*|res_.*|core_clk|core_rst_n",  "west",  {"M4", "M6"}, 198),
-    (r"ahb_.*|irq|fab_clk|fab_rst_n",      "north", {"M5", "M7"}, 89),
-    (r"scan_.*",                           "south", {"M5", "M7"}, 19),
+    (r"ld_.*|res_.*|core_clk|core_rst_n",                 "west",  {"M4"}, 198),
+    (r"ahb_.*|irq|fab_clk|fab_rst_n|scan_(in|out)\[8\]",  "north", {"M5"}, 91),
+    (r"scan_en|scan_(in|out)\[[0-7]\]",                   "south", {"M5"}, 17),
 ]
+PIN_TABLE_COLUMNS = ("Port", "Edge", "Layer", "Position (um)", "Direction")
 
 RESETS       = {"core_rst_n": "core_clk", "fab_rst_n": "fab_clk"}
 BLOCKED      = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -232,6 +233,28 @@ def parse_def_pins(path):
         pins[name] = pin
     size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
     return size, pins
+
+
+# --------------------------------------------------------------------------
+# Pin table
+# --------------------------------------------------------------------------
+
+# Rows of the simple table between the second and third rules
+def parse_pin_table(path):
+    lines = read_text(path).splitlines()
+    rules = [number for number, line in enumerate(lines) if re.fullmatch(r"=+( +=+)*", line)]
+    if len(rules) != 3 or tuple(re.split(r"\s{2,}", lines[rules[0] + 1].strip())) != PIN_TABLE_COLUMNS:
+        raise ViewError(f"{path}: no table of {', '.join(PIN_TABLE_COLUMNS)}")
+    rows = {}
+    for number in range(rules[1] + 1, rules[2]):
+        cells = lines[number].split()
+        if len(cells) != len(PIN_TABLE_COLUMNS):
+            raise ViewError(f"{path}:{number + 1}: {len(cells)} cells, not {len(PIN_TABLE_COLUMNS)}")
+        port, edge, layer, position, direction = cells
+        if port in rows:
+            raise ViewError(f"{path}:{number + 1}: {port} listed twice")
+        rows[port] = {"edge": edge, "layer": layer, "position": float(position), "direction": direction}
+    return rows
 
 
 # --------------------------------------------------------------------------
@@ -658,6 +681,46 @@ def check_lef(lef, def_size, def_pins):
     return lef_directions
 
 
+# Centre along the edge: from the south corner on the west and east
+# edges, from the west corner on the north and south edges
+def edge_position(rect, edge):
+    if edge in ("west", "east"):
+        return (rect[1] + rect[3]) / 2
+    return (rect[0] + rect[2]) / 2
+
+
+def check_pin_table(lef, path):
+    try:
+        table = parse_pin_table(path)
+    except (ViewError, ValueError) as error:
+        verdict(False, "lef_pin_table", f"cannot read the pin table: {error}")
+        return
+
+    faults = []
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signals) | set(table), key=natural):
+        if name not in table:
+            faults.append(f"{name} is not in the table")
+            continue
+        if name not in signals:
+            faults.append(f"{name} is not a LEF pin")
+            continue
+        row = table[name]
+        shapes = signals[name]["shapes"]
+        if len(shapes) != 1:
+            faults.append(f"{name} has {len(shapes)} LEF shapes")
+            continue
+        layer, rect = shapes[0]
+        edge = edge_of(rect, lef["size"])
+        position = edge_position(rect, edge)
+        if (layer, edge, signals[name]["direction"]) != (row["layer"], row["edge"], row["direction"]) or \
+                abs(position - row["position"]) > 0.0006:
+            faults.append(f"{name} {edge} {layer} at {position:.4f} {signals[name]['direction']}, "
+                          f"table {row['edge']} {row['layer']} at {row['position']:.3f} {row['direction']}")
+    verdict(not faults, "lef_pin_table", "; ".join(faults[:6]) + (f" ({len(faults)} pins)" if len(faults) > 6 else "")
+            if faults else f"{len(table)} rows of {path} on the layer, edge and position of the LEF pins")
+
+
 def check_ports(lef_directions, netlist, netlist_ranges, liberty_views):
     views = {"LEF": lef_directions, "netlist": netlist}
     for corner, (pins, _) in liberty_views.items():
@@ -872,6 +935,7 @@ def main():
     parser.add_argument("--design", default="vdec")
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
     parser.add_argument("--slack", default="build/pnr/port_slack_slow.rpt")
+    parser.add_argument("--pin-table", default="doc/pin_table.rst")
     parser.add_argument("--lef", help="LEF in place of the one in --views")
     parser.add_argument("--slow-lib", help="SS Liberty in place of the one in --views")
     arguments = parser.parse_args()
@@ -903,6 +967,7 @@ def main():
 
     verdict(tops == {design}, "gds_top", f"top cells {listed(tops)}")
     lef_directions = check_lef(lef, def_size, def_pins)
+    check_pin_table(lef, arguments.pin_table)
     check_ports(lef_directions, netlist, netlist_ranges,
                 {corner: (entry[2], entry[3]) for corner, entry in liberty.items()})
 
