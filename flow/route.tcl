@@ -46,7 +46,7 @@ set scan_enable    [get_ports scan_en]
 set_output_delay -clock core_clk -max 450 $stream_outputs
 set_input_delay  -clock core_clk -max 400 $scan_enable
 unset_case_analysis $scan_enable
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 30 -skip_vt_swap
 set_output_delay {*}[at_mean_arrival core_clk] -max 450 $stream_outputs
 set_input_delay  {*}[at_mean_arrival core_clk] -max 400 $scan_enable
 
