@@ -288,14 +288,7 @@ repair_timing -setup -setup_margin $setup_margin
 # scan_en runs to every flip-flop in a tree that no other repair times.
 # This repair swaps no threshold voltage, because it moved 1,085 flip-flops
 # to SLVT for their SE setup and cost 1.9 mW. The budgets return afterwards.
-set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
-set scan_enable    [get_ports scan_en]
-set_output_delay -clock core_clk -max 450 $stream_outputs
-set_input_delay  -clock core_clk -max 400 $scan_enable
-unset_case_analysis $scan_enable
-repair_timing -setup -setup_margin 30 -skip_vt_swap
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $stream_outputs
-set_input_delay  {*}[at_mean_arrival core_clk] -max 400 $scan_enable
+repair_ports_as_modelled
 
 # Hold repair keeps 30 ps more than the setup margin, so that its buffers
 # go on short branches and not on the enable and address paths into the

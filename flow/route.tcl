@@ -41,14 +41,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
 # Stream outputs and scan_en as the NPU reads them, as in the tree stage
-set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
-set scan_enable    [get_ports scan_en]
-set_output_delay -clock core_clk -max 450 $stream_outputs
-set_input_delay  -clock core_clk -max 400 $scan_enable
-unset_case_analysis $scan_enable
-repair_timing -setup -setup_margin 30 -skip_vt_swap
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $stream_outputs
-set_input_delay  {*}[at_mean_arrival core_clk] -max 400 $scan_enable
+repair_ports_as_modelled
 
 # Hold repair keeps 30 ps more than the setup margin, as in the tree stage.
 set wrapper_nets [sram_wrapper_nets]
