@@ -17,26 +17,28 @@ slave on ``fab_clk`` at 500 MHz, asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-These notes describe release 1.1, built from run 08. Release 1.1 adds a
-clock gate in front of each SRAM macro and one for the result queue's entries
-(section 4.4), which brings the workload power from 48.8 mW in release 1.0
-(run 06) down to 35.5 mW. The ports, modes and port budgets are those of
-release 1.0, while the pin positions and the timing models are new
-(sections 3.3 and 4.3).
+These notes describe release 1.2, built from run 10. Release 1.2 fixes the
+position of every pin by a plan derived from the floorplan, so that the pins
+stay where they are from this release on (section 3.3), and keeps every
+shape of the layout inside the outline (section 3.1). The ports, modes,
+port budgets and function are those of release 1.1, which added the clock
+gates of the SRAMs and the result queue (section 4.4). The pin positions and
+the timing models are new.
 
-Every figure in these notes comes from run 08 unless another run is named.
+Every figure in these notes comes from run 10 unless another run is named.
 The sign-off command gave SIGNOFF PASS for that run, and the project's own
 checks passed. Its main figures are listed in the following table.
 
 =================================== ================================================
-Figure                              Run 08
+Figure                              Run 10
 =================================== ================================================
-Outline                             183.06 x 122.04 um, die equal to core
-Setup slack, func, SS               +96.6 ps
-Hold slack, func, FF                +2.9 ps
-Setup slack, shift, SS              +5,520.7 ps
+Outline                             183.06 x 122.04 um, core 0.27 um inside the
+                                    north and south edges
+Setup slack, func, SS               +115.5 ps
+Hold slack, func, FF                +1.3 ps
+Setup slack, shift, SS              +5,477.6 ps
 Workload power, TT                  35.5 mW (estimate, section 8)
-Static IR drop, worst rail          0.53% (estimate, section 8), limit 3%
+Static IR drop, worst rail          0.48% (estimate, section 8), limit 3%
 Scan                                9 chains, 5,758 flip-flops
 =================================== ================================================
 
@@ -47,7 +49,7 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 =======
 
 Chip integration receives the views in the following table, all built from
-the routed database of run 08.
+the routed database of run 10.
 
 ============== ==================== ============= =============================================
 View           File                 Corners,      Contents
@@ -78,8 +80,9 @@ SDC            ``vdec_func.sdc``,   func, shift   Constraints of the final layou
                                                   ``scan_en`` held at 0 or 1
 ============== ==================== ============= =============================================
 
-The layout reaches up to 0.023 um past the north and south edges of the
-outline, and the LEF obstructions include that margin.
+Every shape of the GDS and every object of the DEF lies inside the outline.
+In release 1.1 the rails, wells and via stacks of the outermost rows
+reached 0.023 um past the north and south edges.
 
 3 Placement and pins
 ====================
@@ -87,15 +90,19 @@ outline, and the LEF obstructions include that margin.
 3.1 Outline and orientation
 ---------------------------
 
-The outline is 183.06 x 122.04 um (22,341 um2, 452 rows of 3,390 sites),
-with the origin at the lower left corner. The die equals the core, and the
-block has no halo of its own, because its rows and SRAMs reach the die edge.
+The outline is 183.06 x 122.04 um (22,341 um2, the height of 452 rows of
+3,390 sites), with the origin at the lower left corner. The core holds 450
+rows from 0.27 to 121.77 um and reaches the east and west edges, and the
+SRAMs lie inside it. Every shape of the GDS and every object of the DEF lies
+inside the outline, pins included, which the project's outline check
+confirms on each build.
 
-An instance can be placed in R0, MX, MY or R180. Rotated placements are not
-allowed, because the pins of each edge lie on the layers that run across that
-edge and the supply straps on M9 must stay vertical. The LEF carries no
-SYMMETRY statement, so the orientation of each instance is set when it is
-placed. The pins move with the orientation as in the following table.
+The four instances are placed in R0, in one column along the NPU's shared
+memory, west edges in line, at a pitch of 129.6 um. Every instance then
+presents the same pins at the same offsets from its origin, the streams
+face the memory on the west and AHB-Lite faces the fabric on the north, as
+the NPU needs. The LEF carries no SYMMETRY statement. The pins of the other
+orientations are listed in the following table for reference only.
 
 =========== =========== ==================================== =========== ====================
 Orientation Stream pins AHB-Lite, ``irq``, ``fab_*`` pins    Scan pins   M9 pair, west to east
@@ -106,88 +113,90 @@ MY          East        North, near the east corner          South       VDD, VS
 R180        East        South, near the east corner          North       VDD, VSS
 =========== =========== ==================================== =========== ====================
 
-The layers of the pins do not change with the orientation.
+MX moves AHB-Lite and ``irq`` to the south edge. MY and R180 turn the
+streams away from the memory and put the north and south pins off the M5
+track grid, because the width is not a whole number of M5 pitches from the
+first track. Rotated placements are not allowed.
 
 3.2 Spacing between instances
 -----------------------------
 
-Instances must not abut, because the layout crosses the outline by up to
-0.023 um and no DRC was run across the boundary of two instances. The gaps
-in the following table are recommended. They are derived from the pin
-layers, the 21.6 um pitch of the block's M8 and M9 straps and the routing
-the NPU needs beside each edge, and they were not checked.
+Nothing of the block crosses its outline, so two instances could abut
+without shorts. They must not, because every signal pin touches an edge and
+the block blocks M1 to M7 over its whole outline (section 3.4). An abutted
+neighbour would cover the pins of that edge, and the NPU could not reach
+them. The gap in the following table is recommended between the instances
+of the column. It was derived from the pin layers and the strap pitch and
+was not checked by DRC or routing at the NPU level.
 
 =========== ======== ==================================================================
 Gap         Value    Derivation
 =========== ======== ==================================================================
-East-west   11.34 um The instance pitch is 194.4 um (9 x 21.6 um), so one NPU grid on
-                     M9 at 21.6 um lands on the supply pins of every instance. The gap
-                     holds 236 M5 and 177 M7 tracks, where the 198 west pins, which
-                     leave on M4 and M6, turn north or south or rise to M8 and M9
 North-south 7.56 um  The instance pitch is 129.6 um (6 x 21.6 um), which keeps the M8
-                     straps in step. The gap holds 157 M4 and 118 M6 tracks for the 89
-                     north and 19 south pins, which leave on M5 and M7
+                     straps of all four in step with one NPU grid. The gap holds 157 M4
+                     and 118 M6 tracks for the 91 north pins of the instance below and
+                     the 17 south pins of the instance above, which leave on M5 and turn
+                     west to the fabric and the scan controller
 =========== ======== ==================================================================
 
-The gaps assume neighbours of the same orientation. Between instances that
-are mirrored against each other the gap is set in the same way from the strap
-positions of section 8.
+The M9 supply pins of the block end 0.26 um inside the north and south
+edges, so the NPU's M9 straps connect to them over the block (section 8).
 
 3.3 Pins
 --------
 
-The signal pins are listed by edge in the following table. Positions are the
-centres of the pins along the edge, counted from the south corner on the west
-edge and from the west corner on the north and south edges. The east edge has
-no pins.
+Every signal pin has the fixed position of the pin plan (Triglyph-VDEC
+Design Specification, section 13.5). The plan holds from release 1.2 on, and
+any later change to it is a change of the block's interface that these
+notes will state. The groups are summarized in the following table.
+Positions are pin centres along the edge, counted from the south corner on
+the west edge and from the west corner on the north and south edges. The
+east edge has no pins.
 
-======== ==================== ==== ================== ==================
-Edge     Pins                 Dir  Layers (pins)      Position (um)
-======== ==================== ==== ================== ==================
-West     ``res_data[63:0]``   out  M4 (51), M6 (13)   18.73 to 96.59
-         ``ld_data[127:0]``   in   M4 (85), M6 (43)   39.95 to 107.05
-         ``core_clk``         in   M4                 63.85
-         ``res_ready``        in   M4                 90.64
-         ``res_valid``        out  M4                 92.17
-         ``core_rst_n``       in   M4                 104.17
-         ``ld_ready``         out  M4                 106.96
-         ``ld_valid``         in   M4                 108.20
-North    ``ahb_hwdata[31:0]`` in   M5 (19), M7 (13)   2.51 to 38.60
-         ``ahb_htrans[1:0]``  in   M5 (2)             3.66 to 37.93
-         ``ahb_hsize[2:0]``   in   M5 (2), M7 (1)     3.73 to 3.85
-         ``ahb_hrdata[31:0]`` out  M5 (13), M7 (19)   29.71 to 38.67
-         ``ahb_haddr[11:0]``  in   M5 (6), M7 (6)     36.11 to 38.54
-         ``fab_clk``          in   M5                 36.88
-         ``irq``              out  M5                 37.45
-         ``fab_rst_n``        in   M7                 37.78
-         ``ahb_hsel``         in   M7                 37.90
-         ``ahb_hready``       in   M5                 38.03
-         ``ahb_hreadyout``    out  M7                 38.03
-         ``ahb_hresp``        out  M5                 38.32
-         ``ahb_hwrite``       in   M5                 38.70
-South    ``scan_in[8:0]``     in   M5 (5), M7 (4)     2.03 to 180.97
-         ``scan_en``          in   M5                 87.08
-         ``scan_out[8:0]``    out  M5 (3), M7 (6)     97.26 to 98.51
-======== ==================== ==== ================== ==================
+======= ================================================ ===== =========== =================
+Edge    Group, in order of position                      Layer Pitch (um)  Position (um)
+======= ================================================ ===== =========== =================
+West    ``res_data[0]`` to ``res_data[63]``,             M4    0.768       8.124 to 58.044
+        ``res_valid``, ``res_ready``
+West    ``core_rst_n``                                   M4                60.060
+West    ``core_clk``                                     M4                61.020
+West    ``ld_ready``, ``ld_valid``,                      M4    0.240       86.316 to 117.276
+        ``ld_data[0]`` to ``ld_data[127]``
+North   ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``,   M5    0.240, and  9.996 to 34.236
+        ``ahb_hsize``, ``ahb_hwrite``, ``ahb_hsel``,           past straps
+        ``ahb_hready``, ``fab_rst_n``, ``fab_clk``,
+        ``ahb_hreadyout``, ``ahb_hresp``,
+        ``ahb_hrdata``, ``irq``, ``scan_in[8]``,
+        ``scan_out[8]``
+South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    one pair a  4.860 to 172.284
+        7, and ``scan_en``                                     column
+======= ================================================ ===== =========== =================
 
-The west edge holds 198 pins, the north edge 89 and the south edge 19. Pins
-on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6 and M7
-0.032 um wide and 0.069 um deep, each touching the die edge. The pin
-positions changed between runs and differ from those of release 1.0, so the
-NPU must take them from the LEF of run 08.
+Each bus runs in bit order from bit 0 at the south or west end. Every pin
+is 0.024 um wide and 0.084 um deep and touches the die edge. The west edge
+holds 198 pins, the north edge 91 and the south edge 17. Each pin is listed
+in the following table, which is written from the final layout by
+``make pin-table`` and checked against the LEF by the view check.
+
+.. include:: pin_table.rst
+
+Against release 1.1 every pin has moved, ``scan_in[8]`` and ``scan_out[8]``
+have moved from the south to the north edge, and the west pins use M4
+alone, the north and south pins M5 alone. This is the last interface change
+of the pin positions.
 
 3.4 Routing over the block
 --------------------------
 
 The layers over the block are used as in the following table, as stated by
-the LEF of run 08.
+the LEF of run 10.
 
 ========== =================================================================================
 Layer      Over the block
 ========== =================================================================================
-M1 to M7   Blocked over the whole outline, and 0.023 um past the north and south edges
+M1 to M7   Blocked over the whole outline, and no further
 M8         Blocked only by 12 horizontal straps of 1.6 um in VSS and VDD pairs at 21.6 um
-           pitch, VSS from y = 3.2 + 21.6 k and VDD from y = 6.4 + 21.6 k um (k = 0 to 5).
+           pitch, VSS from y = 3.47 + 21.6 k and VDD from y = 6.67 + 21.6 k um (k = 0 to 5).
            The channels between pairs are 16.8 um wide
 M9         Nothing but the 18 vertical VDD and VSS pin straps of section 8. The channels
            between pairs are 16.8 um wide
@@ -217,17 +226,21 @@ Clock           Func       Shift      Requirement
 
 The clock insertion delay of the Liberty models is listed in the following
 table, for the rising edge at an input transition of 20 ps. The assumed
-driver gives 12 ps at ``core_clk`` and 17 ps at ``fab_clk``. The models
+driver gives 18 ps at ``core_clk`` and 23 ps at ``fab_clk``. The models
 tabulate the delay from 0 to 320 ps of input transition.
 
 =============== ======== ============== ============== ==================
 Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
 =============== ======== ============== ============== ==================
-``core_clk``    SS       293.6          341.1          1.15 fF
-``core_clk``    FF       158.2          189.2          1.36 fF
-``fab_clk``     SS       77.8           83.4           2.05 fF
-``fab_clk``     FF       44.8           48.1           2.27 fF
+``core_clk``    SS       303.0          396.5          2.21 fF
+``core_clk``    FF       165.5          220.3          2.63 fF
+``fab_clk``     SS       73.3           77.5           3.10 fF
+``fab_clk``     FF       43.9           47.0           3.52 fF
 =============== ======== ============== ============== ==================
+
+The maximum at ``core_clk`` is 55 ps above that of release 1.1 (341.1 ps at
+SS), because the SRAM clocks now lag the mean register arrival by 32 to
+49 ps (Triglyph-VDEC Design Specification, section 12.3).
 
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
@@ -270,7 +283,7 @@ hold requirement. Eleven inputs are not read and have no arc:
 4.3 Timing models
 -----------------
 
-The Liberty models of run 08 hold 183 setup arcs, 181 hold arcs and a
+The Liberty models of run 10 hold 183 setup arcs, 181 hold arcs and a
 clock-to-output arc at each of the 110 outputs. Each clock-to-output arc
 appears twice, the early times in the group that carries an ``sdf_cond`` and
 the late times in the other. The models contain no combinational arc, so no
@@ -279,10 +292,13 @@ written without driving cells, so the NPU's own drivers and loads apply.
 
 The clock-to-output arcs carry no late derate of the block. The NPU must
 apply its own 5% late OCV derate to each instance, as the block was closed
-with it. With that derate the worst output, ``ld_ready`` with a 504.5 ps arc
-at SS, leaves 20.2 ps of the period after its 450 ps budget, before
-uncertainty. Every port of the SS model agrees with the routed slack within
-10 ps (largest difference 9.2 ps, at ``scan_out[0]``).
+with it. With that derate the worst output, ``res_valid`` with a 479.1 ps
+arc at SS, leaves 46.9 ps of the period after its 450 ps budget, before
+uncertainty (release 1.1: 20.2 ps at ``ld_ready``). The routing stages
+repair the stream outputs against the ``core_clk`` pin for this reading,
+and the buffer of each stream and AHB-Lite port stands at its pin. Every
+port of the SS model agrees with the routed slack within 10 ps (largest
+difference 6.2 ps, at ``res_data[23]``).
 
 No data port reaches an SRAM without a register between, so the port arcs
 contain no SRAM delay. Only ``core_clk`` reaches the SRAMs, through their
@@ -292,7 +308,7 @@ clock gates (section 4.4).
 --------------------
 
 Each of the seven SRAM macros takes ``core_clk`` through a clock gate inside
-the block. The gate is an ICGx1 cell in the macro's wrapper, placed beside
+the block. The gate is an ICGx5 cell in the macro's wrapper, placed beside
 the macro's clock pin. It is enabled only in a cycle in which that macro is
 read or written, so the macro sees no clock edge while it is idle, and it is
 open whenever ``scan_en`` is high. The fifteen entries of the result queue's
@@ -403,10 +419,9 @@ reset leaves it unchanged.
 =======
 
 VDD and VSS are pins on the M9 straps in the following table. Each strap is
-1.6 um wide and runs the full height of the block, so the NPU's M9 grid
-connects to it from the north or the south edge or over the block. The
-positions are those of R0, measured from the west edge to the west side of
-the strap.
+1.6 um wide and runs from 0.261 to 121.779 um, inside the outline, so the
+NPU's M9 grid connects to it over the block. The positions are those of R0,
+measured from the west edge to the west side of the strap.
 
 ======= ===== ====== ==================================
 Net     Layer Straps Position (um), k = 0 to 8
@@ -419,8 +434,8 @@ In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
 2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
 instance must follow that order.
 
-The power figures of run 08 are listed in the following table, beside the
-workload power of release 1.0. The sign-off command reports power at TT
+The power figures of run 10 are listed in the following table, beside the
+workload power of releases 1.0 and 1.1. The sign-off command reports power at TT
 only. Its configuration counts each SRAM at the power of the macro's typical
 view plus 2 mW, 14.0 mW for the seven, so every figure here that includes the
 SRAMs is an estimate.
@@ -430,25 +445,26 @@ Figure                              Value                Condition
 =================================== ==================== ==========================================
 Power on the workload               35.5 mW              TT, 0.70 V, functional mode, both clocks
                                                          at full rate. Release 1.0 (run 06)
-                                                         took 48.8 mW
+                                                         took 48.8 mW, release 1.1 (run 08)
+                                                         35.5 mW
 SRAMs, of that power                22.6 mW              2.2 to 3.5 mW for each SRAM, of which
                                                          2 mW is the configured figure
 SRAM views alone                    8.6 mW               The SRAMs without the configured 14.0 mW
-Clock network, of that power        2.0 mW
+Clock network, of that power        2.1 mW
 Leakage, of that power              1.0 mW
-Supply current                      50.8 mA              TT, the workload power at 0.70 V
-Supply current at SS                56.4 mA (estimate)   The TT power at 0.63 V. No SS power
+Supply current                      50.7 mA              TT, the workload power at 0.70 V
+Supply current at SS                56.3 mA (estimate)   The TT power at 0.63 V. No SS power
                                                          figure was reported
-Leakage in the Liberty models       1.61 mW SS,          SRAMs counted at typical in both
-                                    0.97 mW FF
-Static IR drop, VDD                 0.45% (3.17 mV)      TT, limit 3% of the supply
-Static IR drop, VSS                 0.53% (3.73 mV)      TT, limit 3% of the supply
+Leakage in the Liberty models       1.45 mW SS,          SRAMs counted at typical in both
+                                    0.95 mW FF
+Static IR drop, VDD                 0.47% (3.26 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.48% (3.37 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
 
 The SRAM power depends on the workload through the clock gates of
 section 4.4. The IR drop is measured from the block's M9 pins, with the
 supply taken as ideal at those pins. The worst point lies at the clock buffer
-``clkbuf_leaf_0_core_clk`` near (97.1, 60.2) um. The NPU's own drop to the
+``clkbuf_0_u_load__0247_`` near (96.9, 72.6) um. The NPU's own drop to the
 pins adds to the block's and must be budgeted at the NPU level.
 
 9 Scan
@@ -480,8 +496,9 @@ A chain of even length therefore delivers the shifted pattern unchanged at
 flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
 the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
-tester patterns must be generated from the netlist of run 08, which holds
-this order.
+tester patterns must be generated from the netlist of run 10, which holds
+this order. Chains 0 to 7 have their pins on the south edge and chain 8 on
+the north edge beside the AHB-Lite pins (section 3.3).
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
 gate is open while ``scan_en`` is high. ``scan_en`` must be held at 0 in
@@ -493,9 +510,10 @@ on one.
 ``scan_en`` has an input delay of 400 ps at ``core_clk`` in the functional
 constraints and 4 ns in the shift constraints. Both hand-off modes hold it
 constant, so its transitions are timed in neither. Timed as a switching input
-at 1.0 GHz, its paths inside the block miss the 400 ps budget by 162.2 ps at
-SS. It must therefore change only while the clocks are stopped or run at the
-shift rate.
+at 1.0 GHz, its paths inside the block miss the 400 ps budget by 30.4 ps at
+SS (release 1.1: 162.2 ps), while its Liberty arc fits that budget with
+357 ps to spare. It must therefore change only while the clocks are stopped
+or run at the shift rate.
 
 10 SRAM views
 =============
@@ -512,7 +530,7 @@ IR drop.
 11 What was not checked
 =======================
 
-The following were not checked for the hand-off of run 08:
+The following were not checked for the hand-off of run 10:
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -526,9 +544,10 @@ The following were not checked for the hand-off of run 08:
   cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
   pins,
 * DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
-  The 43,588 markers in 13 rules that stock blocks also break were not
+  The 43,935 markers in 15 rules that stock blocks also break were not
   judged,
-* DRC across the boundary of two instances, and the spacing of section 3.2,
+* DRC across the boundary of two instances, the spacing of section 3.2 and
+  the routing from the NPU to the pins of four instances in one column,
 * coupling between NPU wires on M8 and M9 and the block's wiring,
 * power at SS and FF, glitch power, dynamic IR drop and electromigration,
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not

@@ -747,10 +747,10 @@ with SRAM clock gates, and of run 10 are counted in the following table.
 =============================================== =========== ========== ========== ==========
 Count                                           Run 05      Run 06     Run 08     Run 10
 =============================================== =========== ========== ========== ==========
-Hold buffers driving an SRAM input pin          1,189       215        942        200
-Of those on address and enable pins             66          0          13         26
-Hold buffers whose paths end only at SRAM pins  2,521       1,632      2,654      1,418
-Of those launched from the read side            not counted 12         31         96
+Hold buffers driving an SRAM input pin          1,189       215        942        193
+Of those on address and enable pins             66          0          13         11
+Hold buffers whose paths end only at SRAM pins  2,521       1,632      2,654      1,409
+Of those launched from the read side            not counted 12         31         73
 =============================================== =========== ========== ========== ==========
 
 The gates put each macro's clock pin later against the registers that
@@ -759,18 +759,20 @@ clock later, so run 08 takes more hold buffers, most of them at the weight
 buffers' data pins behind the shared weight data register. In run 10 the
 load unit's gate and the SRAM gates are balanced against each other
 (section 13.7), so the weight data register launches with the weight
-buffers' clocks and their data pins took 174 buffers against 929. The
-SRAM lag of section 12.3 puts more hold buffers on the read side (96), and
+buffers' clocks and their data pins took 182 buffers against 929. The
+SRAM lag of section 12.3 puts more hold buffers on the read side (73), and
 hold repair keeps them off the setup-critical address paths. The figures
 rest on the typical-only SRAM views and are estimates.
 
-Hold repair estimates the routed wires. On the extracted wires of run 10,
-hold missed by up to 3.7 ps at a few ends (8 under 2 ps), so an ECO stage on the routed
-database extracts the layout, mends only those ends, to 2 ps and with the
-setup margin kept, and routes the changed nets again (9 hold buffers in
-run 10). The same stage splits the loads of any register that drives more
-than 24 (two in run 10) behind a buffer, because repair can merge loads
-back onto a register that the RTL copied.
+Hold repair estimates the routed wires, and in a trial build hold on the
+extracted wires missed by up to 3.7 ps at a few ends. An ECO stage on the
+routed database therefore extracts the layout, mends only the ends under
+2 ps, with the setup margin kept, and routes the changed nets again. In
+run 10 four ends lay under 2 ps, the worst at +0.3 ps, and took four hold
+buffers. The same stage puts the farther half of the loads of any register
+that drives more than 24 behind a buffer, because repair can merge loads
+back onto a register that the RTL copied. Run 10 needed none, a trial build
+two.
 
 13 Floorplan
 ============
@@ -1092,7 +1094,7 @@ unchanged.
 
 1. Each SRAM clock is set at least 30 ps after the mean arrival at the
    registers at SS (section 12.3). Run 10 took one or two buffers for each
-   SRAM, which put them 30 to 51 ps after the mean at SS.
+   SRAM, which put them 32 to 49 ps after the mean at SS.
 2. The load unit's gate takes buffers one at a time, as long as each
    lowers the largest arrival difference between an apron and its SRAM
    over all aprons and both corners. Run 10 took one.

@@ -26,6 +26,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 07  e128aaa (release 1.0)      signoff  +140.0     0     +5.1  0        0        35120 12,703
 08  9423e15                    signoff  +96.6      0     +2.9  0        0        34152 12,629
 09  aabd322 (release 1.1)      signoff  +96.6      0     +2.9  0        0        34152 12,629
+10  c670a4c                    signoff  +115.5     0     +1.3  0        0        33971 12,613
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -42,3 +43,6 @@ Records:
 - Run 08, SRAM clock gates and power recovery (release 1.1): access counts,
   power before and after, stage slacks, hold buffers and SRAM clocks
 - Run 09, fresh-clone rebuild of release 1.1
+- Run 10, fixed pin plan and a clean block boundary (release 1.2): pin plan,
+  outline check, load unit and SRAM gate balance, port repair as the
+  Liberty model reads it, ECO stage, port groups before and after
