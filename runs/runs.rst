@@ -27,6 +27,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 08  9423e15                    signoff  +96.6      0     +2.9  0        0        34152 12,629
 09  aabd322 (release 1.1)      signoff  +96.6      0     +2.9  0        0        34152 12,629
 10  c670a4c                    signoff  +115.5     0     +1.3  0        0        33971 12,613
+11  0525666 (release 1.2)      signoff  +115.5     0     +1.3  0        0        33971 12,613
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -46,3 +47,4 @@ Records:
 - Run 10, fixed pin plan and a clean block boundary (release 1.2): pin plan,
   outline check, load unit and SRAM gate balance, port repair as the
   Liberty model reads it, ECO stage, port groups before and after
+- Run 11, fresh-clone rebuild of release 1.2
