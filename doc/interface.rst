@@ -33,7 +33,7 @@ sampled on the rising edge of its clock.
 =================== ===== ======= ========== ==========================================
 Port                Dir   Width   Clock      Function
 =================== ===== ======= ========== ==========================================
-``core_clk``        in    1                  Datapath clock, 1.0 GHz
+``core_clk``        in    1                  Datapath clock, 1.0 GHz or 1.2 GHz
 ``core_rst_n``      in    1       async      Core domain reset, active low
 ``fab_clk``         in    1                  AHB clock, 500 MHz, asynchronous to core_clk
 ``fab_rst_n``       in    1       async      Fabric domain reset, active low
@@ -119,7 +119,8 @@ Reset                         Effect
 during either reset. These lengths let the two-stage reset synchronizer
 assert, let the synchronous reset act on every register behind a clock gate,
 and let the other domain's two-stage synchronizer see the reset flag before it
-falls (16 ns in either case, against about 6 ns needed).
+falls (16 ns in either case at 1.0 GHz, and 13.3 ns for ``core_rst_n`` at
+1.2 GHz, against about 6 ns needed).
 
 After ``core_rst_n`` rises, the first load beat can be accepted on the fourth
 rising edge of ``core_clk``. After ``fab_rst_n`` rises, the first AHB transfer

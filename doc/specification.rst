@@ -13,8 +13,10 @@ Triglyph-VDEC is the mesh-convolution vertex decoder of the headset
 codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
 a mesh tile of up to 256 vertices, halo included, or one unpooling step to
 the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
-``vdec``, which contains seven SRAM macros and about 39,000 placed cells. ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C), and hold is
-met at FF as well. The NPU carries four instances, one for each decoded
+``vdec``, which contains seven SRAM macros and about 34,000 placed cells
+(33,971 in run 10). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
+and hold is met at FF as well. From release 1.3 the same layout is also
+signed off at a 1.2 GHz grade of ``core_clk`` (section 15). The NPU carries four instances, one for each decoded
 avatar stream, so the area of the block is paid four times.
 
 The block is not divided into partitions. Its cells and macros fit one flat
@@ -386,7 +388,8 @@ Triglyph-VDEC Interface Specification, sections 4.2 and 7.
 9 Clocks and crossings
 ======================
 
-Two clocks enter the block. ``core_clk`` runs at 1.0 GHz and clocks the
+Two clocks enter the block. ``core_clk`` runs at 1.0 GHz, or at 1.2 GHz in
+the faster grade of section 15, and clocks the
 datapath, the SRAMs, both streams and the core registers. ``fab_clk`` runs at
 500 MHz, asynchronous to ``core_clk``, and clocks only the AHB-Lite slave,
 ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``. Neither clock is divided inside
@@ -434,8 +437,9 @@ the same kind merge into it.
 --------------------------
 
 Every crossing path, toggles and held words alike, is constrained to one
-``core_clk`` period (1.0 ns) with ``set_max_delay``. A held word is launched
-no later than its toggle and reaches every receiving flip-flop within 1.0 ns.
+``core_clk`` period (1.0 ns, or 833 ps in the 1.2 GHz grade) with
+``set_max_delay``. A held word is launched no later than its toggle and
+reaches every receiving flip-flop within that period.
 The receiver uses it no earlier than one of its own periods after the toggle
 was first captured, so the word has settled when it is used. No other path
 between the clocks is timed.
@@ -485,7 +489,8 @@ The handshakes are kept safe through a reset on either side by these rules:
 -------------------------
 
 The reset ports must stay low for at least 16 ``core_clk`` edges and 8
-``fab_clk`` edges, 16 ns in either case, with both clocks running
+``fab_clk`` edges, 16 ns in either case at 1.0 GHz (13.3 ns for
+``core_rst_n`` at 1.2 GHz, section 15.2), with both clocks running
 (Triglyph-VDEC Interface Specification, section 3.2). The needs that set
 these lengths are listed in the following table.
 
@@ -539,7 +544,8 @@ The block has the two modes in the following table.
 ========= =========== =========== =========== ============================================
 Mode      ``scan_en`` core_clk    fab_clk     Port timing
 ========= =========== =========== =========== ============================================
-func      0           1.0 GHz     500 MHz     Budgets in section 12.1
+func      0           1.0 GHz     500 MHz     Budgets in sections 12.1 and 15.1
+                      or 1.2 GHz
 shift     1           100 MHz     100 MHz     40% of the period on every port
 ========= =========== =========== =========== ============================================
 
@@ -723,10 +729,12 @@ build.
 ---------------
 
 The constraints hold two exceptions. The crossings between the clocks are
-bounded at 1.0 ns for setup, and their hold check is removed, because every
+bounded at one ``core_clk`` period for setup, and their hold check is
+removed, because every
 receiving flip-flop is either a synchronizer stage or samples a word that has
 been stable for two synchronizer cycles (section 9.3). The reset ports are
-bounded at 1.0 ns and have no hold check, because each feeds only the first
+bounded at one ``core_clk`` period and have no hold check, because each
+feeds only the first
 stage of its own reset synchronizer.
 
 12.5 Hold at the SRAM inputs
@@ -1037,7 +1045,8 @@ edges keep clear of both (section 13.5).
 
 The static IR drop must stay within 3% of the supply on each rail, about
 19 mV at 0.63 V, measured from the block's M9 pins. For this analysis the
-sign-off configuration gives each SRAM 2 mW at 1 GHz, 14 mW for the seven.
+sign-off configuration gives each SRAM 2 mW at 1 GHz, 14 mW for the seven,
+and 2.4 mW at 1.2 GHz.
 The sign-off command adds that figure to the power of the macro's view, in
 the IR analysis and in the power figure alike, so each SRAM is counted at its
 view's power plus 2 mW (4.8 to 4.9 mW in release 1.0), which makes the drop
@@ -1172,5 +1181,165 @@ The SRAM clock gates remove about 11.3 mW of the views' clock-pin power and
 the result queue's gate about 1.1 mW of register power, which gives about
 36.4 mW, of which 14.0 mW is still the configured figure. The eight new gate
 cells take a few microwatts each. Release 1.1 is held to at most 40.0 mW on
-this workload at TT, the configured 14.0 mW included. The requirements set no
-power target, so this figure is a goal of the project.
+this workload at TT, the configured 14.0 mW included, and the 1.2 GHz grade
+to at most 48.0 mW, the same goal scaled with the clock (section 15.1). The
+requirements set no power target, so these figures are goals of the
+project.
+
+15 Speed grades
+===============
+
+From release 1.3 one layout, one netlist and one set of hand-off views are
+signed off at two grades of ``core_clk``. The 1.0 GHz grade is the one of
+the requirements, with every target of section 12.1 unchanged. The 1.2 GHz
+grade runs ``core_clk`` at 833 ps, 1.2 GHz taken to the picosecond below.
+Synthesis and the layout close against 833 ps, and the 1.0 GHz grade is
+then met with the 167 ps of period that it adds. The RTL, the outline and
+the pin plan of release 1.2 are the same at both grades.
+
+15.1 Grade targets
+------------------
+
+The targets that differ between the grades are listed in the following
+table. Every other target holds at both grades, among them hold at FF in
+both modes, the stage spread of 60 ps at SS after routing, latency, fanout,
+SLVT share, IR drop, clock-pin slew and the signal layers.
+
+============================================ ================ ================
+Item                                         1.0 GHz          1.2 GHz
+============================================ ================ ================
+``core_clk`` period, functional mode         1,000 ps         833 ps
+Stream input delay, 50% of the period        500 ps           416.5 ps
+Stream output delay, 45% of the period       450 ps           374.85 ps
+Scan port delays, 40% of the period          400 ps           333.2 ps
+Port-register skew, 5% of the period         50.0 ps          41.65 ps
+Crossing and reset port bound, one period    1,000 ps         833 ps
+Minimum reset length, 16 ``core_clk`` edges  16 ns            13.3 ns
+Each SRAM in the IR analysis                 2.0 mW           2.4 mW
+Power on the workload at TT                  at most 40.0 mW  at most 48.0 mW
+============================================ ================ ================
+
+The setup uncertainty of 30 ps and the hold uncertainty of 8 ps stay. So do
+``fab_clk`` at 500 MHz, the AHB-Lite budgets of 800 ps, the 400 ps of
+``irq``, scan shift at 100 MHz and the throughput of 288 cycles per vertex,
+which is 240 ns at 1.2 GHz. Both power goals use the same workload and the
+same 2 mW at 1 GHz for each SRAM, scaled with the clock.
+
+The functional constraints take the ``core_clk`` period from one variable
+(``CORE_PERIOD``), and the stream and scan budgets, the reset bound and
+the crossing bounds follow it. Each grade has its own sign-off
+configuration, which sets that variable, and both read the same layout.
+
+15.2 What moves with the period
+-------------------------------
+
+Setup repair aims every register stage at the same path length at both
+grades (section 12.3), with a margin of the period less 700 ps, which is
+300 ps at 1,000 ps and 133 ps at 833 ps. Each register-to-register slack is
+therefore the 1.0 GHz slack less 167 ps, and the spread between the stages
+is the same at both grades. From the stage slacks of run 10 (307.8 to
+345.1 ps) the stages keep about 141 to 178 ps at 833 ps.
+
+The bank read stage leaves 833 - 30 - 240 - 25 = 538 ps to the crossbar,
+the null masks and the wire, against 705 ps at 1.0 GHz. Its logic took
+about 370 ps in run 10. The SRAM clocks lag the mean register arrival by 32
+to 49 ps at SS (section 12.3), which the bank address stage gains and the
+bank read stage loses at both grades. Both stages rest on the typical-only
+SRAM views with a 10% derate and are estimates.
+
+The accumulate loop takes about 650 ps (estimate) and keeps about 180 ps
+at 833 ps. It stays one cycle, as in section 12.3.
+
+``ld_valid`` reaches the enable of the load unit's clock gate and the
+``ready_copy`` registers in the cycle in which it arrives. The gate is
+clocked ahead of the registers and its latch needs about 75 ps of setup,
+so that enable is the tightest input path. Timed at 833 ps on the release
+1.2 layout it keeps 38.8 ps at SS, and the beat registers behind the
+``ld_data`` pins 74.6 ps. The input budget falls by 83.5 ps while the
+period falls by 167 ps, so every input path loses 83.5 ps and every output
+path 91.85 ps against the 1.0 GHz grade.
+
+The port-register skew of the sign-off command, 5% of the period, is
+41.65 ps at 833 ps. Run 10 measured 40.4 ps at the load unit's index write
+data registers, the latest of the registers on port paths. The skew of a
+tree scales with its insertion delay, so the shorter tree of section 15.3
+is expected to bring it down, and the layout must keep it at or below
+41.65 ps at both corners.
+
+Every crossing path is bounded to one ``core_clk`` period, 833 ps at
+1.2 GHz. The argument of section 9.3 holds at either period, because the
+held words are sampled one receiving period or more after their toggle is
+captured. The crossing paths take about 500 ps at SS.
+
+The minimum reset length stays 16 ``core_clk`` edges and 8 ``fab_clk``
+edges (section 10.2). The longest need is the 6 ns of three ``fab_clk``
+edges, which 16 ``core_clk`` edges cover at 13.3 ns. After a fabric reset
+the core's copy window ends within five ``core_clk`` cycles, 4.2 ns, which
+is still inside the four ``fab_clk`` cycles (8 ns) for which
+``ahb_hreadyout`` stays low.
+
+The first stage of each synchronizer in the core domain has one
+``core_clk`` period, less clock-to-output and setup, to resolve. That time
+falls from about 890 ps to about 720 ps at SS. The kit gives no
+metastability constants, so no failure rate is computed for either grade.
+
+The dynamic power follows the clock. Release 1.2 took 35.48 mW on the
+workload at TT at 1.0 GHz, which scales to about 42.6 mW at 1.2 GHz before
+the cells that the shorter period adds. The IR analysis counts 2.4 mW per
+SRAM at 1.2 GHz, and the drop of run 10 (0.48%) is expected to grow by
+about a fifth, well within 3%.
+
+15.3 Output timing in the Liberty model
+---------------------------------------
+
+The NPU times the block through its Liberty models. A clock-to-output arc
+starts at the ``core_clk`` pin, so it holds the clock insertion delay as
+well as the register and the path to the port. With the 5% late derate
+that the NPU applies (Triglyph-VDEC Integration Notes, section 4.3), an
+output fits its budget when
+
+   period - output delay - 1.05 x arc >= 0,
+
+which at 833 ps allows an arc of at most 436.3 ps at SS on a stream output
+and 476.0 ps on a scan output. The arcs of run 10 are listed in the
+following table against both grades.
+
+============== =========== ================== ==================
+Output         Arc at SS   Margin at 1.0 GHz  Margin at 1.2 GHz
+============== =========== ================== ==================
+``res_valid``  479.1 ps    +46.9 ps           -44.9 ps
+``res_data``   478.6 ps    +47.5 ps           -44.4 ps
+``ld_ready``   468.5 ps    +58.0 ps           -33.8 ps
+``scan_out``   489.8 ps    +85.7 ps           -14.5 ps
+============== =========== ================== ==================
+
+The sign-off slack of the same paths, counted from the mean register
+arrival, stays near +225 ps at 833 ps, so only the model's reading limits
+the grade. In run 10 the ``res_data[8]`` arc at SS, derated, is made up of
+348 ps of clock insertion, 58 ps of clock-to-output, 61 ps in two hold
+buffers, 19 ps in an inverter and 26 ps in the port buffer. ``res_valid``
+starts at the core reset flag, with 355 ps of insertion and 68 ps in the
+reset gate. The 92 ps must therefore come from the tree, which is two
+thirds of each arc.
+
+The tree of run 10 is built from RVT buffers in seven to nine levels of
+about 40 to 50 ps each at SS, with 303.0 to 396.5 ps of insertion in the SS
+model. From release 1.3 the tree builder takes SLVT buffers only, whose
+delay is about a third shorter. The shorter tree also narrows the gap
+between the early and late arrivals that the derates open, so the output
+paths need fewer hold buffers. The aim is an arc of at most 420 ps at SS
+on every ``core_clk`` output, 16 ps inside the bound, and the register
+skew at the ports stays within the command's bound. The port registers
+are not clocked early on purpose, since the skew bound leaves less than
+42 ps for that.
+
+A shorter tree raises the setup arcs of the inputs and lowers their hold
+arcs by the same amount. At 833 ps the inputs have 416.5 ps for their setup
+arcs, against about 70 ps needed by the worst of them with the SLVT tree.
+The scan enable, which the NPU holds constant in functional operation, is
+read as in the Triglyph-VDEC Integration Notes, section 9.
+
+The models do not depend on the grade. Written at 1,000 ps and at 833 ps
+from the same database, their arcs differ by less than 0.001 ps, so one
+pair of models (SS and FF) serves both grades, and only the constraints
+differ.
