@@ -19,8 +19,13 @@ freeze for the stage spread (Triglyph-VDEC Design Specification, sections
 clock gates of the SRAMs and the result queue added for release 1.1
 (sections 4, 11.3, 12.3, 13.6, 13.7 and 14). P1 to P5 come from a fifth
 review, of the fixed pin plan and the rows inside the outline of release
-1.2 (sections 11.2, 13.1, 13.5 and 13.6). Each fix is now part of the
-Triglyph-VDEC Design Specification or the Triglyph-VDEC Interface
+1.2 (sections 11.2, 13.1, 13.5 and 13.6). G1 to G5 come from the review of
+the work order for the 1.2 GHz grade of release 1.3, against the
+requirements, both limits files and the release 1.2 constraints, views and
+integration notes. V1 to V7 come from a sixth review, of the speed grades
+as specified for release 1.3 (sections 1, 7, 9.3, 10.2, 12.4, 13.6, 14.3
+and 15), before the layout was changed for them. Each fix is now part of
+the Triglyph-VDEC Design Specification or the Triglyph-VDEC Interface
 Specification, and no target was relaxed.
 
 The findings are listed in the following table. A name of the form
@@ -337,6 +342,121 @@ The findings are listed in the following table. A name of the form
        copies sit above the index table, the result queue and its port
        register in the stream band, with the result pins over 50 um of it.
      - Port budget paths in the sign-off slack check, run 10
+   * - G1
+     - The timing model counts each output from the ``core_clk`` pin, so
+       the tree's insertion delay is in its clock-to-output arc.
+       ``res_valid``'s 479.1 ps arc at SS, 503.1 ps derated, leaves
+       +46.9 ps after its budget at 1.0 GHz and -44.9 ps at 833 ps, while
+       its sign-off slack from the mean arrival stays near +225 ps. Rating
+       the grade by sign-off slack alone hides this.
+     - high
+     - Section 15.3 finds the 92 ps in the tree and builds it from SLVT
+       buffers. The view check reads the model at the budgets of each
+       grade.
+     - ``make check-views``, ``make check-views-1200``, run 12
+   * - G2
+     - The 48.0 mW goal of the faster grade was locked as the 40.0 mW goal
+       scaled with the clock, while the 40.0 mW goal stood only in the
+       project's configuration, where it could move.
+     - medium
+     - The 40.0 mW goal is in the locked limits of the 1.0 GHz grade too,
+       and both configurations read their own.
+     - Goals check of both sign-off configurations
+   * - G3
+     - ``cells = 100000`` is read by the sign-off command as the planned
+       size, which bounds the synthesized cells at 150,000 against about
+       29,000, and the planned size stood as about 39,000 in one document
+       and about 34,000 in another.
+     - low
+     - The setting stays a ceiling at twice the requirements' estimate,
+       with a comment that says what it bounds. Section 1 states the
+       planned size once, with the run that gives it.
+     - Size check of the sign-off command, run 13
+   * - G4
+     - A fallback sign-off at the shortest period that meets the grade
+       cannot pass the locked 833 ps period.
+     - low
+     - The configuration of the grade takes the period from a variable
+       (``core_period``), so such a run sets it from the command line, and
+       its period check fails by design while its other figures are read.
+     - ``signoff/vdec_1200.toml``
+   * - G5
+     - An SDC period of 833.33 ps fails the locked 0.833 ns.
+     - low
+     - The grade's period is 833 ps, in the constraints and in the
+       configuration.
+     - SDC check of ``vdec_1200``
+   * - V1
+     - The requirements give the stream delays as 500 ps and 450 ps, and
+       the faster grade's limits keep them as 50% and 45% of the period.
+       An NPU that keeps 500 ps at 833 ps leaves the ``ld_valid`` path
+       into the load unit's gate enable at 38.8 - 83.5 = -44.7 ps on the
+       release 1.2 layout, and allows an output arc of only 364.8 ps.
+     - high
+     - No change to the grade. The work order that defines it sets the
+       budgets as shares of the period, as the NPU's end of each stream
+       runs on the same clock, and the limits follow it. Section 15.1
+       says so, and the integration notes give what the layout keeps if
+       the NPU holds the 1.0 GHz delays at 1.2 GHz.
+     - Integration notes, section 4.2, run 13
+   * - V2
+     - The port-register skew was 40.4 ps in run 10 against 41.65 ps at
+       833 ps. The latest registers hang on the load unit's gate, which
+       the tree stage delays to follow the SRAM clocks, whose lag is set
+       in picoseconds, so a shorter tree need not bring them closer, and
+       no step of the tree stage checked this bound.
+     - high
+     - The tree stage measures every register on a port path against the
+       bound less 5 ps at SS and FF, refuses a delay buffer at the load
+       unit's gate that would move one past it, and stops the flow if one
+       lies past it (sections 13.7 and 15.2).
+     - Tree stage report, port skew in the sign-off clocks check of both
+       grades, run 13
+   * - V3
+     - Section 15.3 split the ``res_data[8]`` arc into parts that add up
+       to 512 ps against 478.6 ps in its table, and took the 92 ps cut
+       from a derated path against a target without derate.
+     - low
+     - The breakdown is given as the derated path of the layout session
+       (511.8 ps, 487.4 ps without derate) beside the model's arc, and
+       the cut as the arc reduction that the bound needs.
+     - Liberty model reading in ``make check-views-1200``
+   * - V4
+     - Section 12.1 repairs the stream outputs to fit their budgets with
+       30 ps to spare, which allows an arc of about 379 ps at 833 ps,
+       while section 15.3 aimed at 420 ps.
+     - low
+     - Section 15.3 takes the aim of section 12.1 (379.2 ps at 833 ps)
+       and gives the bound of 436.3 ps beside it.
+     - ``make check-views-1200``
+   * - V5
+     - Section 15.2's bank read figures (538 ps available, about 370 ps
+       of logic, 32 to 49 ps of lag lost) left 119 to 136 ps at 833 ps and
+       286 to 303 ps at 1.0 GHz, below run 10's lowest stage slack.
+     - low
+     - The 370 ps already held the lag. Section 15.2 gives the stage's own
+       slack of run 10 (330.1 ps) and about 163 ps at 833 ps.
+     - ``stage_spread_1200`` in ``make signoff``
+   * - V6
+     - Section 15.2 said that every input loses 83.5 ps, while the scan
+       ports lose 100.2 ps, and gave no figure at 833 ps for ``scan_en``,
+       ``res_ready`` or the register paths outside the stages from the
+       banks to the accumulators.
+     - low
+     - Section 15.2 separates stream, scan and register paths and lists
+       the worst end of each group of the release 1.2 layout as the
+       sign-off command timed it at 833 ps. Every group met setup and
+       hold, the tightest at +32.0 ps (``ld_valid``).
+     - Sign-off timing of the release 1.2 layout at 833 ps, run 12
+   * - V7
+     - Section 7 said that ``res_valid`` comes straight from a flip-flop,
+       while its path holds the gate of the core reset flag, which the
+       interface needs so that ``res_valid`` falls at the second edge of
+       a core reset.
+     - low
+     - Section 7 names the gate, and its delay stays in the arc of
+       section 15.3.
+     - ``test=core_reset``
 
 2 Runs
 ======
@@ -356,7 +476,10 @@ Run                              What it is
                                  feature bank's clock gate held open, in CI and ``make signoff``
 ``make check-floorplan``         Floorplan, pin plan and scan targets on the placed layout, in CI
 ``make check-floorplan-faults``  The floorplan check on a copy with one pin moved, in CI
-``make check-views``             View check with the pin table, in ``make signoff``
+``make check-views``             View check with the pin table at the 1.0 GHz budgets, in
+                                 ``make signoff``
+``make check-views-1200``        The same at the 1.2 GHz budgets, in ``make signoff``
+``stage_spread_1200``            Stage-spread check at 833 ps, in ``make signoff``
 Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
 Run NN                           A run record, with its commit and figures

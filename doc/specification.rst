@@ -347,8 +347,10 @@ Triglyph-VDEC Interface Specification, section 6.5. They let the NPU's
 writer place every quad by vertex and group, so that the next layer loads the
 results as feature words.
 
-Beats wait in a queue of 16 beats, the output register included, and
-``res_valid`` and ``res_data`` come straight from flip-flops. The sequencer holds one credit for each queue
+Beats wait in a queue of 16 beats, the output register included.
+``res_data`` comes straight from flip-flops, and ``res_valid`` from a
+flip-flop through a gate that holds it low while the core reset flag is set
+(section 10.1), as ``ld_ready`` is held. The sequencer holds one credit for each queue
 entry. It takes a credit for each even vertex of a group, which opens a beat,
 and for each word of an unpooling vertex. A credit returns when a beat
 transfers on the result stream. The sequencer starts no vertex without a
@@ -1225,6 +1227,13 @@ The setup uncertainty of 30 ps and the hold uncertainty of 8 ps stay. So do
 which is 240 ns at 1.2 GHz. Both power goals use the same workload and the
 same 2 mW at 1 GHz for each SRAM, scaled with the clock.
 
+The stream budgets keep their shares of the period, because the NPU's end
+of each stream runs on the same ``core_clk`` and is faster by the same
+factor. An NPU that keeps the 500 ps and 450 ps of the 1.0 GHz grade at
+1.2 GHz leaves each stream input 83.5 ps and each stream output 75.15 ps
+less than the grade's constraints, and the Triglyph-VDEC Integration
+Notes, section 4.2, give what the layout keeps under that reading.
+
 The functional constraints take the ``core_clk`` period from one variable
 (``CORE_PERIOD``), and the stream and scan budgets, the reset bound and
 the crossing bounds follow it. Each grade has its own sign-off
@@ -1241,11 +1250,12 @@ is the same at both grades. From the stage slacks of run 10 (307.8 to
 345.1 ps) the stages keep about 141 to 178 ps at 833 ps.
 
 The bank read stage leaves 833 - 30 - 240 - 25 = 538 ps to the crossbar,
-the null masks and the wire, against 705 ps at 1.0 GHz. Its logic took
-about 370 ps in run 10. The SRAM clocks lag the mean register arrival by 32
-to 49 ps at SS (section 12.3), which the bank address stage gains and the
-bank read stage loses at both grades. Both stages rest on the typical-only
-SRAM views with a 10% derate and are estimates.
+the null masks and the wire, against 705 ps at 1.0 GHz. In run 10 the stage
+kept 330.1 ps, with the SRAM clock lag of 32 to 49 ps at SS already in its
+path, so it keeps about 163 ps at 833 ps. The lag is set in picoseconds,
+not as a share of the period, so the bank address stage gains it and the
+bank read stage loses it alike at both grades. Both stages rest on the
+typical-only SRAM views with a 10% derate and are estimates.
 
 The accumulate loop takes about 650 ps (estimate) and keeps about 180 ps
 at 833 ps. It stays one cycle, as in section 12.3.
@@ -1253,18 +1263,43 @@ at 833 ps. It stays one cycle, as in section 12.3.
 ``ld_valid`` reaches the enable of the load unit's clock gate and the
 ``ready_copy`` registers in the cycle in which it arrives. The gate is
 clocked ahead of the registers and its latch needs about 75 ps of setup,
-so that enable is the tightest input path. Timed at 833 ps on the release
-1.2 layout it keeps 38.8 ps at SS, and the beat registers behind the
-``ld_data`` pins 74.6 ps. The input budget falls by 83.5 ps while the
-period falls by 167 ps, so every input path loses 83.5 ps and every output
-path 91.85 ps against the 1.0 GHz grade.
+so that enable is the tightest input path. The stream budgets fall by
+83.5 ps (inputs) and 75.15 ps (outputs) while the period falls by 167 ps,
+so every stream input path loses 83.5 ps and every stream output path
+91.85 ps against the 1.0 GHz grade. The scan ports keep 40% of the period
+and lose 100.2 ps. Every path between registers loses the full 167 ps, so
+a path under 167 ps of slack at 1.0 GHz would fail the faster grade.
+
+The release 1.2 layout (run 10) was timed by the sign-off command at
+833 ps in both modes and met setup and hold at every corner. The worst end
+of each group at SS is listed in the following table.
+
+============================================ ==========================================
+Group                                        Worst setup slack at 833 ps, SS
+============================================ ==========================================
+``ld_valid`` to the load unit's gate enable  +32.0 ps
+``ld_data`` to the beat registers            +66.6 ps
+``res_ready`` to the result queue            +113.4 ps
+Sequencer to the index table's chip enable   +129.3 ps
+Core reset flag to the requantizer's gate    +140.2 ps
+Products to the column tree, any column      +149.0 ps
+Sequencer to a feature bank's address        +156.1 ps
+Weight buffer address                        +178.3 ps
+``scan_in`` in functional mode               +238.8 ps
+Crossings, AHB-Lite and reset ports          +529.6 ps or more
+============================================ ==========================================
+
+Hold at FF does not depend on the period and stayed at +1.3 ps.
 
 The port-register skew of the sign-off command, 5% of the period, is
 41.65 ps at 833 ps. Run 10 measured 40.4 ps at the load unit's index write
-data registers, the latest of the registers on port paths. The skew of a
-tree scales with its insertion delay, so the shorter tree of section 15.3
-is expected to bring it down, and the layout must keep it at or below
-41.65 ps at both corners.
+data registers, the latest of the registers on port paths. These hang on
+the load unit's gate, which the tree stage delays to follow the SRAM
+clocks (section 13.7), and the SRAM lag is set in picoseconds, so a
+shorter tree does not by itself bring them closer to the mean. The tree
+stage therefore measures every register on a port path against the bound
+less 5 ps at SS and FF, refuses a delay buffer at the load unit's gate
+that would move one past it, and stops the flow if one lies past it.
 
 Every crossing path is bounded to one ``core_clk`` period, 833 ps at
 1.2 GHz. The argument of section 9.3 holds at either period, because the
@@ -1282,6 +1317,16 @@ The first stage of each synchronizer in the core domain has one
 ``core_clk`` period, less clock-to-output and setup, to resolve. That time
 falls from about 890 ps to about 720 ps at SS. The kit gives no
 metastability constants, so no failure rate is computed for either grade.
+
+The sequencer's rate does not depend on the period, so a vertex takes 288
+cycles at either grade. The testbench's workload run measures it from the
+end of the AHB-Lite write that starts each pass, and a start waits for a
+load block in progress. At 833 ps that wait falls differently against the
+``fab_clk`` transfer in the two passes, and the run reads 288.39 cycles
+per vertex. From the sequencer's start to the last beat both passes take
+the same number of cycles at both periods (91 cycles to the first beat,
+9,263 and 18,479 cycles from the first to the last beat), so the excess
+lies in the measure and not in the pipeline.
 
 The dynamic power follows the clock. Release 1.2 took 35.48 mW on the
 workload at TT at 1.0 GHz, which scales to about 42.6 mW at 1.2 GHz before
@@ -1315,23 +1360,29 @@ Output         Arc at SS   Margin at 1.0 GHz  Margin at 1.2 GHz
 
 The sign-off slack of the same paths, counted from the mean register
 arrival, stays near +225 ps at 833 ps, so only the model's reading limits
-the grade. In run 10 the ``res_data[8]`` arc at SS, derated, is made up of
-348 ps of clock insertion, 58 ps of clock-to-output, 61 ps in two hold
-buffers, 19 ps in an inverter and 26 ps in the port buffer. ``res_valid``
-starts at the core reset flag, with 355 ps of insertion and 68 ps in the
-reset gate. The 92 ps must therefore come from the tree, which is two
-thirds of each arc.
+the grade. The arcs must come down by 42.8 ps (``res_valid``, to 436.3 ps)
+or more. Timed in the layout session at SS, with the 5% derate, the path of
+``res_data[8]`` in run 10 takes 511.8 ps: 348.4 ps of clock insertion,
+57.5 ps of clock-to-output, 19.0 ps in an inverter, 61.1 ps in two hold
+buffers and 25.8 ps in the port buffer and its wire. Without the derate
+that is 487.4 ps, about 9 ps more than the model's arc, which is read at
+the model's own input slew and load. ``res_valid`` starts at the core
+reset flag, with 355.0 ps of insertion and 67.9 ps in the reset gate.
+About 70% of each arc is the tree, so the cut must come from the tree.
 
 The tree of run 10 is built from RVT buffers in seven to nine levels of
 about 40 to 50 ps each at SS, with 303.0 to 396.5 ps of insertion in the SS
 model. From release 1.3 the tree builder takes SLVT buffers only, whose
 delay is about a third shorter. The shorter tree also narrows the gap
 between the early and late arrivals that the derates open, so the output
-paths need fewer hold buffers. The aim is an arc of at most 420 ps at SS
-on every ``core_clk`` output, 16 ps inside the bound, and the register
-skew at the ports stays within the command's bound. The port registers
-are not clocked early on purpose, since the skew bound leaves less than
-42 ps for that.
+paths need fewer hold buffers. The aim is the one of the port repair in
+section 12.1, which times the stream outputs against the ``core_clk`` pin
+with the 30 ps setup uncertainty and 30 ps to spare. At 833 ps that allows
+833 - 374.85 - 60 = 398.2 ps of derated path, an arc of 379.2 ps, against
+the bound of 436.3 ps. The port registers are not clocked early on
+purpose, since the skew bound leaves less than 42 ps for that, and the tree
+stage keeps every register on a port path within that bound less 5 ps at
+both corners.
 
 A shorter tree raises the setup arcs of the inputs and lowers their hold
 arcs by the same amount. At 833 ps the inputs have 416.5 ps for their setup
