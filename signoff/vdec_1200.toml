@@ -1,0 +1,14 @@
+# ==========================================================================
+# vdec_1200.toml: sign-off of vdec at the 1.2 GHz grade
+# ==========================================================================
+
+include = ["signoff/vdec_1200.limits.toml", "signoff/vdec_common.toml"]
+
+# core_clk period of the grade, in ps for the constraints and in ns for the
+# workload run of the testbench
+[vars]
+core_period = "833"
+bench_period = "0.833"
+
+[power]
+workload = "test=workload +period_ns=$bench_period"
