@@ -4,14 +4,25 @@
 
 SHELL := /bin/bash
 
-BUILD      := build
-CONFIG     := signoff/vdec.toml
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BUILD       := build
+CONFIG      := signoff/vdec.toml
+CONFIG_1200 := signoff/vdec_1200.toml
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Period of core_clk in ps at each speed grade, and the one that synthesis
+# and the layout close against. That is the 1.2 GHz grade, and the 1.0 GHz
+# grade signs off on the same layout. The stamp holds the value, so that a
+# change of it redoes every stage.
+PERIOD_1000  := 1000
+PERIOD_1200  := 833
+CORE_PERIOD  ?= $(PERIOD_1200)
+PERIOD_STAMP := $(BUILD)/core_period.txt
+export CORE_PERIOD
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/vdec.v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha256
-SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.tcl
+SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.tcl $(PERIOD_STAMP)
 
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -52,7 +63,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_STAMP): FORCE
+$(PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(SYNTH_STAMP): $(PERIOD_STAMP) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
 
 $(EQUIV_STAMP): $(EQUIV_NETLIST) FORCE
@@ -88,12 +104,18 @@ check-sram-gates:
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass
 
-# Constraint checks on the placed DEF, or on the netlist before one exists
+# Constraint checks on the placed DEF, or on the netlist before one exists,
+# at both grades
 early: $(SYNTH_NETLIST)
 	@input=$(SYNTH_NETLIST); \
 	if [ -f $(PLACED_DEF) ] && [ $(PLACED_DEF) -nt $(SYNTH_NETLIST) ]; then input=$(PLACED_DEF); fi; \
-	echo "signoff run $(CONFIG) --early $$input"; \
-	signoff run $(CONFIG) --early $$input --out $(BUILD)/signoff/early
+	status=0; \
+	for config in $(CONFIG) $(CONFIG_1200); do \
+	    name=$$(basename $$config .toml); \
+	    echo "signoff run $$config --early $$input"; \
+	    signoff run $$config --early $$input --out $(BUILD)/signoff/early_$$name || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off checks that need only the sources
 CI_CHECKS ?= lock,design,bench,coverage,mutants

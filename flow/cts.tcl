@@ -24,7 +24,12 @@ set bounds {}
 if {[info commands clock_tree_bounds] ne ""} {
     set bounds [clock_tree_bounds $max_skew $max_slew]
 }
-clock_tree_synthesis {*}$bounds
+
+# SLVT buffers only. The insertion delay is part of every clock-to-output
+# arc of the timing model, and with RVT buffers (300 to 400 ps at SS) the
+# stream outputs missed their budgets at 833 ps by up to 77 ps.
+set clock_buffers [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_SL] { get_name $cell }]
+clock_tree_synthesis {*}$bounds -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
 global_connect
 report_cts
 
@@ -173,10 +178,53 @@ foreach {group sram} $aprons {
     puts [format "SRAM %-24s %d lag buffers, %.1f ps after the mean" [$sram getName] $step $lag]
 }
 
+# Registers on port paths, which the sign-off command holds within 5% of
+# the period of the mean arrival at every corner. The load unit's gate
+# follows the SRAM clocks, and its beat and write registers lie on the
+# load stream's paths, so its delay buffers keep them within that bound
+# less 5 ps, and the stage stops if one lies past the bound.
+set data_inputs [get_ports -filter "direction == input" {ld_* res_ready ahb_* scan_in*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {![get_property $cell is_sequential] || [string match {ICG*} [get_property $cell ref_name]]
+        || [string match fakeram* [get_property $cell ref_name]]} {
+        continue
+    }
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] == 1 && "core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+        dict set port_registers [get_full_name $pin] $pin
+    }
+}
+set port_bound [expr {0.05 * $core_period}]
+set port_aim   [expr {$port_bound - 5.0}]
+
+# Largest distance of a port register's clock from the mean, both corners
+proc port_register_offset {{where ""}} {
+    set worst 0.0
+    set worst_at none
+    foreach corner $::corners {
+        set mean [mean_clock_arrival core_clk $corner]
+        dict for {name pin} $::port_registers {
+            set offset [expr {abs([clock_arrival $pin $corner] - $mean)}]
+            if {$offset > $worst} {
+                set worst $offset
+                set worst_at "$name at $corner"
+            }
+        }
+    }
+    if {$where ne ""} {
+        upvar $where found
+        set found $worst_at
+    }
+    return $worst
+}
+
 # Load unit gate. Every apron register hangs on it, so it gets delay
 # buffers at its clock input as long as each lowers the largest difference
-# between an apron and its SRAM, over all aprons and both corners. A
-# buffer that does not is taken out again.
+# between an apron and its SRAM, over all aprons and both corners, and
+# keeps the port registers within their bound. A buffer that does not is
+# taken out again.
 set load_gate [clock_gate_above [lindex [[lindex $aprons 0] getInsts] 0]]
 set load_pin  [get_pins "[$load_gate getName]/CLK"]
 set worst [largest_apron_difference $aprons]
@@ -184,7 +232,7 @@ set count 0
 for {set step 0} {$step < 4} {incr step} {
     insert_delay_buffer $load_pin clkdelay_load_$step
     set trial [largest_apron_difference $aprons]
-    if {$trial >= $worst} {
+    if {$trial >= $worst || [port_register_offset] > $port_aim} {
         remove_delay_buffer clkdelay_load_$step
         break
     }
@@ -264,6 +312,13 @@ if {$pair_faults > 0} {
     error "cts: $pair_faults aprons have a launch register over $pair_bound ps from its SRAM's clock"
 }
 
+set port_offset [port_register_offset port_worst]
+puts [format "\nPort registers: %d, largest distance from the mean %.1f ps at %s, bound %.2f ps" \
+          [dict size $port_registers] $port_offset $port_worst $port_bound]
+if {$port_offset > $port_bound} {
+    error "cts: a port register lies [format %.1f $port_offset] ps from the mean arrival, over $port_bound ps"
+}
+
 # --------------------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------------------
@@ -272,8 +327,8 @@ if {$pair_faults > 0} {
 # free, the shift paths get their hold buffers too.
 # The setup margin brings the register-launched stages of the convolution
 # pipeline near the bank read stage, which starts at the SRAM clock-to-output
-# and keeps about 370 ps after routing.
-set setup_margin 300
+# and keeps about 330 ps after routing at 1000 ps (setup.tcl).
+set setup_margin $stage_margin
 set hold_margin 5
 # Setup is repaired in functional mode. With scan_en free, repair spent
 # its rounds on the scan-enable paths, which only the 100 MHz shift mode

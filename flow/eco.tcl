@@ -49,10 +49,12 @@ foreach inst [$block getInsts] {
 
 # Scan enable stays free, as in the earlier repairs, and the SRAM wrapper
 # nets stay untouched so that the delay lands on the write branch. Only
-# the ends that miss are mended, each to 2 ps, and the setup margin of the
-# stages is kept, so that the round changes little on routed wires.
-set hold_margin  2
-set setup_margin 300
+# the ends that miss are mended, and the setup margin of the stages is
+# kept, so that the round changes little on routed wires. The margin is
+# 2 ps plus 1 ps, the most by which this extraction read hold above the
+# sign-off extraction at the hold-critical ends of a trial build (+0.96 ps).
+set hold_margin  3
+set setup_margin $stage_margin
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
 global_route -start_incremental

@@ -8,7 +8,7 @@ OPENROAD    ?= openroad
 
 # Every stage reads the platform, the constraints and the band geometry,
 # and the layout tool's settings file that the tool include names.
-PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc
+PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc $(PERIOD_STAMP)
 
 # The scan stages join the chain once their scripts exist.
 SCAN_SWAP_SCRIPT   := $(wildcard flow/scan_swap.tcl)
@@ -37,7 +37,7 @@ layout-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/density.png
 # the content of its input, its script or the common files changes, and
 # leaves no database behind when it fails.
 define pnr_stage
-$(PNR_DIR)/$(1).sha256: $(2) FORCE
+$(PNR_DIR)/$(1).sha256: $(2) $(PERIOD_STAMP) FORCE
 	$$(call content_stamp,$(2) $(3) $(PNR_COMMON) $$(PNR_SETTINGS))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
@@ -168,7 +168,8 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 # --------------------------------------------------------------------------
 
 VIEWS_DIR   := $(BUILD)/views
-VIEW_FILES  := $(addprefix $(VIEWS_DIR)/vdec,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/vdec,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+                   _func.sdc _shift.sdc _1200_func.sdc _1200_shift.sdc)
 VIEW_SDC    := $(VIEWS_DIR)/timing_model.sdc
 
 views: $(VIEW_FILES)
@@ -202,42 +203,56 @@ $(VIEWS_DIR)/vdec.lef: $(FINAL_STAGE).odb flow/abstract.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/abstract.tcl,)
 
 # The models are timed without the driving cells of the inputs, which
-# write_timing_model would count into every arc.
+# write_timing_model would count into every arc. Their arcs do not depend
+# on the period, and they are written at the 1.0 GHz grade.
 $(VIEW_SDC): constraints/vdec_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/vdec_%.lib: $(FINAL_STAGE).odb $(PNR_DIR)/final_%.spef $(VIEW_SDC) flow/timing_view.tcl $(PNR_COMMON)
-	$(call view_session,$@,flow/timing_view.tcl,CORNERS=$* SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(PNR_DIR)/final_$*.spef)
+	$(call view_session,$@,flow/timing_view.tcl,CORNERS=$* CORE_PERIOD=$(PERIOD_1000) SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(PNR_DIR)/final_$*.spef)
 
+# Constraints of each mode at each grade, the 1.0 GHz grade without a
+# suffix as in earlier releases
 $(VIEWS_DIR)/vdec_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
-	$(call view_session,$@,flow/mode_constraints.tcl,SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
+	$(call view_session,$@,flow/mode_constraints.tcl,CORE_PERIOD=$(PERIOD_1000) SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
+
+$(VIEWS_DIR)/vdec_1200_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
+	$(call view_session,$@,flow/mode_constraints.tcl,CORE_PERIOD=$(PERIOD_1200) SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
 
 # --------------------------------------------------------------------------
 # View checks
 # --------------------------------------------------------------------------
 
-PORT_SLACK := $(PNR_DIR)/port_slack_slow.rpt
-FAULT_DIR  := $(BUILD)/view_faults
+FAULT_DIR := $(BUILD)/view_faults
 
-.PHONY: check-views check-views-faults
+.PHONY: check-views check-views-1200 check-views-faults
 
 # Setup slack at each port of the routed layout, under the hand-off
-# constraints of the functional mode
-$(PORT_SLACK): $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/vdec_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
-	@echo "port slack $(notdir $@)"
-	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/vdec_func.sdc \
-	    REPORT_FILE=$@ THREADS=$(PNR_THREADS) $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_port_slack.tcl \
-	    > $(PNR_DIR)/port_slack.log 2>&1 || (tail -30 $(PNR_DIR)/port_slack.log; rm -f $@; exit 1)
+# constraints of the functional mode at one grade
+define port_slack_rule
+$(PNR_DIR)/port_slack$(1)_slow.rpt: $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/vdec$(1)_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
+	@echo "port slack $$(notdir $$@)"
+	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/vdec$(1)_func.sdc \
+	    REPORT_FILE=$$@ THREADS=$(PNR_THREADS) $$(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_port_slack.tcl \
+	    > $(PNR_DIR)/port_slack$(1).log 2>&1 || (tail -30 $(PNR_DIR)/port_slack$(1).log; rm -f $$@; exit 1)
+endef
 
-check-views: $(VIEW_FILES) $(PORT_SLACK)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PORT_SLACK) \
-	    --pin-table doc/pin_table.rst
+$(eval $(call port_slack_rule,))
+$(eval $(call port_slack_rule,_1200))
+
+check-views: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_slow.rpt \
+	    --pin-table doc/pin_table.rst --core-period $(PERIOD_1000) --key views
+
+check-views-1200: $(VIEW_FILES) $(PNR_DIR)/port_slack_1200_slow.rpt
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_1200_slow.rpt \
+	    --pin-table doc/pin_table.rst --core-period $(PERIOD_1200) --sdc $(VIEWS_DIR)/vdec_1200_func.sdc --key views_1200
 
 # The check run on a LEF without one pin and on a Liberty view without one
 # arc. The target passes only when the check fails on both.
-check-views-faults: $(VIEW_FILES) $(PORT_SLACK)
-	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PORT_SLACK) $(FAULT_DIR)
+check-views-faults: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt
+	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PNR_DIR)/port_slack_slow.rpt $(FAULT_DIR)
 
 # --------------------------------------------------------------------------
 # Outline checks

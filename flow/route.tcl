@@ -31,7 +31,7 @@ report_tns -min -digits 1
 # Repair on global routes
 # --------------------------------------------------------------------------
 
-set setup_margin 300
+set setup_margin $stage_margin
 set hold_margin 5
 global_route -start_incremental
 repair_design

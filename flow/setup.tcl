@@ -264,6 +264,17 @@ proc hold_chain_length {iterm} {
 }
 
 # --------------------------------------------------------------------------
+# Repair margins
+# --------------------------------------------------------------------------
+
+# The setup margin of the repairs aims every register stage at the same
+# 670 ps of path at either grade (300 ps at 1000, 133 ps at 833), near the
+# bank read stage, which starts at the SRAM clock-to-output and which
+# repair can't shorten.
+set core_period  [get_property [get_clocks core_clk] period]
+set stage_margin [expr {$core_period - 700}]
+
+# --------------------------------------------------------------------------
 # Port repair as the timing model reads it
 # --------------------------------------------------------------------------
 
@@ -271,12 +282,15 @@ proc hold_chain_length {iterm} {
 # Liberty model's arcs start there, closed with 30 ps to spare and without
 # threshold swaps. The budgets at the mean register arrival return after.
 proc repair_ports_as_modelled {} {
+    set period         [get_property [get_clocks core_clk] period]
+    set output_budget  [expr {0.45 * $period}]
+    set scan_budget    [expr {0.40 * $period}]
     set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
     set scan_enable    [get_ports scan_en]
-    set_output_delay -clock core_clk -max 450 $stream_outputs
-    set_input_delay  -clock core_clk -max 400 $scan_enable
+    set_output_delay -clock core_clk -max $output_budget $stream_outputs
+    set_input_delay  -clock core_clk -max $scan_budget $scan_enable
     unset_case_analysis $scan_enable
     repair_timing -setup -setup_margin 30 -skip_vt_swap
-    set_output_delay {*}[at_mean_arrival core_clk] -max 450 $stream_outputs
-    set_input_delay  {*}[at_mean_arrival core_clk] -max 400 $scan_enable
+    set_output_delay {*}[at_mean_arrival core_clk] -max $output_budget $stream_outputs
+    set_input_delay  {*}[at_mean_arrival core_clk] -max $scan_budget $scan_enable
 }

@@ -21,6 +21,9 @@ define simulation_check
 	@scripts/record_check.sh $(1) $(OWN_DIR)/$(1).log env $(3) $(2) || echo $(1) >> $(OWN_MISSES)
 endef
 
+# Both grades sign off the same layout.
+SIGNOFF_CONFIGS ?= $(CONFIG) $(CONFIG_1200)
+
 .PHONY: signoff
 
 # --------------------------------------------------------------------------
@@ -37,7 +40,8 @@ signoff: final gds views
 
 	@echo "own checks, logs in $(OWN_DIR)"
 	$(call layout_check,fanout,scripts/check_fanout.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
-	$(call layout_check,stage_spread,scripts/check_stage_spread.tcl,CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef)
+	$(call layout_check,stage_spread,scripts/check_stage_spread.tcl,CORE_PERIOD=$(PERIOD_1000) CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef)
+	$(call layout_check,stage_spread_1200,scripts/check_stage_spread.tcl,CORE_PERIOD=$(PERIOD_1200) CHECK_KEY=stage_spread_1200 CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef)
 	$(call layout_check,vt_share,scripts/check_vt_share.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
 	$(call layout_check,utilization,scripts/check_utilization.tcl,CHECK_STAGE=floorplan CHECK_LAYOUT=$(SCAN_FLOORPLAN))
 	$(call simulation_check,latency,scripts/check_latency.sh,LATENCY_BUILD_DIR=$(OWN_DIR)/latency)
@@ -45,6 +49,7 @@ signoff: final gds views
 	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)
 	$(call simulation_check,reset_xcheck,tools/reset_xcheck.sh,XCHECK_BUILD_DIR=$(OWN_DIR)/reset_xcheck)
 	@scripts/record_check.sh views $(OWN_DIR)/views.log $(MAKE) --no-print-directory check-views || echo views >> $(OWN_MISSES)
+	@scripts/record_check.sh views_1200 $(OWN_DIR)/views_1200.log $(MAKE) --no-print-directory check-views-1200 || echo views_1200 >> $(OWN_MISSES)
 	@scripts/record_check.sh outline $(OWN_DIR)/outline.log $(MAKE) --no-print-directory check-outline || echo outline >> $(OWN_MISSES)
 	@scripts/record_check.sh outline_faults $(OWN_DIR)/outline_faults.log $(MAKE) --no-print-directory check-outline-faults || echo outline_faults >> $(OWN_MISSES)
 
@@ -56,9 +61,19 @@ signoff: final gds views
 	    scripts/check_utilization.tcl > $(OWN_DIR)/utilization_routed.log 2>&1 || echo utilization_routed >> $(OWN_MISSES)
 	@grep -h "^INFO" $(OWN_DIR)/utilization_routed.log || true
 
-	@echo "signoff run $(CONFIG)"
-	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff.log
-	@tail -n 1 $(OWN_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || echo signoff >> $(OWN_MISSES)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "signoff run $$config"; \
+	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff_$$name.log; \
+	    tail -n 1 $(OWN_DIR)/signoff_$$name.log | grep -q "^SIGNOFF PASS" || echo signoff_$$name >> $(OWN_MISSES); \
+	done
+
+# The flow's extraction against the sign-off command's at the hold-critical
+# ends, which sets the margin of the ECO stage; reported only
+	@CHECK_LAYOUT=$(FINAL_STAGE).odb FLOW_SPEF=$(PNR_DIR)/final_fast.spef SIGNOFF_SPEF=$(BUILD)/signoff/vdec/parasitics/FF.spef \
+	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_hold_extraction.tcl \
+	    > $(OWN_DIR)/hold_extraction.log 2>&1 || echo hold_extraction >> $(OWN_MISSES)
+	@grep -h "^INFO" $(OWN_DIR)/hold_extraction.log || true
 
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
 	@echo "Sign-off passed"

@@ -3,24 +3,25 @@
 # ==========================================================================
 
 set limit 60
+set key   [expr {[info exists ::env(CHECK_KEY)] ? $::env(CHECK_KEY) : "stage_spread"}]
 
 # A routed layout is timed with propagated clocks on extracted parasitics,
 # or on a SPEF when one is given. A placed layout is timed with ideal
 # clocks on placement estimates, as an early view.
 foreach name {CHECK_LAYOUT CHECK_STAGE} {
     if {![info exists ::env($name)]} {
-        puts "FAIL    stage_spread: $name is not set"
+        puts "FAIL    $key: $name is not set"
         exit 1
     }
 }
 set stage $::env(CHECK_STAGE)
 if {$stage ni {placed routed}} {
-    puts "FAIL    stage_spread: CHECK_STAGE is $stage, not placed or routed"
+    puts "FAIL    $key: CHECK_STAGE is $stage, not placed or routed"
     exit 1
 }
 foreach name {CHECK_LAYOUT CHECK_SPEF} {
     if {[info exists ::env($name)] && $::env($name) ne "" && ![file exists $::env($name)]} {
-        puts "FAIL    stage_spread: no such file: $::env($name)"
+        puts "FAIL    $key: no such file: $::env($name)"
         exit 1
     }
 }
@@ -139,7 +140,7 @@ foreach {name starts ends} $stages {
 }
 
 if {[llength $faults] > 0} {
-    puts "FAIL    stage_spread: [join $faults {, }]"
+    puts "FAIL    $key: [join $faults {, }]"
     exit 1
 }
 
@@ -165,10 +166,11 @@ if {[llength $paths] > 0} {
 
 set slacks [lmap row $rows { lindex $row 1 }]
 set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
-set figure [format "%.0f ps against %d ps after %s" $spread $limit [expr {$stage eq "routed" ? "routing" : "placement"}]]
+set figure [format "%.0f ps against %d ps after %s, core_clk at %g ps" $spread $limit \
+                [expr {$stage eq "routed" ? "routing" : "placement"}] [get_property [get_clocks core_clk] period]]
 if {$spread <= $limit} {
-    puts "PASS    stage_spread: $figure"
+    puts "PASS    $key: $figure"
 } else {
-    puts "FAIL    stage_spread: $figure"
+    puts "FAIL    $key: $figure"
     exit 1
 }

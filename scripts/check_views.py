@@ -14,24 +14,33 @@ import sys
 TOLERANCE = 10.0
 DIE       = (183.06, 122.04)
 
-# Period and setup uncertainty per clock, in ps
-CLOCKS = {
-    "core_clk": {"period": 1000.0, "uncertainty": 30.0},
-    "fab_clk":  {"period": 2000.0, "uncertainty": 60.0},
-}
+# Period and setup uncertainty per clock, in ps. The core_clk period is
+# that of the grade under check.
+def grade_clocks(core_period):
+    return {
+        "core_clk": {"period": core_period, "uncertainty": 30.0},
+        "fab_clk":  {"period": 2000.0,      "uncertainty": 60.0},
+    }
 
-# Port budgets: pattern, clock, input delay, output delay (ps)
-BUDGETS = [
-    (r"ld_valid|ld_data\[\d+\]|res_ready",                 "core_clk", 500.0, None),
-    (r"ld_ready|res_valid|res_data\[\d+\]",                "core_clk", None,  450.0),
-    (r"ahb_h(sel|addr|trans|write|size|wdata|ready)\b.*",  "fab_clk",  800.0, None),
-    (r"ahb_h(readyout|resp|rdata)\b.*",                    "fab_clk",  None,  800.0),
-    (r"irq",                                               "fab_clk",  None,  400.0),
-    (r"scan_en|scan_in\[[0-7]\]",                          "core_clk", 400.0, None),
-    (r"scan_out\[[0-7]\]",                                 "core_clk", None,  400.0),
-    (r"scan_in\[8\]",                                      "fab_clk",  800.0, None),
-    (r"scan_out\[8\]",                                     "fab_clk",  None,  800.0),
-]
+
+# Port budgets: pattern, clock, input delay, output delay (ps). The stream
+# and scan budgets are shares of the core_clk period.
+def grade_budgets(core_period):
+    return [
+        (r"ld_valid|ld_data\[\d+\]|res_ready",                 "core_clk", 0.50 * core_period, None),
+        (r"ld_ready|res_valid|res_data\[\d+\]",                "core_clk", None, 0.45 * core_period),
+        (r"ahb_h(sel|addr|trans|write|size|wdata|ready)\b.*",  "fab_clk",  800.0, None),
+        (r"ahb_h(readyout|resp|rdata)\b.*",                    "fab_clk",  None,  800.0),
+        (r"irq",                                               "fab_clk",  None,  400.0),
+        (r"scan_en|scan_in\[[0-7]\]",                          "core_clk", 0.40 * core_period, None),
+        (r"scan_out\[[0-7]\]",                                 "core_clk", None, 0.40 * core_period),
+        (r"scan_in\[8\]",                                      "fab_clk",  800.0, None),
+        (r"scan_out\[8\]",                                     "fab_clk",  None,  800.0),
+    ]
+
+
+CLOCKS  = grade_clocks(1000.0)
+BUDGETS = grade_budgets(1000.0)
 
 # Edges, layers and pin counts of the pin plan
 EDGES = [
@@ -829,12 +838,24 @@ def check_corners(liberty, netlist):
             f"every clock-to-output faster in the fast view")
 
 
+# Equal structures of names and numbers, the numbers to 0.01 ps, since the
+# budgets are shares of the period
+def same_numbers(first, second):
+    if isinstance(first, (int, float)) and isinstance(second, (int, float)):
+        return abs(first - second) < 0.01
+    if isinstance(first, dict) and isinstance(second, dict):
+        return first.keys() == second.keys() and all(same_numbers(first[key], second[key]) for key in first)
+    if isinstance(first, (tuple, list)) and isinstance(second, (tuple, list)):
+        return len(first) == len(second) and all(same_numbers(a, b) for a, b in zip(first, second))
+    return first == second
+
+
 def check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slack_clocks, slacks, path):
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
 
     faults = []
     for clock, spec in CLOCKS.items():
-        if sdc_clocks.get(clock) != spec:
+        if not same_numbers(sdc_clocks.get(clock), spec):
             faults.append(f"{clock} {sdc_clocks.get(clock)} against {spec}")
     for name in sorted(netlist, key=natural):
         if name in CLOCKS or name in RESETS:
@@ -845,7 +866,7 @@ def check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slac
             continue
         kind = "input" if rule[2] is not None else "output"
         expected = (kind, rule[1], rule[2] if kind == "input" else rule[3])
-        if delays.get(name) != expected or netlist[name] != kind:
+        if not same_numbers(delays.get(name), expected) or netlist[name] != kind:
             faults.append(f"{name} {delays.get(name)} against {expected}")
     if load != OUTPUT_LOAD:
         faults.append(f"output load {load} fF against {OUTPUT_LOAD}")
@@ -938,7 +959,14 @@ def main():
     parser.add_argument("--pin-table", default="doc/pin_table.rst")
     parser.add_argument("--lef", help="LEF in place of the one in --views")
     parser.add_argument("--slow-lib", help="SS Liberty in place of the one in --views")
+    parser.add_argument("--core-period", type=float, default=1000.0, help="core_clk period of the grade, ps")
+    parser.add_argument("--sdc", help="functional constraints of the grade in place of the one in --views")
+    parser.add_argument("--key", default="views", help="name of the verdict line")
     arguments = parser.parse_args()
+
+    global CLOCKS, BUDGETS
+    CLOCKS = grade_clocks(arguments.core_period)
+    BUDGETS = grade_budgets(arguments.core_period)
 
     views = arguments.views
     design = arguments.design
@@ -957,7 +985,7 @@ def main():
             cell = liberty_cell(library, design, path)
             pins, types = liberty_pins(cell, path)
             liberty[corner] = (library, cell, pins, bus_ranges(library, types))
-        sdc_clocks, delays, load, derate = parse_sdc(os.path.join(views, f"{design}_func.sdc"))
+        sdc_clocks, delays, load, derate = parse_sdc(arguments.sdc or os.path.join(views, f"{design}_func.sdc"))
         slack_clocks, slacks = parse_port_slack(arguments.slack)
         tops = gds_structures(os.path.join(views, f"{design}.gds"))
     except (ViewError, ValueError, KeyError, IndexError) as error:
@@ -984,7 +1012,8 @@ def main():
         verdict(False, "views", f"cannot check the views: {error}")
 
     print(f"check_views: {failures} failed" if failures else "check_views: every check passed")
-    print(f"{'FAIL' if failures else 'PASS'}    views: {failures} of the view checks failed")
+    print(f"{'FAIL' if failures else 'PASS'}    {arguments.key}: {failures} of the view checks failed "
+          f"at a core_clk period of {arguments.core_period:g} ps")
     return 1 if failures else 0
 
 
