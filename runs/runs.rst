@@ -28,6 +28,10 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 09  aabd322 (release 1.1)      signoff  +96.6      0     +2.9  0        0        34152 12,629
 10  c670a4c                    signoff  +115.5     0     +1.3  0        0        33971 12,613
 11  0525666 (release 1.2)      signoff  +115.5     0     +1.3  0        0        33971 12,613
+12  trial A, 833 ps, RVT tree  final    n/a        n/a   n/a   0        0        34963 12,690
+12  trial B, 833 ps, SLVT tree signoff  +80.5      0     +4.0  0        0        34254 12,649
+13  3098bfd, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
+13  3098bfd, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -48,3 +52,10 @@ Records:
   outline check, load unit and SRAM gate balance, port repair as the
   Liberty model reads it, ECO stage, port groups before and after
 - Run 11, fresh-clone rebuild of release 1.2
+- Run 12, the 1.2 GHz grade on the release 1.2 layout at placement, after
+  the tree and after routing, two trial builds at 833 ps (RVT and SLVT
+  tree), the timing models at both periods, the two extractions at the
+  hold-critical ends, and the testbench's workload run at 833 ps
+- Run 13, one layout signed off at 1.0 GHz (SIGNOFF PASS) and 1.2 GHz
+  (power and IR open) (release 1.3): worst paths, port groups, stage
+  slacks and the layout figures against run 10
