@@ -406,10 +406,10 @@ The findings are listed in the following table. A name of the form
        in picoseconds, so a shorter tree need not bring them closer, and
        no step of the tree stage checked this bound.
      - high
-     - The tree stage measures every register on a port path against the
-       bound less 5 ps at SS and FF, refuses a delay buffer at the load
-       unit's gate that would move one past it, and stops the flow if one
-       lies past it (sections 13.7 and 15.2).
+     - The tree stage measures every register on a port path at SS and
+       FF, refuses a delay buffer at the load unit's gate that would move
+       one past the bound less 5 ps, and stops the flow if one lies past
+       the bound (sections 13.7 and 15.2).
      - Tree stage report, port skew in the sign-off clocks check of both
        grades, run 13
    * - V3

@@ -12,35 +12,40 @@ Triglyph-VDEC Integration Notes
 ``vdec`` is the mesh-convolution vertex decoder of the NPU, hardened in
 ASAP7 as one flat macro that contains seven SRAM macros. The NPU carries
 four instances, one for each decoded avatar stream, and all four use the
-same views. The datapath runs on ``core_clk`` at 1.0 GHz and the AHB-Lite
-slave on ``fab_clk`` at 500 MHz, asynchronous to it. The ports and registers
+same views. The datapath runs on ``core_clk`` at 1.0 GHz, or at 1.2 GHz in
+the faster grade, and the AHB-Lite slave on ``fab_clk`` at 500 MHz,
+asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-These notes describe release 1.2, built from run 10. Release 1.2 fixes the
-position of every pin by a plan derived from the floorplan, so that the pins
-stay where they are from this release on (section 3.3), and keeps every
-shape of the layout inside the outline (section 3.1). The ports, modes,
-port budgets and function are those of release 1.1, which added the clock
-gates of the SRAMs and the result queue (section 4.4). The pin positions and
-the timing models are new.
+These notes describe release 1.3, built from run 13. Release 1.3 signs off
+one layout at two grades of ``core_clk``: 1.0 GHz, the grade of the
+requirements, and 1.2 GHz (833 ps). The grades share the GDS, the LEF, the
+netlist, the SPEF and the Liberty models, and differ only in the
+constraints (section 4). The clock tree is now built from SLVT buffers,
+which shortens the insertion delay of the models by about 110 ps. The
+ports, pins, modes and function are those of release 1.2.
 
-Every figure in these notes comes from run 10 unless another run is named.
-The sign-off command gave SIGNOFF PASS for that run, and the project's own
-checks passed. Its main figures are listed in the following table.
+Every figure in these notes comes from run 13 unless another run is named.
+The sign-off command gave SIGNOFF PASS for the 1.0 GHz grade, and every one
+of the project's own checks passed at both grades. The 1.2 GHz grade is not
+signed off: its timing, clocks, electrical and every other check passed,
+but its power and IR checks could not run, because the workload run of the
+testbench fails its own throughput bound at 833 ps (section 8). The main
+figures are listed in the following table.
 
-=================================== ================================================
-Figure                              Run 10
-=================================== ================================================
-Outline                             183.06 x 122.04 um, core 0.27 um inside the
-                                    north and south edges
-Setup slack, func, SS               +115.5 ps
-Hold slack, func, FF                +1.3 ps
-Setup slack, shift, SS              +5,477.6 ps
-Workload power, TT                  35.5 mW (estimate, section 8)
-Static IR drop, worst rail          0.48% (estimate, section 8), limit 3%
-Scan                                9 chains, 5,758 flip-flops
-=================================== ================================================
+=================================== ========================== ==========================
+Figure                              1.0 GHz                    1.2 GHz
+=================================== ========================== ==========================
+Outline                             183.06 x 122.04 um         The same layout
+Setup slack, func, SS               +164.0 ps                  +80.5 ps
+Hold slack, func, FF                +4.0 ps                    +4.0 ps
+Setup slack, shift, SS              +5,583.5 ps                +5,583.5 ps
+Workload power, TT                  35.6 mW (estimate,         42.5 mW (estimate from
+                                    section 8)                 the 1.0 GHz figure)
+Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate)
+Scan                                9 chains, 5,758 flip-flops The same chains
+=================================== ========================== ==========================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). Setup is closed at SS and hold at SS and FF.
@@ -49,7 +54,8 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 =======
 
 Chip integration receives the views in the following table, all built from
-the routed database of run 10.
+the routed database of run 13. One set serves both grades, except the
+constraints, of which each grade has its own.
 
 ============== ==================== ============= =============================================
 View           File                 Corners,      Contents
@@ -69,15 +75,20 @@ Netlist        ``vdec.v``           none          Final Verilog with the clock t
                                                   buffers and the stitched scan chains. It
                                                   holds no tap or fill cells
 Liberty        ``vdec_slow.lib``,   SS, FF        Timing model of the ports with the clock
-               ``vdec_fast.lib``                  insertion delay, the die area and the leakage
+               ``vdec_fast.lib``                  insertion delay, the die area and the leakage.
+                                                  The models do not depend on the grade
 SPEF           ``vdec_slow.spef``,  SS, FF        Parasitics of the routed block for flat
                ``vdec_fast.spef``                 timing. Both files come from one extraction
                                                   and are identical, because one set of RC
                                                   rules serves both corners
-SDC            ``vdec_func.sdc``,   func, shift   Constraints of the final layout, with
-               ``vdec_shift.sdc``                 propagated clocks, port delays referenced to
-                                                  the mean clock arrival (section 4.1) and
-                                                  ``scan_en`` held at 0 or 1
+SDC            ``vdec_func.sdc``,   func, shift   Constraints of the final layout at 1.0 GHz,
+               ``vdec_shift.sdc``                 with propagated clocks, port delays
+                                                  referenced to the mean clock arrival
+                                                  (section 4.1) and ``scan_en`` held at 0 or 1
+SDC            ``vdec_1200_func``   func, shift   The same at 1.2 GHz. The shift constraints
+               ``.sdc``,                          are those of the 1.0 GHz grade
+               ``vdec_1200_shift``
+               ``.sdc``
 ============== ==================== ============= =============================================
 
 Every shape of the GDS and every object of the DEF lies inside the outline.
@@ -189,7 +200,7 @@ of the pin positions.
 --------------------------
 
 The layers over the block are used as in the following table, as stated by
-the LEF of run 10.
+the LEF of run 13.
 
 ========== =================================================================================
 Layer      Over the block
@@ -219,7 +230,8 @@ macros take ``core_clk`` through clock gates (section 4.4).
 =============== ========== ========== ================================================
 Clock           Func       Shift      Requirement
 =============== ========== ========== ================================================
-``core_clk``    1.0 GHz    100 MHz    Closed with 30 ps setup and 8 ps hold uncertainty
+``core_clk``    1.0 GHz,   100 MHz    Closed with 30 ps setup and 8 ps hold uncertainty
+                or 1.2 GHz            (period 1,000 ps or 833 ps)
 ``fab_clk``     500 MHz    100 MHz    Asynchronous to ``core_clk`` in both modes.
                                       Closed with 60 ps setup and 8 ps hold uncertainty
 =============== ========== ========== ================================================
@@ -232,15 +244,17 @@ tabulate the delay from 0 to 320 ps of input transition.
 =============== ======== ============== ============== ==================
 Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
 =============== ======== ============== ============== ==================
-``core_clk``    SS       303.0          396.5          2.21 fF
-``core_clk``    FF       165.5          220.3          2.63 fF
-``fab_clk``     SS       73.3           77.5           3.10 fF
-``fab_clk``     FF       43.9           47.0           3.52 fF
+``core_clk``    SS       191.7          252.8          2.50 fF
+``core_clk``    FF       120.8          157.8          3.00 fF
+``fab_clk``     SS       43.4           46.9           3.63 fF
+``fab_clk``     FF       29.4           31.7           4.12 fF
 =============== ======== ============== ============== ==================
 
-The maximum at ``core_clk`` is 55 ps above that of release 1.1 (341.1 ps at
-SS), because the SRAM clocks now lag the mean register arrival by 32 to
-49 ps (Triglyph-VDEC Design Specification, section 12.3).
+The tree is built from SLVT buffers from release 1.3, and the insertion
+delay at ``core_clk`` is 111 to 144 ps below that of release 1.2 (303.0 to
+396.5 ps at SS). The maximum is the SRAM clocks, which lag the mean register
+arrival by 32 to 43 ps at SS (Triglyph-VDEC Design Specification, section
+12.3). The models are the same for both grades.
 
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
@@ -251,39 +265,51 @@ registers, each budget is a time after the clock edge at the NPU's registers.
 4.2 Port budgets
 ----------------
 
-In functional mode the NPU must meet the port budgets in the following table.
-Each input must arrive within its input delay after the clock edge, and each
-output is available to the NPU after its output delay. Minimum delays are
-0 ps. Every input is modelled as driven by ``BUFx2_ASAP7_75t_L`` and every
-output as loaded with 4 fF.
+In functional mode the NPU must meet the port budgets in the following
+table, at the grade at which it runs the block. Each input must arrive
+within its input delay after the clock edge, and each output is available
+to the NPU after its output delay. Minimum delays are 0 ps. Every input is
+modelled as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with
+4 fF.
 
-=================================================== ========== ============ =============
-Ports                                               Clock      Input delay  Output delay
-=================================================== ========== ============ =============
-``ld_valid``, ``ld_data``, ``res_ready``            core_clk   500 ps
-``ld_ready``, ``res_valid``, ``res_data``           core_clk                450 ps
-AHB-Lite inputs                                     fab_clk    800 ps
-``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``    fab_clk                 800 ps
-``irq``                                             fab_clk                 400 ps
-``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    core_clk   400 ps       400 ps
-``scan_in[8]``, ``scan_out[8]``                     fab_clk    800 ps       800 ps
-=================================================== ========== ============ =============
+=================================================== ========== ============== ==============
+Ports                                               Clock      1.0 GHz        1.2 GHz
+=================================================== ========== ============== ==============
+``ld_valid``, ``ld_data``, ``res_ready``, input     core_clk   500 ps         416.5 ps
+``ld_ready``, ``res_valid``, ``res_data``, output   core_clk   450 ps         374.85 ps
+``scan_en``, ``scan_in[7:0]``, input                core_clk   400 ps         333.2 ps
+``scan_out[7:0]``, output                           core_clk   400 ps         333.2 ps
+AHB-Lite inputs                                     fab_clk    800 ps         800 ps
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``    fab_clk    800 ps         800 ps
+``irq``, output                                     fab_clk    400 ps         400 ps
+``scan_in[8]``, ``scan_out[8]``                     fab_clk    800 ps         800 ps
+=================================================== ========== ============== ==============
 
+The stream and scan budgets are the same shares of the ``core_clk`` period
+at both grades (50%, 45% and 40%), and the ``fab_clk`` budgets stay.
 ``ld_ready`` and ``res_ready`` take the budget of their direction, not of
-their stream. ``scan_en`` stays at 0 in functional operation (section 9). The
-scan ports have 40% of the period of their chain's clock. In shift mode both
-clocks run at 100 MHz and every port has 4 ns, 40% of the period.
+their stream. ``scan_en`` stays at 0 in functional operation (section 9). In
+shift mode both clocks run at 100 MHz and every port has 4 ns, 40% of the
+period, at both grades.
+
+An NPU that keeps the 1.0 GHz stream budgets (500 ps and 450 ps) at 1.2 GHz
+gives the block 83.5 ps less on each stream input and 75.15 ps less on each
+stream output. The layout of run 13 then keeps +178.2 ps on the result
+outputs and +44.6 ps on ``res_ready`` at SS, and the Liberty reading of the
+outputs keeps +12.5 ps at ``res_data[15]``, but ``ld_valid`` misses the
+enable of the load unit's clock gate by 3.0 ps (+80.5 ps less 83.5 ps). Such
+an NPU must deliver ``ld_valid`` within 497 ps.
 
 ``core_rst_n`` and ``fab_rst_n`` are not timed against a clock. Inside the
-block their wires are held to 1.0 ns in functional mode, and they have no
-hold requirement. Eleven inputs are not read and have no arc:
-``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and
+block their wires are held to one ``core_clk`` period in functional mode,
+and they have no hold requirement. Eleven inputs are not read and have no
+arc: ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and
 ``ahb_hwdata[23:19]``.
 
 4.3 Timing models
 -----------------
 
-The Liberty models of run 10 hold 183 setup arcs, 181 hold arcs and a
+The Liberty models of run 13 hold 183 setup arcs, 181 hold arcs and a
 clock-to-output arc at each of the 110 outputs. Each clock-to-output arc
 appears twice, the early times in the group that carries an ``sdf_cond`` and
 the late times in the other. The models contain no combinational arc, so no
@@ -292,13 +318,28 @@ written without driving cells, so the NPU's own drivers and loads apply.
 
 The clock-to-output arcs carry no late derate of the block. The NPU must
 apply its own 5% late OCV derate to each instance, as the block was closed
-with it. With that derate the worst output, ``res_valid`` with a 479.1 ps
-arc at SS, leaves 46.9 ps of the period after its 450 ps budget, before
-uncertainty (release 1.1: 20.2 ps at ``ld_ready``). The routing stages
-repair the stream outputs against the ``core_clk`` pin for this reading,
-and the buffer of each stream and AHB-Lite port stands at its pin. Every
-port of the SS model agrees with the routed slack within 10 ps (largest
-difference 6.2 ps, at ``res_data[23]``).
+with it. With that derate each ``core_clk`` output leaves the margin in the
+following table after its budget, before uncertainty (period less budget
+less 1.05 times the arc at SS).
+
+============== =========== ================== ================== ==================
+Output         Arc at SS   Release 1.2,       Release 1.3,       Release 1.3,
+                           1.0 GHz            1.0 GHz            1.2 GHz
+============== =========== ================== ================== ==================
+``res_valid``  316.9 ps    +46.9 ps           +217.2 ps          +125.4 ps
+``res_data``   352.9 ps    +47.5 ps           +179.4 ps          +87.6 ps
+``ld_ready``   329.5 ps    +58.0 ps           +204.0 ps          +112.1 ps
+``scan_out``   405.8 ps    +85.7 ps           +173.9 ps          +73.7 ps
+============== =========== ================== ================== ==================
+
+The arcs are 84 to 162 ps shorter than in release 1.2, mostly from the SLVT
+clock tree. The input setup arcs grew as the tree shortened, the worst to
+68.7 ps at ``ld_valid``, which leaves 347.8 ps of the 416.5 ps budget at
+1.2 GHz. The routing stages repair the stream outputs against the
+``core_clk`` pin for this reading, and the buffer of each stream and
+AHB-Lite port stands at its pin. Every port of the SS model agrees with the
+routed slack within 10 ps at both grades (largest difference 4.0 ps, at
+``scan_out[6]``).
 
 No data port reaches an SRAM without a register between, so the port arcs
 contain no SRAM delay. Only ``core_clk`` reaches the SRAMs, through their
@@ -334,6 +375,30 @@ A workload that accesses the macros more often draws more power than
 section 8 gives. A macro accessed in every cycle takes 2.69 mW at its clock
 pin, as every macro did in release 1.0. In a scan capture cycle a macro is
 clocked only if the captured state reads or writes it.
+
+4.5 Speed grades
+----------------
+
+The NPU runs every instance at one of the grades in the following table and
+sets what the table lists for it. Both grades use the same GDS, LEF,
+netlist, SPEF and Liberty models.
+
+=================================== ========================== ==========================
+Item                                1.0 GHz                    1.2 GHz
+=================================== ========================== ==========================
+``core_clk`` period                 1,000 ps                   833 ps
+Block constraints                   ``vdec_func.sdc``,         ``vdec_1200_func.sdc``,
+                                    ``vdec_shift.sdc``         ``vdec_1200_shift.sdc``
+Stream inputs, outputs              500 ps, 450 ps             416.5 ps, 374.85 ps
+Scan ports, functional mode         400 ps                     333.2 ps
+AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
+Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
+Workload power at TT                35.6 mW (goal 40.0)        42.5 mW estimate (goal
+                                                               48.0)
+Static IR drop of the block         0.48% (estimate)           0.58% (estimate)
+Sign-off                            SIGNOFF PASS               Open: power and IR not
+                                                               measured (section 8)
+=================================== ========================== ==========================
 
 5 Resets
 ========
@@ -401,8 +466,8 @@ that a two-flop synchronizer carries into ``core_clk``. The core side
 performs the access, holds the read data and returns an acknowledge toggle
 through a two-flop synchronizer into ``fab_clk``. The wait states come from
 these two synchronizers (Triglyph-VDEC Design Specification, section 9.1).
-Every path between the domains is bounded to 1.0 ns, and none is timed for
-hold. No combinational path crosses between the domains, and none runs from
+Every path between the domains is bounded to one ``core_clk`` period
+(1.0 ns or 833 ps), and none is timed for hold. No combinational path crosses between the domains, and none runs from
 an input port to an output port.
 
 7 Interrupt
@@ -434,37 +499,48 @@ In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
 2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
 instance must follow that order.
 
-The power figures of run 10 are listed in the following table, beside the
-workload power of releases 1.0 and 1.1. The sign-off command reports power at TT
-only. Its configuration counts each SRAM at the power of the macro's typical
-view plus 2 mW, 14.0 mW for the seven, so every figure here that includes the
-SRAMs is an estimate.
+The power figures of run 13 at 1.0 GHz are listed in the following table,
+beside the workload power of earlier releases. The sign-off command reports
+power at TT only. Its configuration counts each SRAM at the power of the
+macro's typical view plus 2 mW, 14.0 mW for the seven, so every figure here
+that includes the SRAMs is an estimate.
 
 =================================== ==================== ==========================================
 Figure                              Value                Condition
 =================================== ==================== ==========================================
-Power on the workload               35.5 mW              TT, 0.70 V, functional mode, both clocks
+Power on the workload               35.6 mW              TT, 0.70 V, functional mode, both clocks
                                                          at full rate. Release 1.0 (run 06)
-                                                         took 48.8 mW, release 1.1 (run 08)
-                                                         35.5 mW
+                                                         took 48.8 mW, releases 1.1 and 1.2
+                                                         (runs 08 and 10) 35.5 mW
 SRAMs, of that power                22.6 mW              2.2 to 3.5 mW for each SRAM, of which
                                                          2 mW is the configured figure
 SRAM views alone                    8.6 mW               The SRAMs without the configured 14.0 mW
-Clock network, of that power        2.1 mW
+Clock network, of that power        2.0 mW
 Leakage, of that power              1.0 mW
-Supply current                      50.7 mA              TT, the workload power at 0.70 V
-Supply current at SS                56.3 mA (estimate)   The TT power at 0.63 V. No SS power
+Supply current                      50.8 mA              TT, the workload power at 0.70 V
+Supply current at SS                56.5 mA (estimate)   The TT power at 0.63 V. No SS power
                                                          figure was reported
-Leakage in the Liberty models       1.45 mW SS,          SRAMs counted at typical in both
-                                    0.95 mW FF
-Static IR drop, VDD                 0.47% (3.26 mV)      TT, limit 3% of the supply
-Static IR drop, VSS                 0.48% (3.37 mV)      TT, limit 3% of the supply
+Leakage in the Liberty models       1.69 mW SS,          SRAMs counted at typical in both
+                                    0.98 mW FF
+Static IR drop, VDD                 0.46% (3.24 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.48% (3.39 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
+
+At 1.2 GHz the sign-off command gives no power figure, because the
+workload run of the testbench fails its own throughput bound at 833 ps.
+The run's clock generator rounds each delay to 1 ps and runs ``core_clk``
+at 834 ps, while the run divides by 833 ps, so it reads 288.39 cycles per
+vertex, although the core takes the same cycles at both periods
+(Triglyph-VDEC Design Specification, section 15.2). Scaled with the clock,
+the workload takes about 42.5 mW at 1.2 GHz (estimate), against the goal
+of 48.0 mW, which counts each SRAM at 2.4 mW, and about 60.7 mA at TT. The
+static drop grows with the current to about 0.58% (estimate). The NPU
+should budget these figures for the faster grade.
 
 The SRAM power depends on the workload through the clock gates of
 section 4.4. The IR drop is measured from the block's M9 pins, with the
 supply taken as ideal at those pins. The worst point lies at the clock buffer
-``clkbuf_0_u_load__0247_`` near (96.9, 72.6) um. The NPU's own drop to the
+``clkbuf_leaf_0_core_clk`` near (96.8, 67.8) um. The NPU's own drop to the
 pins adds to the block's and must be budgeted at the NPU level.
 
 9 Scan
@@ -496,7 +572,7 @@ A chain of even length therefore delivers the shifted pattern unchanged at
 flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
 the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
-tester patterns must be generated from the netlist of run 10, which holds
+tester patterns must be generated from the netlist of run 13, which holds
 this order. Chains 0 to 7 have their pins on the south edge and chain 8 on
 the north edge beside the AHB-Lite pins (section 3.3).
 
@@ -507,13 +583,14 @@ its chain and must be ignored. The ten first-stage flip-flops of the
 synchronizers stay plain flip-flops on no chain, so no chain starts or ends
 on one.
 
-``scan_en`` has an input delay of 400 ps at ``core_clk`` in the functional
-constraints and 4 ns in the shift constraints. Both hand-off modes hold it
-constant, so its transitions are timed in neither. Timed as a switching input
-at 1.0 GHz, its paths inside the block miss the 400 ps budget by 30.4 ps at
-SS (release 1.1: 162.2 ps), while its Liberty arc fits that budget with
-357 ps to spare. It must therefore change only while the clocks are stopped
-or run at the shift rate.
+``scan_en`` has an input delay of 40% of the ``core_clk`` period in the
+functional constraints (400 ps or 333.2 ps) and 4 ns in the shift
+constraints. Both hand-off modes hold it constant, so its transitions are
+timed in neither. Timed as a switching input, its paths inside the block
+keep +31.5 ps at 1.0 GHz and miss the 333.2 ps budget by 68.7 ps at
+1.2 GHz at SS (release 1.2: -30.4 ps at 1.0 GHz), while its Liberty arc of
+302.4 ps fits the budget at both grades. It must therefore change only
+while the clocks are stopped or run at the shift rate.
 
 10 SRAM views
 =============
@@ -530,7 +607,7 @@ IR drop.
 11 What was not checked
 =======================
 
-The following were not checked for the hand-off of run 10:
+The following were not checked for the hand-off of run 13:
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -544,12 +621,14 @@ The following were not checked for the hand-off of run 10:
   cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
   pins,
 * DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
-  The 43,935 markers in 15 rules that stock blocks also break were not
+  The 43,593 markers in 14 rules that stock blocks also break were not
   judged,
 * DRC across the boundary of two instances, the spacing of section 3.2 and
   the routing from the NPU to the pins of four instances in one column,
 * coupling between NPU wires on M8 and M9 and the block's wiring,
-* power at SS and FF, glitch power, dynamic IR drop and electromigration,
+* power and IR drop at 1.2 GHz, which are estimates scaled from the
+  1.0 GHz figures (section 8), and power at SS and FF, glitch power,
+  dynamic IR drop and electromigration,
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
   compared, and the chains were checked by a shift simulation of the final
   netlist instead.

@@ -14,7 +14,7 @@ codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
 a mesh tile of up to 256 vertices, halo included, or one unpooling step to
 the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
 ``vdec``, which contains seven SRAM macros and about 34,000 placed cells
-(33,971 in run 10). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
+(34,254 in run 13). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
 and hold is met at FF as well. From release 1.3 the same layout is also
 signed off at a 1.2 GHz grade of ``core_clk`` (section 15). The NPU carries four instances, one for each decoded
 avatar stream, so the area of the block is paid four times.
@@ -777,9 +777,11 @@ rest on the typical-only SRAM views and are estimates.
 Hold repair estimates the routed wires, and in a trial build hold on the
 extracted wires missed by up to 3.7 ps at a few ends. An ECO stage on the
 routed database therefore extracts the layout, mends only the ends under
-2 ps, with the setup margin kept, and routes the changed nets again. In
-run 10 four ends lay under 2 ps, the worst at +0.3 ps, and took four hold
-buffers. The same stage puts the farther half of the loads of any register
+its margin, with the setup margin kept, and routes the changed nets again.
+In run 10 four ends lay under 2 ps, the worst at +0.3 ps, and took four
+hold buffers. The stage's extraction and the sign-off command's differ by
+-0.93 to +0.96 ps at the hold-critical ends of a trial build (run 12), so
+from release 1.3 the margin is 3 ps, which leaves about 2 ps at sign-off. The same stage puts the farther half of the loads of any register
 that drives more than 24 behind a buffer, because repair can merge loads
 back onto a register that the RTL copied. Run 10 needed none, a trial build
 two.
@@ -1297,9 +1299,9 @@ data registers, the latest of the registers on port paths. These hang on
 the load unit's gate, which the tree stage delays to follow the SRAM
 clocks (section 13.7), and the SRAM lag is set in picoseconds, so a
 shorter tree does not by itself bring them closer to the mean. The tree
-stage therefore measures every register on a port path against the bound
-less 5 ps at SS and FF, refuses a delay buffer at the load unit's gate
-that would move one past it, and stops the flow if one lies past it.
+stage therefore measures every register on a port path at SS and FF,
+refuses a delay buffer at the load unit's gate that would move one past
+the bound less 5 ps, and stops the flow if one lies past the bound.
 
 Every crossing path is bounded to one ``core_clk`` period, 833 ps at
 1.2 GHz. The argument of section 9.3 holds at either period, because the
@@ -1319,20 +1321,19 @@ falls from about 890 ps to about 720 ps at SS. The kit gives no
 metastability constants, so no failure rate is computed for either grade.
 
 The sequencer's rate does not depend on the period, so a vertex takes 288
-cycles at either grade. The testbench's workload run measures it from the
-end of the AHB-Lite write that starts each pass, and a start waits for a
-load block in progress. At 833 ps that wait falls differently against the
-``fab_clk`` transfer in the two passes, and the run reads 288.39 cycles
-per vertex. From the sequencer's start to the last beat both passes take
-the same number of cycles at both periods (91 cycles to the first beat,
-9,263 and 18,479 cycles from the first to the last beat), so the excess
-lies in the measure and not in the pipeline.
+cycles at either grade. From the accepted start to the last beat the
+workload's two passes take 9,356 and 18,572 cycles at 1 ns and at 833 ps
+alike. The testbench's workload run, however, reads 288.39 cycles per
+vertex at 833 ps and fails its own bound. Its clock generator rounds each
+delay to the 1 ps precision of its time scale, which runs ``core_clk`` at
+834 ps, while the run divides the elapsed time by 833 ps. At periods of
+whole 20 ps, where the clock is exact, it reads 288.00 and still fails the
+exact comparison with 288. The testbench is frozen as released in 1.1,
+so the grade's power and IR figures cannot be taken from that run
+(section 15.4).
 
-The dynamic power follows the clock. Release 1.2 took 35.48 mW on the
-workload at TT at 1.0 GHz, which scales to about 42.6 mW at 1.2 GHz before
-the cells that the shorter period adds. The IR analysis counts 2.4 mW per
-SRAM at 1.2 GHz, and the drop of run 10 (0.48%) is expected to grow by
-about a fifth, well within 3%.
+The dynamic power follows the clock, and the IR analysis counts 2.4 mW
+per SRAM at 1.2 GHz (section 15.4).
 
 15.3 Output timing in the Liberty model
 ---------------------------------------
@@ -1381,8 +1382,8 @@ with the 30 ps setup uncertainty and 30 ps to spare. At 833 ps that allows
 833 - 374.85 - 60 = 398.2 ps of derated path, an arc of 379.2 ps, against
 the bound of 436.3 ps. The port registers are not clocked early on
 purpose, since the skew bound leaves less than 42 ps for that, and the tree
-stage keeps every register on a port path within that bound less 5 ps at
-both corners.
+stage holds every register on a port path within that bound at both
+corners.
 
 A shorter tree raises the setup arcs of the inputs and lowers their hold
 arcs by the same amount. At 833 ps the inputs have 416.5 ps for their setup
@@ -1394,3 +1395,18 @@ The models do not depend on the grade. Written at 1,000 ps and at 833 ps
 from the same database, their arcs differ by less than 0.001 ps, so one
 pair of models (SS and FF) serves both grades, and only the constraints
 differ.
+
+15.4 Power at the faster grade
+------------------------------
+
+The cells switch the same number of times in each cycle at either period,
+because the design counts cycles and the workload runs the same cycles. The
+dynamic power of the workload therefore scales with the clock, and the
+leakage does not. From the 1.0 GHz figures of run 13 (35.58 mW, of which
+14.0 mW is the configured SRAM figure and 1.04 mW leakage) the 1.2 GHz grade
+takes about 20.54 x 1.2 + 1.04 + 16.8 = 42.5 mW (estimate), against
+48.0 mW, and the IR drop grows with the current to about 0.58% (estimate),
+against 3%. The ``fab_clk`` domain keeps its rate, which makes both
+estimates slightly high. The sign-off command measures neither at
+1.2 GHz, because the workload run of the testbench fails at the grade's
+period (section 15.2), and both stay open items of the 1.2 GHz sign-off.
