@@ -159,6 +159,14 @@ SLVT share rose from 12.7% to 23.3%, as the repairs at the shorter period
 kept the SLVT cells that synthesis gave, while the power at 1.0 GHz stayed
 at 35.6 mW.
 
+The paths that limit the 1.2 GHz grade are, in order: the Liberty reading
+of the scan and stream outputs (+73.7 ps at ``scan_out[7]``, +87.6 ps at
+``res_data[15]``), the ``ld_valid`` path into the load unit's gate enable
+(+80.5 ps at SS), and ``res_ready`` into the result queue (+128.1 ps). The
+register stages keep 167.4 ps or more, and the port-register skew 26.4 ps
+of its 41.65 ps bound. None of them is short, so the grade's only open
+items are the power and IR figures.
+
 4 What failed or went unchecked
 ===============================
 
@@ -173,3 +181,33 @@ at 35.6 mW.
   parasitics) lies 10 ps above the sign-off figure of the routed layout
   (26.4 ps), so its refusal of a delay buffer at 36.65 ps is conservative.
 * Everything listed in the integration notes, section 11, for the hand-off.
+
+5 Shortest period
+=================
+
+The open items of the 1.2 GHz grade are not timing. For the record, the
+``vdec_1200`` configuration was run on this layout with the period set
+from its variable (``-D core_period=P``, with the slack, clocks, sdc,
+electrical, constrained and exceptions checks), and the view check was run
+at the same periods on constraints written at that period. The results at
+SS are listed in the following table.
+
+========= ============ ========= ===================== ==============================
+Period    Setup, SS    Hold, FF  Port skew (bound)     View check, worst output
+========= ============ ========= ===================== ==============================
+833 ps    +80.5 ps     +4.0 ps   26.4 ps (41.65 ps)    +73.7 ps at ``scan_out[7]``
+711 ps    +18.9 ps     +4.0 ps   26.4 ps (35.55 ps)    +0.5 ps at ``scan_out[7]``
+710 ps    not run      not run   not run               -0.1 ps at ``scan_out[7]``
+700 ps    +7.9 ps      +4.0 ps   26.4 ps (35.0 ps)     -6.1 ps at ``scan_out[7]``
+========= ============ ========= ===================== ==============================
+
+Each sign-off run passed all six checks, its period check included, since
+every period lies below the grade's 833 ps. The shortest period at which
+the layout meets every timing target of the grade at SS is therefore
+711 ps, set by the Liberty reading of ``scan_out[7]``, whose 405.8 ps arc
+must fit 60% of the period. The sign-off timing alone still holds at
+700 ps, where the interpolator's product registers
+(``u_unpool.weight_a_copy[50]`` to ``u_unpool.product_sum[115]``) and the
+``ld_valid`` gate enable are the worst ends. Power and IR drop were not
+measured at any of these periods, for the reason of section 1.
+

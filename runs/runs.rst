@@ -32,6 +32,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 12  trial B, 833 ps, SLVT tree signoff  +80.5      0     +4.0  0        0        34254 12,649
 13  3098bfd, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
 13  3098bfd, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
+14  9fd3a6d (release 1.3)      signoff  +164.0     0     +4.0  0        0        34254 12,649
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -58,4 +59,6 @@ Records:
   hold-critical ends, and the testbench's workload run at 833 ps
 - Run 13, one layout signed off at 1.0 GHz (SIGNOFF PASS) and 1.2 GHz
   (power and IR open) (release 1.3): worst paths, port groups, stage
-  slacks and the layout figures against run 10
+  slacks and the layout figures against run 10, and the shortest period
+  that meets the grade's timing targets (711 ps)
+- Run 14, fresh-clone rebuild of release 1.3
