@@ -106,10 +106,13 @@ start write ends about 9 cycles after the core takes it in every pass. The
 clock generator of the testbench rounds each of its four delays per cycle
 to the 1 ps precision of its time scale, so ``core_clk`` ran at 0.834 ns,
 while the run divides by 0.833 ns: 9,216 cycles between the passes times
-0.834 / 0.833 gives 288.35 per vertex, and the offsets the rest. Every
-period within 1% of 833 ps read 288.00 to 288.40, and 288.00 also fails,
-because the run compares the ratio with 288 exactly; only 1 ns passes of
-the periods tried. The testbench is frozen as released in 1.1, so the miss
+0.834 / 0.833 gives 288.35 per vertex, and the offsets the rest. Three
+ways of running the grade's workload were tried: at 0.833 ns, at the exact
+1.2 GHz (0.8333 ns, 288.29), and at 0.833 ns with every ``fab_clk`` phase
+from 0 to 1,750 ps in steps of 250 ps (288.29 to 288.39). Every period
+within 1% of 833 ps, in steps of 1 ps, read 288.00 to 288.40, and 288.00
+also fails, because the run compares the ratio with 288 exactly; only 1 ns
+passes of the periods tried. The testbench is frozen as released in 1.1, so the miss
 stays listed, and
 the 1.2 GHz sign-off cannot take its power from that run.
 
