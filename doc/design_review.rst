@@ -20,7 +20,7 @@ clock gates of the SRAMs and the result queue added for release 1.1
 (sections 4, 11.3, 12.3, 13.6, 13.7 and 14). P1 to P5 come from a fifth
 review, of the fixed pin plan and the rows inside the outline of release
 1.2 (sections 11.2, 13.1, 13.5 and 13.6). G1 to G5 come from the review of
-the work order for the 1.2 GHz grade of release 1.3, against the
+the release plan for the 1.2 GHz grade of release 1.3, against the
 requirements, both limits files and the release 1.2 constraints, views and
 integration notes. V1 to V7 come from a sixth review, of the speed grades
 as specified for release 1.3 (sections 1, 7, 9.3, 10.2, 12.4, 13.6, 14.3
@@ -393,7 +393,7 @@ The findings are listed in the following table. A name of the form
        into the load unit's gate enable at 38.8 - 83.5 = -44.7 ps on the
        release 1.2 layout, and allows an output arc of only 364.8 ps.
      - high
-     - No change to the grade. The work order that defines it sets the
+     - No change to the grade. The release plan defines it with the
        budgets as shares of the period, as the NPU's end of each stream
        runs on the same clock, and the limits follow it. Section 15.1
        says so, and the integration notes give what the layout keeps if
