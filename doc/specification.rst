@@ -1383,7 +1383,9 @@ with the 30 ps setup uncertainty and 30 ps to spare. At 833 ps that allows
 the bound of 436.3 ps. The port registers are not clocked early on
 purpose, since the skew bound leaves less than 42 ps for that, and the tree
 stage holds every register on a port path within that bound at both
-corners.
+corners. In run 13 the SS model has 191.7 to 252.8 ps of insertion, the
+worst stream output arc is 352.9 ps (``res_data[15]``), and at 833 ps the
+outputs keep +87.6 ps on the streams and +73.7 ps at ``scan_out[7]``.
 
 A shorter tree raises the setup arcs of the inputs and lowers their hold
 arcs by the same amount. At 833 ps the inputs have 416.5 ps for their setup
