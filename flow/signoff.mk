@@ -75,5 +75,16 @@ signoff: final gds views
 	    > $(OWN_DIR)/hold_extraction.log 2>&1 || echo hold_extraction >> $(OWN_MISSES)
 	@grep -h "^INFO" $(OWN_DIR)/hold_extraction.log || true
 
+# Clock tree cells, leakage and insertion at each corner, one session a
+# corner on the sign-off command's parasitics; reported only
+	@for run in slow:SS:$(PERIOD_1000) slow:SS:$(PERIOD_1200) typical:TT:$(PERIOD_1000) fast:FF:$(PERIOD_1000); do \
+	    IFS=: read -r corner tag period <<< "$$run"; \
+	    CORE_PERIOD=$$period CHECK_CORNER=$$corner CHECK_LAYOUT=$(FINAL_STAGE).odb \
+	    CHECK_SPEF=$(BUILD)/signoff/vdec/parasitics/$$tag.spef REPORT_FILE=$(OWN_DIR)/clock_tree_$${corner}_$$period.rpt \
+	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_clock_tree.tcl \
+	    > $(OWN_DIR)/clock_tree_$${corner}_$$period.log 2>&1 || echo clock_tree_$${corner}_$$period >> $(OWN_MISSES); \
+	    grep -h "^INFO" $(OWN_DIR)/clock_tree_$${corner}_$$period.log || true; \
+	done
+
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
 	@echo "Sign-off passed"
