@@ -33,6 +33,8 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 13  3098bfd, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
 13  3098bfd, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
 14  9fd3a6d (release 1.3)      signoff  +164.0     0     +4.0  0        0        34254 12,649
+15  dcf2c1c bench, 1.0 GHz     signoff  +164.0     0     +4.0  0        0        34254 12,649
+15  dcf2c1c bench, 1.2 GHz     signoff  +80.5      0     +4.0  0        0        34254 12,649
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -62,3 +64,6 @@ Records:
   slacks and the layout figures against run 10, and the shortest period
   that meets the grade's timing targets (711 ps)
 - Run 14, fresh-clone rebuild of release 1.3
+- Run 15, the workload run counted in clock cycles, its bad-input runs, and
+  the release 1.3 database signed off at both grades (SIGNOFF PASS), with
+  the 1.2 GHz power and IR drop and the clock tree report

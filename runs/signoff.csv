@@ -22,6 +22,7 @@ vdec_1200,exceptions,14
 vdec_1200,hold_slack_ns,0.004044
 vdec_1200,max_delays_ns,10.833
 vdec_1200,period_ns,0.833
+vdec_1200,power_mw,42.4441
 vdec_1200,setup_slack_ns,0.080484
 vdec_1200,synth_cells,29274
 vdec_1200,timed_endpoints,25104
