@@ -24,9 +24,11 @@ the release plan for the 1.2 GHz grade of release 1.3, against the
 requirements, both limits files and the release 1.2 constraints, views and
 integration notes. V1 to V7 come from a sixth review, of the speed grades
 as specified for release 1.3 (sections 1, 7, 9.3, 10.2, 12.4, 13.6, 14.3
-and 15), before the layout was changed for them. Each fix is now part of
-the Triglyph-VDEC Design Specification or the Triglyph-VDEC Interface
-Specification, and no target was relaxed.
+and 15), before the layout was changed for them. M1 and M2 are faults of
+the testbench's runs at 833 ps, found by the runs of releases 1.3 and 1.4
+and not by a review. Each fix is now part of the Triglyph-VDEC Design
+Specification or the Triglyph-VDEC Interface Specification, and no target
+was relaxed.
 
 The findings are listed in the following table. A name of the form
 ``test=NAME`` is a run of the top-level testbench.
@@ -457,6 +459,34 @@ The findings are listed in the following table. A name of the form
      - Section 7 names the gate, and its delay stays in the arc of
        section 15.3.
      - ``test=core_reset``
+   * - M1
+     - ``test=workload`` at 833 ps read 288.39 cycles per vertex and
+       failed its bound of 288, so the 1.2 GHz grade had no power or IR
+       figure. The run divided elapsed time by the period, and its clock
+       generator rounded each delay to 1 ps, which ran ``core_clk`` at
+       834 ps. With an exact clock, the quotient of two times failed the
+       exact comparison with 288.
+     - high
+     - The run counts ``core_clk`` edges from each pass's first result
+       beat to its last and compares the difference of the passes with
+       288 x 32 cycles in integers, and the clock generator gives the
+       asked period to 1 ps (section 5.2). Counting from the end of the
+       start command's data phase was tried and moved by up to three
+       cycles with the phase of ``fab_clk``.
+     - ``test=workload`` at 1 ns, 0.833 ns and 0.8333 ns, and with one
+       bubble per vertex added to the sequencer (fails at 289), run 15
+   * - M2
+     - ``test=fab_reset +seed=10`` at an exact 833 ps reports the first
+       read after a fabric reset at edge 14, against edge 7. The
+       testbench's own STATUS poll starts a transfer inside the reset,
+       which the block accepts at edge 7 as specified, and the judged
+       read follows it. The same run fails at 22 of 51 periods from 0.70
+       to 1.20 ns, and at 23 with the testbench of release 1.3.
+     - low
+     - None in release 1.4, in which the testbench changes only in its
+       throughput measure and clock generator. The fix is to stop the
+       poll before the reset, or to judge the first transfer after it.
+     - ``make bench PERIOD_NS=0.833`` (fails), run 15
 
 2 Runs
 ======

@@ -18,21 +18,22 @@ asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-These notes describe release 1.3, built from run 13. Release 1.3 signs off
-one layout at two grades of ``core_clk``: 1.0 GHz, the grade of the
-requirements, and 1.2 GHz (833 ps). The grades share the GDS, the LEF, the
-netlist, the SPEF and the Liberty models, and differ only in the
-constraints (section 4). The clock tree is now built from SLVT buffers,
-which shortens the insertion delay of the models by about 110 ps. The
-ports, pins, modes and function are those of release 1.2.
+These notes describe release 1.4, which signs off one layout at two grades
+of ``core_clk``: 1.0 GHz, the grade of the requirements, and 1.2 GHz (833
+ps). Its layout and views are those of release 1.3 (run 13), byte for byte.
+Release 1.4 changes only the testbench's throughput measure, which lets the
+1.2 GHz grade's power and IR drop be measured. The grades share the GDS, the
+LEF, the netlist, the SPEF and the Liberty models, and differ only in the
+constraints (section 4). The clock tree is built from SLVT buffers since
+release 1.3, which shortened the insertion delay of the models by about
+110 ps. The ports,
+pins, modes and function are those of release 1.2.
 
 Every figure in these notes comes from run 13 unless another run is named.
-The sign-off command gave SIGNOFF PASS for the 1.0 GHz grade, and every one
-of the project's own checks passed at both grades. The 1.2 GHz grade is not
-signed off: its timing, clocks, electrical and every other check passed,
-but its power and IR checks could not run, because the workload run of the
-testbench fails its own throughput bound at 833 ps (section 8). The main
-figures are listed in the following table.
+Run 15 signed off the same database again and gave SIGNOFF PASS at both
+grades, with every one of the project's own checks passed, and measured the
+power and IR drop at 1.2 GHz. The main figures are listed in the following
+table.
 
 =================================== ========================== ==========================
 Figure                              1.0 GHz                    1.2 GHz
@@ -41,9 +42,9 @@ Outline                             183.06 x 122.04 um         The same layout
 Setup slack, func, SS               +164.0 ps                  +80.5 ps
 Hold slack, func, FF                +4.0 ps                    +4.0 ps
 Setup slack, shift, SS              +5,583.5 ps                +5,583.5 ps
-Workload power, TT                  35.6 mW (estimate,         42.5 mW (estimate from
-                                    section 8)                 the 1.0 GHz figure)
-Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate)
+Workload power, TT                  35.6 mW (estimate,         42.4 mW (estimate,
+                                    section 8)                 section 8, run 15)
+Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate, run 15)
 Scan                                9 chains, 5,758 flip-flops The same chains
 =================================== ========================== ==========================
 
@@ -256,6 +257,27 @@ delay at ``core_clk`` is 111 to 144 ps below that of release 1.2 (303.0 to
 arrival by 32 to 43 ps at SS (Triglyph-VDEC Design Specification, section
 12.3). The models are the same for both grades.
 
+The tree is shared by both grades. Its insertion delay in the final layout,
+from the clock port without derates, and its skew, the spread of the
+arrivals over the 5,670 registers, are listed in the following table
+(run 15). The SRAM clock pins lie at the top of each range.
+
+======== =================== ================== ==============
+Corner   ``core_clk``        Skew at the        ``fab_clk``
+         registers           registers
+======== =================== ================== ==============
+SS       210.0 to 258.8 ps   48.8 ps            56.2 to 57.6 ps
+TT       159.4 to 194.9 ps   35.5 ps            42.4 to 43.6 ps
+FF       130.8 to 161.5 ps   30.8 ps            34.6 to 35.9 ps
+======== =================== ================== ==============
+
+The 230 SLVT buffers of the tree leak 5.69 uW at TT and 3.63 uW at FF,
+which is 4.9% and 5.0% of the standard cells' leakage and 0.56% and 0.37%
+of the block's with the SRAM views (35.3 uW and 2.1% at SS). The same tree
+in RVT buffers would leak 0.057 uW at TT, so the shared SLVT tree costs an
+instance at 1.0 GHz about 5.6 uW at TT, and in exchange shortens every
+clock-to-output arc of the models by 111 to 144 ps.
+
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
 pin at that mean arrival as the reference of every port delay. When the NPU
@@ -299,6 +321,14 @@ outputs and +44.6 ps on ``res_ready`` at SS, and the Liberty reading of the
 outputs keeps +12.5 ps at ``res_data[15]``, but ``ld_valid`` misses the
 enable of the load unit's clock gate by 3.0 ps (+80.5 ps less 83.5 ps). Such
 an NPU must deliver ``ld_valid`` within 497 ps.
+
+The enable is checked at the gate's own clock pin, which the clock reaches
+125.1 ps before the ``ready_copy`` registers that also take ``ld_valid``
+(SS, derated, run 15), and the gate's latch needs 65.4 ps of setup against
+32.6 ps at those registers. The early clock and the latch cost the path
+157.9 ps against a register of the load unit. Taking the enable from a
+register instead would add a cycle between ``ld_valid`` and the gate, and
+is not needed under the grade's budgets.
 
 ``core_rst_n`` and ``fab_rst_n`` are not timed against a clock. Inside the
 block their wires are held to one ``core_clk`` period in functional mode,
@@ -393,11 +423,9 @@ Stream inputs, outputs              500 ps, 450 ps             416.5 ps, 374.85 
 Scan ports, functional mode         400 ps                     333.2 ps
 AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
-Workload power at TT                35.6 mW (goal 40.0)        42.5 mW estimate (goal
-                                                               48.0)
+Workload power at TT                35.6 mW (goal 40.0)        42.4 mW (goal 48.0)
 Static IR drop of the block         0.48% (estimate)           0.58% (estimate)
-Sign-off                            SIGNOFF PASS               Open: power and IR not
-                                                               measured (section 8)
+Sign-off                            SIGNOFF PASS               SIGNOFF PASS
 =================================== ========================== ==========================
 
 5 Resets
@@ -526,16 +554,12 @@ Static IR drop, VDD                 0.46% (3.24 mV)      TT, limit 3% of the sup
 Static IR drop, VSS                 0.48% (3.39 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
 
-At 1.2 GHz the sign-off command gives no power figure, because the
-workload run of the testbench fails its own throughput bound at 833 ps.
-The run's clock generator rounds each delay to 1 ps and runs ``core_clk``
-at 834 ps, while the run divides by 833 ps, so it reads 288.39 cycles per
-vertex, although the core takes the same cycles at both periods
-(Triglyph-VDEC Design Specification, section 15.2). Scaled with the clock,
-the workload takes about 42.5 mW at 1.2 GHz (estimate), against the goal
-of 48.0 mW, which counts each SRAM at 2.4 mW, and about 60.7 mA at TT. The
-static drop grows with the current to about 0.58% (estimate). The NPU
-should budget these figures for the faster grade.
+At 1.2 GHz the workload takes 42.4 mW at TT (run 15), against the goal of
+48.0 mW, which counts each SRAM at 2.4 mW. That is 60.6 mA at 0.70 V. The
+static drop is 0.54% on VDD (3.80 mV) and 0.58% on VSS (4.06 mV). Up to
+release 1.3 these figures were estimates scaled from 1.0 GHz (42.5 mW and
+0.58%), because the testbench's workload run failed its throughput bound
+at 833 ps (Triglyph-VDEC Design Specification, section 15.2).
 
 The SRAM power depends on the workload through the clock gates of
 section 4.4. The IR drop is measured from the block's M9 pins, with the
@@ -607,7 +631,8 @@ IR drop.
 11 What was not checked
 =======================
 
-The following were not checked for the hand-off of run 13:
+The following were not checked for the hand-off of release 1.4 (runs 13
+and 15):
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -626,9 +651,7 @@ The following were not checked for the hand-off of run 13:
 * DRC across the boundary of two instances, the spacing of section 3.2 and
   the routing from the NPU to the pins of four instances in one column,
 * coupling between NPU wires on M8 and M9 and the block's wiring,
-* power and IR drop at 1.2 GHz, which are estimates scaled from the
-  1.0 GHz figures (section 8), and power at SS and FF, glitch power,
-  dynamic IR drop and electromigration,
+* power at SS and FF, glitch power, dynamic IR drop and electromigration,
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
   compared, and the chains were checked by a shift simulation of the final
   netlist instead.

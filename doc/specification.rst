@@ -255,7 +255,12 @@ group the sequencer reads the bias and scale word and waits until the
 previous group's results have left the requantizer, because the requantizer
 holds the bias and scale of one group at a time. The workload run measures
 the vertex time as the difference between passes of 64 and 32 vertices, which
-removes this cost.
+removes this cost. Each pass is counted in rising edges of ``core_clk`` from
+its first result beat to its last, and the difference of the two counts must
+not exceed 288 x 32 = 9,216 cycles. The count does not start at the end of
+the start command's AHB data phase, because that end moves by up to three
+``core_clk`` cycles with the phase of ``fab_clk``. The figure is therefore
+the same at every period.
 
 The load stream keeps the weight buffers ahead of the pass for tiles of three
 vertices or more. A group block is one header and 2 x (N x CHUNKS + 1) data
@@ -445,6 +450,53 @@ reaches every receiving flip-flop within that period.
 The receiver uses it no earlier than one of its own periods after the toggle
 was first captured, so the word has settled when it is used. No other path
 between the clocks is timed.
+
+9.4 Clock tree
+--------------
+
+``core_clk`` reaches 5,670 registers and the seven SRAMs through 230 SLVT
+buffers placed by the tree builder, 17 clock gates (section 11.3) and 13
+RVT delay buffers. The delay buffers set the SRAM clock lag and the
+clock of the load unit's gate (section 13.7). The tree is built of SLVT
+buffers at both grades from release 1.3, because the clock-to-output arcs
+of the Liberty models hold the insertion delay (section 15.3).
+
+The insertion delay of the final layout is listed in the following table,
+from the clock port to the clock pins, without the derates of the
+constraints and with the constraints' driver at the port (run 15). The
+skew is the spread of the arrivals over the registers. The SRAMs lag the
+registers on purpose and are listed apart.
+
+====== ============================= ================ ============ ===============
+Corner ``core_clk`` registers (mean) ``core_clk``     Skew at the  ``fab_clk``
+                                     SRAMs            registers    registers
+====== ============================= ================ ============ ===============
+SS     210.0 to 258.8 ps (226.5)     252.4 to 262.8   48.8 ps      56.2 to 57.6
+TT     159.4 to 194.9 ps (170.6)     190.3 to 198.8   35.5 ps      42.4 to 43.6
+FF     130.8 to 161.5 ps (140.7)     154.9 to 163.1   30.8 ps      34.6 to 35.9
+====== ============================= ================ ============ ===============
+
+The leakage of the tree buffers is listed in the following table against
+the standard cells and against the whole block, SRAM views included. The
+gates and delay buffers add less than 0.1 uW at every corner. The kit's
+FF library is characterized at 0 C and its TT library at 25 C, so the
+leakage at FF is below that at TT. The same tree in RVT buffers of the same
+sizes would leak 0.057 uW at TT.
+
+====== ============ ============== ============== ============= =============
+Corner Tree buffers Standard cells Block          Share of the  Share of the
+                                                  cells         block
+====== ============ ============== ============== ============= =============
+SS     35.30 uW     783.7 uW       1,686.0 uW     4.5%          2.1%
+TT     5.69 uW      116.1 uW       1,018.4 uW     4.9%          0.56%
+FF     3.63 uW      72.7 uW        975.0 uW       5.0%          0.37%
+====== ============ ============== ============== ============= =============
+
+At 1.0 GHz the SLVT tree therefore costs about 5.6 uW of leakage at TT
+against an RVT tree of the same sizes, under 0.02% of the workload's
+power. The RVT tree of release 1.2 had 303.0 to 396.5 ps of insertion in
+the SS model, against 191.7 to 252.8 ps, and every clock-to-output arc of
+the models would grow by that difference (section 15.3).
 
 10 Resets
 =========
@@ -1264,13 +1316,27 @@ at 833 ps. It stays one cycle, as in section 12.3.
 
 ``ld_valid`` reaches the enable of the load unit's clock gate and the
 ``ready_copy`` registers in the cycle in which it arrives. The gate is
-clocked ahead of the registers and its latch needs about 75 ps of setup,
-so that enable is the tightest input path. The stream budgets fall by
-83.5 ps (inputs) and 75.15 ps (outputs) while the period falls by 167 ps,
-so every stream input path loses 83.5 ps and every stream output path
-91.85 ps against the 1.0 GHz grade. The scan ports keep 40% of the period
-and lose 100.2 ps. Every path between registers loses the full 167 ps, so
-a path under 167 ps of slack at 1.0 GHz would fail the faster grade.
+clocked ahead of the registers and its latch needs more setup than a
+flip-flop, so that enable is the tightest input path. The enable is checked
+at the gate's clock pin, which the clock reaches 100.1 ps after the port at
+SS, while the 954 registers of the load unit are reached at 245.2 ps on
+average (run 15, without derates). With the derates, the capture clock of
+the enable arrives 125.1 ps before that of ``ready_copy[13]``, the next end
+of ``ld_valid``, and the latch takes 65.4 ps of setup against the
+flip-flop's 32.6 ps. The early clock and the latch thus cost the path
+157.9 ps against a register of the load unit. At 833 ps the sign-off
+command gives the enable +80.5 ps under the grade's 416.5 ps budget. An
+NPU that keeps 500 ps at 1.2 GHz leaves it -3.0 ps, so the NPU would have
+to deliver ``ld_valid`` within 497.0 ps of its clock edge, or the block
+would have to take the enable from a register, which adds a cycle between
+``ld_valid`` and the gate. Neither is needed under the grade's budgets.
+
+The stream budgets fall by 83.5 ps (inputs) and 75.15 ps (outputs) while
+the period falls by 167 ps, so every stream input path loses 83.5 ps and
+every stream output path 91.85 ps against the 1.0 GHz grade. The scan
+ports keep 40% of the period and lose 100.2 ps. Every path between
+registers loses the full 167 ps, so a path under 167 ps of slack at
+1.0 GHz would fail the faster grade.
 
 The release 1.2 layout (run 10) was timed by the sign-off command at
 833 ps in both modes and met setup and hold at every corner. The worst end
@@ -1321,16 +1387,14 @@ falls from about 890 ps to about 720 ps at SS. The kit gives no
 metastability constants, so no failure rate is computed for either grade.
 
 The sequencer's rate does not depend on the period, so a vertex takes 288
-cycles at either grade. From the accepted start to the last beat the
-workload's two passes take 9,356 and 18,572 cycles at 1 ns and at 833 ps
-alike. The testbench's workload run, however, reads 288.39 cycles per
-vertex at 833 ps and fails its own bound. Its clock generator rounds each
-delay to the 1 ps precision of its time scale, which runs ``core_clk`` at
-834 ps, while the run divides the elapsed time by 833 ps. At periods of
-whole 20 ps, where the clock is exact, it reads 288.00 and still fails the
-exact comparison with 288. The testbench is frozen as released in 1.1,
-so the grade's power and IR figures cannot be taken from that run
-(section 15.4).
+cycles at either grade. The workload run counts ``core_clk`` edges from each
+pass's first result beat to its last (section 5.2). Its two passes take
+9,263 and 18,479 cycles at every period from 0.700 to 1.200 ns, which is
+288 cycles per vertex. Up to release 1.3 the run divided elapsed time by
+the period, and its clock generator rounded each delay to 1 ps, so at
+833 ps it ran ``core_clk`` at 834 ps, read 288.39 cycles per vertex and
+failed its bound. The grade's power and IR drop are measured on that run
+from release 1.4 (section 15.4).
 
 The dynamic power follows the clock, and the IR analysis counts 2.4 mW
 per SRAM at 1.2 GHz (section 15.4).
@@ -1404,11 +1468,28 @@ differ.
 The cells switch the same number of times in each cycle at either period,
 because the design counts cycles and the workload runs the same cycles. The
 dynamic power of the workload therefore scales with the clock, and the
-leakage does not. From the 1.0 GHz figures of run 13 (35.58 mW, of which
-14.0 mW is the configured SRAM figure and 1.04 mW leakage) the 1.2 GHz grade
-takes about 20.54 x 1.2 + 1.04 + 16.8 = 42.5 mW (estimate), against
-48.0 mW, and the IR drop grows with the current to about 0.58% (estimate),
-against 3%. The ``fab_clk`` domain keeps its rate, which makes both
-estimates slightly high. The sign-off command measures neither at
-1.2 GHz, because the workload run of the testbench fails at the grade's
-period (section 15.2), and both stay open items of the 1.2 GHz sign-off.
+leakage does not. The sign-off command measures the power on the workload
+run at each grade's period, at TT, and the static IR drop at that power,
+with each SRAM at 2 mW at 1.0 GHz and 2.4 mW at 1.2 GHz. The figures of
+the final layout are listed in the following table (run 15).
+
+================================= ============== ==============
+Figure                            1.0 GHz        1.2 GHz
+================================= ============== ==============
+Workload power at TT              35.58 mW       42.44 mW
+Goal                              at most 40.0   at most 48.0
+SRAMs, configured and view        22.64 mW       26.98 mW
+Sequential cells                  5.78 mW        6.91 mW
+Combinational cells               5.19 mW        6.20 mW
+Clock tree                        1.96 mW        2.35 mW
+Leakage                           1.04 mW        1.04 mW
+Energy of the workload run        1,035 nJ       1,030 nJ
+Static IR drop, VDD               0.46%          0.54%
+Static IR drop, VSS               0.48%          0.58%
+================================= ============== ==============
+
+Before release 1.4 the 1.2 GHz figures were estimated from those at
+1.0 GHz as 42.5 mW and 0.58%, because the workload run failed at 833 ps
+(section 15.2). The ``fab_clk`` domain keeps its rate at both grades. The
+SRAM figures rest on the configured power and the typical-only views and
+are estimates.

@@ -33,8 +33,8 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 13  3098bfd, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
 13  3098bfd, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
 14  9fd3a6d (release 1.3)      signoff  +164.0     0     +4.0  0        0        34254 12,649
-15  dcf2c1c bench, 1.0 GHz     signoff  +164.0     0     +4.0  0        0        34254 12,649
-15  dcf2c1c bench, 1.2 GHz     signoff  +80.5      0     +4.0  0        0        34254 12,649
+15  65f5da2, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
+15  65f5da2, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
