@@ -35,6 +35,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 14  9fd3a6d (release 1.3)      signoff  +164.0     0     +4.0  0        0        34254 12,649
 15  65f5da2, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
 15  65f5da2, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
+16  19d3476 (release 1.4)      signoff  +164.0     0     +4.0  0        0        34254 12,649
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -67,3 +68,4 @@ Records:
 - Run 15, the workload run counted in clock cycles, its bad-input runs, and
   the release 1.3 database signed off at both grades (SIGNOFF PASS), with
   the 1.2 GHz power and IR drop and the clock tree report
+- Run 16, fresh-clone rebuild of release 1.4 (SIGNOFF PASS at both grades)
