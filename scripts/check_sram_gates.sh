@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build_dir=${GATE_BUILD_DIR:-build/sram_gates}
 runner=${BENCH_RUNNER:-scripts/run_bench.sh}
+rtl_dir=${GATE_RTL_DIR:-rtl}
 runs="+test=workload
 +test=random +seed=1
 +test=core_reset +seed=9
@@ -24,7 +25,7 @@ printf "%s\n" "+test=workload" > "$build_dir/fault.list"
 
 # Every run passes with the gate check bound into each SRAM wrapper, and
 # the workload's clock edges equal its accesses.
-BENCH_BUILD_DIR=$build_dir/design BENCH_LIST=$build_dir/runs.list "$runner" \
+BENCH_BUILD_DIR=$build_dir/design BENCH_RTL_DIR=$rtl_dir BENCH_LIST=$build_dir/runs.list "$runner" \
   > "$build_dir/design.log" 2>&1
 design_status=$?
 cat "$build_dir/design.log"
@@ -37,9 +38,9 @@ unequal=$(awk 'NR > 1 && $3 + $4 != $7' "$build_dir/activity.txt" | wc -l)
 # --------------------------------------------------------------------------
 
 mkdir -p "$build_dir/fault_rtl"
-cp rtl/*.sv "$build_dir/fault_rtl/"
+cp "$rtl_dir"/*.sv "$build_dir/fault_rtl/"
 sed -i 's/^\(    \.enable *\)(enable),/\1(1'"'"'b1),/' "$build_dir/fault_rtl/vdec_sram_feature.sv"
-if cmp -s rtl/vdec_sram_feature.sv "$build_dir/fault_rtl/vdec_sram_feature.sv"; then
+if cmp -s "$rtl_dir"/vdec_sram_feature.sv "$build_dir/fault_rtl/vdec_sram_feature.sv"; then
   echo "FAIL    sram_gates: the fault could not be made in vdec_sram_feature.sv"
   exit 1
 fi
