@@ -264,16 +264,28 @@ close $file
 # --------------------------------------------------------------------------
 
 # Each new cell starts at the mean of the placed pins that it meets, over a
-# few rounds for cells that meet only new cells. Legalization then moves
-# the new cells alone.
-proc placed_neighbours {inst} {
+# few rounds for cells that meet only new cells. A new register takes the
+# mean of its D input's driver alone, so that it stays beside the unit
+# whose output it registers and the leaves of that unit's clock, rather
+# than halfway to the counter that reads it. Legalization then moves the
+# new cells alone.
+proc placed_neighbours {inst inputs_only} {
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
             continue
         }
-        foreach other [$net getITerms] {
+        if {$inputs_only} {
+            set driver [$net getFirstOutput]
+            if {![$iterm isInputSignal] || $driver eq "NULL"} {
+                continue
+            }
+            set others [list $driver]
+        } else {
+            set others [$net getITerms]
+        }
+        foreach other $others {
             set other_inst [$other getInst]
             if {$other_inst ne $inst && [$other_inst isPlaced]} {
                 lappend points [$other_inst getLocation]
@@ -283,9 +295,10 @@ proc placed_neighbours {inst} {
     return $points
 }
 
+set new_registers [lmap entry $registers { inst_of [lindex $entry 0] }]
 for {set round 0} {$round < 6} {incr round} {
     foreach inst $added {
-        set points [placed_neighbours $inst]
+        set points [placed_neighbours $inst [expr {[lsearch -exact $new_registers $inst] >= 0}]]
         if {[llength $points] == 0} {
             continue
         }
@@ -372,37 +385,71 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The nearest leaf of the register's own source. A fault run takes the
-# nearest leaf of any other source for the first register, which the
+# Each leaf's sinks and their centre, and the most sinks that the tree
+# gives a leaf of each source
+set leaf_sinks   {}
+set leaf_centre  {}
+set source_limit {}
+dict for {leaf_from nets} $leaves {
+    foreach net $nets {
+        set sinks 0
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+                incr sinks
+            }
+        }
+        dict set leaf_sinks [$net getName] $sinks
+        dict set leaf_centre [$net getName] [list [expr {$x / $sinks}] [expr {$y / $sinks}]]
+        if {![dict exists $source_limit $leaf_from] || [dict get $source_limit $leaf_from] < $sinks} {
+            dict set source_limit $leaf_from $sinks
+        }
+    }
+}
+
+# The leaf of the register's own source whose sinks lie nearest, among
+# those that stay within the largest leaf of that source and have taken
+# fewer than four new sinks, so that no leaf's edge slows by much. A fault
+# run takes a leaf of any other source for the first register, which the
 # check below must catch.
 set fault [expr {[info exists ::env(ECO_WRONG_LEAF)] && $::env(ECO_WRONG_LEAF) eq "1"}]
+set leaf_added {}
 foreach entry $registers {
     set name   [lindex $entry 0]
     set source [dict get $register_source $name]
     set inst   [inst_of $name]
     lassign [$inst getLocation] x y
-    set choices {}
+    set best ""
+    set best_distance 1e12
     dict for {leaf_from nets} $leaves {
-        if {($leaf_from eq $source) != $fault} {
-            lappend choices {*}$nets
+        if {($leaf_from eq $source) == $fault} {
+            continue
+        }
+        foreach net $nets {
+            set leaf_name [$net getName]
+            if {[dict get $leaf_sinks $leaf_name] >= [dict get $source_limit $leaf_from] ||
+                ([dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= 4)} {
+                continue
+            }
+            lassign [dict get $leaf_centre $leaf_name] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     set fault 0
-    if {[llength $choices] == 0} {
-        fail "no clock leaf of $source for $name"
-    }
-    set best ""
-    set best_distance 1e12
-    foreach net $choices {
-        set driver [$net getFirstOutput]
-        lassign [[$driver getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+    if {$best eq ""} {
+        fail "no clock leaf of $source with room for $name"
     }
     [$inst findITerm CLK] connect $best
+    dict incr leaf_sinks [$best getName]
+    dict incr leaf_added [$best getName]
 }
 
 # Clock check by query, ahead of routing
