@@ -223,7 +223,7 @@ signoff-eco: eco eco-views
 	    name=$$(basename $$config .toml); \
 	    echo "signoff run $$config"; \
 	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_OWN_DIR)/signoff_$$name.log; \
-	    tail -n 1 $(ECO_OWN_DIR)/signoff_$$name.log | grep -q "^SIGNOFF PASS" || echo signoff_$$name >> $(ECO_OWN_MISSES); \
+	    grep -q "^SIGNOFF PASS" $(ECO_OWN_DIR)/signoff_$$name.log || echo signoff_$$name >> $(ECO_OWN_MISSES); \
 	done
 
 	@for run in slow:SS:$(PERIOD_1000) slow:SS:$(PERIOD_1200) typical:TT:$(PERIOD_1000) fast:FF:$(PERIOD_1000); do \

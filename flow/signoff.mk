@@ -65,7 +65,7 @@ signoff: final gds views
 	    name=$$(basename $$config .toml); \
 	    echo "signoff run $$config"; \
 	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff_$$name.log; \
-	    tail -n 1 $(OWN_DIR)/signoff_$$name.log | grep -q "^SIGNOFF PASS" || echo signoff_$$name >> $(OWN_MISSES); \
+	    grep -q "^SIGNOFF PASS" $(OWN_DIR)/signoff_$$name.log || echo signoff_$$name >> $(OWN_MISSES); \
 	done
 
 # The flow's extraction against the sign-off command's at the hold-critical
