@@ -26,7 +26,11 @@ integration notes. V1 to V7 come from a sixth review, of the speed grades
 as specified for release 1.3 (sections 1, 7, 9.3, 10.2, 12.4, 13.6, 14.3
 and 15), before the layout was changed for them. M1 and M2 are faults of
 the testbench's runs at 833 ps, found by the runs of releases 1.3 and 1.4
-and not by a review. Each fix is now part of the Triglyph-VDEC Design
+and not by a review. E1 to E5 come from a seventh review, of the saturation
+count ECO of release 1.5 (section 16 and the Triglyph-VDEC Interface
+Specification, section 4.4), against the requirements, the release 1.4 RTL,
+specifications and sign-off configurations and the sign-off command's rules
+for a frozen layout and an ECO. Each fix is now part of the Triglyph-VDEC Design
 Specification or the Triglyph-VDEC Interface Specification, and no target
 was relaxed.
 
@@ -486,7 +490,64 @@ The findings are listed in the following table. A name of the form
      - None in release 1.4, in which the testbench changes only in its
        throughput measure and clock generator. The fix is to stop the
        poll before the reset, or to judge the first transfer after it.
-     - ``make bench PERIOD_NS=0.833`` (fails), run 15
+     - ``make bench PERIOD_NS=0.833`` (fails), run 15. Fixed in the
+       testbench of the release 1.5 patch only, which stops the poll
+       before the reset asserts: ``test=fab_reset`` passes at each of the
+       51 periods, run 17
+   * - E1
+     - ``vdec_ahb`` sent only words 1, 2, 4 and 5 to the core and answered
+       word 6 (0x018) itself as an unlisted address, with zero and no wait
+       state, so a read of ``SAT_COUNT`` never reached the read multiplexer
+       of ``vdec_regs``.
+     - high
+     - Word 6 is decoded as a core register in ``vdec_ahb``. The changed
+       fabric-side cones (state bits 0 and 2, ``hreadyout``, ``hresp``)
+       are part of the ECO and of its ``fab_clk`` timing.
+     - ``test=regs`` (wait states, ignored write, ERROR in core reset)
+       and the ``SAT_COUNT`` read after every pass, on RTL and on both
+       ECO netlists, run 17
+   * - E2
+     - ``ahb_hrdata`` is combinational from the ``ID`` constant, so a copy
+       of the fan-in cones of changed registers alone would leave bits 8
+       and 9 at revision 0x01, and equivalence would fail at those outputs.
+     - high
+     - The comparison of the two netlists covers every compare point,
+       output ports included, and finds ``ahb_hrdata`` bits 8 and 9. Their
+       port buffers take the new logic.
+     - ``equiv`` and ``rtl`` of both ECO configurations, and the ``ID``
+       read of ``test=regs`` on the ECO's netlists, run 17
+   * - E3
+     - The register test expected ``ID`` 0x5644_01NN and listed 0x018
+       among the unlisted words, so it would fail on the ECO'd design.
+     - high
+     - The test patch changes exactly these two expectations and adds
+       ``SAT_COUNT`` to the core-register checks. No other existing check
+       changes.
+     - The bench of both ECO configurations, run 17
+   * - E4
+     - The plan edited ``rtl/`` in place and committed the release 1.4
+       netlist, against the rules for an ECO, and the two release 1.4
+       configurations would have signed off a different database.
+     - high
+     - The RTL, testbench, flow, constraints and both release 1.4
+       configurations stay. ``make`` rebuilds the release 1.4 database,
+       applies the patch to a copy, synthesizes it and runs the ECO stages,
+       and two ECO configurations hold the same limits and ``[frozen]``.
+     - ``make signoff`` from a fresh clone, all four configurations,
+       run 18
+   * - E5
+     - Near ``vdec_regs`` the nearest clock leaf can be ``fab_clk``'s or
+       the load unit's gated clock, and beside the requantizer and
+       interpolator another gate's, so a new register on the nearest leaf
+       could take the wrong clock.
+     - medium
+     - Each new register takes the nearest leaf of its own source in the
+       new netlist (``core_clk`` or the unit's ``pipe_clk`` gate), and the
+       ECO stage traces every such leaf back to its source before routing.
+       Hold repair follows in the flow's ECO stage.
+     - ``make check-eco-clock-fault`` (a register on the load unit's gated
+       leaf stops the stage), ``equiv`` and ``crossings`` of both ECO
+       configurations, run 17
 
 2 Runs
 ======
@@ -512,5 +573,7 @@ Run                              What it is
 ``stage_spread_1200``            Stage-spread check at 833 ps, in ``make signoff``
 Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
+``make check-eco-clock-fault``   The ECO stage run with one new register on a leaf of another
+                                 clock, which must stop it, in ``make signoff``
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

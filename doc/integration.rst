@@ -48,6 +48,21 @@ Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate, 
 Scan                                9 chains, 5,758 flip-flops The same chains
 =================================== ========================== ==========================
 
+Release 1.5 adds the saturation count (section 6.1) as a functional ECO on
+the routed database of release 1.4, and every port, pin, mode and grade
+stays as it was. Its figures come from run 17 and differ from those above
+as listed in the following table.
+
+=================================== ========================== ==========================
+Figure                              1.0 GHz                    1.2 GHz
+=================================== ========================== ==========================
+Setup slack, func, SS               +166.0 ps                  +82.5 ps
+Hold slack, func, FF                +4.1 ps                    +4.1 ps
+Workload power, TT                  35.6 mW (estimate)         42.5 mW (estimate)
+Static IR drop, worst rail          0.48% (estimate)           0.58% (estimate)
+Scan                                9 chains, 5,780 flip-flops The same chains
+=================================== ========================== ==========================
+
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). Setup is closed at SS and hold at SS and FF.
 
@@ -95,6 +110,21 @@ SDC            ``vdec_1200_func``   func, shift   The same at 1.2 GHz. The shift
 Every shape of the GDS and every object of the DEF lies inside the outline.
 In release 1.1 the rails, wells and via stacks of the outermost rows
 reached 0.023 um past the north and south edges.
+
+2.1 Release 1.5
+---------------
+
+Release 1.5 adds the saturation count (section 6.1) as a functional ECO on
+the routed database of release 1.4, and its views are built from the ECO'd
+database. ``make views`` builds the views of release 1.4 in
+``build/views``, and ``make eco-views`` those of release 1.5 in
+``build/eco/views``, with the same file names. The LEF of release 1.5 is
+byte for byte that of release 1.4, because the ECO keeps the outline, the
+pins and the power grid, and the abstract holds only these and the
+obstructions over the whole die (section 3.4). The GDS, netlist, SPEF and
+Liberty models change with the new cells. The SDC files change only in the
+register that references the mean clock arrival (section 4.1), because the
+22 new registers move the mean.
 
 3 Placement and pins
 ====================
@@ -481,12 +511,13 @@ Access                              Wait states (fab_clk)     Response
 ``ID``, ``IRQ_STATUS``,             0                         OKAY
 ``IRQ_ENABLE``
 ``CTRL``, ``STATUS``, ``LAYER``,    Typically 4 to 6          OKAY, or ERROR
-``QUANT``                                                     around a core reset
+``QUANT``, ``SAT_COUNT`` (1.5)                                around a core reset
 Unlisted addresses, IDLE and BUSY   0                         OKAY
 =================================== ========================= ====================
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
-``ahb_hresp`` high and the second with both high.
+``ahb_hresp`` high and the second with both high. From release 1.5
+``SAT_COUNT`` is a core register as well.
 
 The core registers are reached across the clocks. The fabric side registers
 and holds the address, direction and write data, and flips a request toggle
@@ -497,6 +528,33 @@ these two synchronizers (Triglyph-VDEC Design Specification, section 9.1).
 Every path between the domains is bounded to one ``core_clk`` period
 (1.0 ns or 833 ps), and none is timed for hold. No combinational path crosses between the domains, and none runs from
 an input port to an output port.
+
+6.1 Saturation count and revision
+---------------------------------
+
+Release 1.5 changes the register map in two places, listed in the following
+table. Every other register, field and response is that of release 1.4.
+
+========= ============== ================================== ==================================
+Offset    Register       Release 1.4                        Release 1.5
+========= ============== ================================== ==================================
+0x000     ``ID``         0x5644_0104                        0x5644_0204, revision 0x02 in bits
+                                                            15:8
+0x018     ``SAT_COUNT``  Unlisted: reads 0, no wait state   Read-only core register, bits 15:0
+                                                            hold the count, writes are ignored
+========= ============== ================================== ==================================
+
+The NPU's software should read ``ID`` once and use ``SAT_COUNT`` only where
+bits 15:8 read 0x02 or more. It reads ``SAT_COUNT`` after ``DONE``, when
+``BUSY`` is clear, and gets the number of outputs of that pass that
+saturation changed: convolution outputs above 127, or below -128 with
+``RELU`` clear, and unpooling outputs outside -128 to 127 (Triglyph-VDEC
+Interface Specification, section 4.4). The count holds until the next
+accepted start, survives a fabric reset and a refused start, and is cleared
+by a core reset. A read during a pass is allowed and returns the count so
+far. Dividing by the pass's output count (V x 4 x GROUPS for a
+convolution, V x 8 x CHUNKS for unpooling) gives the clipping rate from
+which the next layer's ``SHIFT`` can be tuned.
 
 7 Interrupt
 ===========
@@ -589,6 +647,19 @@ Chain   Clock          Flip-flops   At ``scan_out[n]``
 8       ``fab_clk``    93           Complemented
 ======= ============== ============ =====================
 
+Release 1.5 adds its 22 registers to the chains of ``core_clk``, each after
+the nearest member of a chain (Triglyph-VDEC Design Specification, section
+16.2), which changes the lengths and the output polarity as listed in the
+following table. The other chains are those of release 1.4.
+
+======= ============== ============ =====================
+Chain   Clock          Flip-flops   At ``scan_out[n]``
+======= ============== ============ =====================
+0       ``core_clk``   725          Complemented
+1       ``core_clk``   709          Complemented
+3       ``core_clk``   712          As shifted in
+======= ============== ============ =====================
+
 The scan flip-flop of the kit (SDFH) has only an inverted output, QN, and
 every stage takes SI from the QN of the stage before, with no inverter added.
 A chain of even length therefore delivers the shifted pattern unchanged at
@@ -596,8 +667,9 @@ A chain of even length therefore delivers the shifted pattern unchanged at
 flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
 the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
-tester patterns must be generated from the netlist of run 13, which holds
-this order. Chains 0 to 7 have their pins on the south edge and chain 8 on
+tester patterns must be generated from the netlist of the release that is
+taken (run 13 for release 1.4, run 17 for release 1.5), which holds its
+order. Chains 0 to 7 have their pins on the south edge and chain 8 on
 the north edge beside the AHB-Lite pins (section 3.3).
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
@@ -632,7 +704,7 @@ IR drop.
 =======================
 
 The following were not checked for the hand-off of release 1.4 (runs 13
-and 15):
+and 15), nor for that of release 1.5 (run 17):
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -654,4 +726,6 @@ and 15):
 * power at SS and FF, glitch power, dynamic IR drop and electromigration,
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
   compared, and the chains were checked by a shift simulation of the final
-  netlist instead.
+  netlist instead,
+* in release 1.5, that a ``SAT_COUNT`` read leaves out the increment of its
+  own core cycle, which the ports cannot show (run 17).

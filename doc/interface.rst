@@ -94,7 +94,8 @@ Reset                         Effect
                               ``core_clk`` edge after assertion until reset ends. Both
                               weight buffers are marked empty, the fill and use pointers
                               return to buffer 0, a load block in progress is abandoned,
-                              and core registers take their reset values. Feature, index
+                              and core registers take their reset values (``SAT_COUNT`` reads
+                              0). Feature, index
                               and weight memory contents are kept. An AHB access to a core
                               register that is pending, or that starts while the core
                               domain is in reset, ends with an ERROR response. The
@@ -104,7 +105,8 @@ Reset                         Effect
                               reset. ``ahb_hreadyout`` is low from the second ``fab_clk``
                               edge after ``fab_rst_n`` falls until the sixth edge after it
                               rises, and no transfer is accepted then. A pass in progress
-                              continues. Core events that occur while the fabric reset
+                              continues, and ``SAT_COUNT`` keeps counting. Core events that
+                              occur while the fabric reset
                               flag, synchronized into ``core_clk``, is set are dropped.
                               Events raised in the eight ``core_clk`` cycles after either
                               reset ends are held and then raised. A request in flight to
@@ -157,11 +159,12 @@ The registers are listed in the following table. Offsets are byte addresses.
 ======= ============== ====== ======= ================================================
 Offset  Name           Access Domain  Function
 ======= ============== ====== ======= ================================================
-0x000   ``ID``         RO     fab     Block identifier, 0x5644_01NN (NN = NUM_COLUMNS)
+0x000   ``ID``         RO     fab     Block identifier, 0x5644_RRNN (section 4.4)
 0x004   ``CTRL``       WO     core    Bit 0 START: writing 1 requests a pass. Reads 0
 0x008   ``STATUS``     RO/W1C core    Pass state and sticky error flags
 0x010   ``LAYER``      RW     core    Layer shape
 0x014   ``QUANT``      RW     core    Requantization shift
+0x018   ``SAT_COUNT``  RO     core    Saturated outputs of the current or last pass
 0x020   ``IRQ_STATUS`` RO/W1C fab     Interrupt flags
 0x024   ``IRQ_ENABLE`` RW     fab     Interrupt enables
 ======= ============== ====== ======= ================================================
@@ -225,6 +228,41 @@ host write ``CTRL`` as soon as the last beat of a block has been offered.
 ``BUSY`` clears, and the ``DONE`` event is raised, within four ``core_clk``
 cycles after the last result beat of the pass transfers, and no later beat
 of that pass follows.
+
+4.4 Identifier and saturation count
+-----------------------------------
+
+``ID`` reads 0x5644_RRNN, where bits 15:8 (RR) hold the revision and bits 7:0
+(NN) hold NUM_COLUMNS. Release 1.5 and later read revision 0x02, so the
+block with NUM_COLUMNS = 4 reads 0x5644_0204. Earlier releases read 0x5644_0104
+and have no ``SAT_COUNT``, which reads as an unlisted address there.
+
+``SAT_COUNT`` bits 15:0 (``COUNT``) hold the number of INT8 outputs of the
+current or last pass whose value was changed by saturation. Bits 31:16 read
+as zero, and a write is ignored. The outputs that count are listed in the
+following table.
+
+=============== ==================================================================
+Pass            Output counted
+=============== ==================================================================
+Convolution     A rounded value above 127 (section 6.1), with or without ``RELU``
+Convolution     A rounded value below -128 with ``RELU`` clear. With ``RELU`` set
+                the output is 0 either way and is not counted
+Unpooling       An interpolated value outside -128 to 127 (section 6.4), each
+                channel of each word
+=============== ==================================================================
+
+Note that the rounded value decides. A floor of 127 that rounds up gives 128
+and counts, and a floor of -129 that rounds up gives -128 and does not count.
+
+``SAT_COUNT`` is cleared by core reset and in the ``core_clk`` cycle that
+accepts a start (the one that sets ``BUSY``). A refused start (``ERR_BUSY`` or
+``ERR_LAYER``) and fabric reset leave it unchanged. It holds its value after
+the pass until the next accepted start, and is final when ``BUSY`` clears.
+A read returns the count at the ``core_clk`` edge that takes the read, so
+reads during a pass never decrease and never exceed the final count. The
+largest pass gives 256 x 252 = 64,512 convolution outputs or 256 x 56 =
+14,336 interpolated ones, so the count never wraps.
 
 5 Load stream
 =============
@@ -408,6 +446,14 @@ Weight header while the target buffer is full   Header taken, data waits (``ld_r
 ``IRQ_STATUS`` event and W1C in one cycle       Bit stays set
 Two events of one kind in quick succession      Merged into one ``IRQ_STATUS`` bit; none lost
 AHB access to a core register in core reset     ERROR response
+``SAT_COUNT`` read in a cycle with an increment Returns the count before that increment
+Start and ``SAT_COUNT`` read                    Cannot meet: AHB-Lite carries one transfer
+                                                at a time, so they reach the core in the
+                                                order of their transfers. A read before an
+                                                accepted start returns the last pass's
+                                                count, one after it 0 or the new pass's
+                                                count so far
+Start refused (``ERR_BUSY`` or ``ERR_LAYER``)   ``SAT_COUNT`` unchanged
 Core reset during a pending core access         ERROR response
 Fabric reset during a pending core access       The core access may or may not take place
 Loader write and pass read on one memory        Cannot occur: writes to banks and the

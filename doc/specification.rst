@@ -1493,3 +1493,99 @@ Before release 1.4 the 1.2 GHz figures were estimated from those at
 (section 15.2). The ``fab_clk`` domain keeps its rate at both grades. The
 SRAM figures rest on the configured power and the typical-only views and
 are estimates.
+
+16 Saturation count (release 1.5)
+=================================
+
+16.1 Function and RTL change
+----------------------------
+
+Quantization of the next layer is tuned from how often the requantizer
+clips, so release 1.5 counts the saturated outputs of each pass in
+``SAT_COUNT`` and reads revision 0x02 in ``ID`` (Triglyph-VDEC Interface
+Specification, section 4.4). The function is the reason for this change to
+the RTL after freeze. Release 1.4 is signed off at both grades, so the
+change is made as a functional ECO on its routed database, and the RTL,
+testbench, flow, constraints and both release 1.4 configurations stay as
+they are. ``make`` rebuilds the release 1.4 database from them, applies the
+patch ``eco/sat_count.patch`` to a copy of the RTL and testbench in
+``build/eco/src`` and synthesizes the copy with the same script.
+
+The RTL change is listed in the following table.
+
+================== =====================================================================
+Unit               Change
+================== =====================================================================
+``vdec_requant``   Stage 4 registers whether floor bits 47:8 are all ones, which marks a
+                   floor of -129. Stage 5 registers ``quad_saturated`` on ``pipe_clk``
+                   with each output channel
+``vdec_unpool``    Stage 3 registers ``word_saturated``, the count of saturated lanes
+                   (0 to 8), beside ``word_valid`` on ``pipe_clk``
+``vdec_regs``      A 16-bit counter on ungated ``core_clk`` adds both one cycle later. It
+                   is cleared by core reset and by an accepted start, and is read at word 6
+``vdec_ahb``       Word 6 (0x018) is decoded as a core register, and ``ID`` carries
+                   revision 0x02
+================== =====================================================================
+
+Each unit's count bit is high for one cycle for each saturated output,
+because the clock gate of the unit stays open for the cycle after every
+output. No crossing, port, macro or clock gate is added. The read data of
+``SAT_COUNT`` takes the existing held read data and acknowledge toggle to
+``fab_clk``.
+
+16.2 ECO flow
+-------------
+
+The stages of the ECO are listed in the following table. Each saves its
+database in ``build/eco/pnr``.
+
+====================== ================================================================
+Stage                  Work
+====================== ================================================================
+Comparison             The release 1.4 routed netlist against the synthesized copy at
+                       every register, output port and SRAM input
+``9_function``         The patch copied into the release 1.4 final database
+``10_eco``             The flow's ECO stage: hold repair, fan-out split and wiring
+``11_final``           The flow's final stage: fill, netlist, extraction
+====================== ================================================================
+
+The comparison (``eco/compare_netlists.py``) takes register states, SRAM
+outputs and input ports as free variables that both netlists share by name.
+Two nets are equal when their structure is the same through buffers and
+inverter pairs, or, failing that, when a SAT proof of their cones finds no
+difference. Nets that simulation on 65,536 biased random patterns already
+tells apart need no proof. Every compare point is proved either way, and a
+difference found in simulation is a counterexample of its own. The logic of
+a differing point is the cone of the new netlist up to the nets that are
+proved equal to nets of the start netlist, which stay where they are. An
+input port is read behind its port buffer.
+
+``eco/function_eco.tcl`` then finds every object by name on the release 1.4
+database. It takes out the fill, adds the new registers as scan flip-flops
+and the copied cells, connects each changed register's D pin and each
+changed output's port buffer to its new logic, and removes the cells that
+are left without a load. Each new cell starts at the mean of the placed
+pins that it meets and is legalized with every start cell locked. Each new
+register is connected to the nearest clock leaf that comes from its own
+clock gate or port in the new netlist, and the script checks every such
+connection by tracing the leaf back to its source before routing. A run
+that puts one register on a leaf of another source must fail there
+(``make check-eco-clock-fault``). Each new register joins a ``core_clk``
+chain after its nearest member, with no chain more than four longer than
+the shortest. The nets that meet a new, rewired or removed cell are routed
+again incrementally.
+
+16.3 Figures of the ECO
+-----------------------
+
+The comparison finds 44 differing compare points: 22 new registers, the 16
+bits of the held read data ``ack_rdata``, the AHB state bits 0 and 2,
+``hreadyout`` and ``hresp`` of the slave, and ``ahb_hrdata`` bits 8 and 9,
+which carry the revision from the address decode with no register between.
+Of the other points, 1,833 are equal by structure and 4,976 by proof. The new
+logic is 210 cells: the 22 registers and 188 gates in the cones of the
+differing points. The synthesized copy holds 29,296 cells against 29,281 for
+release 1.4. That difference says little about the new logic, because
+synthesis builds the whole design again. The ECO's own targets are no start cell moved and at most
+twice the new logic added (420 cells), the second leaving as many again
+for repair. The figures of the ECO are given in run 17.

@@ -36,6 +36,8 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 15  65f5da2, 1.0 GHz           signoff  +164.0     0     +4.0  0        0        34254 12,649
 15  65f5da2, 1.2 GHz           signoff  +80.5      0     +4.0  0        0        34254 12,649
 16  19d3476 (release 1.4)      signoff  +164.0     0     +4.0  0        0        34254 12,649
+17  80184da, ECO, 1.0 GHz      signoff  +166.0     0     +4.1  0        0        34421 12,671
+17  80184da, ECO, 1.2 GHz      signoff  +82.5      0     +4.1  0        0        34421 12,671
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -69,3 +71,8 @@ Records:
   the release 1.3 database signed off at both grades (SIGNOFF PASS), with
   the 1.2 GHz power and IR drop and the clock tree report
 - Run 16, fresh-clone rebuild of release 1.4 (SIGNOFF PASS at both grades)
+- Run 17, the saturation count ECO of release 1.5 on the release 1.4
+  database: the differing compare points, four trials of the ECO stage,
+  the frozen figures, both ECO configurations signed off (SIGNOFF PASS),
+  the figures of releases 1.4 and 1.5 at both grades, and the failing runs
+  of the new checks on changed RTL
