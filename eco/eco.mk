@@ -99,6 +99,16 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/stream_gds.py
 	    -rd gds_files="$(GDS_CELLS)" -rd out_file=$@ > $(ECO_PNR_DIR)/final_gds.log 2>&1 \
 	    || (tail -30 $(ECO_PNR_DIR)/final_gds.log; rm -f $@; exit 1)
 
+# Picture of the new cells over the outline and macros, committed with
+# its run
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/final.def eco/eco_picture.py
+	@mkdir -p doc/figures
+	$(KLAYOUT) -zz -r eco/eco_picture.py -rd def_file=$(ECO_PNR_DIR)/final.def -rd out_file=doc/figures/vdec_eco_cells.png \
+	    -rd lef_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)" \
+	    > $(ECO_DIR)/eco_picture.log 2>&1 || (tail -30 $(ECO_DIR)/eco_picture.log; exit 1)
+
 # The clock check of the ECO stage run once with a new register on a leaf
 # of another clock; the target passes only when that run fails there.
 check-eco-clock-fault: $(FINAL_STAGE).odb $(ECO_DIR)/patch.txt

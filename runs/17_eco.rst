@@ -61,6 +61,14 @@ flip-flops and 188 gates, rewired 20 D pins and 2 port buffers, and removed
 The flow's ECO stage then added 3 hold buffers, and its final stage put the
 fill back. Each stage took seconds.
 
+The new cells sit in three groups, drawn by ``make eco-picture`` in
+``doc/figures/vdec_eco_cells.png``: the counter, the read multiplexer and
+the AHB decode in the north-west corner, the requantizer's two registers
+beside its fourth stage, and the interpolator's count beside its word
+register in the south. One gate, which combines the requantizer's
+``stage4_channel`` registers into the valid of ``quad_saturated``, sits
+beside those registers east of the bank columns.
+
 The trials before the recorded build are listed in the following table.
 
 ==== =============================================== ==========================================
@@ -141,8 +149,18 @@ Mutants caught                  29 of 30      29 of 30      the same      the sa
 =============================== ============= ============= ============= =============
 
 The worst setup end is ``ld_valid`` at the load unit's gate in both
-releases. Both configurations of the ECO give SIGNOFF PASS with these
-lines.
+releases. The routed utilization is 56.5% of the core (57.0% with taps)
+against 56.4% (56.9%). The release 1.4 configurations gave these lines in
+run 16.
+
+.. code-block:: text
+
+   figures: bench_vertex_cycles=288 synth_cells=29274 die_area_um2=22341 core_area_um2=22242 cell_area_um2=5219 wire_length_um=2.7106e+05 power_mw=35.577 period_ns=1 setup_slack_ns=0.16398 hold_slack_ns=0.004044 timed_endpoints=25104 exceptions=14 excepted_endpoints=544 max_delays_ns=11
+   SIGNOFF PASS vdec: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   figures: bench_vertex_cycles=288 synth_cells=29274 die_area_um2=22341 core_area_um2=22242 cell_area_um2=5219 wire_length_um=2.7106e+05 power_mw=42.444 period_ns=0.833 setup_slack_ns=0.080484 hold_slack_ns=0.004044 timed_endpoints=25104 exceptions=14 excepted_endpoints=544 max_delays_ns=10.833
+   SIGNOFF PASS vdec_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both configurations of the ECO give SIGNOFF PASS with these lines.
 
 .. code-block:: text
 
@@ -155,9 +173,17 @@ Every own check of release 1.4 passed on the ECO'd database: fanout (22
 loads, none of 5,790 registers over 24), stage spread (39 ps at both
 grades), SLVT share (23.3% of 34,421 cells), latency (6 edges), SRAM gates,
 scan shift (9 chains of 5,780 flip-flops), the reset run, both view checks
-and the outline check. The LEF of release 1.5 is byte for byte that of
+and the outline check. The chains of ``core_clk`` hold 708 to 725
+flip-flops, 2.4% apart against the balance rule of 10%, which the ECO
+stage keeps by construction and no script checks on the ECO'd database. The LEF of release 1.5 is byte for byte that of
 release 1.4. The SDC files differ only in the register that references the
 mean clock arrival.
+
+The crossing check lists 1,310 paths against 1,118. The 192 new ones run
+from the held request address, direction and write data (``u_ahb.req_*``)
+to the counter, whose clear follows from an accepted start, and take the
+existing qualified entry of those held registers. No synchronizer, scheme
+or clock was added.
 
 5 Tests
 =======

@@ -38,6 +38,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 16  19d3476 (release 1.4)      signoff  +164.0     0     +4.0  0        0        34254 12,649
 17  80184da, ECO, 1.0 GHz      signoff  +166.0     0     +4.1  0        0        34421 12,671
 17  80184da, ECO, 1.2 GHz      signoff  +82.5      0     +4.1  0        0        34421 12,671
+18  fa7f137 (release 1.5)      signoff  +166.0     0     +4.1  0        0        34421 12,671
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -76,3 +77,5 @@ Records:
   the frozen figures, both ECO configurations signed off (SIGNOFF PASS),
   the figures of releases 1.4 and 1.5 at both grades, and the failing runs
   of the new checks on changed RTL
+- Run 18, fresh-clone rebuild of releases 1.4 and 1.5 (SIGNOFF PASS in
+  all four configurations)
