@@ -125,6 +125,8 @@ module vdec #(
   logic       err_kind;
   logic [1:0] wbuf_full;
   logic [1:0] wbuf_release;
+  logic       quad_saturated;
+  logic [3:0] word_saturated;
 
   vdec_regs u_regs (
     .core_clk        (core_clk),
@@ -154,7 +156,9 @@ module vdec #(
     .load_block_busy (load_block_busy),
     .err_load        (err_load),
     .err_kind        (err_kind),
-    .wbuf_full       (wbuf_full)
+    .wbuf_full       (wbuf_full),
+    .quad_saturated  (quad_saturated),
+    .word_saturated  (word_saturated)
   );
 
   // --------------------------------------------------------------------------
@@ -445,20 +449,21 @@ module vdec #(
   vdec_requant #(
     .NUM_COLUMNS (NUM_COLUMNS)
   ) u_requant (
-    .core_clk   (core_clk),
-    .core_rst   (core_rst),
-    .scan_en    (scan_en),
-    .cfg_relu   (cfg_relu),
-    .cfg_shift  (cfg_shift),
-    .bias_load  (bias_load),
-    .bias_word  (bias_word),
-    .acc_done   (acc_done),
-    .acc_sum    (acc_sum),
-    .acc_last   (acc_last),
-    .quad_valid (quad_valid),
-    .quad_data  (quad_data),
-    .quad_last  (quad_last),
-    .busy       (requant_busy)
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .cfg_relu       (cfg_relu),
+    .cfg_shift      (cfg_shift),
+    .bias_load      (bias_load),
+    .bias_word      (bias_word),
+    .acc_done       (acc_done),
+    .acc_sum        (acc_sum),
+    .acc_last       (acc_last),
+    .quad_valid     (quad_valid),
+    .quad_data      (quad_data),
+    .quad_last      (quad_last),
+    .quad_saturated (quad_saturated),
+    .busy           (requant_busy)
   );
 
   vdec_unpool u_unpool (
@@ -474,6 +479,7 @@ module vdec #(
     .unpool_weight_b (unpool_weight_b),
     .word_valid      (word_valid),
     .word_data       (word_data),
+    .word_saturated  (word_saturated),
     .busy            (unpool_busy)
   );
 

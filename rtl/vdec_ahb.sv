@@ -37,10 +37,11 @@ module vdec_ahb #(
   localparam logic [9:0] ADDR_STATUS     = 10'h002;
   localparam logic [9:0] ADDR_LAYER      = 10'h004;
   localparam logic [9:0] ADDR_QUANT      = 10'h005;
+  localparam logic [9:0] ADDR_SAT_COUNT  = 10'h006;
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_0100 | 32'(NUM_COLUMNS);
+  localparam logic [31:0] ID_VALUE = 32'h5644_0200 | 32'(NUM_COLUMNS);
 
   // Data phase states
   localparam logic [2:0] STATE_STARTUP      = 3'd0;
@@ -130,7 +131,8 @@ module vdec_ahb #(
   assign core_register = (transfer_addr == ADDR_CTRL)
                        | (transfer_addr == ADDR_STATUS)
                        | (transfer_addr == ADDR_LAYER)
-                       | (transfer_addr == ADDR_QUANT);
+                       | (transfer_addr == ADDR_QUANT)
+                       | (transfer_addr == ADDR_SAT_COUNT);
 
   always_comb begin
     state_next = state;

@@ -30,14 +30,17 @@ module vdec_regs (
   input  logic        load_block_busy,
   input  logic        err_load,
   input  logic        err_kind,
-  input  logic [1:0]  wbuf_full
+  input  logic [1:0]  wbuf_full,
+  input  logic        quad_saturated,
+  input  logic [3:0]  word_saturated
 );
 
   // Word addresses
-  localparam logic [9:0] ADDR_CTRL   = 10'h001;
-  localparam logic [9:0] ADDR_STATUS = 10'h002;
-  localparam logic [9:0] ADDR_LAYER  = 10'h004;
-  localparam logic [9:0] ADDR_QUANT  = 10'h005;
+  localparam logic [9:0] ADDR_CTRL      = 10'h001;
+  localparam logic [9:0] ADDR_STATUS    = 10'h002;
+  localparam logic [9:0] ADDR_LAYER     = 10'h004;
+  localparam logic [9:0] ADDR_QUANT     = 10'h005;
+  localparam logic [9:0] ADDR_SAT_COUNT = 10'h006;
 
   // Core cycles that events wait after either reset flag falls, long
   // enough for the fabric receivers to leave their own hold
@@ -243,6 +246,24 @@ module vdec_regs (
   end
 
   // ------------------------------------------------------------------------
+  // SAT_COUNT
+  // ------------------------------------------------------------------------
+
+  // A pass gives at most 64,512 saturated outputs, so the count never wraps.
+  logic [15:0] sat_count;
+  logic [4:0]  sat_increment;
+
+  assign sat_increment = {4'd0, quad_saturated} + {1'b0, word_saturated};
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | start_accept) begin
+      sat_count <= 16'd0;
+    end else if (sat_increment != 5'd0) begin
+      sat_count <= sat_count + {11'd0, sat_increment};
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Read data and acknowledge
   // ------------------------------------------------------------------------
 
@@ -250,11 +271,12 @@ module vdec_regs (
 
   always_comb begin
     case (req_addr)
-      ADDR_STATUS: read_data = {20'd0, error_flags, 4'd0, wbuf_full, load_active, pass_active};
-      ADDR_LAYER:  read_data = {layer_unpool, layer_relu, layer_groups, 5'd0, layer_chunks,
-                                layer_neighbors, 3'd0, layer_vertices};
-      ADDR_QUANT:  read_data = {26'd0, quant_shift};
-      default:     read_data = 32'd0;
+      ADDR_STATUS:    read_data = {20'd0, error_flags, 4'd0, wbuf_full, load_active, pass_active};
+      ADDR_LAYER:     read_data = {layer_unpool, layer_relu, layer_groups, 5'd0, layer_chunks,
+                                   layer_neighbors, 3'd0, layer_vertices};
+      ADDR_QUANT:     read_data = {26'd0, quant_shift};
+      ADDR_SAT_COUNT: read_data = {16'd0, sat_count};
+      default:        read_data = 32'd0;
     endcase
   end
 

@@ -18,6 +18,7 @@ module vdec_requant #(
   output logic                         quad_valid,
   output logic [31:0]                  quad_data,
   output logic                         quad_last,
+  output logic                         quad_saturated,
   output logic                         busy
 );
 
@@ -294,6 +295,7 @@ module vdec_requant #(
   logic                     overflow;
   logic                     underflow;
   logic                     round_up;
+  logic                     upper_ones;
   logic [NUM_COLUMNS-1:0]   stage4_channel;
   logic [1:0]               stage4_final;
   logic                     stage4_last;
@@ -334,6 +336,7 @@ module vdec_requant #(
       overflow <= 1'b0;
       underflow <= 1'b0;
       round_up <= 1'b0;
+      upper_ones <= 1'b0;
       stage4_channel <= '0;
       stage4_final <= '0;
       stage4_last <= 1'b0;
@@ -342,6 +345,7 @@ module vdec_requant #(
       overflow <= ~floor_value[PRODUCT_WIDTH-1] & (|floor_value[PRODUCT_WIDTH-2:7]);
       underflow <= floor_value[PRODUCT_WIDTH-1] & ~(&floor_value[PRODUCT_WIDTH-2:7]);
       round_up <= guard & (sticky_chain[SHIFT_LEVELS] | floor_value[0]);
+      upper_ones <= &floor_value[PRODUCT_WIDTH-2:8];
       stage4_channel <= stage3_channel;
       stage4_final <= {2{stage3_channel[LAST]}};
       stage4_last <= stage3_last;
@@ -356,6 +360,8 @@ module vdec_requant #(
   logic [7:0]             result_byte;
   logic [31:0]            quad_next;
   logic [LAST-1:0][7:0]   assembled;
+  logic                   saturated_high;
+  logic                   saturated_low;
 
   assign rounded = floor_byte + {7'd0, round_up};
 
@@ -371,6 +377,11 @@ module vdec_requant #(
       result_byte = 8'h00;
     end
   end
+
+  // A floor of -129 that rounds up gives -128, which saturation leaves as
+  // it is, so that case is not counted as saturated.
+  assign saturated_high = overflow | (~underflow & (floor_byte == 8'h7f) & round_up);
+  assign saturated_low = underflow & ~relu_copy & ~(upper_ones & (floor_byte == 8'h7f) & round_up);
 
   always_comb begin
     quad_next = '0;
@@ -388,6 +399,7 @@ module vdec_requant #(
       quad_data <= '0;
       quad_valid <= 1'b0;
       quad_last <= 1'b0;
+      quad_saturated <= 1'b0;
     end else begin
       for (int c = 0; c < LAST; c++) begin
         if (stage4_channel[c]) begin
@@ -398,6 +410,7 @@ module vdec_requant #(
       quad_data[31:16] <= quad_next[31:16] & {16{stage4_final[1]}};
       quad_valid <= stage4_channel[LAST];
       quad_last <= stage4_channel[LAST] & stage4_last;
+      quad_saturated <= (|stage4_channel) & (saturated_high | saturated_low);
     end
   end
 

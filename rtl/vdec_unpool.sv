@@ -15,6 +15,7 @@ module vdec_unpool (
   input  logic [7:0]  unpool_weight_b,
   output logic        word_valid,
   output logic [63:0] word_data,
+  output logic [3:0]  word_saturated,
   output logic        busy
 );
 
@@ -201,16 +202,27 @@ module vdec_unpool (
   // ------------------------------------------------------------------------
 
   logic [LANES-1:0][7:0] blended;
+  logic [LANES-1:0]      lane_saturated;
+  logic [3:0]            saturated_count;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_saturated[lane] = 1'b1;
       if (accumulator[lane][SUM_WIDTH-1:15] == 3'b000 || accumulator[lane][SUM_WIDTH-1:15] == 3'b111) begin
         blended[lane] = accumulator[lane][15:8];
+        lane_saturated[lane] = 1'b0;
       end else if (accumulator[lane][SUM_WIDTH-1]) begin
         blended[lane] = 8'h80;
       end else begin
         blended[lane] = 8'h7f;
       end
+    end
+  end
+
+  always_comb begin
+    saturated_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      saturated_count = saturated_count + {3'd0, lane_saturated[lane]};
     end
   end
 
@@ -220,11 +232,13 @@ module vdec_unpool (
     if (core_rst) begin
       word_data <= '0;
       word_valid <= 1'b0;
+      word_saturated <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         word_data[8*lane +: 8] <= blended[lane] & {8{complete_copy[lane / LANES_PER_COPY]}};
       end
       word_valid <= complete;
+      word_saturated <= saturated_count & {4{complete}};
     end
   end
 

@@ -4,6 +4,8 @@
 
 include = ["signoff/vdec.limits.toml", "signoff/vdec_common.toml"]
 
+design = "design.json"
+
 # core_clk period of the grade, in ps for the constraints and in ns for the
 # workload run of the testbench
 [vars]

@@ -4,6 +4,10 @@
 
 include = ["signoff/vdec_1200.limits.toml", "signoff/vdec_common.toml"]
 
+# The design file of the grade, with core_clk at 833 ps, so that every
+# bench and gate-level run of the grade runs at its period
+design = "design_1200.json"
+
 # core_clk period of the grade, in ps for the constraints and in ns for the
 # workload run of the testbench
 [vars]

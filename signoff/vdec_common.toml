@@ -2,8 +2,6 @@
 # vdec_common.toml: layout, modes and exceptions of both grades
 # ==========================================================================
 
-design = "design.json"
-
 [files]
 synth = "build/synth/vdec.v"
 def   = "build/pnr/final.def"
