@@ -79,12 +79,13 @@ proc sram_clock_gate {sram} {
     return $gates
 }
 
-# Smallest and largest arrival of the apron's registers after the SRAM's
+# Smallest and largest arrival of the apron's registers after the SRAM's.
+# Spare flip-flops in an apron hang on the ungated tree and are left out.
 proc apron_differences {group sram corner} {
     set sram_arrival [clock_arrival [get_pins [$sram getName]/clk] $corner]
     set differences {}
     foreach inst [$group getInsts] {
-        if {[$inst findITerm CLK] ne "NULL"} {
+        if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend differences [expr {[clock_arrival [sta::find_pin "[$inst getName]/CLK"] $corner] - $sram_arrival}]
         }
     }
@@ -225,7 +226,12 @@ proc port_register_offset {{where ""}} {
 # between an apron and its SRAM, over all aprons and both corners, and
 # keeps the port registers within their bound. A buffer that does not is
 # taken out again.
-set load_gate [clock_gate_above [lindex [[lindex $aprons 0] getInsts] 0]]
+foreach inst [[lindex $aprons 0] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
+        set load_gate [clock_gate_above $inst]
+        break
+    }
+}
 set load_pin  [get_pins "[$load_gate getName]/CLK"]
 set worst [largest_apron_difference $aprons]
 set count 0
@@ -293,7 +299,7 @@ set pair_faults 0
 foreach {group sram} $aprons {
     set registers {}
     foreach inst [$group getInsts] {
-        if {[$inst findITerm CLK] ne "NULL"} {
+        if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend registers [sta::find_pin "[$inst getName]/CLK"]
         }
     }

@@ -12,12 +12,17 @@ foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal and clock wires over the cells, without the power grid
+# Signal and clock wires over the cells, without the power grid, the die
+# area alone
 set resolution 0.08
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution \
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set die   [$block getDieArea]
+set area  [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+save_image -resolution $resolution -area $area \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(PICTURE_FILE)

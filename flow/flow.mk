@@ -14,7 +14,8 @@ PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc $(PERIOD_S
 SCAN_SWAP_SCRIPT   := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH_SCRIPT := $(wildcard flow/scan_stitch.tcl)
 GLOBAL_PLACE_IN    := $(PNR_DIR)/$(if $(SCAN_SWAP_SCRIPT),2_scan_swap,1_floorplan).odb
-DETAIL_PLACE_IN    := $(PNR_DIR)/$(if $(SCAN_STITCH_SCRIPT),4_scan_stitch,3_global_place).odb
+SPARE_IN           := $(PNR_DIR)/$(if $(SCAN_STITCH_SCRIPT),4_scan_stitch,3_global_place).odb
+DETAIL_PLACE_IN    := $(PNR_DIR)/4_spare_cells.odb
 PLACED_STAGE       := $(PNR_DIR)/5_detail_place
 
 # Results that the checks in the Makefile read
@@ -55,6 +56,7 @@ $(eval $(call pnr_stage,1_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl))
 $(if $(SCAN_SWAP_SCRIPT),$(eval $(call pnr_stage,2_scan_swap,$(PNR_DIR)/1_floorplan.odb,$(SCAN_SWAP_SCRIPT))))
 $(eval $(call pnr_stage,3_global_place,$(GLOBAL_PLACE_IN),flow/global_place.tcl))
 $(if $(SCAN_STITCH_SCRIPT),$(eval $(call pnr_stage,4_scan_stitch,$(PNR_DIR)/3_global_place.odb,$(SCAN_STITCH_SCRIPT))))
+$(eval $(call pnr_stage,4_spare_cells,$(SPARE_IN),flow/spare_cells.tcl))
 $(eval $(call pnr_stage,5_detail_place,$(DETAIL_PLACE_IN),flow/detail_place.tcl))
 
 # Netlist of the last placed stage, for the equivalence check
@@ -141,14 +143,17 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 $(PNR_DIR)/final_picture.sha256: $(PNR_DIR)/final.def FORCE
 	$(call content_stamp,$(PNR_DIR)/final.def flow/final_picture.tcl)
 
-# Small copy of the routed picture for the README and the pin plan drawn
-# from the final DEF, committed with their run
+# Small copy of the routed picture for the README, with the spare modules
+# marked, and the pin plan drawn from the final DEF, committed with their run
 readme-picture: $(PNR_DIR)/final.def
-	@mkdir -p doc/figures
-	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=doc/figures/vdec_layout.png PICTURE_RESOLUTION=0.25 \
+	@mkdir -p doc/figures $(PNR_DIR)/small
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$(PNR_DIR)/small/routed.png PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl \
 	    > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
-	@mkdir -p $(PNR_DIR)/small
+	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(PNR_DIR)/final.def -rd image_file=$(PNR_DIR)/small/routed.png \
+	    -rd resolution=0.25 -rd out_file=doc/figures/vdec_layout.png \
+	    -rd lef_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	    >> $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(PNR_DIR)/small PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl \
 	    > $(PNR_DIR)/readme_placed.log 2>&1 || (tail -30 $(PNR_DIR)/readme_placed.log; exit 1)

@@ -44,6 +44,8 @@ signoff: final gds views
 	$(call layout_check,stage_spread_1200,scripts/check_stage_spread.tcl,CORE_PERIOD=$(PERIOD_1200) CHECK_KEY=stage_spread_1200 CHECK_STAGE=routed CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef)
 	$(call layout_check,vt_share,scripts/check_vt_share.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
 	$(call layout_check,utilization,scripts/check_utilization.tcl,CHECK_STAGE=floorplan CHECK_LAYOUT=$(SCAN_FLOORPLAN))
+	$(call layout_check,spare_cells,scripts/report_spare_cells.tcl,CHECK_LAYOUT=$(FINAL_STAGE).odb)
+	$(call simulation_check,spare_faults,scripts/check_spare_faults.sh $(FINAL_STAGE).odb $(OWN_DIR)/spare_faults,PNR=$(PNR) THREADS=$(CHECK_THREADS))
 	$(call simulation_check,latency,scripts/check_latency.sh,LATENCY_BUILD_DIR=$(OWN_DIR)/latency)
 	$(call simulation_check,sram_gates,scripts/check_sram_gates.sh,BENCH_RUNNER=$(SIM_BENCH) GATE_BUILD_DIR=$(OWN_DIR)/sram_gates)
 	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)

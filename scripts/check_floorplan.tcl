@@ -437,8 +437,14 @@ proc scan_targets {net} {
     return $targets
 }
 
+# Spare flip-flops stay off the chains until a change puts one to use.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
     }
@@ -494,7 +500,7 @@ set longest  [tcl::mathfunc::max {*}$core_lengths]
 set balanced [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortest}]
 result floorplan_scan [expr {[llength $chain_faults] == 0 && [llength $unchained] == 0 && $balanced && [dict size $scan_flops] > 0}] \
     "[dict size $scan_flops] scan flops, chains 0 to 7 of $core_lengths, chain 8 of [llength $fab_chain],\
-     [llength $unchained] unchained, faults: [lrange $chain_faults 0 3]"
+     [llength $unchained] unchained [lrange $unchained 0 3], $spare_flops spare flops apart, faults: [lrange $chain_faults 0 3]"
 
 # --------------------------------------------------------------------------
 # Verdict

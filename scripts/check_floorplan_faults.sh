@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# check_floorplan_faults.sh: floorplan check run on a moved pin
+# check_floorplan_faults.sh: floorplan check on a moved pin and a lost flop
 # ============================================================================
 
 set -u
@@ -66,5 +66,58 @@ if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *"$pin on "*
     echo "PASS    floorplan_faults: the pin check failed on $pin moved by $tracks tracks"
 else
     echo "FAIL    floorplan_faults: the pin check did not fail on $pin moved by $tracks tracks (exit $status)"
+    exit 1
+fi
+
+# --------------------------------------------------------------------------
+# Functional flip-flop off its chain
+# --------------------------------------------------------------------------
+
+# The chain bypasses the flip-flop at chain 0, position 10: the next SI
+# moves to the net ahead of it, whose own SI pin is left open. The spare
+# flip-flops are unchained in the layout too, so the scan check must tell
+# the two apart.
+chains=$(dirname "$def_file")/scan_chains.txt
+lost=$(awk '$1 == 0 && $2 == 10 { print $4 }' "$chains")
+next=$(awk '$1 == 0 && $2 == 11 { print $4 }' "$chains")
+unchained=$fault_dir/unchained_flop.def
+if [ -z "$lost" ] || [ -z "$next" ]; then
+    echo "FAIL    floorplan_faults: no chain 0 positions 10 and 11 in $chains"
+    exit 1
+fi
+
+python3 - "$def_file" "$unchained" "$lost" "$next" <<'PYTHON'
+import re
+import sys
+
+def_file, out_file, lost, following = sys.argv[1:]
+escape = lambda name: name.replace("[", "\\[").replace("]", "\\]")
+lost_si = "( %s SI )" % escape(lost)
+next_si = " ( %s SI )" % escape(following)
+
+lines = open(def_file).read().split("\n")
+ahead = [i for i, line in enumerate(lines) if lost_si in line]
+behind = [i for i, line in enumerate(lines) if next_si in line]
+if len(ahead) != 1 or len(behind) != 1:
+    sys.exit("faults: found the SI pins on %d and %d lines" % (len(ahead), len(behind)))
+lines[behind[0]] = lines[behind[0]].replace(next_si, "")
+lines[ahead[0]] = lines[ahead[0]].replace(lost_si, next_si.strip())
+open(out_file, "w").write("\n".join(lines))
+PYTHON
+[ $? -eq 0 ] || { echo "FAIL    floorplan_faults: no copy with $lost off its chain"; exit 1; }
+diff "$def_file" "$unchained" | grep -E '^[<>]' | cut -c 1-160
+
+echo "check_floorplan.tcl on $unchained"
+CHECK_DEF=$unchained CHECK_NETLIST=$netlist THREADS=$threads PENDING_FILE=/dev/null \
+    ${PNR:-openroad} -exit -no_init -threads "$threads" scripts/check_floorplan.tcl \
+    > "$fault_dir/check_floorplan_unchained.log" 2>&1
+status=$?
+verdict=$(grep -E '^(PASS|FAIL|PENDING) +floorplan_scan: ' "$fault_dir/check_floorplan_unchained.log" | tail -n 1)
+echo "${verdict:-no floorplan_scan verdict, see $fault_dir/check_floorplan_unchained.log}"
+
+if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchained "* ]]; then
+    echo "PASS    floorplan_faults: the scan check failed on $lost off chain 0"
+else
+    echo "FAIL    floorplan_faults: the scan check did not fail on $lost off chain 0 (exit $status)"
     exit 1
 fi
