@@ -164,14 +164,18 @@ proc clock_gate_above {inst} {
 # gates the SRAMs are clocked with the registers, which left that stage
 # about 80 ps above the logic stages, so each SRAM clock is first set at
 # least 30 ps after the mean arrival at the registers at SS, with whole
-# delay buffers ahead of its gate.
+# delay buffers ahead of its gate. The weight buffers are only brought up
+# to the mean arrival. Their read stage is not one of the stages held
+# within 60 ps of each other, and a lag there comes off the hold slack of
+# the 512 write-data pins, which held the least hold slack of the block.
 set sram_lag 30.0
 foreach {group sram} $aprons {
     set name [string map {. _} [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
+    set aim  [expr {[[$sram getMaster] getName] eq "fakeram7_64x256" ? 0.0 : $sram_lag}]
     for {set step 0} {$step < 4} {incr step} {
         set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
-        if {$lag >= $sram_lag} {
+        if {$lag >= $aim} {
             break
         }
         insert_delay_buffer $pin clklag_${name}_$step
@@ -335,7 +339,7 @@ if {$port_offset > $port_bound} {
 # pipeline near the bank read stage, which starts at the SRAM clock-to-output
 # and keeps about 330 ps after routing at 1000 ps (setup.tcl).
 set setup_margin $stage_margin
-set hold_margin 5
+set hold_margin $hold_margin_placed
 # Setup is repaired in functional mode. With scan_en free, repair spent
 # its rounds on the scan-enable paths, which only the 100 MHz shift mode
 # times, and left the pipeline stages short of the margin by chance.

@@ -50,10 +50,10 @@ foreach inst [$block getInsts] {
 # Scan enable stays free, as in the earlier repairs, and the SRAM wrapper
 # nets stay untouched so that the delay lands on the write branch. Only
 # the ends that miss are mended, and the setup margin of the stages is
-# kept, so that the round changes little on routed wires. The margin is
-# 2 ps plus 1 ps, the most by which this extraction read hold above the
-# sign-off extraction at the hold-critical ends of a trial build (+0.96 ps).
-set hold_margin  3
+# kept, so that the round changes little on routed wires. The margin adds
+# 2 ps to the hold goal, above the most by which this extraction read hold
+# above the sign-off extraction at the hold-critical ends (setup.tcl).
+set hold_margin  $hold_margin_routed
 set setup_margin $stage_margin
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets

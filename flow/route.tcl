@@ -32,7 +32,7 @@ report_tns -min -digits 1
 # --------------------------------------------------------------------------
 
 set setup_margin $stage_margin
-set hold_margin 5
+set hold_margin $hold_margin_placed
 global_route -start_incremental
 repair_design
 

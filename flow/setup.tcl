@@ -144,6 +144,19 @@ proc report_clock_tree {corners} {
 # on the long read path that shares the macro pin.
 proc sram_wrapper_nets {} {
     set nets {}
+
+    # The last net into each SRAM input, where repair has rebuilt the
+    # wrapper's multiplexer outside its hierarchy
+    foreach pin [get_pins -filter "direction == input" -of_objects [get_cells -filter "ref_name =~ fakeram*" *]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[get_name [get_property $pin liberty_port]] eq "clk" || [llength $net] != 1} {
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 1 && ![get_property [get_cells -of_objects $drivers] is_sequential]} {
+            lappend nets $net
+        }
+    }
     foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
         set wrapper [file rootname [get_full_name $sram]]
         foreach cell [get_cells -quiet "$wrapper.*"] {
@@ -268,11 +281,20 @@ proc hold_chain_length {iterm} {
 # --------------------------------------------------------------------------
 
 # The setup margin of the repairs aims every register stage at the same
-# 670 ps of path at either grade (300 ps at 1000, 133 ps at 833), near the
-# bank read stage, which starts at the SRAM clock-to-output and which
-# repair can't shorten.
+# 640 ps of path at either grade (330 ps at 1000, 163 ps at 833), 40 ps
+# under the bank read stage, which starts at the SRAM clock-to-output and
+# which repair can't shorten. At 300 ps, a tree stage that the clock tree
+# gave 44 ps of skew ended at the margin, 65 ps under the bank read stage.
 set core_period  [get_property [get_clocks core_clk] period]
-set stage_margin [expr {$core_period - 700}]
+set stage_margin [expr {$core_period - 670}]
+
+# Hold at FF keeps 6 ps beyond the uncertainty, because the NPU's flat
+# timing of four instances can read a block's hold a few ps worse than the
+# block alone. The repair on extracted wires adds 2 ps for its difference
+# from sign-off's extraction (-1.51 to +1.56 ps at the 200 hold-critical
+# ends of run 19), and the repairs on estimated wires 3 ps more.
+set hold_margin_routed 8
+set hold_margin_placed 11
 
 # --------------------------------------------------------------------------
 # Port repair as the timing model reads it

@@ -20,6 +20,16 @@ figure = "die_height_um"
 max    = 122.04
 
 # --------------------------------------------------------------------------
+# Hold margin
+# --------------------------------------------------------------------------
+
+# Hold keeps 6 ps beyond the uncertainty at every corner and mode, for the
+# NPU's flat timing of its four instances.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 
