@@ -97,7 +97,7 @@ ECO_STAGE   := $(PNR_DIR)/7_eco
 FINAL_STAGE := $(PNR_DIR)/8_final
 FINAL_FILES := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 
-.PHONY: cts route final gds views pin-table
+.PHONY: cts route final gds views pin-table spare-table
 
 cts:   $(CTS_STAGE).odb
 route: $(ROUTE_STAGE).odb
@@ -182,6 +182,12 @@ views: $(VIEW_FILES)
 # Pin table of the datasheet, written from the final DEF
 pin-table: $(PNR_DIR)/final.def
 	python3 scripts/pin_table.py --def $< --output doc/pin_table.rst
+
+# Spare module table of the integration notes, written from the final
+# database by the spare report
+spare-table: $(FINAL_STAGE).odb
+	CHECK_LAYOUT=$< SPARE_TABLE=doc/spare_table.rst $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	    scripts/report_spare_cells.tcl > $(PNR_DIR)/spare_table.log 2>&1 || (tail -30 $(PNR_DIR)/spare_table.log; exit 1)
 
 $(VIEWS_DIR)/vdec.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
