@@ -500,7 +500,8 @@ set longest  [tcl::mathfunc::max {*}$core_lengths]
 set balanced [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortest}]
 result floorplan_scan [expr {[llength $chain_faults] == 0 && [llength $unchained] == 0 && $balanced && [dict size $scan_flops] > 0}] \
     "[dict size $scan_flops] scan flops, chains 0 to 7 of $core_lengths, chain 8 of [llength $fab_chain],\
-     [llength $unchained] unchained [lrange $unchained 0 3], $spare_flops spare flops apart, faults: [lrange $chain_faults 0 3]"
+     [llength $unchained] unchained[expr {[llength $unchained] > 0 ? " ([lrange $unchained 0 3])" : ""}],\
+     $spare_flops spare flops apart, faults: [lrange $chain_faults 0 3]"
 
 # --------------------------------------------------------------------------
 # Verdict

@@ -115,7 +115,7 @@ status=$?
 verdict=$(grep -E '^(PASS|FAIL|PENDING) +floorplan_scan: ' "$fault_dir/check_floorplan_unchained.log" | tail -n 1)
 echo "${verdict:-no floorplan_scan verdict, see $fault_dir/check_floorplan_unchained.log}"
 
-if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchained "* ]]; then
+if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchained ("* ]]; then
     echo "PASS    floorplan_faults: the scan check failed on $lost off chain 0"
 else
     echo "FAIL    floorplan_faults: the scan check did not fail on $lost off chain 0 (exit $status)"
