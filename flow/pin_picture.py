@@ -3,9 +3,13 @@
 # ==========================================================================
 
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, "flow")
+from def_reading import cell_sizes, components, read_def
 
 # Groups by port name, drawn in their own colors, with markers 2 um long
 GROUPS = [
@@ -22,20 +26,12 @@ WIDTH  = 0.12
 # DEF and LEF reading
 # --------------------------------------------------------------------------
 
-with open(def_file) as handle:
-    text = handle.read()
-dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) / dbu for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+text, dbu, die = read_def(def_file)
+sizes = cell_sizes(lef_files)
 
-sizes = {}
-for lef in lef_files.split():
-    with open(lef) as handle:
-        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
-            sizes[name] = (float(width), float(height))
-
-components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+placed = components(text)
 macros = []
-for name, master, x, y, orient in re.findall(r"- (\S+) (fakeram\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
+for name, master, x, y, orient in re.findall(r"- (\S+) (fakeram\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", placed):
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width

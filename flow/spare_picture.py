@@ -3,9 +3,13 @@
 # ==========================================================================
 
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, "flow")
+from def_reading import cell_sizes, components, read_def
 
 MARGIN = 0.8
 
@@ -13,21 +17,13 @@ MARGIN = 0.8
 # DEF and LEF reading
 # --------------------------------------------------------------------------
 
-with open(def_file) as handle:
-    text = handle.read()
-dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) / dbu for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-
-sizes = {}
-for lef in lef_files.split():
-    with open(lef) as handle:
-        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S | re.M):
-            sizes[name] = (float(width), float(height))
+text, dbu, die = read_def(def_file)
+sizes = cell_sizes(lef_files)
 
 # Box of each spare module, from its cells
-components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+placed = components(text)
 modules = {}
-for name, master, x, y in re.findall(r"- (spare_\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", components):
+for name, master, x, y in re.findall(r"- (spare_\S+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", placed):
     module = re.match(r"spare_([a-z0-9]+)_", name).group(1)
     width, height = sizes[master]
     box = db.DBox(int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)

@@ -53,14 +53,18 @@ diff "$def_file" "$moved" | grep -E '^[<>]'
 # Check run
 # --------------------------------------------------------------------------
 
-# Without a pending list, so that the moved pin shows as a failure
-echo "check_floorplan.tcl on $moved"
-CHECK_DEF=$moved CHECK_NETLIST=$netlist THREADS=$threads PENDING_FILE=/dev/null \
-    ${PNR:-openroad} -exit -no_init -threads "$threads" scripts/check_floorplan.tcl \
-    > "$fault_dir/check_floorplan.log" 2>&1
-status=$?
-verdict=$(grep -E '^(PASS|FAIL|PENDING) +floorplan_pins: ' "$fault_dir/check_floorplan.log" | tail -n 1)
-echo "${verdict:-no floorplan_pins verdict, see $fault_dir/check_floorplan.log}"
+# The check on a faulty copy, without a pending list, so that the fault
+# shows as a failure: DEF, log, key. Sets status and verdict.
+run_check() {
+    echo "check_floorplan.tcl on $1"
+    CHECK_DEF=$1 CHECK_NETLIST=$netlist THREADS=$threads PENDING_FILE=/dev/null \
+        ${PNR:-openroad} -exit -no_init -threads "$threads" scripts/check_floorplan.tcl > "$2" 2>&1
+    status=$?
+    verdict=$(grep -E "^(PASS|FAIL|PENDING) +$3: " "$2" | tail -n 1)
+    echo "${verdict:-no $3 verdict, see $2}"
+}
+
+run_check "$moved" "$fault_dir/check_floorplan.log" floorplan_pins
 
 if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *"$pin on "* ]]; then
     echo "PASS    floorplan_faults: the pin check failed on $pin moved by $tracks tracks"
@@ -107,13 +111,7 @@ PYTHON
 [ $? -eq 0 ] || { echo "FAIL    floorplan_faults: no copy with $lost off its chain"; exit 1; }
 diff "$def_file" "$unchained" | grep -E '^[<>]' | cut -c 1-160
 
-echo "check_floorplan.tcl on $unchained"
-CHECK_DEF=$unchained CHECK_NETLIST=$netlist THREADS=$threads PENDING_FILE=/dev/null \
-    ${PNR:-openroad} -exit -no_init -threads "$threads" scripts/check_floorplan.tcl \
-    > "$fault_dir/check_floorplan_unchained.log" 2>&1
-status=$?
-verdict=$(grep -E '^(PASS|FAIL|PENDING) +floorplan_scan: ' "$fault_dir/check_floorplan_unchained.log" | tail -n 1)
-echo "${verdict:-no floorplan_scan verdict, see $fault_dir/check_floorplan_unchained.log}"
+run_check "$unchained" "$fault_dir/check_floorplan_unchained.log" floorplan_scan
 
 if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchained ("* ]]; then
     echo "PASS    floorplan_faults: the scan check failed on $lost off chain 0"
