@@ -491,9 +491,11 @@ The findings are listed in the following table. A name of the form
        throughput measure and clock generator. The fix is to stop the
        poll before the reset, or to judge the first transfer after it.
      - ``make bench PERIOD_NS=0.833`` (fails), run 15. Fixed in the
-       testbench of the release 1.5 patch only, which stops the poll
-       before the reset asserts: ``test=fab_reset`` passes at each of the
-       51 periods, run 17
+       testbench of the release 1.5 patch, which stops the poll before the
+       reset asserts: ``test=fab_reset`` passes at each of the 51 periods,
+       run 17. From release 1.6 that testbench is the one in ``tb/``, and
+       the ``vdec_1200`` bench runs it at 0.833 ns, run 19. The miss stays
+       listed for release 1.4
    * - E1
      - ``vdec_ahb`` sent only words 1, 2, 4 and 5 to the core and answered
        word 6 (0x018) itself as an unlisted address, with zero and no wait
@@ -549,7 +551,75 @@ The findings are listed in the following table. A name of the form
        leaf stops the stage), ``equiv`` and ``crossings`` of both ECO
        configurations, run 17
 
-2 Runs
+2 Findings on release 1.6
+=========================
+
+An eighth review, of the RTL catch-up and the spare cells of release 1.6
+(Triglyph-VDEC Design Specification, sections 16 and 17), read the
+requirements, the plan, the release 1.5 RTL, flow, scan and floorplan
+checks, sign-off configurations and ECO scripts, and the sign-off command's
+rules for equivalence, crossings, ECOs and spare cells. Its findings are
+listed in the following table. They are named S1 to S4 within this section
+only, apart from the second review's S1 to S6 of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The floorplan check counted every SDFH instance as a scan
+       flip-flop and failed on any that was on no chain, and on a
+       ``fab_clk`` flip-flop outside chain 8. Spare flip-flops added
+       before stitching would also stop the stitch stage, which takes only
+       flip-flops made by the scan swap. ``make ci`` would fail from the
+       first spare on.
+     - high
+     - Spares are added after stitching under the prefix ``spare_``. The
+       floorplan check leaves that prefix out and still fails on any other
+       flip-flop off a chain. Chain 8 holds every functional ``fab_clk``
+       flip-flop.
+     - ``make check-floorplan`` (passes with 160 spare flip-flops apart)
+       and ``make check-floorplan-faults`` (fails on a functional
+       flip-flop bypassed on chain 0), run 19
+   * - S2
+     - With one flip-flop a module, a change that needs four flip-flops
+       needs four modules within 20 um. Over the 13,437 um2 of rows, 36
+       such modules give 3.4 modules within 20 um on average, and the
+       fourth nearest lies 26 to 50 um away.
+     - medium
+     - Each module holds 20 gates and four scan flip-flops with its tie
+       cells, about 24 of them on a grid near 24 um pitch, so that no row
+       point lies more than about 20 um from a whole module.
+     - ``spare_cells`` (largest distance to a whole module at most 20 um)
+       and ``spare_faults`` (the report fails on the layout without one
+       module), run 19
+   * - S3
+     - ``vdec_1200.toml`` took ``design.json`` from the common
+       configuration, with ``core_clk`` at 1.0 ns, so once release 1.5's
+       ECO configurations left main every bench and gate-level run of the
+       1.2 GHz grade would run at 1.0 ns, where release 1.4's fabric reset
+       fault hid.
+     - medium
+     - Each grade's configuration names its own design file, and
+       ``design_1200.json`` gives ``core_clk`` 0.833 ns.
+     - The ``vdec_1200`` bench and gate-level checks at 0.833 ns,
+       ``test=fab_reset`` among them, run 19
+   * - S4
+     - The requirements ask that every cell serve the function, and spare
+       cells have open outputs.
+     - low
+     - The spare cells serve later function changes made in metal alone
+       (section 17). They are reported apart from the functional cells,
+       and the planned size compares functional cells only. Their number
+       follows from the reach of S2.
+     - Cell report of ``spare_cells``, run 19
+
+3 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -566,7 +636,11 @@ Run                              What it is
 ``make check-sram-gates``        Gate check on four bench runs and on a copy of the RTL with a
                                  feature bank's clock gate held open, in CI and ``make signoff``
 ``make check-floorplan``         Floorplan, pin plan and scan targets on the placed layout, in CI
-``make check-floorplan-faults``  The floorplan check on a copy with one pin moved, in CI
+``make check-floorplan-faults``  The floorplan check on a copy with one pin moved and on a copy
+                                 with one functional flip-flop off its chain, in CI
+``spare_cells``                  Spare report on the routed database in ``make signoff``
+``spare_faults``                 The spare report on a copy of the routed database without one
+                                 module, in ``make signoff``
 ``make check-views``             View check with the pin table at the 1.0 GHz budgets, in
                                  ``make signoff``
 ``make check-views-1200``        The same at the 1.2 GHz budgets, in ``make signoff``
@@ -574,6 +648,6 @@ Run                              What it is
 Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
 ``make check-eco-clock-fault``   The ECO stage run with one new register on a leaf of another
-                                 clock, which must stop it, in ``make signoff``
+                                 clock, which must stop it, in ``make signoff`` of release 1.5
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

@@ -18,49 +18,32 @@ asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-These notes describe release 1.4, which signs off one layout at two grades
+These notes describe release 1.6, which signs off one layout at two grades
 of ``core_clk``: 1.0 GHz, the grade of the requirements, and 1.2 GHz (833
-ps). Its layout and views are those of release 1.3 (run 13), byte for byte.
-Release 1.4 changes only the testbench's throughput measure, which lets the
-1.2 GHz grade's power and IR drop be measured. The grades share the GDS, the
-LEF, the netlist, the SPEF and the Liberty models, and differ only in the
-constraints (section 4). The clock tree is built from SLVT buffers since
-release 1.3, which shortened the insertion delay of the models by about
-110 ps. The ports,
-pins, modes and function are those of release 1.2.
+ps). The grades share the GDS, the LEF, the netlist, the SPEF and the
+Liberty models, and differ only in the constraints (section 4). Release 1.6
+is implemented again from RTL that holds release 1.5's saturation count
+(section 6.1), with spare modules for later metal-only changes and a hold
+margin for the NPU's flat timing (section 2.1). The ports, pins, pin order,
+outline, modes, register map and function are those of release 1.5, and
+the LEF is byte for byte release 1.5's.
 
-Every figure in these notes comes from run 13 unless another run is named.
-Run 15 signed off the same database again and gave SIGNOFF PASS at both
-grades, with every one of the project's own checks passed, and measured the
-power and IR drop at 1.2 GHz. The main figures are listed in the following
-table.
+Every figure in these notes comes from run 19 unless another run is named.
+The main figures are listed in the following table. The figures of
+releases 1.4 and 1.5 are kept in runs 13, 15 and 17.
 
 =================================== ========================== ==========================
 Figure                              1.0 GHz                    1.2 GHz
 =================================== ========================== ==========================
 Outline                             183.06 x 122.04 um         The same layout
-Setup slack, func, SS               +164.0 ps                  +80.5 ps
-Hold slack, func, FF                +4.0 ps                    +4.0 ps
-Setup slack, shift, SS              +5,583.5 ps                +5,583.5 ps
-Workload power, TT                  35.6 mW (estimate,         42.4 mW (estimate,
-                                    section 8)                 section 8, run 15)
-Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate, run 15)
-Scan                                9 chains, 5,758 flip-flops The same chains
-=================================== ========================== ==========================
-
-Release 1.5 adds the saturation count (section 6.1) as a functional ECO on
-the routed database of release 1.4, and every port, pin, mode and grade
-stays as it was. Its figures come from run 17 and differ from those above
-as listed in the following table.
-
-=================================== ========================== ==========================
-Figure                              1.0 GHz                    1.2 GHz
-=================================== ========================== ==========================
-Setup slack, func, SS               +166.0 ps                  +82.5 ps
-Hold slack, func, FF                +4.1 ps                    +4.1 ps
-Workload power, TT                  35.6 mW (estimate)         42.5 mW (estimate)
-Static IR drop, worst rail          0.48% (estimate)           0.58% (estimate)
+Setup slack, func, SS               +127.8 ps                  +44.3 ps
+Hold slack, func, FF                +8.4 ps                    +8.4 ps
+Setup slack, shift, SS              +5,479.8 ps                +5,479.8 ps
+Workload power, TT                  35.5 mW (estimate,         42.3 mW (estimate,
+                                    section 8)                 section 8)
+Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate)
 Scan                                9 chains, 5,780 flip-flops The same chains
+Spare modules                       40, 1,040 cells            The same modules
 =================================== ========================== ==========================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
@@ -111,20 +94,46 @@ Every shape of the GDS and every object of the DEF lies inside the outline.
 In release 1.1 the rails, wells and via stacks of the outermost rows
 reached 0.023 um past the north and south edges.
 
-2.1 Release 1.5
+2.1 Release 1.6
 ---------------
 
-Release 1.5 adds the saturation count (section 6.1) as a functional ECO on
-the routed database of release 1.4, and its views are built from the ECO'd
-database. ``make views`` builds the views of release 1.4 in
-``build/views``, and ``make eco-views`` those of release 1.5 in
-``build/eco/views``, with the same file names. The LEF of release 1.5 is
-byte for byte that of release 1.4, because the ECO keeps the outline, the
-pins and the power grid, and the abstract holds only these and the
-obstructions over the whole die (section 3.4). The GDS, netlist, SPEF and
-Liberty models change with the new cells. The SDC files change only in the
-register that references the mean clock arrival (section 4.1), because the
-22 new registers move the mean.
+What release 1.6 changes for the NPU, against release 1.5, is listed in the
+following table.
+
+=================================== ==================================================
+Item                                Release 1.6 against release 1.5
+=================================== ==================================================
+Boundary                            Unchanged: ports, pins, pin order, layers and
+                                    outline of release 1.2
+Abstract (LEF)                      Byte for byte release 1.5's, because it holds only
+                                    the outline, the pins, the supply straps and the
+                                    obstructions over the whole die (section 3.4)
+Register map and function           Unchanged, now from the RTL (section 6.1)
+GDS, netlist, SPEF, Liberty, SDC    New layout from the same RTL function. The SDC
+                                    files change only in the register that references
+                                    the mean clock arrival (section 4.1)
+Hold margin                         At least 6 ps beyond the 8 ps uncertainty at FF at
+                                    both grades (+8.4 ps), for flat timing of four
+                                    instances
+Spare modules                       40 modules of 20 gates, four scan flip-flops and
+                                    two ties, for a later metal-only change
+Scan                                The chain lengths and output polarities of
+                                    section 9; spare flip-flops on no chain
+=================================== ==================================================
+
+A later change of the function can be made in metal alone with the spare
+modules in the following table, written by ``make spare-table`` from the
+final database. Each module holds four NAND2, four NOR2, four inverters,
+two AOI21, two OAI21, two XOR2, two buffers (all RVT, x1 or x2), four
+SDFHx1 scan flip-flops (LVT), a high and a low tie cell, under the instance
+prefix ``spare_NAME_``. Gate inputs are tied and outputs open. The
+flip-flops have D, SI and SE tied and take their clock from a leaf of the
+ungated tree of the listed clock. The position is the mean of the module's
+cell centres. Every point of the rows lies within 18.2 um of a whole
+module (limit 20 um), so a change of about 20 gates and four flip-flops
+finds one module close by.
+
+.. include:: spare_table.rst
 
 3 Placement and pins
 ====================
@@ -275,38 +284,44 @@ tabulate the delay from 0 to 320 ps of input transition.
 =============== ======== ============== ============== ==================
 Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
 =============== ======== ============== ============== ==================
-``core_clk``    SS       191.7          252.8          2.50 fF
-``core_clk``    FF       120.8          157.8          3.00 fF
-``fab_clk``     SS       43.4           46.9           3.63 fF
-``fab_clk``     FF       29.4           31.7           4.12 fF
+``core_clk``    SS       178.1          253.2          2.37 fF
+``core_clk``    FF       110.4          155.6          2.86 fF
+``fab_clk``     SS       43.5           47.1           3.78 fF
+``fab_clk``     FF       30.2           32.6           4.27 fF
 =============== ======== ============== ============== ==================
 
 The tree is built from SLVT buffers from release 1.3, and the insertion
 delay at ``core_clk`` is 111 to 144 ps below that of release 1.2 (303.0 to
-396.5 ps at SS). The maximum is the SRAM clocks, which lag the mean register
-arrival by 32 to 43 ps at SS (Triglyph-VDEC Design Specification, section
-12.3). The models are the same for both grades.
+396.5 ps at SS). Release 1.4 read 191.7 to 252.8 ps at SS and 120.8 to
+157.8 ps at FF (run 13). The maximum is the SRAM clocks: the feature banks
+and the index table lag the mean register arrival by 30 to 49 ps at SS
+(Triglyph-VDEC Design Specification, section 12.3), the weight buffers by
+7 and 15 ps. The models are the same for both grades.
 
 The tree is shared by both grades. Its insertion delay in the final layout,
 from the clock port without derates, and its skew, the spread of the
-arrivals over the 5,670 registers, are listed in the following table
-(run 15). The SRAM clock pins lie at the top of each range.
+arrivals over the 5,848 ``core_clk`` registers, the 160 spare flip-flops
+included, are listed in the following table (run 19). The SRAM clock pins
+arrive 225.6 to 262.8 ps at SS, 170.4 to 195.4 ps at TT and 139.7 to
+158.0 ps at FF.
 
 ======== =================== ================== ==============
 Corner   ``core_clk``        Skew at the        ``fab_clk``
          registers           registers
 ======== =================== ================== ==============
-SS       210.0 to 258.8 ps   48.8 ps            56.2 to 57.6 ps
-TT       159.4 to 194.9 ps   35.5 ps            42.4 to 43.6 ps
-FF       130.8 to 161.5 ps   30.8 ps            34.6 to 35.9 ps
+SS       195.4 to 237.4 ps   42.0 ps            57.4 to 58.1 ps
+TT       147.0 to 186.9 ps   40.0 ps            43.6 to 44.3 ps
+FF       118.5 to 160.1 ps   41.6 ps            36.1 to 36.9 ps
 ======== =================== ================== ==============
 
-The 230 SLVT buffers of the tree leak 5.69 uW at TT and 3.63 uW at FF,
-which is 4.9% and 5.0% of the standard cells' leakage and 0.56% and 0.37%
-of the block's with the SRAM views (35.3 uW and 2.1% at SS). The same tree
-in RVT buffers would leak 0.057 uW at TT, so the shared SLVT tree costs an
-instance at 1.0 GHz about 5.6 uW at TT, and in exchange shortens every
-clock-to-output arc of the models by 111 to 144 ps.
+The 245 SLVT buffers of the tree leak 5.97 uW at TT and 3.80 uW at FF,
+which is 8.0% and 8.2% of the standard cells' leakage and 0.61% and 0.40%
+of the block's with the SRAM views (37.0 uW and 2.6% at SS). The same tree
+in RVT buffers would leak 0.060 uW at TT, so the shared SLVT tree costs an
+instance at 1.0 GHz about 5.9 uW at TT, and in exchange shortens every
+clock-to-output arc of the models by 111 to 144 ps. In release 1.4 (run
+15) the 230 buffers leaked 5.69 uW at TT, 4.9% of a larger cell leakage,
+because the block then held more SLVT cells (23.3% against 11.9%).
 
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
@@ -346,11 +361,13 @@ period, at both grades.
 
 An NPU that keeps the 1.0 GHz stream budgets (500 ps and 450 ps) at 1.2 GHz
 gives the block 83.5 ps less on each stream input and 75.15 ps less on each
-stream output. The layout of run 13 then keeps +178.2 ps on the result
+stream output. The layout of run 13 then kept +178.2 ps on the result
 outputs and +44.6 ps on ``res_ready`` at SS, and the Liberty reading of the
-outputs keeps +12.5 ps at ``res_data[15]``, but ``ld_valid`` misses the
-enable of the load unit's clock gate by 3.0 ps (+80.5 ps less 83.5 ps). Such
-an NPU must deliver ``ld_valid`` within 497 ps.
+outputs kept +12.5 ps at ``res_data[15]``, but ``ld_valid`` missed the
+enable of the load unit's clock gate by 3.0 ps (+80.5 ps less 83.5 ps). In
+release 1.6 (run 19) the load unit's gate takes no delay buffer, and
+``ld_valid`` misses that enable by 39.2 ps (+44.3 ps less 83.5 ps). Such an
+NPU must deliver ``ld_valid`` within 460.8 ps.
 
 The enable is checked at the gate's own clock pin, which the clock reaches
 125.1 ps before the ``ready_copy`` registers that also take ``ld_valid``
@@ -369,8 +386,8 @@ arc: ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and
 4.3 Timing models
 -----------------
 
-The Liberty models of run 13 hold 183 setup arcs, 181 hold arcs and a
-clock-to-output arc at each of the 110 outputs. Each clock-to-output arc
+The Liberty models of run 19 hold 183 setup arcs, 181 hold arcs and a
+clock-to-output arc at each of the 110 outputs, as those of run 13. Each clock-to-output arc
 appears twice, the early times in the group that carries an ``sdf_cond`` and
 the late times in the other. The models contain no combinational arc, so no
 path runs from an input port to an output port without a register. They were
@@ -382,24 +399,26 @@ with it. With that derate each ``core_clk`` output leaves the margin in the
 following table after its budget, before uncertainty (period less budget
 less 1.05 times the arc at SS).
 
-============== =========== ================== ================== ==================
-Output         Arc at SS   Release 1.2,       Release 1.3,       Release 1.3,
-                           1.0 GHz            1.0 GHz            1.2 GHz
-============== =========== ================== ================== ==================
-``res_valid``  316.9 ps    +46.9 ps           +217.2 ps          +125.4 ps
-``res_data``   352.9 ps    +47.5 ps           +179.4 ps          +87.6 ps
-``ld_ready``   329.5 ps    +58.0 ps           +204.0 ps          +112.1 ps
-``scan_out``   405.8 ps    +85.7 ps           +173.9 ps          +73.7 ps
-============== =========== ================== ================== ==================
+============== =========== ============= ============= ============= =============
+Output         Arc at SS   Release 1.3,  Release 1.3,  Release 1.6,  Release 1.6,
+               (1.6)       1.0 GHz       1.2 GHz       1.0 GHz       1.2 GHz
+============== =========== ============= ============= ============= =============
+``res_valid``  348.4 ps    +217.2 ps     +125.4 ps     +184.2 ps     +92.3 ps
+``res_data``   348.1 ps    +179.4 ps     +87.6 ps      +184.5 ps     +92.6 ps
+``ld_ready``   347.1 ps    +204.0 ps     +112.1 ps     +185.5 ps     +93.7 ps
+``scan_out``   406.5 ps    +173.9 ps     +73.7 ps      +173.2 ps     +73.0 ps
+============== =========== ============= ============= ============= =============
 
-The arcs are 84 to 162 ps shorter than in release 1.2, mostly from the SLVT
-clock tree. The input setup arcs grew as the tree shortened, the worst to
-68.7 ps at ``ld_valid``, which leaves 347.8 ps of the 416.5 ps budget at
-1.2 GHz. The routing stages repair the stream outputs against the
+The arcs of release 1.3 were 84 to 162 ps shorter than in release 1.2,
+mostly from the SLVT clock tree (release 1.2 margins at 1.0 GHz: +46.9,
++47.5, +58.0 and +85.7 ps). The input setup arcs grew as the tree
+shortened. In release 1.6 the worst is 119.8 ps at ``ld_valid``, which
+leaves 296.7 ps of the 416.5 ps budget at 1.2 GHz (68.7 ps in release 1.3,
+because the load unit's gate then took a delay buffer). The routing stages repair the stream outputs against the
 ``core_clk`` pin for this reading, and the buffer of each stream and
 AHB-Lite port stands at its pin. Every port of the SS model agrees with the
-routed slack within 10 ps at both grades (largest difference 4.0 ps, at
-``scan_out[6]``).
+routed slack within 10 ps at both grades (largest difference 7.3 ps, at
+``res_data[60]``, run 19).
 
 No data port reaches an SRAM without a register between, so the port arcs
 contain no SRAM delay. Only ``core_clk`` reaches the SRAMs, through their
@@ -453,7 +472,7 @@ Stream inputs, outputs              500 ps, 450 ps             416.5 ps, 374.85 
 Scan ports, functional mode         400 ps                     333.2 ps
 AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
-Workload power at TT                35.6 mW (goal 40.0)        42.4 mW (goal 48.0)
+Workload power at TT                35.5 mW (goal 40.0)        42.3 mW (goal 48.0)
 Static IR drop of the block         0.48% (estimate)           0.58% (estimate)
 Sign-off                            SIGNOFF PASS               SIGNOFF PASS
 =================================== ========================== ==========================
@@ -585,7 +604,7 @@ In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
 2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
 instance must follow that order.
 
-The power figures of run 13 at 1.0 GHz are listed in the following table,
+The power figures of run 19 at 1.0 GHz are listed in the following table,
 beside the workload power of earlier releases. The sign-off command reports
 power at TT only. Its configuration counts each SRAM at the power of the
 macro's typical view plus 2 mW, 14.0 mW for the seven, so every figure here
@@ -594,27 +613,31 @@ that includes the SRAMs is an estimate.
 =================================== ==================== ==========================================
 Figure                              Value                Condition
 =================================== ==================== ==========================================
-Power on the workload               35.6 mW              TT, 0.70 V, functional mode, both clocks
+Power on the workload               35.5 mW              TT, 0.70 V, functional mode, both clocks
                                                          at full rate. Release 1.0 (run 06)
                                                          took 48.8 mW, releases 1.1 and 1.2
-                                                         (runs 08 and 10) 35.5 mW
+                                                         (runs 08 and 10) 35.5 mW, releases 1.4
+                                                         and 1.5 (runs 15 and 17) 35.6 mW
 SRAMs, of that power                22.6 mW              2.2 to 3.5 mW for each SRAM, of which
                                                          2 mW is the configured figure
 SRAM views alone                    8.6 mW               The SRAMs without the configured 14.0 mW
-Clock network, of that power        2.0 mW
+Clock network, of that power        2.1 mW
 Leakage, of that power              1.0 mW
-Supply current                      50.8 mA              TT, the workload power at 0.70 V
-Supply current at SS                56.5 mA (estimate)   The TT power at 0.63 V. No SS power
+Spare cells, of that power          0.20 mW              Mostly the clock pins of the 160 spare
+                                                         flip-flops
+Supply current                      50.7 mA              TT, the workload power at 0.70 V
+Supply current at SS                56.3 mA (estimate)   The TT power at 0.63 V. No SS power
                                                          figure was reported
-Leakage in the Liberty models       1.69 mW SS,          SRAMs counted at typical in both
-                                    0.98 mW FF
+Leakage in the Liberty models       1.45 mW SS,          SRAMs counted at typical in both
+                                    0.95 mW FF
 Static IR drop, VDD                 0.46% (3.24 mV)      TT, limit 3% of the supply
-Static IR drop, VSS                 0.48% (3.39 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.48% (3.36 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
 
-At 1.2 GHz the workload takes 42.4 mW at TT (run 15), against the goal of
-48.0 mW, which counts each SRAM at 2.4 mW. That is 60.6 mA at 0.70 V. The
-static drop is 0.54% on VDD (3.80 mV) and 0.58% on VSS (4.06 mV). Up to
+At 1.2 GHz the workload takes 42.3 mW at TT (run 19; 42.4 mW in run 15),
+against the goal of 48.0 mW, which counts each SRAM at 2.4 mW. That is
+60.5 mA at 0.70 V. The static drop is 0.54% on VDD (3.81 mV) and 0.58% on
+VSS (4.03 mV). Up to
 release 1.3 these figures were estimates scaled from 1.0 GHz (42.5 mW and
 0.58%), because the testbench's workload run failed its throughput bound
 at 833 ps (Triglyph-VDEC Design Specification, section 15.2).
@@ -622,43 +645,35 @@ at 833 ps (Triglyph-VDEC Design Specification, section 15.2).
 The SRAM power depends on the workload through the clock gates of
 section 4.4. The IR drop is measured from the block's M9 pins, with the
 supply taken as ideal at those pins. The worst point lies at the clock buffer
-``clkbuf_leaf_0_core_clk`` near (96.8, 67.8) um. The NPU's own drop to the
+``clkbuf_leaf_0_core_clk`` near (96.9, 57.0) um. The NPU's own drop to the
 pins adds to the block's and must be budgeted at the NPU level.
 
 9 Scan
 ======
 
-The block is fully scanned with the nine chains in the following table.
-Chain 8 holds every ``fab_clk`` flip-flop, and no chain mixes the clocks, so
-no lockup latch is needed. Each chain runs from ``scan_in[n]`` to
-``scan_out[n]``.
+The block is fully scanned with the nine chains of release 1.6 (run 19) in
+the following table. Chain 8 holds every functional ``fab_clk`` flip-flop,
+and no chain mixes the clocks, so no lockup latch is needed. Each chain runs
+from ``scan_in[n]`` to ``scan_out[n]``.
 
 ======= ============== ============ =====================
 Chain   Clock          Flip-flops   At ``scan_out[n]``
 ======= ============== ============ =====================
-0       ``core_clk``   708          As shifted in
-1       ``core_clk``   708          As shifted in
-2       ``core_clk``   708          As shifted in
-3       ``core_clk``   708          As shifted in
-4       ``core_clk``   708          As shifted in
-5       ``core_clk``   708          As shifted in
-6       ``core_clk``   708          As shifted in
-7       ``core_clk``   709          Complemented
+0       ``core_clk``   710          As shifted in
+1       ``core_clk``   711          Complemented
+2       ``core_clk``   711          Complemented
+3       ``core_clk``   711          Complemented
+4       ``core_clk``   711          Complemented
+5       ``core_clk``   711          Complemented
+6       ``core_clk``   711          Complemented
+7       ``core_clk``   711          Complemented
 8       ``fab_clk``    93           Complemented
 ======= ============== ============ =====================
 
-Release 1.5 adds its 22 registers to the chains of ``core_clk``, each after
-the nearest member of a chain (Triglyph-VDEC Design Specification, section
-16.2), which changes the lengths and the output polarity as listed in the
-following table. The other chains are those of release 1.4.
-
-======= ============== ============ =====================
-Chain   Clock          Flip-flops   At ``scan_out[n]``
-======= ============== ============ =====================
-0       ``core_clk``   725          Complemented
-1       ``core_clk``   709          Complemented
-3       ``core_clk``   712          As shifted in
-======= ============== ============ =====================
+The 160 spare flip-flops (section 2.1) stand on no chain and are untested
+until a change puts one to use. A metal-only change that uses one should
+stitch it into the chain of its clock, which changes that chain's length
+and output polarity.
 
 The scan flip-flop of the kit (SDFH) has only an inverted output, QN, and
 every stage takes SI from the QN of the stage before, with no inverter added.
@@ -668,8 +683,8 @@ flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
 the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
 tester patterns must be generated from the netlist of the release that is
-taken (run 13 for release 1.4, run 17 for release 1.5), which holds its
-order. Chains 0 to 7 have their pins on the south edge and chain 8 on
+taken (run 13 for release 1.4, run 17 for release 1.5, run 19 for release
+1.6), which holds its order. Chains 0 to 7 have their pins on the south edge and chain 8 on
 the north edge beside the AHB-Lite pins (section 3.3).
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
@@ -683,9 +698,10 @@ on one.
 functional constraints (400 ps or 333.2 ps) and 4 ns in the shift
 constraints. Both hand-off modes hold it constant, so its transitions are
 timed in neither. Timed as a switching input, its paths inside the block
-keep +31.5 ps at 1.0 GHz and miss the 333.2 ps budget by 68.7 ps at
-1.2 GHz at SS (release 1.2: -30.4 ps at 1.0 GHz), while its Liberty arc of
-302.4 ps fits the budget at both grades. It must therefore change only
+keep +13.2 ps at 1.0 GHz and miss the 333.2 ps budget by 87.0 ps at
+1.2 GHz at SS in release 1.6 (release 1.4: +31.5 and -68.7 ps; release 1.2:
+-30.4 ps at 1.0 GHz), while its Liberty arc of 331.7 ps fits the budget at
+both grades. It must therefore change only
 while the clocks are stopped or run at the shift rate.
 
 10 SRAM views
@@ -704,7 +720,7 @@ IR drop.
 =======================
 
 The following were not checked for the hand-off of release 1.4 (runs 13
-and 15), nor for that of release 1.5 (run 17):
+and 15), nor for those of releases 1.5 (run 17) and 1.6 (run 19):
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -718,7 +734,7 @@ and 15), nor for that of release 1.5 (run 17):
   cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
   pins,
 * DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
-  The 43,593 markers in 14 rules that stock blocks also break were not
+  The 43,593 markers (44,999 in run 19) in 14 rules that stock blocks also break were not
   judged,
 * DRC across the boundary of two instances, the spacing of section 3.2 and
   the routing from the NPU to the pins of four instances in one column,
@@ -727,5 +743,8 @@ and 15), nor for that of release 1.5 (run 17):
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
   compared, and the chains were checked by a shift simulation of the final
   netlist instead,
-* in release 1.5, that a ``SAT_COUNT`` read leaves out the increment of its
-  own core cycle, which the ports cannot show (run 17).
+* from release 1.5, that a ``SAT_COUNT`` read leaves out the increment of
+  its own core cycle, which the ports cannot show (run 17),
+* the spare flip-flops, which no scan pattern reaches, and the spare gates,
+  whose outputs are open. A metal-only change that uses them must be
+  checked as a new release.

@@ -13,8 +13,10 @@ Triglyph-VDEC is the mesh-convolution vertex decoder of the headset
 codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
 a mesh tile of up to 256 vertices, halo included, or one unpooling step to
 the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
-``vdec``, which contains seven SRAM macros and about 34,000 placed cells
-(34,254 in run 13). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
+``vdec``, which contains seven SRAM macros and about 34,000 placed functional
+cells (34,254 in run 13, 34,453 in run 19). From release 1.6 it also
+carries 1,040 spare cells for later metal-only changes (section 17), which
+the planned size does not count. ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
 and hold is met at FF as well. From release 1.3 the same layout is also
 signed off at a 1.2 GHz grade of ``core_clk`` (section 15). The NPU carries four instances, one for each decoded
 avatar stream, so the area of the block is paid four times.
@@ -617,7 +619,9 @@ chains 0 to 7 lie on the south edge and those of chain 8 on the north edge
 above the AHB-Lite slave (section 13.5). The chains are cut by count, so a
 chain's column need not lie exactly above its pins. Each chain walks its
 column in an even number of lanes, up and down in turn, so that it starts
-and ends at the edge of its pins.
+and ends at the edge of its pins. From release 1.6 the spare flip-flops of
+section 17 stand on no chain, and chain 8 holds every functional
+``fab_clk`` flip-flop.
 
 11.3 Clock gating
 -----------------
@@ -768,6 +772,12 @@ their own. In run 08 the gate enables kept 331 ps and the address pins
 which brought its slack from 378 ps to 324 ps and the spread from 54 ps to
 37 ps.
 
+From release 1.6 the repairs' setup margin is 330 ps at 1,000 ps (the
+period less 670 ps), 40 ps under the bank read stage, because at 300 ps a
+tree stage that the clock tree gave 44 ps of skew ended at the margin and
+the spread reached 72 ps in a trial build (run 19). The routed stage slacks
+of run 19 lie between 342.6 and 359.6 ps, a spread of 17 ps.
+
 From release 1.2 the SRAM gates are ICGx5 cells (section 13.7), whose
 shorter delay left the bank read stage 80 ps above the logic stages. The
 tree stage therefore sets each SRAM clock at least 30 ps after the mean
@@ -837,6 +847,14 @@ from release 1.3 the margin is 3 ps, which leaves about 2 ps at sign-off. The sa
 that drives more than 24 behind a buffer, because repair can merge loads
 back onto a register that the RTL copied. Run 10 needed none, a trial build
 two.
+
+From release 1.6 the repairs keep the hold margin of section 17.4, 11 ps
+on estimated wires and 8 ps in the ECO stage. Repair may rebuild a
+wrapper's multiplexer outside the wrapper, so hold repair also leaves
+alone the last net into every SRAM input that a gate drives. In a trial
+build two hold buffers behind a rebuilt multiplexer put 89 ps on a weight
+buffer's read address. Run 19 has 12 hold buffers that drive an SRAM pin
+and 1,297 whose paths end only at SRAM pins, 30 of them on the read side.
 
 13 Floorplan
 ============
@@ -1159,7 +1177,9 @@ unchanged.
 
 1. Each SRAM clock is set at least 30 ps after the mean arrival at the
    registers at SS (section 12.3). Run 10 took one or two buffers for each
-   SRAM, which put them 32 to 49 ps after the mean at SS.
+   SRAM, which put them 32 to 49 ps after the mean at SS. From release 1.6
+   the weight buffers are only brought up to the mean (section 17.4), and
+   run 19 put them 7 and 15 ps after it.
 2. The load unit's gate takes buffers one at a time, as long as each
    lowers the largest arrival difference between an apron and its SRAM
    over all aprons and both corners. Run 10 took one.
@@ -1298,7 +1318,8 @@ configuration, which sets that variable, and both read the same layout.
 
 Setup repair aims every register stage at the same path length at both
 grades (section 12.3), with a margin of the period less 700 ps, which is
-300 ps at 1,000 ps and 133 ps at 833 ps. Each register-to-register slack is
+300 ps at 1,000 ps and 133 ps at 833 ps (from release 1.6 the period less
+670 ps, 330 and 163 ps). Each register-to-register slack is
 therefore the 1.0 GHz slack less 167 ps, and the spread between the stages
 is the same at both grades. From the stage slacks of run 10 (307.8 to
 345.1 ps) the stages keep about 141 to 178 ps at 833 ps.
@@ -1494,22 +1515,22 @@ Before release 1.4 the 1.2 GHz figures were estimated from those at
 SRAM figures rest on the configured power and the typical-only views and
 are estimates.
 
-16 Saturation count (release 1.5)
-=================================
+16 Saturation count (releases 1.5 and 1.6)
+==========================================
 
 16.1 Function and RTL change
 ----------------------------
 
 Quantization of the next layer is tuned from how often the requantizer
-clips, so release 1.5 counts the saturated outputs of each pass in
+clips, so the block counts the saturated outputs of each pass in
 ``SAT_COUNT`` and reads revision 0x02 in ``ID`` (Triglyph-VDEC Interface
-Specification, section 4.4). The function is the reason for this change to
-the RTL after freeze. Release 1.4 is signed off at both grades, so the
-change is made as a functional ECO on its routed database, and the RTL,
-testbench, flow, constraints and both release 1.4 configurations stay as
-they are. ``make`` rebuilds the release 1.4 database from them, applies the
-patch ``eco/sat_count.patch`` to a copy of the RTL and testbench in
-``build/eco/src`` and synthesizes the copy with the same script.
+Specification, section 4.4). This function is the reason for the change to
+the RTL after freeze. It entered the block twice. Release 1.5 made it as a
+functional ECO on the routed database of release 1.4 (section 16.2).
+Release 1.6 takes it into the RTL: ``rtl/`` and ``tb/`` are the patched
+copy of release 1.5 file for file, and the block is implemented again from
+them, so that the sign-off ``rtl`` check compares the new layout with the
+very RTL that release 1.5 signed off.
 
 The RTL change is listed in the following table.
 
@@ -1531,61 +1552,140 @@ Each unit's count bit is high for one cycle for each saturated output,
 because the clock gate of the unit stays open for the cycle after every
 output. No crossing, port, macro or clock gate is added. The read data of
 ``SAT_COUNT`` takes the existing held read data and acknowledge toggle to
-``fab_clk``.
+``fab_clk``. The testbench is release 1.5's, with the ``SAT_COUNT`` checks
+and the fabric reset fix of design review M2.
 
-16.2 ECO flow
--------------
+16.2 Release 1.5 as a functional ECO
+------------------------------------
 
-The stages of the ECO are listed in the following table. Each saves its
-database in ``build/eco/pnr``.
+Release 1.5 kept the RTL, testbench, flow, constraints and both
+configurations of release 1.4, which was signed off at both grades, and
+made the change on its routed database. ``make`` rebuilt the release 1.4
+database, applied the patch ``eco/sat_count.patch`` to a copy of the RTL
+and testbench, and synthesized the copy with the same script. A comparison
+of the two netlists at every register, output port and SRAM input, by
+structure, biased random simulation and SAT, found 44 differing compare
+points, whose 22 registers and 188 gates were copied into the routed
+database with every start cell locked. New registers took the nearest clock
+leaf of their own source and the nearest chain member, and the changed nets
+were routed again before the flow's ECO and final stages. Two ECO
+configurations held the locked limits and a ``[frozen]`` layout: no start
+cell moved, 213 cells added against at most 420, 46 removed. The figures
+are given in runs 17 and 18.
 
-====================== ================================================================
-Stage                  Work
-====================== ================================================================
-Comparison             The release 1.4 routed netlist against the synthesized copy at
-                       every register, output port and SRAM input
-``9_function``         The patch copied into the release 1.4 final database
-``10_eco``             The flow's ECO stage: hold repair, fan-out split and wiring
-``11_final``           The flow's final stage: fill, netlist, extraction
-====================== ================================================================
+The patch, the comparison, the ECO stage and both ECO configurations are
+not in the repository from release 1.6 on. Release 1.5 is rebuilt from its
+commit, fa7f137, where ``make signoff`` rebuilds the release 1.4 database,
+the ECO and all four configurations.
 
-The comparison (``eco/compare_netlists.py``) takes register states, SRAM
-outputs and input ports as free variables that both netlists share by name.
-Two nets are equal when their structure is the same through buffers and
-inverter pairs, or, failing that, when a SAT proof of their cones finds no
-difference. Nets that simulation on 65,536 biased random patterns already
-tells apart need no proof. Every compare point is proved either way, and a
-difference found in simulation is a counterexample of its own. The logic of
-a differing point is the cone of the new netlist up to the nets that are
-proved equal to nets of the start netlist, which stay where they are. An
-input port is read behind its port buffer.
+17 Spare cells and hold margin (release 1.6)
+============================================
 
-``eco/function_eco.tcl`` then finds every object by name on the release 1.4
-database. It takes out the fill, adds the new registers as scan flip-flops
-and the copied cells, connects each changed register's D pin and each
-changed output's port buffer to its new logic, and removes the cells that
-are left without a load. Each new cell starts at the mean of the placed
-pins that it meets and is legalized with every start cell locked. Each new
-register is connected to the nearest clock leaf that comes from its own
-clock gate or port in the new netlist, and the script checks every such
-connection by tracing the leaf back to its source before routing. A run
-that puts one register on a leaf of another source must fail there
-(``make check-eco-clock-fault``). Each new register joins a ``core_clk``
-chain after its nearest member, with no chain more than four longer than
-the shortest. The nets that meet a new, rewired or removed cell are routed
-again incrementally.
+17.1 Spare modules
+------------------
 
-16.3 Figures of the ECO
------------------------
+A block going into production carries spare cells, so that a late fix made
+after its base layers are fixed can be made in metal alone. The spare cells
+serve such later changes of the function and no other purpose, and they are
+reported apart from the functional cells. The planned size of section 1
+counts functional cells only.
 
-The comparison finds 44 differing compare points: 22 new registers, the 16
-bits of the held read data ``ack_rdata``, the AHB state bits 0 and 2,
-``hreadyout`` and ``hresp`` of the slave, and ``ahb_hrdata`` bits 8 and 9,
-which carry the revision from the address decode with no register between.
-Of the other points, 1,833 are equal by structure and 4,976 by proof. The new
-logic is 210 cells: the 22 registers and 188 gates in the cones of the
-differing points. The synthesized copy holds 29,296 cells against 29,281 for
-release 1.4. That difference says little about the new logic, because
-synthesis builds the whole design again. The ECO's own targets are no start cell moved and at most
-twice the new logic added (420 cells), the second leaving as many again
-for repair. The figures of the ECO are given in run 17.
+Each spare module holds the cells in the following table, all under the
+instance prefix ``spare_`` with the module's name, so that it serves a
+change of about 20 gates and four flip-flops.
+
+=========================== ===== =========================================
+Cell                        Count Connection
+=========================== ===== =========================================
+``NAND2x1`` (RVT)           4     Inputs on the high tie, output open
+``NOR2x1`` (RVT)            4     Inputs on the low tie, output open
+``INVx1`` (RVT)             4     Input on the low tie, output open
+``AOI21x1`` (RVT)           2     Inputs on the high tie, output open
+``OAI21x1`` (RVT)           2     Inputs on the high tie, output open
+``XOR2x1`` (RVT)            2     Inputs on the low tie, output open
+``BUFx2`` (RVT)             2     Input on the low tie, output open
+``SDFHx1`` (LVT)            4     D, SI and SE on the low tie, QN open
+``TIEHIx1``, ``TIELOx1``    1, 1  The module's own ties
+=========================== ===== =========================================
+
+No spare cell is SLVT. The gates and tie cells are set dont_touch, so that
+repair and sizing leave them as they are. The flip-flops take their clock
+from the ungated net of the clock of their area, ``fab_clk`` in the module
+beside the AHB-Lite slave and ``core_clk`` elsewhere, before the clock tree
+is built, so that the tree builder puts them on a leaf of the ungated tree.
+They stay free for the tree builder and off the scan chains, and they are
+untested until a change puts one to use. The spare cells count in the
+SLVT share, the utilization and the power, where they take 0.20 mW on the
+workload at TT, mostly in the flip-flops' clock pins (run 19). The floorplan check leaves the
+prefix out of its scan check and still fails on any other flip-flop off a
+chain.
+
+17.2 Placement
+--------------
+
+The stage ``flow/spare_cells.tcl`` adds the modules after scan stitching
+and before detailed placement, and finds every site by query from the
+globally placed design.
+
+1. One module goes beside the registers of each unit: ``vdec_ahb``,
+   ``vdec_regs``, ``vdec_load``, ``vdec_seq``, ``vdec_gather``,
+   ``vdec_result``, ``vdec_requant``, ``vdec_unpool`` and each MAC column,
+   at the nearest site to the median of the unit's flip-flop positions.
+2. A grid at a 24 um pitch covers the core. A grid point gets a module
+   where one fits within 6 um of it and no unit's module lies within 12 um.
+3. While a point of the rows lies more than 18 um from a module, a module
+   goes to the nearest site to that point.
+
+A site takes a footprint of four rows by 4.6 um on rows, clear of the
+macro halos, of 2 um around every port register of both streams and around
+the SRAM and load unit clock gates placed by the floorplan. The SRAM pin
+aprons (section 13.7) cover the whole bank channel, so a module may stand
+in an apron, wholly inside it, and then joins the apron's group. The tree
+stage's apron checks leave spare flip-flops out.
+
+Release 1.6 takes 12 unit modules and 28 grid modules, 40 modules and
+1,040 cells (0.6% of the core area, 2.9% of the placed cells), more than
+the plan's 36, because the bank channel and the rows beside the index table
+and weight buffers need their own modules. After routing, the farthest row
+point lies 18.2 um from the centre of a whole module, against the limit of
+20 um.
+
+17.3 Report
+-----------
+
+``scripts/report_spare_cells.tcl`` reads the final routed database and
+gives the functional and spare cells apart, each module's cells by type,
+its site and extent, the root of its flip-flops' clock, and the largest
+distance from a point of the rows (every row, each micron) to the nearest
+whole module. A module is whole when it holds its full mix, none of it
+SLVT, every input on its own ties, every gate output open, its flip-flops
+on the ungated tree of its clock and all of it within 10 um. The report
+fails above 20 um. ``scripts/check_spare_faults.sh`` removes the module
+whose loss leaves the farthest point and must see the report fail. The
+module table of the integration notes comes from this report.
+
+17.4 Hold margin
+----------------
+
+The NPU times its four instances flat, which can read a block's hold a few
+ps worse than the block alone. Hold at FF therefore keeps at least 6 ps
+beyond the 8 ps uncertainty at both grades, held as a goal on
+``hold_slack_ns`` by the sign-off configurations.
+
+The hold-critical end of release 1.5 was weight buffer 1's write data, at
++4.1 ps, because the SRAM clock lag of section 12.3 put the weight buffers'
+clocks 34 to 43 ps after the weight data registers. The weight buffers'
+read stage is not one of the stages held within 60 ps of each other, so
+their clocks are now only brought up to the mean register arrival
+(section 13.7), and their data pins gain that lag in hold slack. The
+repairs keep the rest of the margin: 11 ps on estimated wires in the tree
+and route stages, and 8 ps on extracted wires in the ECO stage, which is
+the goal plus 2 ps, above the -1.51 to +1.56 ps by which the flow's
+extraction read hold against the sign-off command's at the 200
+hold-critical ends of run 19.
+
+Run 19 measures the cost of the margin against the same flow at the former
+margins of 5 and 3 ps: 3,063 hold buffers against 2,934 (129 more,
+11.5 um2), which draw 0.163 and 0.168 mW on the workload at TT, within
+the variation between builds. The former margins left +5.9 ps, under the
+goal, and run 19 holds +8.4 ps at both grades.

@@ -62,23 +62,9 @@ are excerpted below from the log of ``make signoff``.
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The routed layout, the placed layout and its cell density are shown below,
-drawn by ``make readme-picture`` from this run's DEF files.
-
-.. figure:: ../doc/figures/vdec_layout.png
-   :width: 500
-
-   Routed layout, power grid hidden.
-
-.. figure:: ../doc/figures/vdec_placed.png
-   :width: 500
-
-   Placed layout after detailed placement, before the clock tree.
-
-.. figure:: ../doc/figures/vdec_density.png
-   :width: 500
-
-   Cell density after detailed placement, in bins of 5 um.
+The pictures that ``make readme-picture`` drew from this run's DEF files
+were redrawn with each later release, so ``doc/figures`` no longer holds
+them, and they are not shown here.
 
 The layout figures are listed in the following table.
 

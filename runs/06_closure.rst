@@ -185,12 +185,6 @@ estimates. The assertion against the surviving mutant runs only in the
 project's bench scripts, because the sign-off command's mutant run flattens
 the design.
 
-.. figure:: ../doc/figures/vdec_layout.png
-   :width: 500
-
-   Routed layout of run 06, power grid hidden.
-
-.. figure:: ../doc/figures/vdec_placed.png
-   :width: 500
-
-   Placed layout of run 06. The dark strips are the SRAM pin aprons.
+The pictures that ``make readme-picture`` drew from this run's DEF files
+were redrawn with each later release, so ``doc/figures`` no longer holds
+them, and they are not shown here.

@@ -283,7 +283,6 @@ which has no bank conflict. The random runs have conflicts, and one of them
 (``test=random +seed=1``) runs under the gate check. Every SRAM figure
 rests on typical-only views and is an estimate.
 
-.. figure:: ../doc/figures/vdec_layout.png
-   :width: 500
-
-   Routed layout of run 08, power grid hidden.
+The pictures that ``make readme-picture`` drew from this run's DEF files
+were redrawn with each later release, so ``doc/figures`` no longer holds
+them, and they are not shown here.

@@ -39,6 +39,9 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 17  80184da, ECO, 1.0 GHz      signoff  +166.0     0     +4.1  0        0        34421 12,671
 17  80184da, ECO, 1.2 GHz      signoff  +82.5      0     +4.1  0        0        34421 12,671
 18  fa7f137 (release 1.5)      signoff  +166.0     0     +4.1  0        0        34421 12,671
+19  build 3, 1.0 GHz           signoff  +140.6     0     +9.4  0        0        35599 12,786
+19  b0f296c, 1.0 GHz           signoff  +127.8     0     +8.4  0        0        35493 12,769
+19  b0f296c, 1.2 GHz           signoff  +44.3      0     +8.4  0        0        35493 12,769
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -79,3 +82,8 @@ Records:
   of the new checks on changed RTL
 - Run 18, fresh-clone rebuild of releases 1.4 and 1.5 (SIGNOFF PASS in
   all four configurations)
+- Run 19, the saturation count in the RTL, spare modules and the hold
+  margin (release 1.6): the file comparison with release 1.5's copy, five
+  builds, the stage spread before and after its fix, the margin's cost,
+  the spare report and its fault runs, and the figures of releases 1.5 and
+  1.6 at both grades
