@@ -1644,11 +1644,12 @@ in an apron, wholly inside it, and then joins the apron's group. The tree
 stage's apron checks leave spare flip-flops out.
 
 Release 1.6 takes 12 unit modules and 28 grid modules, 40 modules and
-1,040 cells (0.6% of the core area, 2.9% of the placed cells), more than
-the plan's 36, because the bank channel and the rows beside the index table
-and weight buffers need their own modules. After routing, the farthest row
-point lies 18.2 um from the centre of a whole module, against the limit of
-20 um.
+1,040 cells (0.6% of the core area, 2.9% of the placed cells). That is
+more than the plan's 36, because step 3 added five modules where the grid
+left a row point beyond 18 um: two beside the weight buffers, one in the
+north-west corner, one on the north edge and one east of the feature
+banks. After routing, the farthest row point lies 18.2 um from the centre
+of a whole module, against the limit of 20 um.
 
 17.3 Report
 -----------

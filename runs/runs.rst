@@ -42,6 +42,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 19  build 3, 1.0 GHz           signoff  +140.6     0     +9.4  0        0        35599 12,786
 19  b0f296c, 1.0 GHz           signoff  +127.8     0     +8.4  0        0        35493 12,769
 19  b0f296c, 1.2 GHz           signoff  +44.3      0     +8.4  0        0        35493 12,769
+20  4674204 (release 1.6)      signoff  +127.8     0     +8.4  0        0        35493 12,769
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -87,3 +88,4 @@ Records:
   builds, the stage spread before and after its fix, the margin's cost,
   the spare report and its fault runs, and the figures of releases 1.5 and
   1.6 at both grades
+- Run 20, fresh-clone rebuild of release 1.6 (SIGNOFF PASS at both grades)
