@@ -601,7 +601,7 @@ only, apart from the second review's S1 to S6 of section 1.
    * - S3
      - ``vdec_1200.toml`` took ``design.json`` from the common
        configuration, with ``core_clk`` at 1.0 ns, so once release 1.5's
-       ECO configurations left main every bench and gate-level run of the
+       ECO configurations left the tree every bench and gate-level run of the
        1.2 GHz grade would run at 1.0 ns, where release 1.4's fabric reset
        fault hid.
      - medium
