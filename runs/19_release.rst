@@ -225,7 +225,10 @@ releases. Its slack fell by 38.2 ps because the load unit's gate took no
 delay buffer in this run (one in release 1.5), since a buffer there no
 longer lowered the largest apron difference (27.3 ps, at the index
 table). The SLVT share fell from 23.3% to 11.9%, further from its limit of
-35%; the cause was not analysed. The routed utilization is 56.9% of
+35%. The difference arises in the route stage's repair: its DEF holds
+7,975 SLVT cells against 2,709 after the tree in release 1.4, and 4,227
+against 3,640 in this run. Why repair swapped fewer cells on this layout
+was not analysed. The routed utilization is 56.9% of
 the core (57.4% with taps) against 56.5% (57.0%), the spares included.
 The LEF is byte for byte release 1.5's, because the abstract holds only the
 outline, the pins, the supply straps and the obstructions over the whole
