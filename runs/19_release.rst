@@ -272,7 +272,8 @@ reset run among them (design review S3):
   notes list them as untested until a change uses one.
 * The margin cost was measured against one build at the former margins,
   so the power figures carry the variation between builds.
-* The flat timing of four instances in the NPU was not run; the 6 ps rest
-  on the requirements' note of 4 to 6 ps.
+* The flat timing of four instances in the NPU was not run. The 6 ps rest
+  on the plan's statement that flat timing of four instances can read a
+  block's hold a few ps worse than the block alone.
 * The 1.2 GHz grade's figures come from the same layout, as in every
   release from 1.3.
