@@ -71,8 +71,8 @@ LEF            ``vdec.lef``         none          CLASS BLOCK abstract with the 
                                                   signal pins, VDD and VSS on 18 M9 straps and
                                                   the obstructions of section 3.4
 Netlist        ``vdec.v``           none          Final Verilog with the clock tree, the hold
-                                                  buffers and the stitched scan chains. It
-                                                  holds no tap or fill cells
+                                                  buffers, the stitched scan chains and the
+                                                  spare modules. It holds no tap or fill cells
 Liberty        ``vdec_slow.lib``,   SS, FF        Timing model of the ports with the clock
                ``vdec_fast.lib``                  insertion delay, the die area and the leakage.
                                                   The models do not depend on the grade
