@@ -340,19 +340,32 @@ proc read_text {path} {
     return $text
 }
 
+# Wires are read shape by shape, and a via counts on its upper layer.
 set high_wires {}
+set wire_shape  [odb::dbShape]
+set wire_shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] > $top_signal_layer} {
-                lappend high_wires [$net getName]
-                break
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $wire_shape]} {
+        if {[$wire_shape isVia]} {
+            set via [$wire_shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$wire_shape getVia]
             }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$wire_shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_signal_layer} {
+            lappend high_wires [$net getName]
+            break
         }
     }
 }
@@ -437,18 +450,44 @@ proc scan_targets {net} {
     return $targets
 }
 
-# Spare flip-flops stay off the chains until a change puts one to use.
+# A spare flip-flop is in use once its D, SI or SE has left its module's
+# tie nets or its QN drives a net
+proc spare_in_use {inst} {
+    regexp {^spare_([a-z0-9]+)_} [$inst getName] -> module
+    foreach pin {D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match "spare_${module}_tie_*" [[$driver getInst] getName]]} {
+            return 1
+        }
+    }
+    expr {[[$inst findITerm QN] getNet] ne "NULL"}
+}
+
+# Spare flip-flops stay off the chains until a change puts one to use, and
+# one in use belongs on the chain of its clock like any other.
 set scan_flops {}
 set spare_flops 0
+set spares_in_use {}
 foreach inst [$block getInsts] {
+    set is_flop [string match SDFH* [[$inst getMaster] getName]]
     if {[string match spare_* [$inst getName]]} {
-        incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
-        continue
+        if {!$is_flop} {
+            continue
+        }
+        if {![spare_in_use $inst]} {
+            incr spare_flops
+            continue
+        }
+        lappend spares_in_use [$inst getName]
     }
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {$is_flop} {
         dict set scan_flops [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
     }
 }
+set in_use_names [expr {[llength $spares_in_use] > 0 ? ": [join [lsort $spares_in_use] {, }]" : ""}]
+puts "INFO    floorplan_spare_flops: [llength $spares_in_use] of [expr {$spare_flops + [llength $spares_in_use]}]\
+      spare flip-flops in use$in_use_names"
 
 set chain_faults {}
 set chained {}
@@ -501,7 +540,8 @@ set balanced [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortes
 result floorplan_scan [expr {[llength $chain_faults] == 0 && [llength $unchained] == 0 && $balanced && [dict size $scan_flops] > 0}] \
     "[dict size $scan_flops] scan flops, chains 0 to 7 of $core_lengths, chain 8 of [llength $fab_chain],\
      [llength $unchained] unchained[expr {[llength $unchained] > 0 ? " ([lrange $unchained 0 3])" : ""}],\
-     $spare_flops spare flops apart, faults: [lrange $chain_faults 0 3]"
+     $spare_flops spare flops apart[expr {[llength $spares_in_use] > 0 ? ", [llength $spares_in_use] in use" : ""}],\
+     faults: [lrange $chain_faults 0 3]"
 
 # --------------------------------------------------------------------------
 # Verdict
