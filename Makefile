@@ -80,6 +80,7 @@ FORCE:
 # Tool commands and rules
 # --------------------------------------------------------------------------
 
+-include eco/eco.mk
 include tools/tools.mk
 -include flow/signoff.mk
 
@@ -127,7 +128,7 @@ ci-checks:
 # Every step runs, whatever the one before gave, and the last line counts them
 ci:
 	@passed=0; failed=0; \
-	for step in ci-checks place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
+	for step in ci-checks ci-eco place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
