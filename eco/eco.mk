@@ -153,7 +153,14 @@ $(eval $(call eco_port_slack_rule,))
 $(eval $(call eco_port_slack_rule,_1200))
 
 .PHONY: check-eco-views check-eco-views-1200 check-eco-outline check-eco-layers check-eco-layers-faults signoff-eco
-.PHONY: check-eco-floorplan check-eco-floorplan-faults
+.PHONY: check-eco-floorplan check-eco-floorplan-faults eco-spare-table
+
+# Spare cells in use and free, for the integration notes, written by the
+# spare report from the ECO'd database and its binding list
+eco-spare-table: $(ECO_FINAL).odb $(ECO_PNR_DIR)/spare_binding.txt
+	CHECK_LAYOUT=$(ECO_FINAL).odb SPARE_BINDING=$(ECO_PNR_DIR)/spare_binding.txt SPARE_USE_TABLE=doc/spare_use_table.rst \
+	    $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_spare_cells.tcl > $(ECO_PNR_DIR)/spare_table.log 2>&1 \
+	    || (tail -30 $(ECO_PNR_DIR)/spare_table.log; exit 1)
 
 # Floorplan and scan targets on the ECO'd cells, whose places are those of
 # release 1.6, and on its chains. The spare flip-flop in use is the one
