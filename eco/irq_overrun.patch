@@ -67,10 +67,29 @@ index 8d62e96..7d9df91 100644
    localparam logic [11:0] ADDR_CTRL       = 12'h004;
    localparam logic [11:0] ADDR_STATUS     = 12'h008;
 diff --git a/tb/vdec_tb.sv b/tb/vdec_tb.sv
-index 0d65906..2ff25b4 100644
+index 0d65906..a51bd86 100644
 --- a/tb/vdec_tb.sv
 +++ b/tb/vdec_tb.sv
-@@ -1435,7 +1435,7 @@ module vdec_tb;
+@@ -218,6 +218,9 @@ module vdec_tb;
+           fail($sformatf("irq=%b in fabric reset", bus.irq));
+         if (bus.fab_rst_n && bus.fab_release_edges < 4 && bus.ahb_hreadyout !== 1'b0)
+           fail($sformatf("ahb_hreadyout high %0d fab edges after fabric reset ended", bus.fab_release_edges));
++        if (bus.fab_rst_n && bus.fab_release_edges >= 4 && bus.fab_release_edges < 6 && bus.ahb_hreadyout !== 1'b0)
++          fail($sformatf("ahb_hreadyout high %0d fab edges after fabric reset ended, before the sixth",
++                         bus.fab_release_edges));
+         if (init_done && bus.fab_rst_n && $isunknown({bus.ahb_hreadyout, bus.ahb_hresp, bus.irq}))
+           fail("AHB outputs or irq unknown after reset");
+ 
+@@ -228,6 +231,8 @@ module vdec_tb;
+             fail("HRESP high outside a data phase");
+           if (!in_data_phase && bus.fab_release_edges >= 7 && bus.ahb_hreadyout !== 1'b1)
+             fail("HREADYOUT low outside a data phase");
++          if (!in_data_phase && bus.fab_release_edges == 6 && bus.ahb_hreadyout !== 1'b1)
++            fail("HREADYOUT low at the sixth fab edge after fabric reset, outside a data phase");
+           in_data_phase = (in_data_phase && bus.ahb_hreadyout !== 1'b1) ||
+                           (bus.ahb_hsel && bus.ahb_htrans[1] && bus.ahb_hreadyout === 1'b1 && !bus.other_wait);
+         end
+@@ -1435,7 +1440,7 @@ module vdec_tb;
        bit seen;
  
        // reset values
@@ -79,7 +98,7 @@ index 0d65906..2ff25b4 100644
        expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reads zero");
        expect_reg(ADDR_STATUS, 32'h0000_0F0F, 32'h0, "STATUS after reset");
        expect_reg(ADDR_LAYER, LAYER_FIELDS, 32'h0, "LAYER after reset");
-@@ -1459,7 +1459,7 @@ module vdec_tb;
+@@ -1459,7 +1464,7 @@ module vdec_tb;
        end
        reg_write(ADDR_IRQ_ENABLE, 32'h0);
        reg_write(ADDR_ID, 32'h0);
@@ -88,7 +107,7 @@ index 0d65906..2ff25b4 100644
        reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
        expect_reg(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS is not set by a write");
        reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-@@ -1522,7 +1522,7 @@ module vdec_tb;
+@@ -1522,7 +1527,7 @@ module vdec_tb;
          fail($sformatf("pipelined read of IRQ_ENABLE after a write gives %h", results[1].data));
        if (results[3].data !== 32'h2A)
          fail($sformatf("pipelined read of QUANT after a write gives %h", results[3].data));
@@ -97,7 +116,7 @@ index 0d65906..2ff25b4 100644
          fail($sformatf("pipelined read of ID gives %h", results[5].data));
        if (results[6].data[1:0] !== 2'b00)
          fail($sformatf("pipelined read of IRQ_ENABLE after clearing gives %h", results[6].data));
-@@ -1667,7 +1667,7 @@ module vdec_tb;
+@@ -1667,7 +1672,7 @@ module vdec_tb;
                fail($sformatf("access to %h in core reset ended OKAY", addr));
            end
            ahb_access(0, ADDR_ID, 0, result);
@@ -106,7 +125,115 @@ index 0d65906..2ff25b4 100644
              fail("ID read in core reset failed");
            ahb_access(0, ADDR_IRQ_ENABLE, 0, result);
            if (result.error || result.data[1:0] !== 2'b11)
-@@ -2646,6 +2646,346 @@ module vdec_tb;
+@@ -2068,9 +2073,107 @@ module vdec_tb;
+       end
+       reg_write(ADDR_IRQ_STATUS, 32'h3);
+       tiny_pass();
++      core_reset_held_beat();
++      event_after_core_reset();
+       sat_count_core_reset();
+     endtask
+ 
++    // A beat waiting at the port through a core reset is abandoned
++    task core_reset_held_beat();
++      logic [127:0] windows[$];
++      layer_t layer;
++      real accept_time;
++      int ready_percent;
++
++      wait_fab(10);
++      reg_write(ADDR_IRQ_STATUS, 32'h3);
++      ready_percent = res_ready_percent;
++      layer = conv_layer(8, 1, 1, 1);
++      layer.shift = typical_shift(layer, 30000);
++      tile.randomize_all(random);
++      send_features(0, 16, 1);
++      make_windows(8, 1, 16, 0, 0, windows);
++      send_index(0, windows);
++      send_weights(layer, 5000, 20000, 40000);
++      res_ready_percent = 0;
++      start_pass(layer, accept_time);
++      for (int i = 0; i < 2000 && bus.res_valid !== 1'b1; i++)
++        @(posedge bus.core_tick);
++      if (bus.res_valid !== 1'b1)
++        fail("no result beat waiting before the core reset: case not reached");
++      wait_core(random.range(0, 30));
++      core_reset(16 + random.range(0, 8));
++
++      // res_ready stays low, then rises with no pass running
++      for (int i = 0; i < 40; i++) begin
++        @(posedge bus.core_tick);
++        if (bus.res_valid !== 1'b0) begin
++          fail($sformatf("res_valid=%b %0d core cycles after a core reset that abandoned a waiting beat",
++                         bus.res_valid, i + 1));
++          break;
++        end
++      end
++      res_ready_percent = 100;
++      wait_core(40);
++      expect_status(32'h0, "after a core reset with a beat waiting");
++      expect_reg(ADDR_IRQ_STATUS, 32'h3, 32'h0, "no event from a core reset with a beat waiting");
++      res_ready_percent = ready_percent;
++      tiny_pass();
++      wait_fab(10);
++      reg_write(ADDR_IRQ_STATUS, 32'h3);
++    endtask
++
++    // An event raised right after a core reset is held through the eight
++    // cycles after the reset flag clears, two edges after the port rises,
++    // and then sent like any other, so its toggle flips by core edge 12.
++    // irq follows on the fourth fab_clk edge after that: two synchronizer
++    // stages, IRQ_STATUS and irq. The simulator's synchronizers never take
++    // a third edge, so the bound has no slack for one.
++    task event_after_core_reset();
++      longint release_cycle;
++      int gap_percent;
++      int fab_edges;
++      int accept_edge;
++
++      gap_percent = ld_gap_percent;
++      ld_gap_percent = 0;
++      reg_write(ADDR_IRQ_ENABLE, 32'h2);
++      for (int trial = 0; trial < 6; trial++) begin
++        clear_flags();
++        wait_fab(4);
++        if (bus.irq !== 1'b0)
++          fail("irq high before the core reset with IRQ_STATUS clear");
++        core_reset(16 + random.range(0, 7));
++        release_cycle = bus.core_cycle;
++        send(unknown_block(random.chance(50) ? 0 : random.range(4, 15), 0, random));
++
++        // fab_clk edges from core edge 12 to irq
++        while (bus.core_cycle < release_cycle + 11)
++          @(posedge bus.core_tick);
++        @(posedge bus.core_clk);
++        fab_edges = 0;
++        do begin
++          @(posedge bus.fab_clk);
++          fab_edges++;
++          @(posedge bus.fab_tick);
++        end while (bus.irq !== 1'b1 && fab_edges < 8);
++        accept_edge = int'(ld_accept_cycle - release_cycle);
++        if (accept_edge > 4)
++          fail($sformatf("unknown header after core reset taken at edge %0d: case not reached", accept_edge));
++        note($sformatf("ERR_KIND event from a header taken at edge %0d after core reset: irq high %0d fab edges after core edge 12",
++                       accept_edge, fab_edges));
++        if (fab_edges > 4)
++          fail($sformatf("ERR_KIND event after core reset reached irq %0d fab edges after core edge 12, expected by edge 4",
++                         fab_edges));
++        wait_fab(6);
++        expect_reg(ADDR_IRQ_STATUS, 32'h7, 32'h2, "ERROR event after core reset");
++        expect_reg(ADDR_STATUS, 32'h0000_0F0F, 32'h1 << STATUS_ERR_KIND, "ERR_KIND after core reset");
++      end
++      clear_flags();
++      reg_write(ADDR_IRQ_ENABLE, 32'h3);
++      ld_gap_percent = gap_percent;
++    endtask
++
+     // ==========================================================================
+     // Fabric reset alone
+     // ==========================================================================
+@@ -2646,6 +2749,346 @@ module vdec_tb;
        tiny_pass();
      endtask
  
@@ -453,7 +580,7 @@ index 0d65906..2ff25b4 100644
      // ==========================================================================
      // Test dispatch
      // ==========================================================================
-@@ -2658,7 +2998,10 @@ module vdec_tb;
+@@ -2658,7 +3101,10 @@ module vdec_tb;
          "unpool":      test_unpool();
          "shapes":      test_shapes();
          "chain":       test_chain();
