@@ -56,12 +56,22 @@ check-eco-sram-gates: $(ECO_SRC)/design.json
 # Sign-off checks of both ECO configurations that need only the sources
 ECO_CI_CHECKS ?= lock,design,bench,mutants
 
+# Both configurations run side by side, each with its own log, which is
+# printed once both have ended.
 .PHONY: ci-eco
 ci-eco: $(ECO_SRC)/design.json
-	@status=0; \
+	@mkdir -p $(BUILD)/signoff; \
 	for config in $(ECO_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
-	    signoff run $$config --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/ci_$$name || status=1; \
+	    (signoff run $$config --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/ci_$$name \
+	        > $(BUILD)/signoff/ci_$$name.log 2>&1; echo $$? > $(BUILD)/signoff/ci_$$name.status) & \
+	done; \
+	wait; \
+	status=0; \
+	for config in $(ECO_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    cat $(BUILD)/signoff/ci_$$name.log; \
+	    [ "$$(cat $(BUILD)/signoff/ci_$$name.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
