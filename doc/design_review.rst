@@ -619,7 +619,72 @@ only, apart from the second review's S1 to S6 of section 1.
        follows from the reach of S2.
      - Cell report of ``spare_cells``, run 19
 
-3 Runs
+3 Findings on release 1.7
+=========================
+
+A ninth review, of the interrupt overrun flag made as a metal-only ECO
+(Triglyph-VDEC Design Specification, section 18), read the requirements,
+the plan, the release 1.6 AHB-Lite slave, interface specification, spare
+stage and table, scan checks and sign-off configurations, and the sign-off
+command's rules for frozen layouts, equivalence and metal-only changes.
+Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - The scan check left every ``spare_`` flip-flop out of the expected
+       set but counted every flip-flop that the chain walk reached, so with
+       the new flip-flop on chain 8 it read 94 against 93 and failed. The
+       scan shift run read the chain file written at stitching and would
+       mismatch on chain 8. Renaming the spare is no way out, since the
+       frozen placement and base layers compare cells by instance.
+     - medium
+     - The scan checks take a spare flip-flop whose D, SI, SE or QN has
+       left its module's ties as functional and require it on the chain of
+       its clock. The ECO writes the chain file again from its database.
+       Chain 8 is 94 long, and every stage is QN, so its output now follows
+       its input without inversion (integration notes, section 9).
+     - ``floorplan`` and ``floorplan_faults`` of ``make signoff-eco``
+       (the scan check fails with ``spare_ahb_flop_0`` bypassed), and
+       ``scan_shift`` through every chain on the ECO'd netlist, run 21
+   * - O2
+     - The spare report failed as soon as one input of a module left its
+       ties. The plan's first version (two flip-flops, an enable bit,
+       about 17 to 23 gates against a module's 18 logic gates of a fixed
+       mix) needed a second module, which left 20.5 um (with ``regs``) to
+       29.7 um to the nearest whole module.
+     - medium
+     - The function shrinks to one flip-flop (O3), and the binding takes
+       the AHB-Lite slave's module, which holds all 13 cells. The report
+       lists used spares by module and type from the ECO's binding list
+       and free spares by type, fails on a used spare that the list does
+       not name or a listed one still tied, and gives the reach of whole
+       modules against 20 um.
+     - ``spare_cells`` and ``spare_faults`` of ``make signoff-eco`` (the
+       report fails on a list without one used spare and on a list naming
+       a tied one), run 21
+   * - O3
+     - Release 1.6 ignores ``IRQ_ENABLE`` bits 31:2 and the testbench
+       writes all ones there. With an enable bit for ``OVERRUN``, a driver
+       that writes 0xFFFF_FFFF to ``IRQ_ENABLE`` and clears with 0x3 would
+       leave ``OVERRUN`` set and ``irq`` high after every service.
+     - low
+     - ``OVERRUN`` is a status flag only, with no enable. It can be set
+       only while ``DONE`` is pending, so ``DONE`` already raises ``irq``.
+       ``IRQ_ENABLE`` and ``irq`` are unchanged, and the interface asks
+       that bits not listed be written 0.
+     - The existing ``IRQ_ENABLE`` checks of ``test=regs``, unchanged, and
+       its new check that writes all ones to ``IRQ_ENABLE``, sets
+       ``OVERRUN``, clears with 0x3 and sees ``irq`` fall, run 21
+
+4 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -649,5 +714,9 @@ Fault ``sram_gate_open``         Sign-off fault run with the index table's clock
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
 ``make check-eco-clock-fault``   The ECO stage run with one new register on a leaf of another
                                  clock, which must stop it, in ``make signoff`` of release 1.5
+``make signoff-eco``             The own checks of release 1.6 on the ECO'd database and the
+                                 patched copy, with the spare report on the binding list, the
+                                 scan check with its bypassed spare flip-flop and the GDS layer
+                                 comparison with its fault run, then both ECO configurations
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

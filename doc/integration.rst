@@ -53,8 +53,9 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 =======
 
 Chip integration receives the views in the following table, all built from
-the routed database of run 13. One set serves both grades, except the
-constraints, of which each grade has its own.
+the final database of the release: for release 1.7 the ECO'd database of
+run 21. One set serves both grades, except the constraints, of which each
+grade has its own.
 
 ============== ==================== ============= =============================================
 View           File                 Corners,      Contents
@@ -134,6 +135,49 @@ module (limit 20 um), so a change of about 20 gates and four flip-flops
 finds one module close by.
 
 .. include:: spare_table.rst
+
+2.2 Release 1.7
+---------------
+
+Release 1.7 is release 1.6 with the overrun flag made in metal alone
+(Triglyph-VDEC Design Specification, section 18). What it changes for the
+NPU is listed in the following table.
+
+=================================== ==================================================
+Item                                Release 1.7 against release 1.6
+=================================== ==================================================
+Boundary                            Unchanged: ports, pins, pin order, layers and
+                                    outline
+Abstract (LEF)                      Byte for byte release 1.6's, because the ECO moves
+                                    no pin, supply strap or cell and changes no wire
+                                    above M4
+Register map                        ``IRQ_STATUS.OVERRUN`` and ``ID`` revision 0x03
+                                    (section 6.2)
+Masks                               M2, M3, M4, V1, V2 and V3 change. Every base
+                                    layer, M1 and every layer from V4 up are those of
+                                    release 1.6, and every cell keeps its master and
+                                    place (run 21)
+GDS, netlist, SPEF                  From the ECO'd database. The netlist binds 13
+                                    spare cells of module ``ahb``
+Liberty                             Clock to ``ahb_hrdata[2]`` and ``ahb_hrdata[8]``
+                                    73.5 and 67.0 ps longer at SS, through the new
+                                    read data gates, and to ``ahb_hrdata[0]``, ``[1]``
+                                    and ``[30]`` up to 18.8 ps longer, whose select
+                                    nets gained loads. The setup and hold constraints
+                                    of ``ahb_hwdata[0]`` and ``ahb_hwdata[2]`` move by
+                                    up to 15.3 ps. Every other table moves by less
+                                    than 1.5 ps (run 21)
+SDC                                 Byte for byte release 1.6's
+Scan                                Chain 8 holds 94 flip-flops and its output is no
+                                    longer complemented (section 9)
+=================================== ==================================================
+
+The spare cells that release 1.7 uses, and those left free, are listed in
+the following tables, written by ``make eco-spare-table`` from the ECO'd
+database and its binding list. Module ``ahb`` is no longer whole, and every
+point of the rows still lies within 18.2 um of a whole module.
+
+.. include:: spare_use_table.rst
 
 3 Placement and pins
 ====================
@@ -575,13 +619,36 @@ far. Dividing by the pass's output count (V x 4 x GROUPS for a
 convolution, V x 8 x CHUNKS for unpooling) gives the clipping rate from
 which the next layer's ``SHIFT`` can be tuned.
 
+6.2 Overrun flag and revision 0x03
+----------------------------------
+
+Release 1.7 changes the register map in two places, listed in the
+following table. Every other register, field and response is that of
+release 1.6.
+
+========= ============== ================================== ==================================
+Offset    Register       Release 1.6                        Release 1.7
+========= ============== ================================== ==================================
+0x000     ``ID``         0x5644_0204                        0x5644_0304, revision 0x03 in bits
+                                                            15:8
+0x020     ``IRQ_STATUS`` Bits 1:0, bit 2 reads 0            Bit 2 ``OVERRUN``, sticky, W1C
+========= ============== ================================== ==================================
+
+``OVERRUN`` tells the NPU's software that a second pass completed while
+``DONE`` of the first was still set, so that one interrupt service may
+stand for two completions. The software reads ``ID`` once and uses
+``OVERRUN`` only where bits 15:8 read 0x03 or more. It clears ``DONE`` and
+``OVERRUN`` together by writing 0x5, and should write 0 to the bits that
+are not listed (Triglyph-VDEC Interface Specification, section 4.2).
+
 7 Interrupt
 ===========
 
 ``irq`` is an active-high level, registered in the ``fab_clk`` domain. It is
 high in the cycle after ``IRQ_STATUS & IRQ_ENABLE`` becomes non-zero and low
 in the cycle after it becomes zero, so the NPU clears it by a W1C write of
-``IRQ_STATUS`` or by clearing ``IRQ_ENABLE``. Its output delay is 400 ps in
+``IRQ_STATUS`` or by clearing ``IRQ_ENABLE``. ``OVERRUN`` (release 1.7) has
+no enable and does not raise ``irq``. Its output delay is 400 ps in
 functional mode and 4 ns in shift mode. A fabric reset clears it, and a core
 reset leaves it unchanged.
 
@@ -651,7 +718,7 @@ pins adds to the block's and must be budgeted at the NPU level.
 9 Scan
 ======
 
-The block is fully scanned with the nine chains of release 1.6 (run 19) in
+The block is fully scanned with the nine chains of release 1.7 (run 21) in
 the following table. Chain 8 holds every functional ``fab_clk`` flip-flop,
 and no chain mixes the clocks, so no lockup latch is needed. Each chain runs
 from ``scan_in[n]`` to ``scan_out[n]``.
@@ -667,13 +734,14 @@ Chain   Clock          Flip-flops   At ``scan_out[n]``
 5       ``core_clk``   711          Complemented
 6       ``core_clk``   711          Complemented
 7       ``core_clk``   711          Complemented
-8       ``fab_clk``    93           Complemented
+8       ``fab_clk``    94           As shifted in
 ======= ============== ============ =====================
 
-The 160 spare flip-flops (section 2.1) stand on no chain and are untested
-until a change puts one to use. A metal-only change that uses one should
-stitch it into the chain of its clock, which changes that chain's length
-and output polarity.
+Release 1.7 puts the spare flip-flop ``spare_ahb_flop_0`` into chain 8, at
+position 51 between ``u_ahb.startup_count[1]`` and ``u_ahb.req_addr[8]``.
+Chain 8 had 93 flip-flops in release 1.6 and gave the complement at
+``scan_out[8]``. The other 159 spare flip-flops (section 2.1) stand on no
+chain and are untested until a change puts one to use.
 
 The scan flip-flop of the kit (SDFH) has only an inverted output, QN, and
 every stage takes SI from the QN of the stage before, with no inverter added.
@@ -684,7 +752,7 @@ the ``scan_in`` bit complemented k times, and a value it captures leaves at
 ``scan_out`` complemented L - k times, where L is the chain length. The
 tester patterns must be generated from the netlist of the release that is
 taken (run 13 for release 1.4, run 17 for release 1.5, run 19 for release
-1.6), which holds its order. Chains 0 to 7 have their pins on the south edge and chain 8 on
+1.6, run 21 for release 1.7), which holds its order. Chains 0 to 7 have their pins on the south edge and chain 8 on
 the north edge beside the AHB-Lite pins (section 3.3).
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
@@ -720,7 +788,8 @@ IR drop.
 =======================
 
 The following were not checked for the hand-off of release 1.4 (runs 13
-and 15), nor for those of releases 1.5 (run 17) and 1.6 (run 19):
+and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19) and 1.7
+(run 21):
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for

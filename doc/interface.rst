@@ -202,11 +202,32 @@ Bits    Field            Meaning
 Bits of ``LAYER`` not listed read as zero. ``QUANT`` bits 5:0 hold
 ``SHIFT``, 0 to 63. Other bits read as zero. Reset value 0.
 
-The ``IRQ_STATUS`` and ``IRQ_ENABLE`` fields share one layout: bit 0 ``DONE``
-(a pass finished) and bit 1 ``ERROR`` (an error flag of ``STATUS`` was set).
-``irq`` is high in the cycle after ``IRQ_STATUS & IRQ_ENABLE`` becomes
-non-zero, and low in the cycle after it becomes zero. An event and a W1C
-write of the same bit in one cycle leave the bit set.
+The ``IRQ_STATUS`` fields are listed in the following table. Every field is
+sticky and is cleared by writing 1 to it, and an event and a W1C write of
+the same bit in one cycle leave the bit set. Bits 31:3 read as zero. Bits
+that are not listed must be written 0.
+
+===== ================ ==================================================================
+Bits  Field            Meaning
+===== ================ ==================================================================
+0     ``DONE``         A pass finished
+1     ``ERROR``        An error flag of ``STATUS`` was set
+2     ``OVERRUN``      A ``DONE`` event found ``DONE`` still set (release 1.7 and later)
+===== ================ ==================================================================
+
+``IRQ_ENABLE`` bits 1:0 enable ``DONE`` and ``ERROR``. Its bits 31:2 are
+ignored on write and read as zero. ``irq`` is high in the cycle after
+``IRQ_STATUS[1:0] & IRQ_ENABLE`` becomes non-zero, and low in the cycle
+after it becomes zero.
+
+``OVERRUN`` is set by a ``DONE`` event in a ``fab_clk`` cycle in which
+``DONE`` reads 1 and the cycle's write to ``IRQ_STATUS``, if any, does not
+clear ``DONE``. A host that services ``irq`` late can so tell two
+completions from one. ``OVERRUN`` is a status flag only and has no enable:
+it can be set only while ``DONE`` is pending, so ``irq`` is already high
+wherever ``DONE`` is enabled. A driver that clears with 0x3 leaves
+``OVERRUN`` set and ``irq`` low. Fabric reset clears ``OVERRUN``, and core
+reset alone leaves it. Releases before 1.7 read bit 2 as zero.
 
 4.3 Start command
 -----------------
@@ -233,9 +254,17 @@ of that pass follows.
 -----------------------------------
 
 ``ID`` reads 0x5644_RRNN, where bits 15:8 (RR) hold the revision and bits 7:0
-(NN) hold NUM_COLUMNS. Release 1.5 and later read revision 0x02, so the
-block with NUM_COLUMNS = 4 reads 0x5644_0204. Earlier releases read 0x5644_0104
-and have no ``SAT_COUNT``, which reads as an unlisted address there.
+(NN) hold NUM_COLUMNS. The revisions are listed in the following table, for
+the block with NUM_COLUMNS = 4.
+
+========= =========== ==============================================================
+Releases  ``ID``      Difference
+========= =========== ==============================================================
+1.0-1.4   0x5644_0104 No ``SAT_COUNT``, which reads as an unlisted address
+1.5, 1.6  0x5644_0204 ``SAT_COUNT`` at 0x018
+1.7       0x5644_0304 ``IRQ_STATUS.OVERRUN``
+========= =========== ==============================================================
+
 
 ``SAT_COUNT`` bits 15:0 (``COUNT``) hold the number of INT8 outputs of the
 current or last pass whose value was changed by saturation. Bits 31:16 read
@@ -445,6 +474,11 @@ Weight header while the target buffer is full   Header taken, data waits (``ld_r
 ``STATUS`` flag set and W1C in one cycle        Flag stays set
 ``IRQ_STATUS`` event and W1C in one cycle       Bit stays set
 Two events of one kind in quick succession      Merged into one ``IRQ_STATUS`` bit; none lost
+Second completion before service                ``DONE`` stays set and ``OVERRUN`` is set.
+                                                ``irq`` is unchanged
+``DONE`` event and W1C of ``DONE`` in one cycle ``DONE`` stays set, ``OVERRUN`` is not set
+``DONE`` event that sets ``OVERRUN`` and W1C    ``OVERRUN`` stays set
+of ``OVERRUN`` in one cycle
 AHB access to a core register in core reset     ERROR response
 ``SAT_COUNT`` read in a cycle with an increment Returns the count before that increment
 Start and ``SAT_COUNT`` read                    Cannot meet: AHB-Lite carries one transfer

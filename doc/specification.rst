@@ -1690,3 +1690,135 @@ margins of 5 and 3 ps: 3,063 hold buffers against 2,934 (129 more,
 11.5 um2), which draw 0.163 and 0.168 mW on the workload at TT, within
 the variation between builds. The former margins left +5.9 ps, under the
 goal, and run 19 holds +8.4 ps at both grades.
+
+18 Interrupt overrun flag (release 1.7)
+=======================================
+
+18.1 Function and change after freeze
+-------------------------------------
+
+A host that queues passes and services ``irq`` late cannot tell one
+completion from two, because a second ``DONE`` event merges into a
+``DONE`` bit that is still set. Release 1.7 adds ``IRQ_STATUS.OVERRUN``
+(bit 2), set by a ``DONE`` event that finds ``DONE`` set and not cleared
+in the same cycle, and reads revision 0x03 in ``ID`` (Triglyph-VDEC
+Interface Specification, sections 4.2 and 4.4). This function is the
+reason for the change after freeze.
+
+The change is made in metal alone on the routed database of release 1.6,
+which is signed off with its spare modules (section 17), as a block owner
+makes a change once the base layers are fixed. Every cell keeps its
+master, place and orientation, fill included, and only signal wires and
+vias change. ``rtl/``, ``tb/``, the flow, the constraints and the two
+configurations of release 1.6 stay as they are, so that ``make`` rebuilds
+the release 1.6 database. The RTL and test change is the patch
+``eco/irq_overrun.patch``, which ``make`` applies to a copy under the
+build folder. A later base-layer release folds it into the RTL.
+
+The RTL change is listed in the following table.
+
+============ ===========================================================================
+Unit         Change
+============ ===========================================================================
+``vdec_ahb`` ``irq_overrun``, one flip-flop on ungated ``fab_clk`` with synchronous
+             fabric reset. Next state ``(irq_overrun & ~overrun_clear) |
+             overrun_event``, with ``overrun_event`` the ``DONE`` event while ``DONE``
+             is set and not cleared by the cycle's write, and ``overrun_clear`` a
+             write of 1 to bit 2 of ``IRQ_STATUS``
+``vdec_ahb`` Bit 2 of the read data of 0x020, and ``ID`` revision 0x03
+============ ===========================================================================
+
+Nothing changes in the core domain, at a port, in a crossing or in a clock
+gate. ``IRQ_ENABLE`` and ``irq`` keep their rules, so ``OVERRUN`` has no
+enable bit.
+
+18.2 Spare cells
+----------------
+
+``eco/overrun_eco.tcl`` finds the signals it needs by query from the
+``DONE`` register and the read data ports: the fabric reset, the ``DONE``
+event and its complement, the write select of ``IRQ_STATUS``, write data
+bits 0 and 2, the address decodes of ``ID`` and ``IRQ_STATUS`` and the
+local read select. It fails where the structure is not the one it
+expects. The new logic is mapped onto the spare gate types as follows,
+where every output is a new net.
+
+=================== ======= ==============================================================
+Logic               Type    Function
+=================== ======= ==============================================================
+``done_clear_n``    NAND2   Not (status write and write data bit 0)
+``done_event``      NOR2    ``DONE`` event while ``DONE`` is set
+``overrun_set_n``   NAND2   Not (``done_event`` and ``done_clear_n``)
+``overrun_hold``    AOI21   ``OVERRUN`` and not (status write and write data bit 2)
+``overrun_hold_n``  INV     Complement of ``overrun_hold``
+``overrun_next``    AOI21   Not reset and (set or hold), the flip-flop's D
+``status_read_n``   NAND2   Not (``IRQ_STATUS`` address and local read)
+``read_data2_n``    INV     Complement of the old read data bit 2
+``read_data2``      OAI21   Old bit 2, or ``OVERRUN`` read at ``IRQ_STATUS``
+``id_address_n``    INV     Complement of the ``ID`` address decode
+``read_data8_n``    INV     Complement of the old read data bit 8
+``read_data8``      OAI21   Old bit 8, or a local read of ``ID`` (revision 0x03)
+``OVERRUN``         SDFHx1  Holds ``OVERRUN`` at D, and QN gives ``overrun_n``
+=================== ======= ==============================================================
+
+The reset is a gate on D, as synthesis makes it. The flip-flop holds the
+true value, as every scan flip-flop of the block does, and its QN drives
+the hold term and the read data. The two read data gates take the inputs
+of the port buffers of ``ahb_hrdata[2]`` and ``ahb_hrdata[8]``. The
+script binds each gate to the first free spare of its type in the module
+beside the AHB-Lite slave (``ahb``), which holds all 13, and fails rather
+than reach into another module. It checks by query that the spare
+flip-flop's clock comes from ``fab_clk`` through two buffers and no gate,
+like the ``DONE`` register's, and, before routing, that every bound pin is
+on the net of the mapping and every other spare input is still on its
+ties. It writes the binding list that the spare report reads.
+
+18.3 Scan chain 8
+-----------------
+
+The flip-flop joins chain 8 in metal at the link that it lengthens least,
+between ``u_ahb.startup_count[1]`` and ``u_ahb.req_addr[8]`` (1.0 um
+longer): its SI takes the net at the next flip-flop's SI, its SE the scan
+enable net of that flip-flop, and its QN drives the next SI. Chain 8 so
+keeps every functional ``fab_clk`` flip-flop and grows from 93 to 94.
+Every stage inverts from SI to QN, so ``scan_out[8]`` now follows
+``scan_in[8]`` without inversion after 94 edges, where release 1.6 gave
+the complement. Chains 0 to 7 are untouched. The chain file is written
+again from the ECO'd database.
+
+18.4 Routing in metal alone
+---------------------------
+
+Only the changed nets are routed, on M2 to M4 and the vias between them,
+in one incremental session of the router.
+
+1. Nets that lost a pin (the tie nets of the module, the old read data
+   bits and the chain link) lose their wires and are routed again, with
+   the 13 new nets. Their old wires must lie on M4 and below.
+2. Nets that gained a pin keep their wires and gain a branch. The router
+   would route such a net again as a whole, upper layers too, so while the
+   branch is routed the old wire is held as special wiring of the net and
+   its old pins but the one nearest to the new pins leave it. The old
+   wire is then appended to the branch as it was.
+3. Every other net with wire on V4 or above is held as special wiring for
+   the session and restored as it was. The others may be moved to make
+   way, on M2 to M4 alone.
+
+The joined layout is checked by the router for violations and opens
+before it is written. No filler is added or removed.
+
+18.5 Targets
+------------
+
+Every locked limit and own check of release 1.6 holds at both grades on
+the ECO'd database, with the ECO's own configurations
+``signoff/vdec_eco.toml`` and ``signoff/vdec_eco_1200.toml``. They name
+the patched copy's design file (the 1.2 GHz one at 0.833 ns) and its
+netlist as ``files.synth``, and hold ``[frozen]`` against the release 1.6
+final DEF with ports, clock tree, base layers, pins, pin order and outline,
+and the layers V4 to Pad. Cells added, removed, resized and moved are held
+at 0, and nets rerouted is reported. A comparison of the release 1.6 and
+1.7 GDS counts the shapes added and removed on each layer and fails on
+any change of a base layer or a layer above M4. The spare report reads
+the binding list, and the scan checks require a spare flip-flop in use on
+its clock's chain. The figures are given in run 21.

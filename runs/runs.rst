@@ -43,6 +43,8 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 19  b0f296c, 1.0 GHz           signoff  +127.8     0     +8.4  0        0        35493 12,769
 19  b0f296c, 1.2 GHz           signoff  +44.3      0     +8.4  0        0        35493 12,769
 20  4674204 (release 1.6)      signoff  +127.8     0     +8.4  0        0        35493 12,769
+21  8c76b19, ECO, 1.0 GHz      signoff  +127.7     0     +8.4  0        0        35493 12,769
+21  8c76b19, ECO, 1.2 GHz      signoff  +44.2      0     +8.4  0        0        35493 12,769
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -89,3 +91,8 @@ Records:
   the spare report and its fault runs, and the figures of releases 1.5 and
   1.6 at both grades
 - Run 20, fresh-clone rebuild of release 1.6 (SIGNOFF PASS at both grades)
+- Run 21, the interrupt overrun flag made in metal on the release 1.6
+  database (release 1.7): the test patch and its failing changes, two
+  mutant draws, the binding list, four routing trials, the frozen layout
+  and the GDS layer comparison, the checks at both grades, releases 1.6
+  and 1.7 side by side, and the cause of release 1.6's SLVT share

@@ -28,30 +28,30 @@ vdec_1200,synth_cells,29289
 vdec_1200,timed_endpoints,25192
 vdec_1200,wire_length_um,277731
 vdec_eco,bench_vertex_cycles,288
-vdec_eco,cell_area_um2,5240.5
+vdec_eco,cell_area_um2,5338.93
 vdec_eco,core_area_um2,22241.8
 vdec_eco,die_area_um2,22340.6
 vdec_eco,excepted_endpoints,608
 vdec_eco,exceptions,14
-vdec_eco,hold_slack_ns,0.004071
+vdec_eco,hold_slack_ns,0.008408
 vdec_eco,max_delays_ns,11
 vdec_eco,period_ns,1
-vdec_eco,power_mw,35.5862
-vdec_eco,setup_slack_ns,0.165994
-vdec_eco,synth_cells,29289
-vdec_eco,timed_endpoints,25192
-vdec_eco,wire_length_um,273131
+vdec_eco,power_mw,35.4699
+vdec_eco,setup_slack_ns,0.127713
+vdec_eco,synth_cells,29071
+vdec_eco,timed_endpoints,25196
+vdec_eco,wire_length_um,277861
 vdec_eco_1200,bench_vertex_cycles,288
-vdec_eco_1200,cell_area_um2,5240.5
+vdec_eco_1200,cell_area_um2,5338.93
 vdec_eco_1200,core_area_um2,22241.8
 vdec_eco_1200,die_area_um2,22340.6
 vdec_eco_1200,excepted_endpoints,608
 vdec_eco_1200,exceptions,14
-vdec_eco_1200,hold_slack_ns,0.004071
+vdec_eco_1200,hold_slack_ns,0.008408
 vdec_eco_1200,max_delays_ns,10.833
 vdec_eco_1200,period_ns,0.833
-vdec_eco_1200,power_mw,42.4639
-vdec_eco_1200,setup_slack_ns,0.082494
-vdec_eco_1200,synth_cells,29289
-vdec_eco_1200,timed_endpoints,25192
-vdec_eco_1200,wire_length_um,273131
+vdec_eco_1200,power_mw,42.3324
+vdec_eco_1200,setup_slack_ns,0.044214
+vdec_eco_1200,synth_cells,29071
+vdec_eco_1200,timed_endpoints,25196
+vdec_eco_1200,wire_length_um,277861
