@@ -45,6 +45,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 20  4674204 (release 1.6)      signoff  +127.8     0     +8.4  0        0        35493 12,769
 21  8c76b19, ECO, 1.0 GHz      signoff  +127.7     0     +8.4  0        0        35493 12,769
 21  8c76b19, ECO, 1.2 GHz      signoff  +44.2      0     +8.4  0        0        35493 12,769
+22  b6d0a64 (release 1.7)      signoff  +127.7     0     +8.4  0        0        35493 12,769
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -96,3 +97,5 @@ Records:
   mutant draws, the binding list, four routing trials, the frozen layout
   and the GDS layer comparison, the checks at both grades, releases 1.6
   and 1.7 side by side, and the cause of release 1.6's SLVT share
+- Run 22, fresh-clone rebuild of releases 1.6 and 1.7 (SIGNOFF PASS in all
+  four configurations)
