@@ -408,6 +408,16 @@ since 11.9% is far under the 35% limit.
   against the 32 that differ in the DEF; the difference was not traced.
 * The new logic got no mutant in the sign-off command's default draw. The
   other draw of section 1 is not part of the sign-off verdict.
+* The GDS comparison counts merged shapes, so a shape moved onto shapes of
+  the same layer that already cover the spot does not show, and a moved
+  SRAM would not show since its cell is empty. Cells are also held by
+  the sign-off command's base layer comparison, which found none moved.
+* The floorplan check had stopped on any routed DEF, reading wire shapes
+  through a call that the layout tool lacks. It ran only on placed DEFs
+  before, where it found no wire, and now reads the shapes one by one.
+* The check of section 1 for the event after a core reset bounds the
+  delay to ``irq`` with no slack for a third synchronizer edge, which the
+  simulator never takes.
 * The items of release 1.6 stay listed: the ``SAT_COUNT`` read that
   includes its own increment, surviving mutant 13, the four-instance NPU
   check, DRC windows, Liberty without a late derate, empty SRAM cells in
