@@ -41,7 +41,7 @@ module vdec_ahb #(
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_0200 | 32'(NUM_COLUMNS);
+  localparam logic [31:0] ID_VALUE = 32'h5644_0300 | 32'(NUM_COLUMNS);
 
   // Data phase states
   localparam logic [2:0] STATE_STARTUP      = 3'd0;
@@ -235,20 +235,30 @@ module vdec_ahb #(
 
   logic [1:0] irq_status;
   logic [1:0] irq_enable;
+  logic       irq_overrun;
   logic       local_write;
   logic [1:0] status_clear;
+  logic       overrun_clear;
+  logic       overrun_event;
   logic       irq_reg;
 
   assign local_write = (state == STATE_LOCAL) & req_write;
   assign status_clear = (local_write & (req_addr == ADDR_IRQ_STATUS)) ? ahb_hwdata[1:0] : 2'b00;
+  assign overrun_clear = local_write & (req_addr == ADDR_IRQ_STATUS) & ahb_hwdata[2];
+
+  // A DONE event that finds DONE still set and not cleared in the same
+  // cycle is a second completion before service.
+  assign overrun_event = event_pulse[0] & irq_status[0] & ~status_clear[0];
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       irq_status <= 2'b00;
       irq_enable <= 2'b00;
+      irq_overrun <= 1'b0;
       irq_reg <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~status_clear) | event_pulse;
+      irq_overrun <= (irq_overrun & ~overrun_clear) | overrun_event;
       if (local_write & (req_addr == ADDR_IRQ_ENABLE)) begin
         irq_enable <= ahb_hwdata[1:0];
       end
@@ -267,7 +277,7 @@ module vdec_ahb #(
   always_comb begin
     case (req_addr)
       ADDR_ID:         local_rdata = ID_VALUE;
-      ADDR_IRQ_STATUS: local_rdata = {30'd0, irq_status};
+      ADDR_IRQ_STATUS: local_rdata = {29'd0, irq_overrun, irq_status};
       ADDR_IRQ_ENABLE: local_rdata = {30'd0, irq_enable};
       default:         local_rdata = 32'd0;
     endcase
