@@ -27,13 +27,6 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# The patched copy of the ECO, by the same script
-$(ECO_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl $(PERIOD_STAMP)
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $(ECO_RTL_FILES) \
-	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
-
 # --------------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------------
