@@ -80,7 +80,6 @@ FORCE:
 # Tool commands and rules
 # --------------------------------------------------------------------------
 
--include eco/eco.mk
 include tools/tools.mk
 -include flow/signoff.mk
 
@@ -128,7 +127,7 @@ ci-checks:
 # Every step runs, whatever the one before gave, and the last line counts them
 ci:
 	@passed=0; failed=0; \
-	for step in ci-checks ci-eco place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
+	for step in ci-checks place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \

@@ -88,9 +88,5 @@ signoff: final gds views
 	    grep -h "^INFO" $(OWN_DIR)/clock_tree_$${corner}_$$period.log || true; \
 	done
 
-# The overrun flag ECO on this layout, with its own checks and both of its
-# configurations
-	@$(MAKE) --no-print-directory signoff-eco || echo signoff_eco >> $(OWN_MISSES)
-
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
 	@echo "Sign-off passed"

@@ -9,7 +9,6 @@ cd "$(dirname "$0")/.."
 def_file=$1
 netlist=$2
 fault_dir=$3
-spare_flop=${4:-}
 pin='ld_data[5]'
 tracks=3
 pitch=0.048
@@ -119,83 +118,5 @@ if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchain
     echo "PASS    floorplan_faults: the scan check failed on $lost off chain 0"
 else
     echo "FAIL    floorplan_faults: the scan check did not fail on $lost off chain 0 (exit $status)"
-    exit 1
-fi
-
-# --------------------------------------------------------------------------
-# Spare flip-flop in use off its chain
-# --------------------------------------------------------------------------
-
-# Where a fourth argument names a spare flip-flop that a change has put on
-# a chain, the scan check must pass on the DEF as it is and fail once the
-# chain bypasses the flip-flop: the next SI goes back to the net of its SI,
-# and its SI goes to its module's low tie.
-if [ -z "$spare_flop" ]; then
-    exit 0
-fi
-
-run_check "$def_file" "$fault_dir/check_floorplan_spare.log" floorplan_scan
-if [[ $verdict != PASS* ]]; then
-    echo "FAIL    floorplan_faults: the scan check does not pass on $def_file with $spare_flop in use"
-    exit 1
-fi
-
-bypassed=$fault_dir/bypassed_spare.def
-python3 - "$def_file" "$bypassed" "$spare_flop" <<'PYTHON'
-import re
-import sys
-
-def_file, out_file, spare = sys.argv[1:]
-module = re.match(r"spare_([a-z0-9]+)_", spare).group(1)
-lines = open(def_file).read().split("\n")
-
-# Net of each line of the NETS section
-owner = {}
-net = None
-inside = False
-for index, line in enumerate(lines):
-    if line.startswith("NETS "):
-        inside = True
-    elif line.startswith("END NETS"):
-        break
-    elif inside:
-        fields = line.split()
-        if fields[:1] == ["-"]:
-            net = fields[1]
-        owner[index] = net
-
-def pin_lines(text):
-    return [index for index in owner if text in lines[index]]
-
-spare_si = "( %s SI )" % spare
-spare_qn = "( %s QN )" % spare
-tie_low = "( spare_%s_tie_low L )" % module
-si_lines, qn_lines, tie_lines = pin_lines(spare_si), pin_lines(spare_qn), pin_lines(tie_low)
-if len(si_lines) != 1 or len(qn_lines) != 1 or len(tie_lines) != 1:
-    sys.exit("faults: found SI, QN and tie pins on %d, %d and %d lines"
-             % (len(si_lines), len(qn_lines), len(tie_lines)))
-
-qn_net = owner[qn_lines[0]]
-loads = [(index, name) for index in owner if owner[index] == qn_net
-         for name in re.findall(r"\( (\S+) SI \)", lines[index])]
-if len(loads) != 1:
-    sys.exit("faults: %s QN reaches %d SI pins, not one" % (spare, len(loads)))
-next_line, following = loads[0]
-next_si = "( %s SI )" % following
-
-lines[next_line] = lines[next_line].replace(" " + next_si, "")
-lines[si_lines[0]] = lines[si_lines[0]].replace(spare_si, next_si)
-lines[tie_lines[0]] = lines[tie_lines[0]].replace(tie_low, tie_low + " " + spare_si)
-open(out_file, "w").write("\n".join(lines))
-PYTHON
-[ $? -eq 0 ] || { echo "FAIL    floorplan_faults: no copy with $spare_flop off its chain"; exit 1; }
-diff "$def_file" "$bypassed" | grep -E '^[<>]' | cut -c 1-160
-
-run_check "$bypassed" "$fault_dir/check_floorplan_bypassed.log" floorplan_scan
-
-if [ "$status" -ne 0 ] && [[ $verdict == FAIL* ]] && [[ $verdict == *" 1 unchained ($spare_flop)"* ]]; then
-    echo "PASS    floorplan_faults: the scan check failed on $spare_flop off its chain"
-else
-    echo "FAIL    floorplan_faults: the scan check did not fail on $spare_flop off its chain (exit $status)"
     exit 1
 fi

@@ -11,10 +11,6 @@ log=$2
 shift 2
 pending=${PENDING_FILE:-signoff/pending}
 
-# A run on another database, such as an ECO's, keeps its rows under the
-# key with a prefix.
-row_key=${ROW_PREFIX:-}$key
-
 mkdir -p "$(dirname "$log")"
 "$@" > "$log" 2>&1
 status=$?
@@ -25,17 +21,17 @@ if [ $status -eq 0 ] && [[ $verdict == PASS* ]]; then
   row=""
   echo "$verdict"
 elif [ $status -ne 0 ] && [[ $verdict == FAIL* ]]; then
-  row="$row_key  ${verdict#*: }"
+  row="$key  ${verdict#*: }"
   echo "$verdict"
 else
-  row="$row_key  did not run to a verdict (exit $status), see $log"
+  row="$key  did not run to a verdict (exit $status), see $log"
   echo "FAIL    $key: did not run to a verdict (exit $status), see $log"
 fi
 
 # A miss replaces the key's row in the pending list, and a pass removes
 # it. Rows of other keys stay as they are.
 touch "$pending"
-grep -v -E "^$row_key( |$)" "$pending" > "$pending.new"
+grep -v -E "^$key( |$)" "$pending" > "$pending.new"
 [ -n "$row" ] && echo "$row" >> "$pending.new"
 mv "$pending.new" "$pending"
 [ -s "$pending" ] || rm -f "$pending"
