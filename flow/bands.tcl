@@ -7,6 +7,11 @@
 set ::band_halo      2.0
 set ::band_pin_apron 8.0
 
+# Stream band west of the index table and the channel between the bank
+# columns, in microns
+set ::band_stream  4.0
+set ::band_channel 20.0
+
 # Instances of one SRAM, in the order of their names
 proc band_macros {block master_name} {
     set found {}
@@ -20,6 +25,14 @@ proc band_macros {block master_name} {
 
 # Bands west to east as {name x_low x_high} in microns, from the SRAMs
 proc band_edges {block} {
+    lmap band [band_regions $block] { lrange $band 0 2 }
+}
+
+# Bands west to east as {name x_low x_high boxes}, each box {x0 y0 x1 y1}
+# in microns. The stream band is the rows west of the index table and its
+# halo. Above the table the rows run on from the west edge, and their
+# strip west of the index column belongs to the index band.
+proc band_regions {block} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set index   [band_macros $block fakeram_256x128]
@@ -30,20 +43,30 @@ proc band_edges {block} {
     }
 
     set index_low  [expr {double([[[lindex $index 0] getBBox] xMin]) / $dbu}]
+    set index_top  [expr {double([[[lindex $index 0] getBBox] yMax]) / $dbu}]
     set bank_low   [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]] / double($dbu)}]
     set bank_high  [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]] / double($dbu)}]
     set weight_low [expr {[tcl::mathfunc::min {*}[lmap inst $weights { [$inst getBBox] xMin }]] / double($dbu)}]
     set die_low    [expr {double([$die xMin]) / $dbu}]
     set die_high   [expr {double([$die xMax]) / $dbu}]
+    set die_bottom [expr {double([$die yMin]) / $dbu}]
+    set die_top    [expr {double([$die yMax]) / $dbu}]
 
     set halo  $::band_halo
     set apron $::band_pin_apron
+    set stream_high [expr {$index_low - $halo}]
+    set stream_top  [expr {$index_top + $halo}]
+    set index_high  [expr {$bank_low - $halo}]
+    set mac_high    [expr {$weight_low - $halo - $apron}]
     return [list \
-        [list stream  $die_low                             [expr {$index_low - $halo}]] \
-        [list index   [expr {$index_low - $halo}]          [expr {$bank_low - $halo}]] \
-        [list feature [expr {$bank_low - $halo}]           [expr {$bank_high + $halo}]] \
-        [list mac     [expr {$bank_high + $halo}]          [expr {$weight_low - $halo - $apron}]] \
-        [list weight  [expr {$weight_low - $halo - $apron}] $die_high]]
+        [list stream  $die_low     $stream_high [list [list $die_low $die_bottom $stream_high $stream_top]]] \
+        [list index   $stream_high $index_high  [list [list $stream_high $die_bottom $index_high $die_top] \
+                                                      [list $die_low $stream_top $stream_high $die_top]]] \
+        [list feature $index_high  [expr {$bank_high + $halo}] \
+                                   [list [list $index_high $die_bottom [expr {$bank_high + $halo}] $die_top]]] \
+        [list mac     [expr {$bank_high + $halo}] $mac_high \
+                                   [list [list [expr {$bank_high + $halo}] $die_bottom $mac_high $die_top]]] \
+        [list weight  $mac_high    $die_high    [list [list $mac_high $die_bottom $die_high $die_top]]]]
 }
 
 # Overlap in microns of [a_low, a_high] and [b_low, b_high]
@@ -51,27 +74,43 @@ proc band_overlap {a_low a_high b_low b_high} {
     expr {max(0.0, min($a_high, $b_high) - max($a_low, $b_low))}
 }
 
+# Area in um2 that the box x0 y0 x1 y1 shares with the boxes of a band
+proc band_share {boxes x0 y0 x1 y1} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set area [expr {$area + [band_overlap $x0 $x1 $bx0 $bx1] * [band_overlap $y0 $y1 $by0 $by1]}]
+    }
+    return $area
+}
+
 # Per band {name x_low x_high cell_area row_area density}: standard cells,
-# taps included, over the row area of the band
-proc band_densities {block} {
+# taps included, over the row area of the band. The cells are those placed
+# in the block, or the boxes {x0 y0 x1 y1} in microns given.
+proc band_densities {block {cell_boxes {}}} {
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set result {}
-    foreach band [band_edges $block] {
-        lassign $band name low high
-        set row_area 0.0
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            set width [band_overlap $low $high [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
-            set row_area [expr {$row_area + $width * ([$box yMax] - [$box yMin]) / $dbu}]
-        }
-        set cell_area 0.0
+    if {[llength $cell_boxes] == 0} {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
                 continue
             }
             set box [$inst getBBox]
-            set width [band_overlap $low $high [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
-            set cell_area [expr {$cell_area + $width * ([$box yMax] - [$box yMin]) / $dbu}]
+            lappend cell_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                                    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        }
+    }
+    set result {}
+    foreach band [band_regions $block] {
+        lassign $band name low high boxes
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set row_area [expr {$row_area + [band_share $boxes [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                                                 [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]}]
+        }
+        set cell_area 0.0
+        foreach box $cell_boxes {
+            set cell_area [expr {$cell_area + [band_share $boxes {*}$box]}]
         }
         set density [expr {$row_area > 0 ? $cell_area / $row_area : 0.0}]
         lappend result [list $name $low $high $cell_area $row_area $density]

@@ -33,6 +33,56 @@ clock_tree_synthesis {*}$bounds -buf_list $clock_buffers -root_buf BUFx16f_ASAP7
 global_connect
 report_cts
 
+# Legal placement keeps every cell that belongs to no group out of a
+# region, so the tree's leaf buffers of the apron registers were pushed out
+# of the bank channel, up to 35 um from their registers, which then came
+# 40 ps after the rest of their apron. A tree buffer whose loads all belong
+# to one region's group joins that group at the centre of its loads.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "NULL"} {
+        continue
+    }
+    set groups {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set group [$load getGroup]
+        lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+        lassign [$load getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    set groups [lsort -unique $groups]
+    if {$loads == 0 || [llength $groups] != 1 || $groups eq "none"} {
+        continue
+    }
+    set group [$block findGroup $groups]
+    if {[$group getRegion] eq "NULL"} {
+        continue
+    }
+    $group addInst $inst
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    incr joined
+}
+detailed_placement
+puts "Tree buffers moved into the region of their loads: $joined"
+
 # --------------------------------------------------------------------------
 # Propagated clocks
 # --------------------------------------------------------------------------
@@ -168,19 +218,30 @@ proc clock_gate_above {inst} {
 # to the mean arrival. Their read stage is not one of the stages held
 # within 60 ps of each other, and a lag there comes off the hold slack of
 # the 512 write-data pins, which held the least hold slack of the block.
+# A buffer adds about 15 ps, so the last one is kept only where it brings
+# the lag nearer the aim than it was without it, and only while the SRAM's
+# apron registers stay within the tree's skew bound of it, less 3 ps. The
+# apron registers hang on the load unit's gate near the mean arrival, so a
+# bank 34 to 45 ps after the mean put its aprons 31 to 34 ps ahead of it.
 set sram_lag 30.0
+set lag_apron_bound [expr {$max_skew - 3.0}]
 foreach {group sram} $aprons {
     set name [string map {. _} [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
     set aim  [expr {[[$sram getMaster] getName] eq "fakeram7_64x256" ? 0.0 : $sram_lag}]
-    for {set step 0} {$step < 4} {incr step} {
-        set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
-        if {$lag >= $aim} {
+    set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
+    set count 0
+    while {$count < 4 && $lag < $aim} {
+        insert_delay_buffer $pin clklag_${name}_$count
+        set trial [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
+        if {$aim - $lag < $trial - $aim || [apron_worst $group $sram] > $lag_apron_bound} {
+            remove_delay_buffer clklag_${name}_$count
             break
         }
-        insert_delay_buffer $pin clklag_${name}_$step
+        set lag $trial
+        incr count
     }
-    puts [format "SRAM %-24s %d lag buffers, %.1f ps after the mean" [$sram getName] $step $lag]
+    puts [format "SRAM %-24s %d lag buffers, %.1f ps after the mean" [$sram getName] $count $lag]
 }
 
 # Registers on port paths, which the sign-off command holds within 5% of

@@ -54,10 +54,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers at their pins: [llength $port_buffers]"
 
+# A buffer whose pin faces the rows of a region joins the region's group,
+# since legal placement keeps every other cell out of a region.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set joined 0
+    foreach buffer $port_buffers {
+        lassign [$buffer getLocation] x y
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $buffer
+                incr joined
+                break
+            }
+        }
+    }
+    if {$joined > 0} {
+        puts "Port buffers in [$group getName]: $joined"
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# The buffers are fixed once legal, since the improvement pass and later
+# legal placements pulled result port buffers up to 36 um towards the
+# inverters that drive them.
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 foreach buffer $port_buffers {

@@ -29,29 +29,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.56
-set aspect      1.5
-set row_height  0.27
-set site_width  0.054
+source [file join [file dirname [info script]] outline.tcl]
+set utilization $::outline_utilization
+set aspect      $::outline_aspect
+set row_height  $::outline_row_height
+set site_width  $::outline_site_width
 
-# The outline was set at RTL freeze from 5,164.9 um2 of cells (scan
-# flip-flops counted) and 7,325.6 um2 of macros at 56% utilization, with an
-# even row count so that the width is a whole number of sites at exactly
-# 1.5:1. It never grows: a netlist that no longer fits stops here.
-set rows       452
-set sites      3390
+# The outline never grows: a netlist that no longer fits it at the
+# utilization of its derivation stops here.
+set rows       $::outline_rows
+set sites      $::outline_sites
 set die_width  [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
 
-set fitted_rows [expr {2 * round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $row_height / 2)}]
+set filled_area [expr {$cell_area + $::outline_spare_area + $macro_area}]
+set fitted_rows [expr {2 * round(sqrt($filled_area / $utilization / $aspect) / $row_height / 2)}]
 if {$fitted_rows > $rows} {
-    error [format "netlist needs %d rows at %.0f%% utilization, the frozen outline has %d" \
+    error [format "netlist needs %d rows at %.0f%% utilization, the outline has %d" \
                $fitted_rows [expr {100 * $utilization}] $rows]
 }
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
-          $cell_area $macro_area $die_width $die_height \
-          [expr {100 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts [format "Outline: cells %.1f um2, spares %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $::outline_spare_area $macro_area $die_width $die_height \
+          [expr {100 * $filled_area / ($die_width * $die_height)}]]
 
 # The cells' rails, wells and implants reach 22 nm past their row, so the
 # rows stop one row short of the north and south edges and every shape
@@ -98,8 +98,8 @@ if {[llength $index_table] != 1 || [llength $feature_banks] != 4 || [llength $we
 
 set halo         $::band_halo
 set pin_apron    $::band_pin_apron
-set stream_band  10.0
-set bank_channel 20.0
+set stream_band  $::band_stream
+set bank_channel $::band_channel
 set middle       [expr {$die_height / 2}]
 
 # Index table on the south edge of the core, pins east towards the sequencer
@@ -476,6 +476,63 @@ foreach bterm [$block getBTerms] {
 if {$planned ne [lsort $ports]} {
     error "floorplan: the pin plan and the ports differ"
 }
+
+# --------------------------------------------------------------------------
+# Stream band
+# --------------------------------------------------------------------------
+
+# The registers behind res_data and res_valid (the port registers, the
+# valid register and the core reset flag that gates the valid) stand in the
+# rows west of the index table, beside their pins. Left free, the placer
+# filled those 4 um rows with the sequencer, which reads the table from its
+# east side, and moved the port registers 50 um east. The registers are
+# therefore held by region to the rows beside the result pins, and the
+# region keeps other logic out of them.
+set result_registers {}
+foreach cell [get_fanin -to [get_ports {res_data[*] res_valid}] -startpoints_only -only_cells] {
+    if {[get_property $cell is_sequential]} {
+        lappend result_registers [$block findInst [get_full_name $cell]]
+    }
+}
+if {[llength $result_registers] < 65} {
+    error "floorplan: [llength $result_registers] result port registers, expected at least 65"
+}
+set result_top 0
+foreach bterm [$block getBTerms] {
+    if {[string match res_* [$bterm getName]]} {
+        lassign [$bterm getFirstPinLocation] placed x y
+        set result_top [expr {max($result_top, $y)}]
+    }
+}
+set stream_top [expr {$row_height * ceil(($result_top / $dbu + 2.0) / $row_height)}]
+set region [odb::dbRegion_create $block stream_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region 0 [expr {round($row_height * $dbu)}] \
+    [expr {round($stream_band * $dbu)}] [expr {round($stream_top * $dbu)}]
+set group [odb::dbGroup_create $region stream_band]
+foreach inst $result_registers {
+    $group addInst $inst
+}
+puts [format "Stream band x 0 to %.2f, y %.2f to %.2f, %d registers behind the result pins" \
+          $stream_band $row_height $stream_top [llength $result_registers]]
+
+# Each output's port register is fixed in its pin's row, 0.65 um from the
+# edge, which leaves the end cap and the port buffer room at the pin. In
+# the region alone the registers gathered at its north end, up to 45 um
+# from their pins, and drew the port buffers after them.
+set fixed 0
+foreach port [get_ports -filter "direction == output" {res_data[*] res_valid}] {
+    set registers [lmap cell [get_fanin -to $port -startpoints_only -only_cells] {
+        expr {[get_property $cell is_sequential] && [string match u_result.* [get_full_name $cell]] ? $cell : [continue]}
+    }]
+    if {[llength $registers] != 1} {
+        error "floorplan: [get_full_name $port] has [llength $registers] port registers"
+    }
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] placed x y
+    place_near [$block findInst [get_full_name [lindex $registers 0]]] 0.65 [expr {double($y) / $dbu}]
+    incr fixed
+}
+puts "Result port registers fixed beside their pins: $fixed"
 
 write_db  $stage_out
 write_def [file rootname $stage_out].def

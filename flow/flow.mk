@@ -8,7 +8,7 @@ OPENROAD    ?= openroad
 
 # Every stage reads the platform, the constraints and the band geometry,
 # and the layout tool's settings file that the tool include names.
-PNR_COMMON := flow/setup.tcl flow/bands.tcl constraints/vdec_func.sdc $(PERIOD_STAMP)
+PNR_COMMON := flow/setup.tcl flow/bands.tcl flow/outline.tcl flow/pin_plan.tcl constraints/vdec_func.sdc $(PERIOD_STAMP)
 
 # The scan stages join the chain once their scripts exist.
 SCAN_SWAP_SCRIPT   := $(wildcard flow/scan_swap.tcl)
@@ -71,9 +71,9 @@ $(EQUIV_NETLIST): $(PLACED_STAGE).odb flow/write_netlist.tcl
 
 # Floorplan, density and scan targets on the placed design
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
-	@set -o pipefail; CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_NETLIST) THREADS=$(PNR_THREADS) \
+	@set -o pipefail; CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_NETLIST) BAND_DEF=$(PNR_DIR)/3_global_place.def THREADS=$(PNR_THREADS) \
 	    $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl 2>&1 \
-	    | tee $(PNR_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL|PENDING|Floorplan|Error)"
+	    | tee $(PNR_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL|PENDING|INFO|Floorplan|Error)"
 
 # The floorplan check run on a copy of the placed DEF with one pin moved
 # along its edge. The target passes only when the pin check fails there.
@@ -86,6 +86,24 @@ $(PNR_DIR)/layout.png $(PNR_DIR)/density.png &: $(PLACED_DEF) flow/report.tcl
 	@PICTURE_DEF=$< PICTURE_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl > $(PNR_DIR)/report.log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/report.log; exit 1)
+
+# Global route, timing by class and the congestion map of the placed
+# layout, read before the first detailed route of a new floorplan
+STUDY_DIR := $(PNR_DIR)/study
+
+.PHONY: placement-study
+
+placement-study: $(PLACED_STAGE).odb $(PLACED_DEF) flow/placement_study.tcl flow/study_picture.tcl flow/congestion_picture.py
+	@mkdir -p $(STUDY_DIR)
+	@STAGE_IN=$(PLACED_STAGE).odb STAGE_OUT=$(STUDY_DIR)/study.odb THREADS=$(PNR_THREADS) \
+	    $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/placement_study.tcl > $(STUDY_DIR)/study.log 2>&1 \
+	    || (tail -30 $(STUDY_DIR)/study.log; exit 1)
+	@PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(STUDY_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -exit -no_init -threads $(PNR_THREADS) flow/study_picture.tcl > $(STUDY_DIR)/picture.log 2>&1 \
+	    || (tail -30 $(STUDY_DIR)/picture.log; exit 1)
+	@python3 flow/congestion_picture.py $(STUDY_DIR)/congestion.csv $(STUDY_DIR)/congestion.png
+	@sed -n '/^Row fragments/,/^Global route/p;/^clock /,/^$$/p;/^class /,/^$$/p' $(STUDY_DIR)/study.log
+	@sed -n '/^region /,$$p' $(STUDY_DIR)/picture.log
 
 # --------------------------------------------------------------------------
 # Clock tree, routing and final layout

@@ -6,6 +6,8 @@
 # straps, which the floorplan fixes before any cell is placed. No netlist
 # change can move a pin.
 
+source [file join [file dirname [info script]] outline.tcl]
+
 # --------------------------------------------------------------------------
 # Pin shapes and tracks
 # --------------------------------------------------------------------------
@@ -143,7 +145,17 @@ proc pin_plan {} {
     if {[track_position west $load_track] < $index_north} {
         incr load_track
     }
-    lappend plan {*}[lay_group west $load_track 5 1 $load_ports]
+
+    # The load pins take the widest pitch of five, four or three tracks at
+    # which the group ends below the top row.
+    set top_row [expr {$die_height - $::outline_row_height}]
+    foreach load_pitch {5 4 3} {
+        set last [track_position west [expr {$load_track + $load_pitch * ([llength $load_ports] - 1)}]]
+        if {$last + $::pin_width / 2.0 <= $top_row} {
+            break
+        }
+    }
+    lappend plan {*}[lay_group west $load_track $load_pitch 1 $load_ports]
 
     # North edge: AHB-Lite over the index column, where the slave and the
     # registers sit, from the stream band's edge eastwards

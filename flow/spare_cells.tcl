@@ -28,10 +28,19 @@ set tie_high_cell TIEHIx1_ASAP7_75t_R
 set tie_low_cell  TIELOx1_ASAP7_75t_R
 set high_kinds    {nand2 aoi21 oai21}
 
+# Reach is the Manhattan distance from a row point to the nearest module,
+# the wire that a metal-only change pays. On a grid whose alternate rows
+# are offset by half a pitch, with rows one reach apart and points two
+# reaches apart along a row, every point of the plane lies within one
+# reach of a grid point. The aim keeps 2 um of the 20 um limit for the
+# moves of legal placement.
 set prefix        spare_
-set grid_pitch    24.0
 set reach_aim     18.0
-set module_width  4.6
+set grid_row_pitch $reach_aim
+set grid_pitch    [expr {2 * $reach_aim}]
+# A module of 3.6 um by four rows fits the 4 um rows of the stream band
+# between their end caps.
+set module_width  3.6
 set module_rows   4
 
 # Units that get a module beside their registers, and the clock of it
@@ -82,7 +91,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Port registers of both streams, with 2 um around each
+# Port registers of both streams, with 2 um around each. The result port
+# registers fill the stream band, whose rows can be reached from no other
+# module, so a module there shares their rows and legal placement moves
+# them by at most its height.
 set stream_inputs  [get_ports -filter "direction == input" {ld_* res_ready}]
 set stream_outputs [get_ports -filter "direction == output" {ld_ready res_*}]
 set port_registers 0
@@ -93,19 +105,22 @@ foreach cell [concat [get_fanout -from $stream_inputs -endpoints_only -only_cell
         continue
     }
     set box [$inst getBBox]
+    if {[$box xMax] / $dbu <= $band_stream} {
+        continue
+    }
     lappend keep_outs [list [expr {[$box xMin] / $dbu - 2.0}] [expr {[$box yMin] / $dbu - 2.0}] \
                            [expr {[$box xMax] / $dbu + 2.0}] [expr {[$box yMax] / $dbu + 2.0}]]
     incr port_registers
 }
 puts "Spare keep-outs: [llength $keep_outs], $port_registers of them around port registers"
 
-# The SRAM pin aprons hold their registers by region, and legal placement
-# keeps other cells out of them. A module in an apron joins its group, so
-# it lies wholly inside one apron or outside them all.
+# The SRAM pin aprons and the stream band hold their registers by region,
+# and legal placement keeps other cells out of them. A module in a region
+# joins its group, so it lies wholly inside one region or outside them all.
 set aprons {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
-    if {$region eq "NULL" || ![string match apron_* [$region getName]]} {
+    if {$region eq "NULL" || ([$region getName] ne "stream_band" && ![string match apron_* [$region getName]])} {
         continue
     }
     foreach box [$region getBoundaries] {
@@ -165,27 +180,28 @@ proc fits {x y} {
     return 1
 }
 
-# Nearest point to x y where a module fits, searched in square rings of
-# half a micron out to 40 um. Past the first ring that fits, the rings out
-# to its distance times the square root of two may hold a nearer point.
+proc manhattan {x0 y0 x1 y1} {
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Nearest point to x y where a module fits, by Manhattan distance, searched
+# in square rings of half a micron out to 40 um. A ring holds no point
+# nearer than its own half-width, so the search ends at the first ring
+# that lies beyond the best distance found.
 proc nearest_fit {x y} {
     set best {}
     set best_distance 1e9
-    set last 80
-    for {set ring 0} {$ring <= $last} {incr ring} {
+    for {set ring 0} {$ring <= 80 && 0.5 * $ring < $best_distance} {incr ring} {
         for {set i -$ring} {$i <= $ring} {incr i} {
             foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
                 set px [expr {$x + 0.5 * $dx}]
                 set py [expr {$y + 0.5 * $dy}]
-                set distance [expr {hypot($px - $x, $py - $y)}]
+                set distance [manhattan $x $y $px $py]
                 if {$distance < $best_distance && [fits $px $py]} {
                     set best [list $px $py]
                     set best_distance $distance
                 }
             }
-        }
-        if {$best ne {} && $last == 80} {
-            set last [expr {min(80, int(ceil($ring * sqrt(2.0))))}]
         }
     }
     if {$best ne {}} {
@@ -213,7 +229,8 @@ for {set index 0} {$index < $row_count} {incr index 4} {
     }
 }
 
-# Largest distance from a row point to the nearest module, and that point
+# Largest Manhattan distance from a row point to the nearest module, and
+# that point
 proc farthest_point {sites} {
     global row_points
     set worst 0.0
@@ -222,7 +239,7 @@ proc farthest_point {sites} {
         set nearest 1e9
         foreach site $sites {
             lassign $site name module_x module_y
-            set distance [expr {hypot($x - $module_x, $y - $module_y)}]
+            set distance [manhattan $x $y $module_x $module_y]
             if {$distance < $nearest} {
                 set nearest $distance
             }
@@ -264,21 +281,24 @@ foreach {name pattern clock} $unit_modules {
               $name $pattern [llength $xs] $x $y $site_x $site_y]
 }
 
-# Grid over the core at the pitch, where a module fits within a quarter
-# pitch of the grid point, and not within half a pitch of a unit's module
+# Offset grid over the core, where a module fits within a quarter row
+# pitch of the grid point, and not within a row pitch of a unit's module
 set die         [$block getDieArea]
 set core_x_low  [expr {[$die xMin] / $dbu}]
 set core_x_high [expr {[$die xMax] / $dbu}]
 set core_y_high [expr {[$die yMax] / $dbu}]
 set grid 0
-for {set y [expr {$core_y_low + $grid_pitch / 2}]} {$y < $core_y_high} {set y [expr {$y + $grid_pitch}]} {
-    for {set x [expr {$core_x_low + $grid_pitch / 2}]} {$x < $core_x_high} {set x [expr {$x + $grid_pitch}]} {
-        if {[catch {nearest_fit $x $y} site] || hypot([lindex $site 0] - $x, [lindex $site 1] - $y) > $grid_pitch / 4} {
+set grid_row 0
+for {set y [expr {$core_y_low + $grid_row_pitch / 2}]} {$y < $core_y_high} {set y [expr {$y + $grid_row_pitch}]} {
+    set x_first [expr {$core_x_low + ($grid_row % 2 ? $grid_pitch / 2 : 0) + $grid_row_pitch / 2}]
+    incr grid_row
+    for {set x $x_first} {$x < $core_x_high} {set x [expr {$x + $grid_pitch}]} {
+        if {[catch {nearest_fit $x $y} site] || [manhattan {*}$site $x $y] > $grid_row_pitch / 4} {
             continue
         }
         set crowded 0
         foreach other $sites {
-            if {hypot([lindex $other 1] - [lindex $site 0], [lindex $other 2] - [lindex $site 1]) < $grid_pitch / 2} {
+            if {[manhattan [lindex $other 1] [lindex $other 2] {*}$site] < $grid_row_pitch} {
                 set crowded 1
             }
         }
@@ -298,18 +318,18 @@ while 1 {
     if {$reach <= $reach_aim} {
         break
     }
-    if {$grid >= 40} {
+    if {$grid >= 60} {
         error "spares: $grid grid modules and a row point at [format {%.1f %.1f} $x $y] still [format %.1f $reach] um away"
     }
     set site [nearest_fit $x $y]
-    if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) >= $reach} {
+    if {[manhattan {*}$site $x $y] >= $reach} {
         error "spares: no site nearer than [format %.1f $reach] um to the row point at [format {%.1f %.1f} $x $y]"
     }
     lappend sites [list [format grid%02d $grid] {*}$site core_clk]
     puts [format "Spare grid%02d added for the row point at %7.2f %7.2f, %.1f um from a module" $grid $x $y $reach]
     incr grid
 }
-puts [format "Spare modules: %d, largest distance from a row point %.1f um (aim %.1f)" [llength $sites] $reach $reach_aim]
+puts [format "Spare modules: %d, largest Manhattan distance from a row point %.1f um (aim %.1f)" [llength $sites] $reach $reach_aim]
 
 # --------------------------------------------------------------------------
 # Cells
@@ -319,7 +339,7 @@ puts [format "Spare modules: %d, largest distance from a row point %.1f um (aim 
 # site, for legal placement to settle. Gates and tie cells keep their size
 # and their nets, and the flip-flops stay free for the clock tree.
 proc make_module {site} {
-    global block dbu prefix module_cells tie_high_cell tie_low_cell high_kinds module_width row_height
+    global block dbu prefix module_cells tie_high_cell tie_low_cell high_kinds module_width module_rows row_height
     lassign $site name x y clock
     set db [ord::get_db]
 
@@ -367,8 +387,8 @@ proc make_module {site} {
     }
 
     set x_low [expr {$x - $module_width / 2}]
-    set y_low [expr {$y - 2 * $row_height}]
-    set group [apron_of $x_low $y_low [expr {$x + $module_width / 2}] [expr {$y + 2 * $row_height}]]
+    set y_low [expr {$y - $module_rows / 2 * $row_height}]
+    set group [apron_of $x_low $y_low [expr {$x + $module_width / 2}] [expr {$y_low + $module_rows * $row_height}]]
     if {$group ne "none"} {
         foreach inst $insts {
             $group addInst $inst

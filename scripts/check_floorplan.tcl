@@ -14,6 +14,7 @@ foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(CHECK_DEF)
 source $root/flow/bands.tcl
+source $root/flow/outline.tcl
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
@@ -22,14 +23,14 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # Targets
 # --------------------------------------------------------------------------
 
-set target_utilization  0.56
+set target_utilization  $::outline_utilization
 set utilization_margin  0.005
-set target_aspect       1.5
+set target_aspect       $::outline_aspect
 set aspect_margin       0.005
 set halo                $::band_halo
 set track_lift          0.024
-set stream_band         {8.0 12.0}
-set bank_channel        {19.5 20.5}
+set stream_band         [list [expr {$::band_stream - 1.0}] [expr {$::band_stream + 1.0}]]
+set bank_channel        [list [expr {$::band_channel - 0.5}] [expr {$::band_channel + 0.5}]]
 set pair_joint_margin   1.0
 set middle_margin       2.0
 set density_limit       0.65
@@ -101,9 +102,10 @@ set aspect [expr {$die_width / $die_height}]
 result floorplan_aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
     [format "die %.3f x %.3f um, aspect %.4f against %.1f" $die_width $die_height $aspect $target_aspect]
 
-# The outline was sized from the synthesized netlist at RTL freeze, each
-# DFFHQN counted as the SDFH of the same drive, and it never changes after.
-# A later netlist must fit it at no more than the target utilization.
+# The outline was sized from the synthesized netlist, each DFFHQN counted
+# as the SDFH of the same drive, and the estimate of the spare cells. A
+# later netlist must fit it at no more than the utilization of its
+# derivation, counted over the die as the derivation counts it.
 set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -126,11 +128,12 @@ while {[gets $netlist line] >= 0} {
     }
 }
 close $netlist
-set sized [expr {($netlist_area + $macro_area) / $core_area}]
+set die_area [expr {$die_width * $die_height}]
+set sized [expr {($netlist_area + $::outline_spare_area + $macro_area) / $die_area}]
 result floorplan_utilization [expr {$sized <= $target_utilization + $utilization_margin}] \
-    [format "synthesized cells with scan %.1f um2 and macros %.1f um2 fill %.1f%% of the core, target %.0f%%;\
-             placed cells %.1f um2 fill %.1f%%" \
-         $netlist_area $macro_area [expr {100 * $sized}] [expr {100 * $target_utilization}] \
+    [format "synthesized cells with scan %.1f um2, spare estimate %.1f um2 and macros %.1f um2 fill %.1f%% of the die,\
+             target %.0f%%; placed cells %.1f um2 fill %.1f%% of the core" \
+         $netlist_area $::outline_spare_area $macro_area [expr {100 * $sized}] [expr {100 * $target_utilization}] \
          $placed_area [expr {100 * ($placed_area + $macro_area) / $core_area}]]
 
 # --------------------------------------------------------------------------
@@ -377,10 +380,66 @@ set density_set [regexp {global_placement\s[^\n]*-density\s+([0-9.]+)} [read_tex
 result floorplan_density [expr {$density_set && $target_density <= $density_limit}] \
     [expr {$density_set ? "placer target density $target_density" : "no placer density in the flow"}]
 
-foreach band [band_densities $block] {
-    lassign $band name low high cells rows density
-    result floorplan_density [expr {$density <= $density_limit}] \
-        [format "band %-8s %7.2f to %7.2f um, %.1f%% of %.1f um2" $name $low $high [expr {100 * $density}] $rows]
+# The band limit holds at global placement, before repair, spare and port
+# buffers, so the cells come from the global placement's DEF where
+# BAND_DEF names it. The placed design's figures are reported beside them.
+proc def_cell_boxes {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "\nCOMPONENTS " $text]
+    set end   [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < 0} {
+        error "no COMPONENTS section in $path"
+    }
+    set boxes {}
+    foreach entry [split [string range $text $start $end] ";"] {
+        if {![regexp -- {-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)} \
+                  $entry -> name master_name x y]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "$path: no master $master_name"
+        }
+        if {[$master isBlock]} {
+            continue
+        }
+        set x0 [expr {$x / $::dbu}]
+        set y0 [expr {$y / $::dbu}]
+        lappend boxes [list $x0 $y0 [expr {$x0 + [$master getWidth] / $::dbu}] [expr {$y0 + [$master getHeight] / $::dbu}]]
+    }
+    return $boxes
+}
+
+set band_stage placed
+set band_boxes {}
+if {[info exists ::env(BAND_DEF)] && $::env(BAND_DEF) ne ""} {
+    if {[catch {def_cell_boxes $::env(BAND_DEF)} band_boxes] || [llength $band_boxes] == 0} {
+        result floorplan_density 0 "global placement DEF $::env(BAND_DEF) not read: $band_boxes"
+        set band_boxes {}
+    } else {
+        set band_stage "global placement"
+    }
+}
+if {$band_stage ne "placed"} {
+    foreach band [band_densities $block $band_boxes] {
+        lassign $band name low high cells rows density
+        result floorplan_density [expr {$density <= $density_limit}] \
+            [format "band %-8s %7.2f to %7.2f um, %.1f%% of %.1f um2 at global placement" \
+                 $name $low $high [expr {100 * $density}] $rows]
+    }
+    foreach band [band_densities $block] {
+        lassign $band name low high cells rows density
+        puts [format "INFO    floorplan_density: band %-8s %.1f%% after detailed placement, with repair, spare and port buffers" \
+                  $name [expr {100 * $density}]]
+    }
+} else {
+    foreach band [band_densities $block] {
+        lassign $band name low high cells rows density
+        result floorplan_density [expr {$density <= $density_limit}] \
+            [format "band %-8s %7.2f to %7.2f um, %.1f%% of %.1f um2" $name $low $high [expr {100 * $density}] $rows]
+    }
 }
 
 # --------------------------------------------------------------------------

@@ -4,11 +4,14 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# The outline was sized so that the synthesized cells with their scan
-# flip-flops and the macros fill 56% of the core. The floorplan is held to
-# that, with the half point that rounding the outline to rows may add. Later
-# stages add buffers and the clock tree, so their figure is reported only.
-set target 0.56
+# The outline was derived so that the synthesized cells with their scan
+# flip-flops, the estimate of the spare cells and the macros fill a set
+# share of the die. The floorplan is held to that, with the half point
+# that rounding the outline to rows may add. Later stages add buffers, the
+# clock tree and the spare cells themselves, so their figure is reported
+# only, over the core.
+source [file join [file dirname [info script]] .. flow outline.tcl]
+set target $::outline_utilization
 set margin 0.005
 
 if {![info exists ::env(CHECK_LAYOUT)] || ![info exists ::env(CHECK_STAGE)]} {
@@ -62,6 +65,9 @@ foreach inst [$block getInsts] {
 # Report
 # --------------------------------------------------------------------------
 
+set die        [$block getDieArea]
+set die_area   [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+set sized      [expr {($cell_area + $::outline_spare_area + $macro_area) / $die_area}]
 set filled     [expr {($cell_area + $macro_area) / $core_area}]
 set with_taps  [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 
@@ -75,7 +81,11 @@ set figure [format "cells and macros fill %.1f%% of the core (%.1f%% with taps) 
                 [expr {100 * $filled}] [expr {100 * $with_taps}] $stage]
 if {$stage ne "floorplan"} {
     puts "INFO    utilization_$stage: $figure"
-} elseif {$filled <= $target + $margin} {
+    exit 0
+}
+set figure [format "cells, spare estimate %.1f um2 and macros fill %.1f%% of the die %.1f um2 at %s" \
+                $::outline_spare_area [expr {100 * $sized}] $die_area $stage]
+if {$sized <= $target + $margin} {
     puts "PASS    utilization: $figure, target [expr {round(100 * $target)}]%"
 } else {
     puts "FAIL    utilization: $figure, target [expr {round(100 * $target)}]%"

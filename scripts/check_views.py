@@ -10,9 +10,22 @@ import re
 import struct
 import sys
 
-# Model against routed port slack (ps), and the frozen outline (um)
+# Model against routed port slack (ps)
 TOLERANCE = 10.0
-DIE       = (183.06, 122.04)
+
+
+# Outline in um, from the derivation that the floorplan uses
+def outline_size():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "outline.tcl")
+    values = dict(re.findall(r"^set ::outline_(\w+)\s+(\S+)", open(path).read(), re.M))
+    for key in ("rows", "sites", "row_height", "site_width"):
+        if key not in values:
+            sys.exit(f"FAIL    views: {path} sets no outline_{key}")
+    return (round(int(values["sites"]) * float(values["site_width"]), 3),
+            round(int(values["rows"]) * float(values["row_height"]), 3))
+
+
+DIE = outline_size()
 
 # Period and setup uncertainty per clock, in ps. The core_clk period is
 # that of the grade under check.

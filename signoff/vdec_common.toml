@@ -8,16 +8,16 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
 # --------------------------------------------------------------------------
-# Outline, frozen at RTL freeze
+# Outline of release 2.0, 422 rows of 3,165 sites
 # --------------------------------------------------------------------------
 
 [[goal]]
 figure = "die_width_um"
-max    = 183.06
+max    = 170.91
 
 [[goal]]
 figure = "die_height_um"
-max    = 122.04
+max    = 113.94
 
 # --------------------------------------------------------------------------
 # Hold margin
