@@ -220,11 +220,11 @@ proc clock_gate_above {inst} {
 # the 512 write-data pins, which held the least hold slack of the block.
 # A buffer adds about 15 ps, so the last one is kept only where it brings
 # the lag nearer the aim than it was without it, and only while the SRAM's
-# apron registers stay within the tree's skew bound of it, less 3 ps. The
-# apron registers hang on the load unit's gate near the mean arrival, so a
-# bank 34 to 45 ps after the mean put its aprons 31 to 34 ps ahead of it.
+# apron registers stay within the tree's skew bound of it. The apron
+# registers hang on the load unit's gate near the mean arrival, so a bank
+# 34 to 45 ps after the mean put its aprons 31 to 34 ps ahead of it.
 set sram_lag 30.0
-set lag_apron_bound [expr {$max_skew - 3.0}]
+set lag_apron_bound $max_skew
 foreach {group sram} $aprons {
     set name [string map {. _} [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
@@ -234,8 +234,11 @@ foreach {group sram} $aprons {
     while {$count < 4 && $lag < $aim} {
         insert_delay_buffer $pin clklag_${name}_$count
         set trial [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
-        if {$aim - $lag < $trial - $aim || [apron_worst $group $sram] > $lag_apron_bound} {
+        set apron [apron_worst $group $sram]
+        if {$aim - $lag < $trial - $aim || $apron > $lag_apron_bound} {
             remove_delay_buffer clklag_${name}_$count
+            puts [format "SRAM %-24s lag buffer %d taken out: %.1f ps after the mean, apron %.1f ps" \
+                      [$sram getName] $count $trial $apron]
             break
         }
         set lag $trial

@@ -95,14 +95,14 @@ STUDY_DIR := $(PNR_DIR)/study
 
 placement-study: $(PLACED_STAGE).odb $(PLACED_DEF) flow/placement_study.tcl flow/study_picture.tcl flow/congestion_picture.py
 	@mkdir -p $(STUDY_DIR)
-	@STAGE_IN=$(PLACED_STAGE).odb STAGE_OUT=$(STUDY_DIR)/study.odb THREADS=$(PNR_THREADS) \
+	@STAGE_IN=$(PLACED_STAGE).odb STAGE_OUT=$(STUDY_DIR)/study.odb THREADS=$(PNR_THREADS) SCAN_ENABLE_FREE=0 \
 	    $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/placement_study.tcl > $(STUDY_DIR)/study.log 2>&1 \
 	    || (tail -30 $(STUDY_DIR)/study.log; exit 1)
 	@PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(STUDY_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -gui -exit -no_init -threads $(PNR_THREADS) flow/study_picture.tcl > $(STUDY_DIR)/picture.log 2>&1 \
 	    || (tail -30 $(STUDY_DIR)/picture.log; exit 1)
 	@python3 flow/congestion_picture.py $(STUDY_DIR)/congestion.csv $(STUDY_DIR)/congestion.png
-	@sed -n '/^Row fragments/,/^Global route/p;/^clock /,/^$$/p;/^class /,/^$$/p' $(STUDY_DIR)/study.log
+	@sed -n '/^Row fragments/,/^Global route/p;/^core_clk sinks/p;/^Setup at the slow/,/^$$/p;/^class /,/^$$/p' $(STUDY_DIR)/study.log
 	@sed -n '/^region /,$$p' $(STUDY_DIR)/picture.log
 
 # --------------------------------------------------------------------------

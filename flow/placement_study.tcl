@@ -111,20 +111,6 @@ puts "\nGlobal route: $overflow_gcells congestion markers"
 # Timing by class
 # --------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-
-puts [format "\n%-10s %10s %12s %10s" clock wns tns failing]
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set ends [find_timing_paths -path_delay max -path_group $name -group_path_count 1000000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
-    set failing [lmap slack $slacks { expr {$slack < 0 ? $slack : [continue]} }]
-    puts [format "%-10s %10.1f %12.1f %10d" $name [tcl::mathfunc::min {*}$slacks] \
-              [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
-    dict set clock_ends $name $ends
-}
-
 # Endpoints by class, the first pattern that matches an endpoint naming
 # its class
 set classes {
@@ -146,40 +132,68 @@ set classes {
     registers     {u_regs.* u_ahb.* u_*reset_sync.* irq ahb_*}
     other         {*}
 }
-dict for {class patterns} $classes {
-    dict set class_ends $class {}
-}
-dict for {clock ends} $clock_ends {
-    foreach end $ends {
-        set pin [string map {\\ {}} [get_full_name [$end pin]]]
-        dict for {class patterns} $classes {
-            set hit 0
-            foreach pattern $patterns {
-                if {[string match $pattern $pin]} {
-                    set hit 1
+
+# Worst slack per clock and per class at the slow corner
+proc report_timing_by_class {} {
+    puts [format "\nSetup at the slow corner, core_clk at %g ps, global route parasitics" \
+              [get_property [get_clocks core_clk] period]]
+    puts [format "%-10s %10s %12s %10s" clock wns tns failing]
+    set clock_ends {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set ends [find_timing_paths -path_delay max -path_group $name -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set slacks [lmap end $ends { sta::time_sta_ui [$end slack] }]
+        set failing [lmap slack $slacks { expr {$slack < 0 ? $slack : [continue]} }]
+        puts [format "%-10s %10.1f %12.1f %10d" $name [tcl::mathfunc::min {*}$slacks] \
+                  [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
+        dict set clock_ends $name $ends
+    }
+
+    set class_ends {}
+    dict for {class patterns} $::classes {
+        dict set class_ends $class {}
+    }
+    dict for {clock ends} $clock_ends {
+        foreach end $ends {
+            set pin [string map {\\ {}} [get_full_name [$end pin]]]
+            dict for {class patterns} $::classes {
+                set hit 0
+                foreach pattern $patterns {
+                    if {[string match $pattern $pin]} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {$hit} {
+                    dict lappend class_ends $class [list [sta::time_sta_ui [$end slack]] $pin $clock]
                     break
                 }
             }
-            if {$hit} {
-                dict lappend class_ends $class [list [sta::time_sta_ui [$end slack]] $pin $clock]
-                break
-            }
         }
     }
-}
-puts [format "\n%-14s %10s %10s %8s  %s" class endpoints wns failing "worst endpoint"]
-dict for {class entries} $class_ends {
-    if {[llength $entries] == 0} {
-        continue
+    puts [format "\n%-14s %10s %10s %8s  %s" class endpoints wns failing "worst endpoint"]
+    dict for {class entries} $class_ends {
+        if {[llength $entries] == 0} {
+            continue
+        }
+        set sorted [lsort -real -index 0 $entries]
+        set failing [llength [lmap entry $entries { expr {[lindex $entry 0] < 0 ? 1 : [continue]} }]]
+        lassign [lindex $sorted 0] worst pin clock
+        puts [format "%-14s %10d %10.1f %8d  %s (%s)" $class [llength $entries] $worst $failing $pin $clock]
     }
-    set sorted [lsort -real -index 0 $entries]
-    set failing [llength [lmap entry $entries { expr {[lindex $entry 0] < 0 ? 1 : [continue]} }]]
-    lassign [lindex $sorted 0] worst pin clock
-    puts [format "%-14s %10d %10.1f %8d  %s (%s)" $class [llength $entries] $worst $failing $pin $clock]
 }
 
+# The grade that the layout closes against, then the 1.0 GHz grade
+estimate_parasitics -global_routing
+report_timing_by_class
 puts "\nWorst setup paths at the slow corner, global route parasitics"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1
+
+set ::env(CORE_PERIOD) 1000
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+report_timing_by_class
 
 write_guides [file rootname $stage_out].guide
