@@ -30,7 +30,8 @@ and not by a review. E1 to E5 come from a seventh review, of the saturation
 count ECO of release 1.5 (section 16 and the Triglyph-VDEC Interface
 Specification, section 4.4), against the requirements, the release 1.4 RTL,
 specifications and sign-off configurations and the sign-off command's rules
-for a frozen layout and an ECO. Each fix is now part of the Triglyph-VDEC Design
+for a frozen layout and an ECO. Sections 2, 3 and 4 hold the reviews of
+releases 1.6, 1.7 and 2.0. Each fix is now part of the Triglyph-VDEC Design
 Specification or the Triglyph-VDEC Interface Specification, and no target
 was relaxed.
 
@@ -684,7 +685,86 @@ Its findings are listed in the following table.
        its new check that writes all ones to ``IRQ_ENABLE``, sets
        ``OVERRUN``, clears with 0x3 and sees ``irq`` fall, run 21
 
-4 Runs
+4 Findings on release 2.0
+=========================
+
+A tenth review, of the area recovery in a smaller outline (Triglyph-VDEC
+Design Specification, sections 13, 17 and 19), read the requirements and
+the plan, and recomputed the outline, the band widths and densities, the
+macro fit, the pins per edge, the power grid and the spare reach. Its
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - With the stream band removed, the index table would run from the
+       west edge to 86 um with its halo. The 66 result pins, ``core_clk``
+       and ``core_rst_n`` would face the table's blocked M4 edge,
+       ``core_clk`` could not stand at mid-height, and the 198 west pins
+       at 0.192 um need 38.0 um against the 27.9 um of edge above the
+       halo.
+     - high
+     - A stream band of 4 um stays west of the table, with the result
+       port registers fixed beside their pins in a region of its rows.
+       Only the 130 load pins stand above the table, at the widest pitch
+       that ends below the top row, four tracks (0.192 um, 24.8 um of the
+       27.4 um). The floorplan computes every position from the outline,
+       the macros and the straps (section 13.5).
+     - ``make check-floorplan`` (every pin on the plan) and
+       ``make check-floorplan-faults`` (fails on a pin moved by three
+       tracks), the congestion at the west edge in ``make
+       placement-study``, run 23 and run 24
+   * - A2
+     - The 8 um index strip lies between the index table's halo and the
+       banks' halo. A row under 14 um beside a macro gets no taps, and
+       without those rows (about 584 um2) the index band's cells would sit
+       at about 72% of the rest. The 4 um stream band beside the table is
+       such a fragment too.
+     - medium
+     - A fragment under 14 um counts as a row only where the tap stage
+       has put taps in it. The tap stage puts an end cap at both ends of
+       every fragment, so all 319 fragments of the stream band and all
+       272 of the index strip hold taps and count (section 13.3). The band
+       limit of 65% applies to the rows so counted.
+     - The band table and the count of taps and cells per fragment in
+       ``make placement-study``, and the floorplan check's band densities
+       at global placement, run 23 and run 24
+   * - A3
+     - (5,200 + 135 + 7,325.6) / 19,473.5 = 65.0%, against the
+       requirements' outline set from 56% at RTL freeze. A project check
+       that holds a fixed 56% would fail.
+     - medium
+     - No requirement is eased. Releases 1.0 to 1.7 keep the outline of
+       RTL freeze, and release 1.7 stays buildable from its commit.
+       Release 2.0 is an area recovery in a smaller outline, so the
+       outline still never grows. The specification derives both
+       outlines (section 13.1), and the floorplan, utilization and view
+       checks take their figures from the derivation in use.
+     - The locked ``die_area_um2`` goal of 19,500 um2 and the die width
+       and height goals at both grades, the floorplan and utilization
+       checks, and the README's table of both outlines, run 24
+   * - A4
+     - On a square grid of 24 um, a row point at the centre of a square
+       is 24 um of routed wire from the nearest module, though only
+       17.0 um in a straight line, so a reach of 20 um measured in a
+       straight line does not bound the wire of a metal-only change.
+     - low
+     - The spare report measures Manhattan distance, at most 20 um. The
+       grid's rows stand 18 um apart with points 36 um apart, alternate
+       rows offset by 18 um, which puts every point within 18 um of a
+       grid point (section 17.2).
+     - ``spare_cells`` (Manhattan reach and module count) and
+       ``spare_faults`` (the report fails on the layout without the
+       module whose loss leaves the farthest point), run 24
+
+5 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -717,6 +797,10 @@ Final stage report               Hold buffer and SRAM clock tables of the layout
 ``make signoff-eco``             The own checks of release 1.6 on the ECO'd database and the
                                  patched copy, with the spare report on the binding list, the
                                  scan check with its bypassed spare flip-flop and the GDS layer
-                                 comparison with its fault run, then both ECO configurations
+                                 comparison with its fault run, then both ECO configurations,
+                                 in ``make signoff`` of release 1.7
+``make placement-study``         Global route, congestion by region, taps and cells per narrow
+                                 row fragment and timing by class at both grades of the placed
+                                 layout, from release 2.0
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

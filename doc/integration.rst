@@ -18,33 +18,44 @@ asynchronous to it. The ports and registers
 are specified in the Triglyph-VDEC Interface Specification, and the
 architecture and floorplan in the Triglyph-VDEC Design Specification.
 
-These notes describe release 1.6, which signs off one layout at two grades
-of ``core_clk``: 1.0 GHz, the grade of the requirements, and 1.2 GHz (833
-ps). The grades share the GDS, the LEF, the netlist, the SPEF and the
-Liberty models, and differ only in the constraints (section 4). Release 1.6
-is implemented again from RTL that holds release 1.5's saturation count
-(section 6.1), with spare modules for later metal-only changes and a hold
-margin for the NPU's flat timing (section 2.1). The ports, pins, pin order,
-outline, modes, register map and function are those of release 1.5, and
-the LEF is byte for byte release 1.5's.
+These notes describe release 2.0, which implements the function of
+release 1.7, overrun flag included, again in a smaller outline: 170.91 x
+113.94 um (19,473.5 um2) against 183.06 x 122.04 um (22,341 um2) in
+releases 1.0 to 1.7 (Triglyph-VDEC Design Specification, section 19). The
+block is 12.8% smaller, which saves 2,867.5 um2 for each instance and
+11,470 um2 for the four of the NPU. The function, register map (``ID``
+revision 0x03), ports, modes and targets are those of release 1.7. The
+outline and every pin position change, so the LEF changes and release 2.0
+is a change of the block's interface (section 2.3).
 
-Every figure in these notes comes from run 19 unless another run is named.
+Release 2.0 signs off one layout at two grades of ``core_clk``: 1.0 GHz,
+the grade of the requirements, and 1.2 GHz (833 ps). The grades share the
+GDS, the LEF, the netlist, the SPEF and the Liberty models, and differ only
+in the constraints (section 4).
+
+Every figure in these notes comes from run 24 unless another run is named.
 The main figures are listed in the following table. The figures of
-releases 1.4 and 1.5 are kept in runs 13, 15 and 17.
+releases 1.6 and 1.7 are kept in runs 19 and 21.
 
 =================================== ========================== ==========================
 Figure                              1.0 GHz                    1.2 GHz
 =================================== ========================== ==========================
-Outline                             183.06 x 122.04 um         The same layout
-Setup slack, func, SS               +127.8 ps                  +44.3 ps
-Hold slack, func, FF                +8.4 ps                    +8.4 ps
-Setup slack, shift, SS              +5,479.8 ps                +5,479.8 ps
-Workload power, TT                  35.5 mW (estimate,         42.3 mW (estimate,
+Outline                             170.91 x 113.94 um         The same layout
+Setup slack, func, SS               +110.2 ps                  +26.7 ps
+Hold slack, func, FF                +8.0 ps                    +8.0 ps
+Setup slack, shift, SS              +5,501.5 ps                +5,501.5 ps
+Workload power, TT                  35.6 mW (estimate,         42.5 mW (estimate,
                                     section 8)                 section 8)
-Static IR drop, worst rail          0.48% (estimate), limit 3% 0.58% (estimate)
-Scan                                9 chains, 5,780 flip-flops The same chains
-Spare modules                       40, 1,040 cells            The same modules
+Static IR drop, worst rail          0.76% (estimate), limit 3% 0.88% (estimate)
+Scan                                9 chains, 5,781 flip-flops The same chains
+Spare modules                       52, 1,352 cells            The same modules
 =================================== ========================== ==========================
+
+The worst setup end at both grades is the input ``res_ready`` at the
+result port registers (``u_result.res_data``, section 4.2). The worst hold
+end is the input ``scan_in[0]`` at the first flip-flop of chain 0, and
+between registers hold keeps +8.9 ps. Release 1.6 read +127.8 and
++44.3 ps of setup and +8.4 ps of hold (run 19).
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). Setup is closed at SS and hold at SS and FF.
@@ -53,9 +64,8 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 =======
 
 Chip integration receives the views in the following table, all built from
-the final database of the release: for release 1.7 the ECO'd database of
-run 21. One set serves both grades, except the constraints, of which each
-grade has its own.
+the final database of release 2.0 (run 24). One set serves both grades,
+except the constraints, of which each grade has its own.
 
 ============== ==================== ============= =============================================
 View           File                 Corners,      Contents
@@ -69,7 +79,7 @@ GDS            ``vdec.gds``         none          Routed layout, top cell ``vdec
                                                   are empty and placed seven times, and the
                                                   SRAM layouts must be merged at chip level
 LEF            ``vdec.lef``         none          CLASS BLOCK abstract with the outline, 306
-                                                  signal pins, VDD and VSS on 18 M9 straps and
+                                                  signal pins, VDD and VSS on 16 M9 straps and
                                                   the obstructions of section 3.4
 Netlist        ``vdec.v``           none          Final Verilog with the clock tree, the hold
                                                   buffers, the stitched scan chains and the
@@ -98,86 +108,89 @@ reached 0.023 um past the north and south edges.
 2.1 Release 1.6
 ---------------
 
-What release 1.6 changes for the NPU, against release 1.5, is listed in the
-following table.
-
-=================================== ==================================================
-Item                                Release 1.6 against release 1.5
-=================================== ==================================================
-Boundary                            Unchanged: ports, pins, pin order, layers and
-                                    outline of release 1.2
-Abstract (LEF)                      Byte for byte release 1.5's, because it holds only
-                                    the outline, the pins, the supply straps and the
-                                    obstructions over the whole die (section 3.4)
-Register map and function           Unchanged, now from the RTL (section 6.1)
-GDS, netlist, SPEF, Liberty, SDC    New layout from the same RTL function. The SDC
-                                    files change only in the register that references
-                                    the mean clock arrival (section 4.1)
-Hold margin                         At least 6 ps beyond the 8 ps uncertainty at FF at
-                                    both grades (+8.4 ps), for flat timing of four
-                                    instances
-Spare modules                       40 modules of 20 gates, four scan flip-flops and
-                                    two ties, for a later metal-only change
-Scan                                The chain lengths and output polarities of
-                                    section 9; spare flip-flops on no chain
-=================================== ==================================================
-
-A later change of the function can be made in metal alone with the spare
-modules in the following table, written by ``make spare-table`` from the
-final database. Each module holds four NAND2, four NOR2, four inverters,
-two AOI21, two OAI21, two XOR2, two buffers (all RVT, x1 or x2), four
-SDFHx1 scan flip-flops (LVT), a high and a low tie cell, under the instance
-prefix ``spare_NAME_``. Gate inputs are tied and outputs open. The
-flip-flops have D, SI and SE tied and take their clock from a leaf of the
-ungated tree of the listed clock. The position is the mean of the module's
-cell centres. Every point of the rows lies within 18.2 um of a whole
-module (limit 20 um), so a change of about 20 gates and four flip-flops
-finds one module close by.
-
-.. include:: spare_table.rst
+Release 1.6 was implemented again from RTL that held release 1.5's
+saturation count, in the outline and with the pins of release 1.2. It
+added 40 spare modules for later metal-only changes and a hold margin of
+at least 6 ps beyond the 8 ps uncertainty at FF for the NPU's flat timing
+of four instances (+8.4 ps, run 19). Its LEF was byte for byte release
+1.5's.
 
 2.2 Release 1.7
 ---------------
 
-Release 1.7 is release 1.6 with the overrun flag made in metal alone
-(Triglyph-VDEC Design Specification, section 18). What it changes for the
-NPU is listed in the following table.
+Release 1.7 was release 1.6 with the overrun flag made in metal alone, on
+13 spare cells of module ``ahb`` (Triglyph-VDEC Design Specification,
+section 18). Only M2, M3, M4, V1, V2 and V3 changed, the LEF and the SDC
+were byte for byte release 1.6's, and the spare flip-flop that holds
+``OVERRUN`` joined chain 8 as its 94th stage (run 21). Release 1.7 remains
+buildable from its commit (b6d0a64) in the outline of 183.06 x 122.04 um.
+Release 2.0 takes its function into the RTL and replaces it.
+
+2.3 Release 2.0
+---------------
+
+What release 2.0 changes for the NPU, against release 1.7, is listed in the
+following table.
 
 =================================== ==================================================
-Item                                Release 1.7 against release 1.6
+Item                                Release 2.0 against release 1.7
 =================================== ==================================================
-Boundary                            Unchanged: ports, pins, pin order, layers and
-                                    outline
-Abstract (LEF)                      Byte for byte release 1.6's, because the ECO moves
-                                    no pin, supply strap or cell and changes no wire
-                                    above M4
-Register map                        ``IRQ_STATUS.OVERRUN`` and ``ID`` revision 0x03
-                                    (section 6.2)
-Masks                               M2, M3, M4, V1, V2 and V3 change. Every base
-                                    layer, M1 and every layer from V4 up are those of
-                                    release 1.6, and every cell keeps its master and
-                                    place (run 21)
-GDS, netlist, SPEF                  From the ECO'd database. The netlist binds 13
-                                    spare cells of module ``ahb``
-Liberty                             Clock to ``ahb_hrdata[2]`` and ``ahb_hrdata[8]``
-                                    73.5 and 67.0 ps longer at SS, through the new
-                                    read data gates, and to ``ahb_hrdata[0]``, ``[1]``
-                                    and ``[30]`` up to 18.8 ps longer, whose select
-                                    nets gained loads. The setup and hold constraints
-                                    of ``ahb_hwdata[0]`` and ``ahb_hwdata[2]`` move by
-                                    up to 15.3 ps. Every other table moves by less
-                                    than 1.5 ps (run 21)
-SDC                                 Byte for byte release 1.6's
-Scan                                Chain 8 holds 94 flip-flops and its output is no
-                                    longer complemented (section 9)
+Boundary                            Changed: outline 170.91 x 113.94 um in place of
+                                    183.06 x 122.04 um, and every pin moved (section
+                                    3.3). Port names, edges, layers and pin order
+                                    are unchanged
+Abstract (LEF)                      Changed: outline, pin positions, the load pins at
+                                    0.192 um, and 16 M9 and 11 M8 supply straps in
+                                    place of 18 and 12 (sections 3.4 and 8)
+Register map and function           Unchanged: ``IRQ_STATUS.OVERRUN`` and ``ID``
+                                    revision 0x03, now from the RTL (section 6.2)
+GDS, netlist, SPEF, Liberty, SDC    New layout of the same function. The port
+                                    budgets of the SDC files are unchanged
+                                    (section 4.2)
+Hold margin                         At least 6 ps beyond the 8 ps uncertainty at FF at
+                                    both grades (+8.0 ps)
+Spare modules                       52 modules and 1,352 cells, all whole and free
+                                    (section 2.4)
+Scan                                Chains 0 to 7 of 710 or 711 flip-flops and chain
+                                    8 of 94, with the output polarities of release
+                                    1.7 (section 9)
 =================================== ==================================================
 
-The spare cells that release 1.7 uses, and those left free, are listed in
-the following tables, written by ``make eco-spare-table`` from the ECO'd
-database and its binding list. Module ``ahb`` is no longer whole, and every
-point of the rows still lies within 18.2 um of a whole module.
+The NPU floorplan must therefore change the following for release 2.0:
 
-.. include:: spare_use_table.rst
+* the footprint of each instance (section 3.1),
+* the pitch of the column, 121.5 um (section 3.2),
+* every pin position, from the new LEF, the load pins at 0.192 um among
+  them (section 3.3),
+* the positions of its M8 and M9 straps over the block (sections 3.4 and
+  8),
+* the table of spare modules for any later metal-only change (section
+  2.4).
+
+2.4 Spare modules
+-----------------
+
+A later change of the function can be made in metal alone with the spare
+modules in the following table, written by ``make spare-table`` from the
+final database. The block holds 52 modules, 12 beside the registers of a
+unit and 40 on a grid over the core (Triglyph-VDEC Design Specification,
+section 17). Each module holds four NAND2, four NOR2, four inverters, two
+AOI21, two OAI21, two XOR2, two buffers (all RVT, x1 or x2), four SDFHx1
+scan flip-flops (LVT), a high and a low tie cell, under the instance
+prefix ``spare_NAME_``, in a footprint of four rows by 3.6 um. Gate inputs
+are tied and outputs open. The flip-flops have D, SI and SE tied and take
+their clock from a leaf of the ungated tree of the listed clock. The
+position is the mean of the module's cell centres. Release 2.0 uses no
+spare cell, so every module is whole.
+
+Distances are Manhattan (the sum of the distances in x and y), because
+that is the wire a metal-only change pays. Every point of the rows lies
+within 19.7 um of the centre of a whole module (limit 20 um), so a change
+of about 20 gates and four flip-flops finds one module close by. Releases
+1.6 and 1.7 measured 18.2 um in a straight line, which is 25.7 um as a
+Manhattan distance.
+
+.. include:: spare_table.rst
 
 3 Placement and pins
 ====================
@@ -185,19 +198,22 @@ point of the rows still lies within 18.2 um of a whole module.
 3.1 Outline and orientation
 ---------------------------
 
-The outline is 183.06 x 122.04 um (22,341 um2, the height of 452 rows of
-3,390 sites), with the origin at the lower left corner. The core holds 450
-rows from 0.27 to 121.77 um and reaches the east and west edges, and the
-SRAMs lie inside it. Every shape of the GDS and every object of the DEF lies
-inside the outline, pins included, which the project's outline check
-confirms on each build.
+The outline is 170.91 x 113.94 um (19,473.5 um2, the height of 422 rows
+and the width of 3,165 sites), with the origin at the lower left corner.
+The core holds 420 rows from 0.27 to 113.67 um (19,381.2 um2) and reaches
+the east and west edges, and the SRAMs lie inside it. Every shape of the
+GDS and every object of the DEF lies inside the outline, pins included,
+which the project's outline check confirms on each build. The outline is
+derived in the Triglyph-VDEC Design Specification, section 13.1, its bands
+in section 13.2 and their density in section 13.3.
 
 The four instances are placed in R0, in one column along the NPU's shared
-memory, west edges in line, at a pitch of 129.6 um. Every instance then
-presents the same pins at the same offsets from its origin, the streams
-face the memory on the west and AHB-Lite faces the fabric on the north, as
-the NPU needs. The LEF carries no SYMMETRY statement. The pins of the other
-orientations are listed in the following table for reference only.
+memory, west edges in line, at a pitch of 121.5 um (section 3.2). Every
+instance then presents the same pins at the same offsets from its origin,
+the streams face the memory on the west and AHB-Lite faces the fabric on
+the north, as the NPU needs. The LEF carries no SYMMETRY statement. The
+pins of the other orientations are listed in the following table for
+reference only.
 
 =========== =========== ==================================== =========== ====================
 Orientation Stream pins AHB-Lite, ``irq``, ``fab_*`` pins    Scan pins   M9 pair, west to east
@@ -221,18 +237,36 @@ without shorts. They must not, because every signal pin touches an edge and
 the block blocks M1 to M7 over its whole outline (section 3.4). An abutted
 neighbour would cover the pins of that edge, and the NPU could not reach
 them. The gap in the following table is recommended between the instances
-of the column. It was derived from the pin layers and the strap pitch and
-was not checked by DRC or routing at the NPU level.
+of the column. It was derived from the pin layers and was not checked by
+DRC or routing at the NPU level.
 
 =========== ======== ==================================================================
 Gap         Value    Derivation
 =========== ======== ==================================================================
-North-south 7.56 um  The instance pitch is 129.6 um (6 x 21.6 um), which keeps the M8
-                     straps of all four in step with one NPU grid. The gap holds 157 M4
-                     and 118 M6 tracks for the 91 north pins of the instance below and
-                     the 17 south pins of the instance above, which leave on M5 and turn
-                     west to the fabric and the scan controller
+North-south 7.56 um  The instance pitch is 121.5 um, 113.94 um of block and the gap of
+                     release 1.6's derivation. The gap holds 157 M4 and 118 M6 tracks
+                     for the 91 north pins of the instance below and the 17 south pins
+                     of the instance above, which leave on M5 and turn west to the
+                     fabric and the scan controller
 =========== ======== ==================================================================
+
+The pitch of 121.5 um is not a multiple of the 21.6 um pitch of the
+block's M8 straps (section 3.4). The M8 straps of successive instances are
+therefore offset by 8.1 um from one another (6 x 21.6 = 129.6 = 121.5 +
+8.1 um), and the NPU's M8 straps cannot run in one grid over all four.
+They must stop at each instance, and the NPU reaches the block's supply
+through the M9 pins (section 8). An NPU that needs one M8 grid over the
+whole column must take a pitch of 129.6 um (gap 15.66 um), at 32.4 um more
+column height. The columns are compared in the following table.
+
+=================================== ============= ============= ===============
+Column of four                      Release 2.0   Release 2.0   Releases 1.0
+                                    at 121.5 um   at 129.6 um   to 1.7
+=================================== ============= ============= ===============
+Height, four pitches                486.0 um      518.4 um      518.4 um
+Width                               170.91 um     170.91 um     183.06 um
+One NPU M8 grid over the column     No            Yes           Yes
+=================================== ============= ============= ===============
 
 The M9 supply pins of the block end 0.26 um inside the north and south
 edges, so the NPU's M9 straps connect to them over the block (section 8).
@@ -241,9 +275,9 @@ edges, so the NPU's M9 straps connect to them over the block (section 8).
 --------
 
 Every signal pin has the fixed position of the pin plan (Triglyph-VDEC
-Design Specification, section 13.5). The plan holds from release 1.2 on, and
-any later change to it is a change of the block's interface that these
-notes will state. The groups are summarized in the following table.
+Design Specification, section 13.5). Release 2.0 derives the plan again
+from its outline by the rules of release 1.2, so every pin has moved
+against release 1.7. The groups are summarized in the following table.
 Positions are pin centres along the edge, counted from the south corner on
 the west edge and from the west corner on the north and south edges. The
 east edge has no pins.
@@ -251,55 +285,62 @@ east edge has no pins.
 ======= ================================================ ===== =========== =================
 Edge    Group, in order of position                      Layer Pitch (um)  Position (um)
 ======= ================================================ ===== =========== =================
-West    ``res_data[0]`` to ``res_data[63]``,             M4    0.768       8.124 to 58.044
+West    ``res_data[0]`` to ``res_data[63]``,             M4    0.768       4.092 to 54.012
         ``res_valid``, ``res_ready``
-West    ``core_rst_n``                                   M4                60.060
-West    ``core_clk``                                     M4                61.020
-West    ``ld_ready``, ``ld_valid``,                      M4    0.240       86.316 to 117.276
+West    ``core_rst_n``                                   M4                56.028
+West    ``core_clk``                                     M4                56.988
+West    ``ld_ready``, ``ld_valid``,                      M4    0.192       86.316 to 111.084
         ``ld_data[0]`` to ``ld_data[127]``
-North   ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``,   M5    0.240, and  9.996 to 34.236
+North   ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``,   M5    0.240, and  3.996 to 28.236
         ``ahb_hsize``, ``ahb_hwrite``, ``ahb_hsel``,           past straps
         ``ahb_hready``, ``fab_rst_n``, ``fab_clk``,
         ``ahb_hreadyout``, ``ahb_hresp``,
         ``ahb_hrdata``, ``irq``, ``scan_in[8]``,
         ``scan_out[8]``
-South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    one pair a  4.860 to 172.284
-        7, and ``scan_en``                                     column
+South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    one pair a  1.884 to 160.572
+        7                                                      column
+South   ``scan_en``                                      M5                85.596
 ======= ================================================ ===== =========== =================
 
 Each bus runs in bit order from bit 0 at the south or west end. Every pin
 is 0.024 um wide and 0.084 um deep and touches the die edge. The west edge
-holds 198 pins, the north edge 91 and the south edge 17. Each pin is listed
-in the following table, which is written from the final layout by
-``make pin-table`` and checked against the LEF by the view check.
+holds 198 pins over 107.0 um, the north edge 91 over 24.2 um and the south
+edge 17, 306 signal pins in all. Each pin is listed in the following
+table, which is written from the final layout by ``make pin-table`` and
+checked against the LEF by the view check.
 
 .. include:: pin_table.rst
 
-Against release 1.1 every pin has moved, ``scan_in[8]`` and ``scan_out[8]``
-have moved from the south to the north edge, and the west pins use M4
-alone, the north and south pins M5 alone. This is the last interface change
-of the pin positions.
+The edges, layers and order of the groups are those of release 1.2. In
+release 1.7 the result pins ran from 8.124 to 58.044 um, ``core_clk``
+stood at 61.020 um, the load pins ran at 0.240 um from 86.316 to
+117.276 um, the north group from 9.996 to 34.236 um and the south pairs
+from 4.860 to 172.284 um. The load pins now stand four tracks apart in
+place of five, because five tracks no longer fit between the index
+table's halo and the top row. ``core_clk`` stays at mid-height.
 
 3.4 Routing over the block
 --------------------------
 
 The layers over the block are used as in the following table, as stated by
-the LEF of run 13.
+the LEF of run 24.
 
 ========== =================================================================================
 Layer      Over the block
 ========== =================================================================================
 M1 to M7   Blocked over the whole outline, and no further
-M8         Blocked only by 12 horizontal straps of 1.6 um in VSS and VDD pairs at 21.6 um
-           pitch, VSS from y = 3.47 + 21.6 k and VDD from y = 6.67 + 21.6 k um (k = 0 to 5).
-           The channels between pairs are 16.8 um wide
-M9         Nothing but the 18 vertical VDD and VSS pin straps of section 8. The channels
+M8         Blocked only by 11 horizontal straps of 1.6 um at 21.6 um pitch, VSS from
+           y = 3.47 + 21.6 k um (k = 0 to 5) and VDD from y = 6.67 + 21.6 k um
+           (k = 0 to 4). The channels between pairs are 16.8 um wide, and the
+           northernmost VSS strap (111.47 um) has no VDD strap beside it
+M9         Nothing but the 16 vertical VDD and VSS pin straps of section 8. The channels
            between pairs are 16.8 um wide
 ========== =================================================================================
 
 The NPU may route on M8 and M9 in the channels between the strap pairs. Its
 wires there lie over the block's M7 and M8 wiring, and their coupling is not
-in the block's SPEF.
+in the block's SPEF. At the pitch of 121.5 um the M8 channels of
+neighbouring instances do not line up (section 3.2).
 
 4 Clocks and port timing
 ========================
@@ -321,51 +362,53 @@ Clock           Func       Shift      Requirement
 =============== ========== ========== ================================================
 
 The clock insertion delay of the Liberty models is listed in the following
-table, for the rising edge at an input transition of 20 ps. The assumed
-driver gives 18 ps at ``core_clk`` and 23 ps at ``fab_clk``. The models
-tabulate the delay from 0 to 320 ps of input transition.
+table, for the rising edge at an input transition of 20 ps, read from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+pin. The assumed driver gives 22.7 ps at either clock port. The models
+tabulate the delay from 0 to 319 ps of input transition.
 
 =============== ======== ============== ============== ==================
 Clock           Corner   Minimum (ps)   Maximum (ps)   Pin capacitance
 =============== ======== ============== ============== ==================
-``core_clk``    SS       178.1          253.2          2.37 fF
-``core_clk``    FF       110.4          155.6          2.86 fF
-``fab_clk``     SS       43.5           47.1           3.78 fF
-``fab_clk``     FF       30.2           32.6           4.27 fF
+``core_clk``    SS       187.5          250.6          3.00 fF
+``core_clk``    FF       121.7          159.0          3.49 fF
+``fab_clk``     SS       42.0           46.3           3.00 fF
+``fab_clk``     FF       29.0           31.7           3.49 fF
 =============== ======== ============== ============== ==================
 
-The tree is built from SLVT buffers from release 1.3, and the insertion
-delay at ``core_clk`` is 111 to 144 ps below that of release 1.2 (303.0 to
-396.5 ps at SS). Release 1.4 read 191.7 to 252.8 ps at SS and 120.8 to
-157.8 ps at FF (run 13). The maximum is the SRAM clocks: the feature banks
-and the index table lag the mean register arrival by 30 to 49 ps at SS
-(Triglyph-VDEC Design Specification, section 12.3), the weight buffers by
-7 and 15 ps. The models are the same for both grades.
+The tree is built from SLVT buffers from release 1.3. Release 1.2 read
+303.0 to 396.5 ps at ``core_clk`` at SS, and release 1.6 read 178.1 to
+253.2 ps at SS and 110.4 to 155.6 ps at FF (run 19). The maximum is the
+SRAM clocks, which the tree sets after the mean register arrival, with lag
+buffers at the index table and the feature banks and none at the weight
+buffers (Triglyph-VDEC Design Specification, section 13.7). The models are
+the same for both grades.
 
 The tree is shared by both grades. Its insertion delay in the final layout,
 from the clock port without derates, and its skew, the spread of the
-arrivals over the 5,848 ``core_clk`` registers, the 160 spare flip-flops
-included, are listed in the following table (run 19). The SRAM clock pins
-arrive 225.6 to 262.8 ps at SS, 170.4 to 195.4 ps at TT and 139.7 to
-158.0 ps at FF.
+arrivals over the 5,896 ``core_clk`` registers, the 204 spare flip-flops
+on ``core_clk`` included, are listed in the following table (run 24). The
+SRAM clock pins arrive 239.6 to 260.7 ps at SS, 180.4 to 197.9 ps at TT
+and 147.9 to 164.1 ps at FF, up to 37 ps after the mean register arrival
+of 223.5 ps at SS.
 
 ======== =================== ================== ==============
 Corner   ``core_clk``        Skew at the        ``fab_clk``
          registers           registers
 ======== =================== ================== ==============
-SS       195.4 to 237.4 ps   42.0 ps            57.4 to 58.1 ps
-TT       147.0 to 186.9 ps   40.0 ps            43.6 to 44.3 ps
-FF       118.5 to 160.1 ps   41.6 ps            36.1 to 36.9 ps
+SS       208.3 to 238.6 ps   30.2 ps            53.4 to 55.0 ps
+TT       159.7 to 180.7 ps   21.1 ps            40.6 to 42.0 ps
+FF       132.2 to 151.1 ps   18.9 ps            33.4 to 35.0 ps
 ======== =================== ================== ==============
 
-The 245 SLVT buffers of the tree leak 5.97 uW at TT and 3.80 uW at FF,
-which is 8.0% and 8.2% of the standard cells' leakage and 0.61% and 0.40%
-of the block's with the SRAM views (37.0 uW and 2.6% at SS). The same tree
-in RVT buffers would leak 0.060 uW at TT, so the shared SLVT tree costs an
-instance at 1.0 GHz about 5.9 uW at TT, and in exchange shortens every
-clock-to-output arc of the models by 111 to 144 ps. In release 1.4 (run
-15) the 230 buffers leaked 5.69 uW at TT, 4.9% of a larger cell leakage,
-because the block then held more SLVT cells (23.3% against 11.9%).
+The skew at SS fell from 42.0 ps in release 1.6 (run 19) to 30.2 ps. The
+249 SLVT buffers of the tree leak 6.39 uW at TT and 4.07 uW at FF, which
+is 8.3% and 8.5% of the standard cells' leakage and 0.65% and 0.43% of the
+block's with the SRAM views (39.6 uW and 2.7% at SS). The same tree in
+RVT buffers would leak 0.064 uW at TT, so the shared SLVT tree costs an
+instance about 6.3 uW at TT, and in exchange shortens every clock-to-output
+arc of the models. In release 1.6 (run 19) the 245 buffers leaked 5.97 uW
+at TT.
 
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
@@ -405,21 +448,35 @@ period, at both grades.
 
 An NPU that keeps the 1.0 GHz stream budgets (500 ps and 450 ps) at 1.2 GHz
 gives the block 83.5 ps less on each stream input and 75.15 ps less on each
-stream output. The layout of run 13 then kept +178.2 ps on the result
-outputs and +44.6 ps on ``res_ready`` at SS, and the Liberty reading of the
-outputs kept +12.5 ps at ``res_data[15]``, but ``ld_valid`` missed the
-enable of the load unit's clock gate by 3.0 ps (+80.5 ps less 83.5 ps). In
-release 1.6 (run 19) the load unit's gate takes no delay buffer, and
-``ld_valid`` misses that enable by 39.2 ps (+44.3 ps less 83.5 ps). Such an
-NPU must deliver ``ld_valid`` within 460.8 ps.
+stream output. The setup slacks of run 24 at SS under those budgets are
+listed in the following table, each the slack of the 1.2 GHz sign-off less
+that difference. The routed outputs are the worst of each group.
 
-The enable is checked at the gate's own clock pin, which the clock reaches
-125.1 ps before the ``ready_copy`` registers that also take ``ld_valid``
-(SS, derated, run 15), and the gate's latch needs 65.4 ps of setup against
-32.6 ps at those registers. The early clock and the latch cost the path
-157.9 ps against a register of the load unit. Taking the enable from a
-register instead would add a cycle between ``ld_valid`` and the gate, and
-is not needed under the grade's budgets.
+=================================== ============== ==============
+Port                                At 1.2 GHz     With 1.0 GHz
+                                                   budgets
+=================================== ============== ==============
+``res_ready``, input                +26.7 ps       -56.8 ps
+``ld_valid``, input                 +57.1 ps       -26.4 ps
+``res_data``, output, routed        +262.3 ps      +187.2 ps
+``ld_ready``, output, routed        +308.4 ps      +233.3 ps
+``res_valid``, output, routed       +308.6 ps      +233.5 ps
+``res_data[3]``, Liberty reading    +71.2 ps       -4.0 ps
+=================================== ============== ==============
+
+Such an NPU must deliver ``res_ready`` within 443.2 ps and ``ld_valid``
+within 473.6 ps, and its own paths from ``res_data`` must fit in 446.0 ps
+by the Liberty reading of section 4.3. In release 1.6 (run 19)
+``ld_valid`` missed by 39.2 ps.
+
+``ld_valid`` ends at the enable of the load unit's clock gate, which is
+checked at the gate's own clock pin. The clock reaches that pin 134.6 ps
+before the ``ready_copy`` registers that also take ``ld_valid`` (SS,
+derated), and the gate's latch needs 66.6 ps of setup against 28.9 ps at
+those registers. The early clock and the latch cost the path 172.3 ps
+against a register of the load unit. Taking the enable from a register
+instead would add a cycle between ``ld_valid`` and the gate, and is not
+needed under the grade's budgets.
 
 ``core_rst_n`` and ``fab_rst_n`` are not timed against a clock. Inside the
 block their wires are held to one ``core_clk`` period in functional mode,
@@ -430,12 +487,13 @@ arc: ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and
 4.3 Timing models
 -----------------
 
-The Liberty models of run 19 hold 183 setup arcs, 181 hold arcs and a
-clock-to-output arc at each of the 110 outputs, as those of run 13. Each clock-to-output arc
-appears twice, the early times in the group that carries an ``sdf_cond`` and
-the late times in the other. The models contain no combinational arc, so no
-path runs from an input port to an output port without a register. They were
-written without driving cells, so the NPU's own drivers and loads apply.
+The Liberty models of run 24 hold 183 setup arcs, 181 hold arcs and a
+clock-to-output arc at each of the 110 outputs, as those of run 19. Each
+clock-to-output arc appears twice, the early times in the group that
+carries an ``sdf_cond`` and the late times in the other. The models
+contain no combinational arc, so no path runs from an input port to an
+output port without a register. They were written without driving cells,
+so the NPU's own drivers and loads apply.
 
 The clock-to-output arcs carry no late derate of the block. The NPU must
 apply its own 5% late OCV derate to each instance, as the block was closed
@@ -443,26 +501,27 @@ with it. With that derate each ``core_clk`` output leaves the margin in the
 following table after its budget, before uncertainty (period less budget
 less 1.05 times the arc at SS).
 
-============== =========== ============= ============= ============= =============
-Output         Arc at SS   Release 1.3,  Release 1.3,  Release 1.6,  Release 1.6,
-               (1.6)       1.0 GHz       1.2 GHz       1.0 GHz       1.2 GHz
-============== =========== ============= ============= ============= =============
-``res_valid``  348.4 ps    +217.2 ps     +125.4 ps     +184.2 ps     +92.3 ps
-``res_data``   348.1 ps    +179.4 ps     +87.6 ps      +184.5 ps     +92.6 ps
-``ld_ready``   347.1 ps    +204.0 ps     +112.1 ps     +185.5 ps     +93.7 ps
-``scan_out``   406.5 ps    +173.9 ps     +73.7 ps      +173.2 ps     +73.0 ps
-============== =========== ============= ============= ============= =============
+============== =============== ============= ============= ============= =============
+Output         Worst arc at    Release 2.0,  Release 2.0,  Release 1.6,  Release 1.6,
+               SS (2.0)        1.0 GHz       1.2 GHz       1.0 GHz       1.2 GHz
+============== =============== ============= ============= ============= =============
+``res_valid``  325.2 ps        +208.6 ps     +116.7 ps     +184.2 ps     +92.3 ps
+``res_data``   368.5 ps, bit 3 +163.0 ps     +71.2 ps      +184.5 ps     +92.6 ps
+``ld_ready``   327.8 ps        +205.8 ps     +113.9 ps     +185.5 ps     +93.7 ps
+``scan_out``   398.5 ps, bit 0 +181.6 ps     +81.4 ps      +173.2 ps     +73.0 ps
+============== =============== ============= ============= ============= =============
 
-The arcs of release 1.3 were 84 to 162 ps shorter than in release 1.2,
-mostly from the SLVT clock tree (release 1.2 margins at 1.0 GHz: +46.9,
-+47.5, +58.0 and +85.7 ps). The input setup arcs grew as the tree
-shortened. In release 1.6 the worst is 119.8 ps at ``ld_valid``, which
-leaves 296.7 ps of the 416.5 ps budget at 1.2 GHz (68.7 ps in release 1.3,
-because the load unit's gate then took a delay buffer). The routing stages repair the stream outputs against the
+The arcs are read at the clock port's transition of the port slack report
+(22.7 ps) and the 4 fF load of the constraints. The arcs of release 1.3
+were 84 to 162 ps shorter than in release 1.2, mostly from the SLVT clock
+tree. The input setup arcs grew as the tree shortened. In run 24 the worst
+of a stream input is 136.9 ps at ``res_ready``, which leaves 279.6 ps of
+the 416.5 ps budget at 1.2 GHz (release 1.6: 119.8 ps at ``ld_valid``,
+run 19). The routing stages repair the stream outputs against the
 ``core_clk`` pin for this reading, and the buffer of each stream and
 AHB-Lite port stands at its pin. Every port of the SS model agrees with the
-routed slack within 10 ps at both grades (largest difference 7.3 ps, at
-``res_data[60]``, run 19).
+routed slack within 10 ps at both grades (largest difference 8.0 ps, at
+``scan_out[0]``, run 24).
 
 No data port reaches an SRAM without a register between, so the port arcs
 contain no SRAM delay. Only ``core_clk`` reaches the SRAMs, through their
@@ -483,15 +542,15 @@ Nothing at the ports changes. The gates add no port, mode, budget or reset
 requirement, and the NPU drives ``core_clk`` and ``scan_en`` as before.
 
 The power of the macros therefore follows their access rate. The share of
-cycles in which each macro was read or written in the workload run is listed
-in the following table.
+cycles in which each macro was read or written in the workload run of the
+gate check is listed in the following table.
 
 ================= ====== =========================
 SRAM              Count  Cycles accessed
 ================= ====== =========================
 Index table       1      2.9%
-Feature bank      4      39 to 51%
-Weight buffer     2      48.6% each
+Feature bank      4      38.8 to 50.8%
+Weight buffer     2      48.5% each
 ================= ====== =========================
 
 A workload that accesses the macros more often draws more power than
@@ -516,9 +575,9 @@ Stream inputs, outputs              500 ps, 450 ps             416.5 ps, 374.85 
 Scan ports, functional mode         400 ps                     333.2 ps
 AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
-Workload power at TT                35.5 mW (goal 40.0)        42.3 mW (goal 48.0)
-Static IR drop of the block         0.48% (estimate)           0.58% (estimate)
-Sign-off                            SIGNOFF PASS               SIGNOFF PASS
+Workload power at TT                35.6 mW (goal 40.0)        42.5 mW (goal 48.0)
+Static IR drop of the block         0.76% (estimate)           0.88% (estimate)
+Sign-off                            See run 24                 See run 24
 =================================== ========================== ==========================
 
 5 Resets
@@ -624,7 +683,7 @@ which the next layer's ``SHIFT`` can be tuned.
 
 Release 1.7 changes the register map in two places, listed in the
 following table. Every other register, field and response is that of
-release 1.6.
+release 1.6, and release 2.0 keeps this map.
 
 ========= ============== ================================== ==================================
 Offset    Register       Release 1.6                        Release 1.7
@@ -656,22 +715,25 @@ reset leaves it unchanged.
 =======
 
 VDD and VSS are pins on the M9 straps in the following table. Each strap is
-1.6 um wide and runs from 0.261 to 121.779 um, inside the outline, so the
+1.6 um wide and runs from 0.261 to 113.679 um, inside the outline, so the
 NPU's M9 grid connects to it over the block. The positions are those of R0,
-measured from the west edge to the west side of the strap.
+measured from the west edge to the west side of the strap. Release 1.7 had
+nine straps of each net on the same pitch.
 
 ======= ===== ====== ==================================
-Net     Layer Straps Position (um), k = 0 to 8
+Net     Layer Straps Position (um), k = 0 to 7
 ======= ===== ====== ==================================
-VSS     M9    9      3.2 + 21.6 k
-VDD     M9    9      6.4 + 21.6 k
+VSS     M9    8      3.2 + 21.6 k
+VDD     M9    8      6.4 + 21.6 k
 ======= ===== ====== ==================================
 
 In MY and R180 the VDD strap of each pair lies west of the VSS strap, VDD at
-2.26 + 21.6 k um and VSS at 5.46 + 21.6 k um, so the NPU grid over a mirrored
-instance must follow that order.
+11.71 + 21.6 k um and VSS at 14.91 + 21.6 k um, so the NPU grid over a
+mirrored instance must follow that order. The M9 straps keep their pitch
+from instance to instance, because every instance of the column stands at
+the same x, while the M8 straps do not (section 3.2).
 
-The power figures of run 19 at 1.0 GHz are listed in the following table,
+The power figures of run 24 at 1.0 GHz are listed in the following table,
 beside the workload power of earlier releases. The sign-off command reports
 power at TT only. Its configuration counts each SRAM at the power of the
 macro's typical view plus 2 mW, 14.0 mW for the seven, so every figure here
@@ -680,48 +742,52 @@ that includes the SRAMs is an estimate.
 =================================== ==================== ==========================================
 Figure                              Value                Condition
 =================================== ==================== ==========================================
-Power on the workload               35.5 mW              TT, 0.70 V, functional mode, both clocks
+Power on the workload               35.6 mW              TT, 0.70 V, functional mode, both clocks
                                                          at full rate. Release 1.0 (run 06)
                                                          took 48.8 mW, releases 1.1 and 1.2
                                                          (runs 08 and 10) 35.5 mW, releases 1.4
-                                                         and 1.5 (runs 15 and 17) 35.6 mW
-SRAMs, of that power                22.6 mW              2.2 to 3.5 mW for each SRAM, of which
-                                                         2 mW is the configured figure
+                                                         and 1.5 (runs 15 and 17) 35.6 mW and
+                                                         release 1.6 (run 19) 35.5 mW
+SRAMs, of that power                22.6 mW              The configured 14.0 mW included
 SRAM views alone                    8.6 mW               The SRAMs without the configured 14.0 mW
-Clock network, of that power        2.1 mW
+Clock network, of that power        2.2 mW
 Leakage, of that power              1.0 mW
-Spare cells, of that power          0.20 mW              Mostly the clock pins of the 160 spare
-                                                         flip-flops
-Supply current                      50.7 mA              TT, the workload power at 0.70 V
-Supply current at SS                56.3 mA (estimate)   The TT power at 0.63 V. No SS power
+Supply current                      50.9 mA              TT, the workload power at 0.70 V
+Supply current at SS                56.5 mA (estimate)   The TT power at 0.63 V. No SS power
                                                          figure was reported
 Leakage in the Liberty models       1.45 mW SS,          SRAMs counted at typical in both
                                     0.95 mW FF
-Static IR drop, VDD                 0.46% (3.24 mV)      TT, limit 3% of the supply
-Static IR drop, VSS                 0.48% (3.36 mV)      TT, limit 3% of the supply
+Static IR drop, VDD                 0.76% (5.34 mV)      TT, limit 3% of the supply
+Static IR drop, VSS                 0.64% (4.49 mV)      TT, limit 3% of the supply
 =================================== ==================== ==========================================
 
-At 1.2 GHz the workload takes 42.3 mW at TT (run 19; 42.4 mW in run 15),
-against the goal of 48.0 mW, which counts each SRAM at 2.4 mW. That is
-60.5 mA at 0.70 V. The static drop is 0.54% on VDD (3.81 mV) and 0.58% on
-VSS (4.03 mV). Up to
-release 1.3 these figures were estimates scaled from 1.0 GHz (42.5 mW and
-0.58%), because the testbench's workload run failed its throughput bound
-at 833 ps (Triglyph-VDEC Design Specification, section 15.2).
+At 1.2 GHz the workload takes 42.5 mW at TT, against the goal of 48.0 mW,
+which counts each SRAM at 2.4 mW. That is 60.7 mA at 0.70 V. The static
+drop is 0.88% on VDD (6.14 mV) and 0.77% on VSS (5.39 mV), where the worst
+point of VSS moves to feature bank 1 near (43.1, 77.9) um. Release 1.6
+took 42.3 mW at 1.2 GHz (run 19). Up to release 1.3 the figures at
+1.2 GHz were estimates scaled from 1.0 GHz (42.5 mW and 0.58%), because
+the testbench's workload run failed its throughput bound at 833 ps
+(Triglyph-VDEC Design Specification, section 15.2).
 
 The SRAM power depends on the workload through the clock gates of
 section 4.4. The IR drop is measured from the block's M9 pins, with the
-supply taken as ideal at those pins. The worst point lies at the clock buffer
-``clkbuf_leaf_0_core_clk`` near (96.9, 57.0) um. The NPU's own drop to the
-pins adds to the block's and must be budgeted at the NPU level.
+supply taken as ideal at those pins. At 1.0 GHz the worst point of VDD lies
+at feature bank 3 (``u_feature_bank3.macro``) near (79.8, 78.2) um, and
+that of VSS at the clock buffer ``clkbuf_leaf_0_core_clk`` near (90.9,
+59.1) um. Release 1.6 dropped 0.46% on VDD and 0.48% on VSS at 1.0 GHz
+over 18 M9 straps (run 19). The grid of release 2.0 keeps every layer's
+width, pitch and offset in a smaller outline (Triglyph-VDEC Design
+Specification, section 13.6). The NPU's own drop to the pins adds to the
+block's and must be budgeted at the NPU level.
 
 9 Scan
 ======
 
-The block is fully scanned with the nine chains of release 1.7 (run 21) in
-the following table. Chain 8 holds every functional ``fab_clk`` flip-flop,
-and no chain mixes the clocks, so no lockup latch is needed. Each chain runs
-from ``scan_in[n]`` to ``scan_out[n]``.
+The block is fully scanned with the nine chains in the following table
+(run 24). Chain 8 holds every functional ``fab_clk`` flip-flop, and no
+chain mixes the clocks, so no lockup latch is needed. Each chain runs from
+``scan_in[n]`` to ``scan_out[n]``.
 
 ======= ============== ============ =====================
 Chain   Clock          Flip-flops   At ``scan_out[n]``
@@ -737,23 +803,26 @@ Chain   Clock          Flip-flops   At ``scan_out[n]``
 8       ``fab_clk``    94           As shifted in
 ======= ============== ============ =====================
 
-Release 1.7 puts the spare flip-flop ``spare_ahb_flop_0`` into chain 8, at
-position 51 between ``u_ahb.startup_count[1]`` and ``u_ahb.req_addr[8]``.
-Chain 8 had 93 flip-flops in release 1.6 and gave the complement at
-``scan_out[8]``. The other 159 spare flip-flops (section 2.1) stand on no
-chain and are untested until a change puts one to use.
+The chain lengths and polarities are those of release 1.7. The ``OVERRUN``
+flip-flop (``u_ahb.irq_overrun``) is now a functional flip-flop of chain 8,
+at position 19. Chain 8 had 93 flip-flops in release 1.6 and gave the
+complement at ``scan_out[8]``. The 208 spare flip-flops (section 2.4) stand
+on no chain and are untested until a change puts one to use.
 
 The scan flip-flop of the kit (SDFH) has only an inverted output, QN, and
-every stage takes SI from the QN of the stage before, with no inverter added.
-A chain of even length therefore delivers the shifted pattern unchanged at
-``scan_out``, and a chain of odd length delivers its complement. The
-flip-flop at position k, counted from 0 next to ``scan_in``, is loaded with
-the ``scan_in`` bit complemented k times, and a value it captures leaves at
-``scan_out`` complemented L - k times, where L is the chain length. The
-tester patterns must be generated from the netlist of the release that is
+every stage takes SI from the QN of the stage before. Most links are a
+direct wire or buffers, and the few that pass inverters pass an even number
+of them, so no link adds an inversion. The ends of every chain reach their
+pins through buffers alone. A chain of even length therefore delivers the
+shifted pattern unchanged at ``scan_out``, and a chain of odd length
+delivers its complement. The flip-flop at position k, counted from 0 next
+to ``scan_in``, is loaded with the ``scan_in`` bit complemented k times,
+and a value it captures leaves at ``scan_out`` complemented L - k times,
+where L is the chain length. The tester patterns must be generated from the netlist of the release that is
 taken (run 13 for release 1.4, run 17 for release 1.5, run 19 for release
-1.6, run 21 for release 1.7), which holds its order. Chains 0 to 7 have their pins on the south edge and chain 8 on
-the north edge beside the AHB-Lite pins (section 3.3).
+1.6, run 21 for release 1.7, run 24 for release 2.0), which holds its
+order. Chains 0 to 7 have their pins on the south edge and chain 8 on the
+north edge beside the AHB-Lite pins (section 3.3).
 
 Shift mode has ``scan_en`` at 1 and both clocks at 100 MHz, and every clock
 gate is open while ``scan_en`` is high. ``scan_en`` must be held at 0 in
@@ -766,11 +835,10 @@ on one.
 functional constraints (400 ps or 333.2 ps) and 4 ns in the shift
 constraints. Both hand-off modes hold it constant, so its transitions are
 timed in neither. Timed as a switching input, its paths inside the block
-keep +13.2 ps at 1.0 GHz and miss the 333.2 ps budget by 87.0 ps at
-1.2 GHz at SS in release 1.6 (release 1.4: +31.5 and -68.7 ps; release 1.2:
--30.4 ps at 1.0 GHz), while its Liberty arc of 331.7 ps fits the budget at
-both grades. It must therefore change only
-while the clocks are stopped or run at the shift rate.
+keep +17.2 ps at 1.0 GHz and miss the 333.2 ps budget by 83.0 ps at
+1.2 GHz at SS (release 1.6: +13.2 and -87.0 ps, run 19), while its
+Liberty arc of 324.7 ps fits the budget at both grades. It must therefore
+change only while the clocks are stopped or run at the shift rate.
 
 10 SRAM views
 =============
@@ -788,8 +856,8 @@ IR drop.
 =======================
 
 The following were not checked for the hand-off of release 1.4 (runs 13
-and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19) and 1.7
-(run 21):
+and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19), 1.7
+(run 21) and 2.0 (run 24):
 
 * flat timing of the four instances in the NPU, and timing between an
   instance and the NPU other than through the budgets of section 4.2, for
@@ -802,11 +870,14 @@ and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19) and 1.7
 * LVS beyond the sign-off command's trace of the GDS's metal and vias to the
   cell pins, because ASAP7 has no LVS deck. The SRAMs were taken as their LEF
   pins,
-* DRC beyond the 50 of the 247 windows of 10 um that the sign-off command ran.
-  The 43,593 markers (44,999 in run 19) in 14 rules that stock blocks also break were not
-  judged,
+* DRC beyond the 44 of the 216 windows of 10 um that the sign-off command
+  ran. The 38,803 markers (44,999 in run 19) in 14 rules that stock blocks
+  also break were not judged,
 * DRC across the boundary of two instances, the spacing of section 3.2 and
   the routing from the NPU to the pins of four instances in one column,
+* the NPU's column at the pitch of 121.5 um, the offset of 8.1 um between
+  the M8 straps of successive instances and the NPU's routing and supply
+  straps over that column (section 3.2),
 * coupling between NPU wires on M8 and M9 and the block's wiring,
 * power at SS and FF, glitch power, dynamic IR drop and electromigration,
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not

@@ -262,7 +262,8 @@ Releases  ``ID``      Difference
 ========= =========== ==============================================================
 1.0-1.4   0x5644_0104 No ``SAT_COUNT``, which reads as an unlisted address
 1.5, 1.6  0x5644_0204 ``SAT_COUNT`` at 0x018
-1.7       0x5644_0304 ``IRQ_STATUS.OVERRUN``
+1.7, 2.0  0x5644_0304 ``IRQ_STATUS.OVERRUN``. Release 2.0 has the function of 1.7
+                      in a smaller outline, which software does not see
 ========= =========== ==============================================================
 
 

@@ -14,9 +14,11 @@ codec-avatar NPU. Each pass computes one spiral graph-convolution layer over
 a mesh tile of up to 256 vertices, halo included, or one unpooling step to
 the next finer mesh level. The block is hardened in ASAP7 as one flat macro,
 ``vdec``, which contains seven SRAM macros and about 34,000 placed functional
-cells (34,254 in run 13, 34,453 in run 19). From release 1.6 it also
-carries 1,040 spare cells for later metal-only changes (section 17), which
-the planned size does not count. ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
+cells (34,254 in run 13, 34,453 in run 19, 35,160 in run 24). From release
+1.6 it also carries spare cells for later metal-only changes (section 17),
+1,352 in release 2.0, which the planned size does not count. Release 2.0
+implements the function of release 1.7 again in an outline 12.8% smaller
+(section 19). ``core_clk`` closes at 1.0 GHz at SS (0.63 V, 100 C),
 and hold is met at FF as well. From release 1.3 the same layout is also
 signed off at a 1.2 GHz grade of ``core_clk`` (section 15). The NPU carries four instances, one for each decoded
 avatar stream, so the area of the block is paid four times.
@@ -862,33 +864,50 @@ and 1,297 whose paths end only at SRAM pins, 30 of them on the read side.
 13.1 Outline
 ------------
 
-The outline is a rectangle 1.5 times as wide as it is high. It was set at RTL
-freeze so that the synthesized cell area, with scan flip-flops, and the macro
-area fill 56% of the outline, and it does not grow afterwards. The frozen size is
-derived in the following table.
+The outline is a rectangle 1.5 times as wide as it is high, with an even
+number of 0.27 um rows so that the width is a whole number of 0.054 um
+sites. It is set before the first placement and does not grow afterwards.
+Releases 1.0 to 1.7 keep the outline set at RTL freeze, where the
+synthesized cells with their scan flip-flops and the macros fill 56% of it.
+Release 2.0 recovers area in a smaller outline of at most 19,500 um2
+(section 19). Both derivations are listed in the following table.
 
-=============================================== ===============
-Item                                            Area (um2)
-=============================================== ===============
-Feature banks, 4 x 16.72 x 42.0                 2,809.0
-Index table, 16.72 x 84.0                       1,404.5
-Weight buffers, 2 x 33.25 x 46.8                3,112.2
-Synthesized cells, 33,070, scan flip-flops      5,164.9
-Total                                           12,490.5
-Outline at 56%                                  22,304
-=============================================== ===============
+=============================================== =============== ===============
+Item                                            Releases 1.0 to Release 2.0
+                                                1.7 (um2)       (um2)
+=============================================== =============== ===============
+Feature banks, 4 x 16.72 x 42.0                 2,809.0         2,809.0
+Index table, 16.72 x 84.0                       1,404.5         1,404.5
+Weight buffers, 2 x 33.25 x 46.8                3,112.2         3,112.2
+Synthesized cells, scan flip-flops counted      5,164.9         4,692.5
+                                                (33,070 cells)  (29,078 cells)
+Spare cells                                     none planned    172.4
+Total                                           12,490.5        12,190.5
+Starting utilization                            56%             at most 65%
+Outline                                         22,341          19,473.5
+                                                (183.06 x       (170.91 x
+                                                122.04)         113.94)
+Rows x sites                                    452 x 3,390     422 x 3,165
+Filled at the start                             55.9%           62.6%
+=============================================== =============== ===============
 
-At a width of 1.5 times the height, and with an even number of 0.27 um rows
-so that the width is a whole number of 0.054 um sites, the outline is
-183.06 x 122.04 um (452 rows of 3,390 sites, 22,341 um2, 55.9% filled).
+The release 2.0 outline is the largest 1.5:1 rectangle of even rows and
+whole sites within the locked 19,500 um2, and it is 12.8% smaller than
+22,341 um2. At exactly 65% the netlist would ask for 414 rows (167.67 x
+111.78 um, 18,742 um2), but the MAC band would then be 34.3 um wide and
+hold its 2,651 um2 of cells at 69.5% of its rows, over the band limit of
+section 13.3, and the 130 load pins would need 25.0 um of the 25.2 um
+left above the index table. The spare cells are counted at 51 modules of
+3.38 um2, the count of the first placement (52 in the release). The flow
+takes every outline figure from ``flow/outline.tcl``, and the floorplan,
+utilization and view checks take theirs from there too.
 
 The rails, wells and implants of a standard cell reach 22 nm past the edges
 of its row. From release 1.2 the rows therefore stop one row short of the
-north and south edges, so the core holds 450 rows (0.27 to 121.77 um,
-22,241.8 um2) and no shape of the layout crosses the outline. The two empty
-strips take 98.8 um2, 0.4% of the outline, and the frozen cells and macros
-fill 56.2% of the core. The core reaches the east and west edges,
-where no cell shape passes the end of its row.
+north and south edges, so the release 2.0 core holds 420 rows (0.27 to
+113.67 um, 19,381.2 um2) and no shape of the layout crosses the outline.
+The core reaches the east and west edges, where no cell shape passes the
+end of its row.
 
 13.2 Bands
 ----------
@@ -896,58 +915,91 @@ where no cell shape passes the end of its row.
 The floorplan follows the data flow from west to east in the bands of the
 following table. The widths follow from the macro sizes, the 2 um halos and
 an 8 um strip of logic beside the pins of the index table and of the weight
-buffers. The MAC array takes what remains.
+buffers. The MAC array takes what remains. Release 1.6's widths are given
+for comparison.
 
-========= ========== ========================================= ===================================================
-Band      Width (um) Derivation                                Contents
-========= ========== ========================================= ===================================================
-Stream    10.0       Port logic only                           The result queue and its port register beside the
-                                                               ``res_*`` pins. The ``ld_*`` wires pass north of
-                                                               the index table
-Index     28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, on the south edge of the core, pins east,
-                                                               and the sequencer in the strip beside its pins.
-                                                               Above the table, under the north pins, the AHB
-                                                               slave, the registers, the interrupt logic and the
-                                                               load unit with its beat register and ready copies,
-                                                               beside the ``ld_*`` pins
-Feature   57.4       2 + 16.72 + 20 channel + 16.72 + 2        Two columns of two banks facing a 20 um channel
-                                                               that holds the bank control and the crossbar. The
-                                                               requantizer and the interpolator fill the rows
-                                                               above and below the bank columns
-MAC       43.7       183.06 - 10.0 - 28.7 - 57.4 - 43.3        Four column strips, features entering from the
-                                                               west and weights from the east, and nothing else
-Weight    43.3       8 strip, 2 halo, 33.25, flush east        Both weight buffers, pins west. The weight select
-                                                               and the weight register sit in the strip at
-                                                               mid-height, where the read data of both buffers
-                                                               meet
-========= ========== ========================================= ===================================================
+========= ========== ========== ========================================= ===================================================
+Band      Width (um) Release    Derivation                                Contents
+                     1.6 (um)
+========= ========== ========== ========================================= ===================================================
+Stream    4.0        10.0       Rows of two register columns beside the   The result port registers and valid beside the
+                                ``res_*`` pins                            ``res_*`` pins, west of the index table. The
+                                                                          ``ld_*`` wires pass north of the table
+Index     28.7       28.7       2 + 16.72 + 2 halo and pins, 8 strip      Index table, on the south edge of the core, pins east,
+                                                                          and its apron in the strip beside its pins. Above
+                                                                          the table, from the west edge, the AHB slave, the
+                                                                          registers, the interrupt logic and the load unit
+Feature   57.4       57.4       2 + 16.72 + 20 channel + 16.72 + 2        Two columns of two banks facing a 20 um channel
+                                                                          that holds the banks' aprons. The sequencer and
+                                                                          the result queue fill the rows below the bank
+                                                                          columns, the requantizer the rows above them
+MAC       37.5       43.7       170.91 - 4.0 - 28.7 - 57.4 - 43.3         Four column strips, features entering from the
+                                                                          west and weights from the east, and the gather
+                                                                          crossbar at their west side. The interpolator
+                                                                          fills the south of the MAC and weight bands
+Weight    43.3       43.3       8 strip, 2 halo, 33.25, flush east        Both weight buffers, pins west. The weight select
+                                                                          and the weight register sit in the strip at
+                                                                          mid-height, where the read data of both buffers
+                                                                          meet
+========= ========== ========== ========================================= ===================================================
 
-The channel between the bank columns leaves 16 um of rows between the halos,
-above the 14 um that a row beside a macro needs for tap cells. For the same
-reason the weight buffers abut the east edge and the index table the south
-edge of the core.
+The stream band is counted west of the index table and its halo (0.27 to
+86.29 um). North of the table the rows run on from the west edge and
+belong to the index band. The channel between the bank columns leaves
+16 um of rows between the halos, above the 14 um that a row beside a macro
+needs for tap cells. For the same reason the weight buffers abut the east
+edge and the index table the south edge of the core.
+
+The result registers are held to the stream band by a region over its
+rows from the core's south edge to 2 um above the highest result pin
+(0.27 to 56.16 um), and each output's port register is fixed in its pin's
+row, 0.65 um from the west edge, which leaves the end cap and the port
+buffer room at the pin. The port buffers of every stream and AHB-Lite pin
+are fixed once they are legal. Without the region the placer filled the
+stream band with the sequencer, 122 um2 of its 211 um2 at the first
+placement, and placed the result port registers 35 to 58 um east of their
+pins (run 23).
 
 13.3 Density
 ------------
 
-No band may exceed 65% cell density at global placement. The density of each
-band at the global placement of the frozen design (commit c569668) is listed
-in the following table. Hold buffers and the clock tree come after global
-placement and are left out.
+No band may exceed 65% cell density at global placement. The density of
+each band at the global placement of release 2.0 is listed in the
+following table, beside release 1.6's (run 19, whose stream band was 10 um
+wide over the whole height). Hold buffers, the clock tree, the spare cells
+and the port buffers come after global placement and are left out.
 
-========= ============== =========== =========== ========
-Band      x (um)         Rows (um2)  Cells (um2) Density
-========= ============== =========== =========== ========
-Stream    0 to 10.0          1,219.5        60.8     5.0%
-Index     10.0 to 38.7       1,719.7       546.4    31.8%
-Feature   38.7 to 96.2       3,349.8     1,743.1    52.0%
-MAC       96.2 to 139.8      5,325.8     2,673.0    50.2%
-Weight    139.8 to 183.1     1,822.2       340.0    18.7%
-========= ============== =========== =========== ========
+========= ================ =========== =========== ======== ============
+Band      x (um)            Rows (um2) Cells (um2)  Density  Release 1.6
+========= ================ =========== =========== ======== ============
+Stream    0 to 4.00              343.7       116.8    34.0%        30.4%
+Index     4.00 to 32.72        1,576.3       636.9    40.4%        31.6%
+Feature   32.72 to 90.16       2,848.8     1,071.0    37.6%        32.9%
+MAC       90.16 to 127.66      4,250.7     2,650.7    62.4%        52.8%
+Weight    127.66 to 170.91     1,448.5       457.2    31.6%         8.4%
+========= ================ =========== =========== ======== ============
 
-The placer spreads the interpolator and the requantizer into the MAC band and
-part of the MAC columns into the weight band, so the bands hold more mixed
-logic than section 13.2 plans, while every band stays under the limit.
+A row fragment under 14 um between a macro halo and the die edge or
+another halo gets taps only as the end caps that the tap stage puts at
+both of its ends, and it counts as a placeable row only where it holds
+them. The two such groups of fragments are listed in the following table,
+at the placement study's legal placement (run 23). Every fragment holds
+its two end caps, so every one is counted.
+
+=============================== =========== ========= ===== =========== =======
+Fragments                       x (um)      Count     Taps  Cells       Density
+=============================== =========== ========= ===== =========== =======
+Stream band, west of the index  0 to 4.00   319       638   694         34.7%
+table                                                       (119.5 um2)
+Index strip, between the index  24.73 to    272       544   406         12.5%
+table's and the banks' halos    32.67                       (72.7 um2)
+=============================== =========== ========= ===== =========== =======
+
+The placer spreads the interpolator into the MAC and weight bands and part
+of the MAC columns into the weight band, so the bands hold more mixed
+logic than the plan, while every band stays under the limit. The floorplan check reads the band densities from the global
+placement's DEF. After legal placement, with repair, spare and port
+buffers, the MAC band holds 64.2% (run 24).
 
 13.4 Macro placement
 --------------------
@@ -978,8 +1030,9 @@ Every signal pin has a fixed position, derived in this section from the
 outline, the index table, the supply straps and the registers behind the
 pins. The floorplan script computes the positions from these alone, finds
 the ports by name and places each pin, so no netlist change can move a pin.
-The pin plan holds from release 1.2 on, and any later change to it is a
-change of the block's interface.
+The rules hold from release 1.2 on. Release 2.0 derives the positions
+again from its outline by the same rules, which changes the block's
+interface (Triglyph-VDEC Integration Notes, section 3).
 
 Each pin is 0.024 um wide and 0.084 um deep and touches the die edge. Pins
 on the west edge use M4, which runs across that edge, and pins on the north
@@ -995,22 +1048,22 @@ is listed in the following table with its layer, its pitch in tracks of
 ======= ================================================ ===== ===== =================
 Edge    Group, in order of position                      Layer Pitch Position (um)
 ======= ================================================ ===== ===== =================
-West    ``res_data[0]`` to ``res_data[63]``,             M4    16    8.124 to 58.044
+West    ``res_data[0]`` to ``res_data[63]``,             M4    16    4.092 to 54.012
         ``res_valid``, ``res_ready``
-West    ``core_rst_n``                                   M4          60.060
-West    ``core_clk``                                     M4          61.020
-West    ``ld_ready``, ``ld_valid``,                      M4    5     86.316 to 117.276
+West    ``core_rst_n``                                   M4          56.028
+West    ``core_clk``                                     M4          56.988
+West    ``ld_ready``, ``ld_valid``,                      M4    4     86.316 to 111.084
         ``ld_data[0]`` to ``ld_data[127]``
-North   ``ahb_hwdata[31:0]``, ``ahb_haddr[11:0]``,       M5    5     9.996 to 34.236
+North   ``ahb_hwdata[31:0]``, ``ahb_haddr[11:0]``,       M5    5     3.996 to 28.236
         ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, each
         from bit 0, then ``ahb_hwrite``, ``ahb_hsel``,
         ``ahb_hready``, ``fab_rst_n``, ``fab_clk``,
         ``ahb_hreadyout``, ``ahb_hresp``,
         ``ahb_hrdata[31:0]`` from bit 0, ``irq``,
         ``scan_in[8]``, ``scan_out[8]``
-South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    5     4.860 to 172.284
+South   ``scan_in[k]``, ``scan_out[k]`` for chains 0 to  M5    5     1.884 to 160.572
         7, one pair for each chain
-South   ``scan_en``                                      M5          91.548
+South   ``scan_en``                                      M5          85.596
 ======= ================================================ ===== ===== =================
 
 Every bus runs in bit order with bit 0 at the south end on the west edge and
@@ -1018,38 +1071,41 @@ at the west end on the north edge, and each stream's handshake pins stand at
 the end of its bus nearest ``core_clk``. The groups lie where they are for
 the following reasons.
 
-* ``core_clk`` is the root of the clock tree. It lies at mid-height (61.02
-  um), the point of the west edge closest to the centre of the clock
-  sinks, where the two bank pairs and the two weight buffers meet.
-  ``core_rst_n`` lies beside it, 0.96 um to the south.
-* The result queue fills the stream band beside the index table, with its
-  fifteen entries, its read multiplexers and the ``res_data`` port register.
-  The result pins spread at 0.768 um over 50 um of that band, south of the
-  clock pin, so that each bit's port register and multiplexer sit beside
-  its pin and the entries fill the band around them. The group ends 2.0 um
-  south of ``core_rst_n``.
+* ``core_clk`` is the root of the clock tree. It lies at mid-height (56.99
+  um), where the two bank pairs and the two weight buffers meet, so the
+  macros' clock pins are balanced about it. The centre of the 5,903
+  ``core_clk`` sinks of the placement study lies at (83.07, 60.89) um, 3.9
+  um north of it, because the load unit and the requantizer fill the rows
+  above the banks (run 23). ``core_rst_n`` lies beside it, 0.96 um to the
+  south.
+* The result pins spread at 0.768 um over 50 um of the stream band, south
+  of the clock pin, and end 2.0 um south of ``core_rst_n``. Each output's
+  port register is fixed in its pin's row and its port buffer stands at
+  the pin (section 13.2), so every ``res_*`` pin faces a row of the stream
+  band and none faces the index table's edge.
 * The load stream enters above the index table, from the track at or above
-  the table's halo (86.29 um) northwards at 0.24 um. Each ``ld_data`` wire
-  runs straight east on M4 into the index column, where the load unit and
-  its beat register sit above the table, and none has to pass the table.
-  The group ends 4.8 um below the north edge.
+  the table's halo (86.29 um) northwards, at the widest pitch of five,
+  four or three tracks that ends below the top row (113.67 um). Five
+  tracks (0.24 um, 31.0 um for the group) do not fit, so the pins stand at
+  four (0.192 um, 24.8 um). Each ``ld_data`` wire runs straight east on M4
+  into the index column, where the load unit and its beat register sit
+  above the table, and none has to pass the table.
 * The AHB-Lite slave, the register file, the reset synchronizer of
   ``fab_clk`` and the interrupt logic sit above the index table under the
-  north edge. Their pins start at the west end of the index column (10.0
+  north edge. Their pins start at the west end of the index column (4.0
   um) and run east at 0.24 um, with write data and address first, the
   control inputs, then ``fab_clk`` at the middle of the group, the
-  response and the read data. ``fab_clk`` roots the tree of the slave. Chain
-  8 holds only ``fab_clk`` flip-flops, so its two pins join this group.
+  response and the read data. ``fab_clk`` roots the tree of the slave.
+  Chain 8 holds only ``fab_clk`` flip-flops, so its two pins join this
+  group.
 * Chains 0 to 7 are cut from the ``core_clk`` flip-flops by position in x
   into columns of equal count (section 11.2). The pins cannot follow the
   placed flip-flops, so they stand at fixed points of the floorplan: chain
-  0 in the stream band (pair at 5.0 um) and chains 1 to 7 at the middles of
+  0 in the stream band (pair at 2.0 um) and chains 1 to 7 at the middles of
   seven equal columns from the east side of the index table's halo to the
-  east edge (41.6 to 172.2 um). A chain's column can therefore lie up to
-  about 20 um beside its pins, which costs only wire at 100 MHz. No pin
-  lies under the index table.
-  ``scan_en`` lies at the middle of the south edge, where the buffer tree
-  that reaches every flip-flop starts.
+  east edge (35.1 to 160.6 um). No pin lies under the index table or the
+  weight buffers. ``scan_en`` lies at the middle of the south edge, where
+  the buffer tree that reaches every flip-flop starts.
 
 The port registers behind the pins are listed in the following table.
 
@@ -1058,27 +1114,28 @@ Pins                            Register                                   Band
 =============================== ========================================== =========================
 ``ld_data``                     Load beat register, by byte                Index, above the table
 ``ld_valid``, ``ld_ready``      Ready copies and the ready port register   Index, above the table
-``res_data``, ``res_valid``     Result queue port register and valid       Stream
-``res_ready``                   Result queue read side                     Stream
+``res_data``, ``res_valid``     Result queue port register and valid,      Stream
+                                fixed in the pin's row
+``res_ready``                   Result queue read side                     Feature, below the banks
 AHB-Lite inputs and outputs     Slave's request and response registers     Index, under north edge
 ``scan_in``, ``scan_out``       First and last flip-flop of each chain     Chain's column
 =============================== ========================================== =========================
 
-The west edge holds 198 pins over 109.2 um, the north edge 91 over 24.2 um
+The west edge holds 198 pins over 107.0 um, the north edge 91 over 24.2 um
 and the south edge 17 pins. The pairs of the south edge are listed in the
 following table.
 
 ======= =========== ============
 Chain   ``scan_in`` ``scan_out``
 ======= =========== ============
-0       4.860       5.100
-1       41.484      41.724
-2       63.228      63.468
-3       85.020      85.596
-4       107.196     107.436
-5       128.796     129.036
-6       150.396     150.636
-7       172.044     172.284
+0       1.884       2.124
+1       35.052      35.292
+2       55.932      56.172
+3       76.956      77.196
+4       97.692      97.932
+5       118.572     118.812
+6       139.596     139.836
+7       160.332     160.572
 ======= =========== ============
 
 The Triglyph-VDEC Integration Notes list the position of every pin, written
@@ -1086,8 +1143,9 @@ from the final layout, and the project's floorplan check holds every placed
 pin to this plan.
 
 In the NPU the four instances stand in one column along the shared memory,
-all in R0, west edges in line, at a pitch of 129.6 um, so that every
-instance presents the same pins at the same offsets from its origin. Only
+all in R0, west edges in line, so that every instance presents the same
+pins at the same offsets from its origin. From release 2.0 the pitch is
+121.5 um (Triglyph-VDEC Integration Notes, section 3.2). Only
 R0 puts the streams on the west and AHB-Lite on the north edge, as the NPU
 needs. MX would move AHB-Lite and ``irq`` to the south edge, and MY and
 R180 would turn the streams away from the memory and put the north and
@@ -1112,7 +1170,10 @@ M8, M9      Straps. The block's VDD and VSS pins are on M9
 =========== ================================================================
 
 The straps end with the rows at the core's north and south edges, 0.27 um
-inside the outline, as do the M9 supply pins. On M5 each 2.16 um holds a
+inside the outline, as do the M9 supply pins. Each layer keeps its width,
+pitch and offset from the core's origin in every release, so the grid of
+release 2.0 follows its outline: 16 M9 straps in 8 VSS and VDD pairs
+(18 in release 1.6) and 11 M8 straps (12). On M5 each 2.16 um holds a
 VSS strap from 0.94 to 1.06 um and a VDD strap from 1.132 to 1.252 um,
 counted from the west edge, and the signal pins of the north and south
 edges keep clear of both (section 13.5).
@@ -1175,11 +1236,16 @@ stand ahead of the gate rather than behind it, so that they delay the
 gate's latch together with the macro and leave the enable's setup time
 unchanged.
 
-1. Each SRAM clock is set at least 30 ps after the mean arrival at the
+1. Each SRAM clock is set about 30 ps after the mean arrival at the
    registers at SS (section 12.3). Run 10 took one or two buffers for each
    SRAM, which put them 32 to 49 ps after the mean at SS. From release 1.6
    the weight buffers are only brought up to the mean (section 17.4), and
-   run 19 put them 7 and 15 ps after it.
+   run 19 put them 7 and 15 ps after it. From release 2.0 a buffer (about
+   15 to 20 ps) is kept only where it brings the lag nearer the aim than
+   it was without it and leaves the SRAM's apron registers within the
+   tree's skew bound of 30 ps. Run 24 took two buffers for the index table
+   and each feature bank (26 to 35 ps after the mean on the tree stage's
+   estimates) and none for the weight buffers.
 2. The load unit's gate takes buffers one at a time, as long as each
    lowers the largest arrival difference between an apron and its SRAM
    over all aprons and both corners. Run 10 took one.
@@ -1191,7 +1257,15 @@ A buffer that lowers nothing is taken out again. The tree stage then checks
 the arrival difference of every apron register and its SRAM's gated clock
 pin at both corners against the tree's skew bound of 30 ps, and stops over
 it. The largest difference was 17.2 ps in run 06, without the gates,
-22.3 ps in run 08 and 24.8 ps in run 10.
+22.3 ps in run 08, 24.8 ps in run 10 and 23.5 ps in run 24.
+
+Legal placement keeps every cell that belongs to no group out of a region,
+an apron included. Before the three steps, each buffer of the tree whose
+loads all belong to one region's group therefore joins that group at the
+centre of its loads (ten in run 24). At the first build of release 2.0 the
+leaf buffers of the bank channel's aprons were pushed out of the channel,
+up to 35 um from their registers, which then came 40 ps after the rest of
+their apron (run 23).
 
 14 Power
 ========
@@ -1631,34 +1705,48 @@ globally placed design.
    ``vdec_regs``, ``vdec_load``, ``vdec_seq``, ``vdec_gather``,
    ``vdec_result``, ``vdec_requant``, ``vdec_unpool`` and each MAC column,
    at the nearest site to the median of the unit's flip-flop positions.
-2. A grid at a 24 um pitch covers the core. A grid point gets a module
-   where one fits within 6 um of it and no unit's module lies within 12 um.
-3. While a point of the rows lies more than 18 um from a module, a module
-   goes to the nearest site to that point.
+2. A grid covers the core. A grid point gets a module where one fits
+   within a quarter of the row pitch of it and no unit's module lies within
+   a row pitch.
+3. While a point of the rows lies farther from a module than the aim, a
+   module goes to the nearest site to that point.
 
-A site takes a footprint of four rows by 4.6 um on rows, clear of the
-macro halos, of 2 um around every port register of both streams and around
-the SRAM and load unit clock gates placed by the floorplan. The SRAM pin
-aprons (section 13.7) cover the whole bank channel, so a module may stand
-in an apron, wholly inside it, and then joins the apron's group. The tree
-stage's apron checks leave spare flip-flops out.
+The reach of a module is the wire that a metal-only change pays, so every
+distance is Manhattan (the sum of the distances in x and y), with a limit
+of 20 um from any point of the rows to a whole module. From release 2.0
+the grid's rows stand 18 um apart and its points 36 um apart along a row,
+with alternate rows offset by 18 um. Every point of the plane then lies
+within 18 um of a grid point, 2 um under the limit, which is left for the
+moves of legal placement. Releases 1.6 and 1.7 used a square grid of 24
+um and measured the reach in a straight line, 18.2 um, which is 25.7 um
+as Manhattan distance.
 
-Release 1.6 takes 12 unit modules and 28 grid modules, 40 modules and
-1,040 cells (0.6% of the core area, 2.9% of the placed cells). That is
-more than the plan's 36, because step 3 added five modules where the grid
-left a row point beyond 18 um: two beside the weight buffers, one in the
-north-west corner, one on the north edge and one east of the feature
-banks. After routing, the farthest row point lies 18.2 um from the centre
-of a whole module, against the limit of 20 um.
+A site takes a footprint of four rows by 3.6 um on rows, clear of the
+macro halos, of 2 um around every port register of both streams east of
+the stream band and around the SRAM and load unit clock gates placed by
+the floorplan. Four rows of 3.6 um hold the module's 12.5 um of cells and
+fit the 4 um rows of the stream band between their end caps, where no
+module outside the band could reach the rows beside the index table. The
+SRAM pin aprons (section 13.7) cover the whole bank channel and the stream
+band holds a region too, so a module may stand in a region, wholly inside
+it, and then joins the region's group. The tree stage's apron checks leave
+spare flip-flops out.
+
+Release 2.0 takes 12 unit modules and 40 grid modules, 52 modules and
+1,352 cells (175.9 um2, 0.9% of the core area). That is more than release
+1.6's 40 in a larger core, because the Manhattan reach asks for about
+twice the modules of a straight-line reach of the same length. After
+routing, the farthest row point lies 19.7 um from the centre of a whole
+module, against the limit of 20 um (run 24).
 
 17.3 Report
 -----------
 
 ``scripts/report_spare_cells.tcl`` reads the final routed database and
 gives the functional and spare cells apart, each module's cells by type,
-its site and extent, the root of its flip-flops' clock, and the largest
-distance from a point of the rows (every row, each micron) to the nearest
-whole module. A module is whole when it holds its full mix, none of it
+its site and extent, the root of its flip-flops' clock, the module count,
+and the largest Manhattan distance from a point of the rows (every row,
+each micron) to the nearest whole module, also with each module left out. A module is whole when it holds its full mix, none of it
 SLVT, every input on its own ties, every gate output open, its flip-flops
 on the ungated tree of its clock and all of it within 10 um. The report
 fails above 20 um. ``scripts/check_spare_faults.sh`` removes the module
@@ -1705,15 +1793,22 @@ in the same cycle, and reads revision 0x03 in ``ID`` (Triglyph-VDEC
 Interface Specification, sections 4.2 and 4.4). This function is the
 reason for the change after freeze.
 
-The change is made in metal alone on the routed database of release 1.6,
-which is signed off with its spare modules (section 17), as a block owner
-makes a change once the base layers are fixed. Every cell keeps its
-master, place and orientation, fill included, and only signal wires and
-vias change. ``rtl/``, ``tb/``, the flow, the constraints and the two
-configurations of release 1.6 stay as they are, so that ``make`` rebuilds
-the release 1.6 database. The RTL and test change is the patch
-``eco/irq_overrun.patch``, which ``make`` applies to a copy under the
-build folder. A later base-layer release folds it into the RTL.
+Release 1.7 made this change in metal alone on the routed database of
+release 1.6, as a block owner makes a change once the base layers are
+fixed. The RTL and test change was a patch that ``make`` applied to a copy
+of ``rtl/`` and ``tb/``. An ECO script bound the new logic to 13 spare
+cells of the module beside the AHB-Lite slave (three NAND2, one NOR2, four
+inverters, two AOI21, two OAI21 and one SDFHx1, which holds ``OVERRUN``
+and joined chain 8 as its 94th flip-flop), and routed the changed nets on
+M2 to M4 alone. Every cell kept its master, place and orientation, and
+only M2, M3, M4, V1, V2 and V3 changed. Its own sign-off configurations
+held the frozen items of release 1.6 and passed at both grades (run 21).
+
+Release 1.7 stays buildable from its commit (b6d0a64): ``make signoff``
+there rebuilds release 1.6, applies the ECO and signs both off in the
+outline of that time, 183.06 x 122.04 um. From release 2.0 the function
+is part of ``rtl/`` and ``tb/`` (section 19), and the patch, the ECO
+script and the ECO configurations leave the repository.
 
 The RTL change is listed in the following table.
 
@@ -1732,93 +1827,91 @@ Nothing changes in the core domain, at a port, in a crossing or in a clock
 gate. ``IRQ_ENABLE`` and ``irq`` keep their rules, so ``OVERRUN`` has no
 enable bit.
 
-18.2 Spare cells
-----------------
+19 Area recovery (release 2.0)
+==============================
 
-``eco/overrun_eco.tcl`` finds the signals it needs by query from the
-``DONE`` register and the read data ports: the fabric reset, the ``DONE``
-event and its complement, the write select of ``IRQ_STATUS``, write data
-bits 0 and 2, the address decodes of ``ID`` and ``IRQ_STATUS`` and the
-local read select. It fails where the structure is not the one it
-expects. The new logic is mapped onto the spare gate types as follows,
-where every output is a new net.
+19.1 Reason and RTL
+-------------------
 
-=================== ======= ==============================================================
-Logic               Type    Function
-=================== ======= ==============================================================
-``done_clear_n``    NAND2   Not (status write and write data bit 0)
-``done_event``      NOR2    ``DONE`` event while ``DONE`` is set
-``overrun_set_n``   NAND2   Not (``done_event`` and ``done_clear_n``)
-``overrun_hold``    AOI21   ``OVERRUN`` and not (status write and write data bit 2)
-``overrun_hold_n``  INV     Complement of ``overrun_hold``
-``overrun_next``    AOI21   Not reset and (set or hold), the flip-flop's D
-``status_read_n``   NAND2   Not (``IRQ_STATUS`` address and local read)
-``read_data2_n``    INV     Complement of the old read data bit 2
-``read_data2``      OAI21   Old bit 2, or ``OVERRUN`` read at ``IRQ_STATUS``
-``id_address_n``    INV     Complement of the ``ID`` address decode
-``read_data8_n``    INV     Complement of the old read data bit 8
-``read_data8``      OAI21   Old bit 8, or a local read of ``ID`` (revision 0x03)
-``OVERRUN``         SDFHx1  Holds ``OVERRUN`` at D, and QN gives ``overrun_n``
-=================== ======= ==============================================================
+The NPU carries four instances, so the block's area is paid four times on
+the die. Release 1.6 filled its core to 56.9% after routing, with its
+bands at 8% to 53% cell density at global placement and 127.8 ps of setup
+slack at 1.0 GHz and 44.3 ps at 1.2 GHz. Release 2.0 implements release
+1.7's function again in an outline of at most 19,500 um2, 12.8% smaller,
+with every target held at both grades. The outline still never grows:
+releases 1.0 to 1.7 keep the outline of RTL freeze, and release 2.0 is a
+new implementation of the same function in a smaller one.
 
-The reset is a gate on D, as synthesis makes it. The flip-flop holds the
-true value, as every scan flip-flop of the block does, and its QN drives
-the hold term and the read data. The two read data gates take the inputs
-of the port buffers of ``ahb_hrdata[2]`` and ``ahb_hrdata[8]``. The
-script binds each gate to the first free spare of its type in the module
-beside the AHB-Lite slave (``ahb``), which holds all 13, and fails rather
-than reach into another module. It checks by query that the spare
-flip-flop's clock comes from ``fab_clk`` through two buffers and no gate,
-like the ``DONE`` register's, and, before routing, that every bound pin is
-on the net of the mapping and every other spare input is still on its
-ties. It writes the binding list that the spare report reads.
+``rtl/`` and ``tb/`` become release 1.7's patched copy, file for file, so
+that the sign-off ``rtl`` check compares the new layout with the RTL that
+release 1.7 signed off. The reason for this change of the RTL after freeze
+is release 1.7's function (section 18). ``ID`` keeps revision 0x03,
+because software sees no difference. Run 24 shows that every file equals
+the copy that release 1.7's ``eco/copy_design.sh`` makes at its commit.
 
-18.3 Scan chain 8
------------------
+The first synthesis of this RTL, at SS against 833 ps, gives the figures
+in the following table (run 23).
 
-The flip-flop joins chain 8 in metal at the link that it lengthens least,
-between ``u_ahb.startup_count[1]`` and ``u_ahb.req_addr[8]`` (1.0 um
-longer): its SI takes the net at the next flip-flop's SI, its SE the scan
-enable net of that flip-flop, and its QN drives the next SI. Chain 8 so
-keeps every functional ``fab_clk`` flip-flop and grows from 93 to 94.
-Every stage inverts from SI to QN, so ``scan_out[8]`` now follows
-``scan_in[8]`` without inversion after 94 edges, where release 1.6 gave
-the complement. Chains 0 to 7 are untouched. The chain file is written
-again from the ECO'd database.
+====================================== ==============
+Figure                                 Value
+====================================== ==============
+Cells                                  29,078
+Registers                              5,791
+Cell area, flip-flops as synthesized   4,107.4 um2
+Cell area, scan flip-flops counted     4,692.5 um2
+Macro area                             7,325.6 um2
+====================================== ==============
 
-18.4 Routing in metal alone
----------------------------
+19.2 Layout
+-----------
 
-Only the changed nets are routed, on M2 to M4 and the vias between them,
-in one incremental session of the router.
+The outline, the bands, the pins, the power grid and the spare grid are
+derived again from the new outline by the rules of release 1.2 to 1.6
+(sections 13 and 17), with the changes in the following table.
 
-1. Nets that lost a pin (the tie nets of the module, the old read data
-   bits and the chain link) lose their wires and are routed again, with
-   the 13 new nets. Their old wires must lie on M4 and below.
-2. Nets that gained a pin keep their wires and gain a branch. The router
-   would route such a net again as a whole, upper layers too, so while the
-   branch is routed the old wire is held as special wiring of the net and
-   its old pins but the one nearest to the new pins leave it. The old
-   wire is then appended to the branch as it was.
-3. Every other net with wire on V4 or above is held as special wiring for
-   the session and restored as it was. The others may be moved to make
-   way, on M2 to M4 alone.
+=========================== =================================================================
+Item                        Release 2.0
+=========================== =================================================================
+Outline                     170.91 x 113.94 um, 62.6% filled at the start (section 13.1)
+Stream band                 4 um, with the result port registers fixed beside their pins
+                            in a region of its rows (section 13.2)
+MAC band                    37.5 um, 62.4% at global placement (section 13.3)
+Load pins                   Four tracks (0.192 um) in place of five (section 13.5)
+Power grid                  The same layers, widths, pitches and offsets, 16 M9 and 11 M8
+                            straps (section 13.6)
+Spare grid                  Offset rows for a Manhattan reach of 20 um, 52 modules
+                            (section 17.2)
+Tree stage                  Tree buffers join the region of their loads, and the SRAM lag
+                            stays within the apron bound (section 13.7)
+=========================== =================================================================
 
-The joined layout is checked by the router for violations and opens
-before it is written. No filler is added or removed.
+A placement study took the new outline through global placement and
+global route before the first detailed route: band densities, the
+congestion map at the west edge, the bank channel and the MAC band, and
+the timing of the placed layout at SS at both grades (run 23). The stages
+keep their margins, and the tree stage changes as the table states.
 
-18.5 Targets
+19.3 Results
 ------------
 
-Every locked limit and own check of release 1.6 holds at both grades on
-the ECO'd database, with the ECO's own configurations
-``signoff/vdec_eco.toml`` and ``signoff/vdec_eco_1200.toml``. They name
-the patched copy's design file (the 1.2 GHz one at 0.833 ns) and its
-netlist as ``files.synth``, and hold ``[frozen]`` against the release 1.6
-final DEF with ports, clock tree, base layers, pins, pin order and outline,
-and the layers V4 to Pad. Cells added, removed, resized and moved are held
-at 0, and nets rerouted is reported. A comparison of the release 1.6 and
-1.7 GDS counts the shapes added and removed on each layer and fails on
-any change of a base layer or a layer above M4. The spare report reads
-the binding list, and the scan checks require a spare flip-flop in use on
-its clock's chain. The figures are given in run 21.
+Every locked limit and own check holds at both grades on the new layout
+(run 24). The main figures are listed in the following table beside
+release 1.7's (run 21).
+
+=============================== ============ ============ ============ ============
+Figure                          1.7, 1.0 GHz 2.0, 1.0 GHz 1.7, 1.2 GHz 2.0, 1.2 GHz
+=============================== ============ ============ ============ ============
+Die area                        22,341 um2   19,473.5 um2 the same     the same
+Setup at SS                     +127.7 ps    +110.2 ps    +44.2 ps     +26.7 ps
+Hold at FF                      +8.4 ps      +8.0 ps      +8.4 ps      +8.0 ps
+Power on the workload, TT       35.47 mW     35.60 mW     42.33 mW     42.49 mW
+IR drop, worst rail             0.48%        0.76%        0.58%        0.88%
+Stage spread                    17 ps        49 ps        17 ps        49 ps
+Register fanout                 18           24           18           24
+=============================== ============ ============ ============ ============
+
+The worst setup end at both grades is ``res_ready`` into the result port
+registers, which stand beside their pins while the result queue's read
+side lies below the banks. The IR drop rises with the smaller grid of 8
+M9 pin pairs, and stays far under 3%.
+

@@ -91,7 +91,7 @@ $(PNR_DIR)/layout.png $(PNR_DIR)/density.png &: $(PLACED_DEF) flow/report.tcl
 # layout, read before the first detailed route of a new floorplan
 STUDY_DIR := $(PNR_DIR)/study
 
-.PHONY: placement-study
+.PHONY: placement-study study-pictures
 
 placement-study: $(PLACED_STAGE).odb $(PLACED_DEF) flow/placement_study.tcl flow/study_picture.tcl flow/congestion_picture.py
 	@mkdir -p $(STUDY_DIR)
@@ -102,8 +102,17 @@ placement-study: $(PLACED_STAGE).odb $(PLACED_DEF) flow/placement_study.tcl flow
 	    $(OPENROAD) -gui -exit -no_init -threads $(PNR_THREADS) flow/study_picture.tcl > $(STUDY_DIR)/picture.log 2>&1 \
 	    || (tail -30 $(STUDY_DIR)/picture.log; exit 1)
 	@python3 flow/congestion_picture.py $(STUDY_DIR)/congestion.csv $(STUDY_DIR)/congestion.png
+	@PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(STUDY_DIR) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl > $(STUDY_DIR)/report.log 2>&1 \
+	    || (tail -30 $(STUDY_DIR)/report.log; exit 1)
 	@sed -n '/^Row fragments/,/^Global route/p;/^core_clk sinks/p;/^Setup at the slow/,/^$$/p;/^class /,/^$$/p' $(STUDY_DIR)/study.log
 	@sed -n '/^region /,$$p' $(STUDY_DIR)/picture.log
+
+# The study's pictures for its run record, committed with it
+study-pictures: placement-study
+	@mkdir -p doc/figures
+	cp $(STUDY_DIR)/density.png doc/figures/study_density.png
+	cp $(STUDY_DIR)/congestion.png doc/figures/study_congestion.png
 
 # --------------------------------------------------------------------------
 # Clock tree, routing and final layout

@@ -46,6 +46,10 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 21  8c76b19, ECO, 1.0 GHz      signoff  +127.7     0     +8.4  0        0        35493 12,769
 21  8c76b19, ECO, 1.2 GHz      signoff  +44.2      0     +8.4  0        0        35493 12,769
 22  b6d0a64 (release 1.7)      signoff  +127.7     0     +8.4  0        0        35493 12,769
+23  first placement, 833 ps    groute   +2.3       0     n/a   0        n/a      n/a   n/a
+23  12923e9, study, 833 ps     groute   +20.8      0     n/a   0        n/a      32515 12,465
+24  12923e9, 1.0 GHz           signoff  +110.2     0     +8.0  0        0        36512 12,837
+24  12923e9, 1.2 GHz           signoff  +26.7      0     +8.0  0        0        36512 12,837
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -99,3 +103,13 @@ Records:
   and 1.7 side by side, and the cause of release 1.6's SLVT share
 - Run 22, fresh-clone rebuild of releases 1.6 and 1.7 (SIGNOFF PASS in all
   four configurations)
+- Run 23, placement study at the release 2.0 outline: first synthesis of
+  the new RTL, the first placement and its faults (the sequencer in the
+  stream band, the result port registers away from their pins), the trials
+  that fixed them, the tree stage's apron check and stage spread, and the
+  band densities, narrow row fragments, congestion by region and timing by
+  class of the release placement
+- Run 24, release 2.0: the RTL and testbench against release 1.7's patched
+  copy, the sign-off of both grades with the figures recorded, the own
+  checks and bad-input runs, releases 1.7 and 2.0 side by side, and the
+  fresh-clone rebuild

@@ -1,32 +1,32 @@
 name,figure,value
 vdec,bench_vertex_cycles,288
-vdec,cell_area_um2,5338.93
-vdec,core_area_um2,22241.8
-vdec,die_area_um2,22340.6
+vdec,cell_area_um2,5417.37
+vdec,core_area_um2,19381.2
+vdec,die_area_um2,19473.5
 vdec,excepted_endpoints,608
 vdec,exceptions,14
-vdec,hold_slack_ns,0.008408
+vdec,hold_slack_ns,0.007957
 vdec,max_delays_ns,11
 vdec,period_ns,1
-vdec,power_mw,35.4697
-vdec,setup_slack_ns,0.127761
-vdec,synth_cells,29289
-vdec,timed_endpoints,25192
-vdec,wire_length_um,277731
+vdec,power_mw,35.6012
+vdec,setup_slack_ns,0.110172
+vdec,synth_cells,29071
+vdec,timed_endpoints,25196
+vdec,wire_length_um,285332
 vdec_1200,bench_vertex_cycles,288
-vdec_1200,cell_area_um2,5338.93
-vdec_1200,core_area_um2,22241.8
-vdec_1200,die_area_um2,22340.6
+vdec_1200,cell_area_um2,5417.37
+vdec_1200,core_area_um2,19381.2
+vdec_1200,die_area_um2,19473.5
 vdec_1200,excepted_endpoints,608
 vdec_1200,exceptions,14
-vdec_1200,hold_slack_ns,0.008408
+vdec_1200,hold_slack_ns,0.007957
 vdec_1200,max_delays_ns,10.833
 vdec_1200,period_ns,0.833
-vdec_1200,power_mw,42.3322
-vdec_1200,setup_slack_ns,0.044262
-vdec_1200,synth_cells,29289
-vdec_1200,timed_endpoints,25192
-vdec_1200,wire_length_um,277731
+vdec_1200,power_mw,42.4905
+vdec_1200,setup_slack_ns,0.026672
+vdec_1200,synth_cells,29071
+vdec_1200,timed_endpoints,25196
+vdec_1200,wire_length_um,285332
 vdec_eco,bench_vertex_cycles,288
 vdec_eco,cell_area_um2,5338.93
 vdec_eco,core_area_um2,22241.8
