@@ -2,15 +2,9 @@
 # study_picture.tcl: global route congestion of the placed layout
 # ==========================================================================
 
+source [file join [file dirname [info script]] .. scripts read_layout.tcl]
+read_layout $::env(PICTURE_DEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
-    read_lef $platform/lef/$master.lef
-}
-read_def $::env(PICTURE_DEF)
 source [file join [file dirname [info script]] bands.tcl]
 
 set picture_dir $::env(PICTURE_DIR)
