@@ -222,7 +222,8 @@ pin at mid-height.
 * The first placement's floorplan and its pictures were not committed; its
   figures come from that build's logs.
 * The congestion map comes from OpenROAD's global route of the placed DEF,
-  the overflow and the timing from the layout tool's own. The two routes
-  are not the same run.
+  the overflow and the timing from the layout tool's own, because the
+  layout tool writes no picture or heat map and OpenROAD cannot read its
+  database. The two routes are not the same run.
 * The stage spread moved 84.8 ps in one stage between two builds that
   differ only in one lag buffer, so T1 stays listed.

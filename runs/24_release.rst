@@ -7,7 +7,8 @@ Run 24: Release 2.0 in the 19,500 um2 Outline
 =====================================================
 
 This run signed off release 2.0 on commit 12923e9, whose layout ``make``
-builds from synthesis to the views at 8 threads in about three minutes.
+builds from synthesis to the views at 8 threads in about three minutes,
+and then rebuilt it from a fresh clone of the release commit (section 7).
 ``make signoff`` ran every own check and both configurations. Both failed
 only on the record check, since the outline, core area, wire length and
 1.2 GHz setup slack had moved, and both were then run again with
@@ -175,7 +176,30 @@ the result port registers, which now stand beside their pins (run 23). The IR dr
 with the smaller grid, 16 M9 pin straps against 18. The register fanout
 reached its limit of 24, with none over it.
 
-7 What failed or went unchecked
+7 Fresh-clone rebuild
+=====================
+
+Release 2.0 is commit e0702d8. It was cloned into a new folder beside the
+locked limits, with an empty home folder and an empty build folder, and
+``make signoff`` ran with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``HOME`` set. It built the layout from synthesis to the views, ran every
+own check and both configurations, and exited 0 ("Sign-off passed") after
+25 min 8 s at 4 threads. The clone had no changed file afterwards, and the
+final DEF and every view (GDS, LEF, netlist, both Liberty models, both
+SPEF files and the four SDC files) are byte for byte those of this run's
+build at 8 threads. Both configurations ended with these lines, the record
+check now compared.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vdec_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+CI (``.ci/run`` with an empty home folder, in a fresh clone of the same
+commit) passed in 5 min 49 s: "ci: 7 passed, 0 failed". It no longer runs
+the ECO configurations' checks, which left with the ECO.
+
+8 What failed or went unchecked
 ===============================
 
 * The first ``make signoff`` on the release layout failed the record check

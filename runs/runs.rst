@@ -50,6 +50,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 23  12923e9, study, 833 ps     groute   +20.8      0     n/a   0        n/a      32515 12,465
 24  12923e9, 1.0 GHz           signoff  +110.2     0     +8.0  0        0        36512 12,837
 24  12923e9, 1.2 GHz           signoff  +26.7      0     +8.0  0        0        36512 12,837
+24  e0702d8 (release 2.0)      signoff  +110.2     0     +8.0  0        0        36512 12,837
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -112,4 +113,4 @@ Records:
 - Run 24, release 2.0: the RTL and testbench against release 1.7's patched
   copy, the sign-off of both grades with the figures recorded, the own
   checks and bad-input runs, releases 1.7 and 2.0 side by side, and the
-  fresh-clone rebuild
+  fresh-clone rebuild of release 2.0 (SIGNOFF PASS at both grades)
