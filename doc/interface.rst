@@ -159,7 +159,7 @@ The registers are listed in the following table. Offsets are byte addresses.
 ======= ============== ====== ======= ================================================
 Offset  Name           Access Domain  Function
 ======= ============== ====== ======= ================================================
-0x000   ``ID``         RO     fab     Block identifier, 0x5644_RRNN (section 4.4)
+0x000   ``ID``         RO     fab     Block identifier, 0x5644_DRNN (section 4.4)
 0x004   ``CTRL``       WO     core    Bit 0 START: writing 1 requests a pass. Reads 0
 0x008   ``STATUS``     RO/W1C core    Pass state and sticky error flags
 0x010   ``LAYER``      RW     core    Layer shape
@@ -253,18 +253,28 @@ of that pass follows.
 4.4 Identifier and saturation count
 -----------------------------------
 
-``ID`` reads 0x5644_RRNN, where bits 15:8 (RR) hold the revision and bits 7:0
-(NN) hold NUM_COLUMNS. The revisions are listed in the following table, for
-the block with NUM_COLUMNS = 4.
+``ID`` reads 0x5644_DRNN. Bits 15:12 (D) give the depth of the feature
+banks, 0 for 256 words (``vdec``) and 1 for 128 words (``vdec_small``,
+section 11), bits 11:8 (R) the revision and bits 7:0 (NN) NUM_COLUMNS. The
+revisions are listed in the following table, for the blocks with
+NUM_COLUMNS = 4.
 
-========= =========== ==============================================================
-Releases  ``ID``      Difference
-========= =========== ==============================================================
-1.0-1.4   0x5644_0104 No ``SAT_COUNT``, which reads as an unlisted address
-1.5, 1.6  0x5644_0204 ``SAT_COUNT`` at 0x018
-1.7, 2.0  0x5644_0304 ``IRQ_STATUS.OVERRUN``. Release 2.0 has the function of 1.7
-                      in a smaller outline, which software does not see
-========= =========== ==============================================================
+========= =========== =========== ==================================================
+Releases  ``vdec``    ``vdec_     Difference
+                      small``
+========= =========== =========== ==================================================
+1.0-1.4   0x5644_0104             No ``SAT_COUNT``, which reads as an unlisted address
+1.5, 1.6  0x5644_0204             ``SAT_COUNT`` at 0x018
+1.7, 2.0  0x5644_0304             ``IRQ_STATUS.OVERRUN``. Release 2.0 has the function
+                                  of 1.7 in a smaller outline, which software does not
+                                  see
+3.0       0x5644_0304 0x5644_1304 ``vdec_small`` with 128-word feature banks. ``vdec``
+                                  is unchanged
+========= =========== =========== ==================================================
+
+Up to release 2.0 the same 16 bits were read as a revision field (bits
+15:8) and NUM_COLUMNS. Bits 15:12 were 0 in every one of those releases,
+so their values read the same under both splits.
 
 
 ``SAT_COUNT`` bits 15:0 (``COUNT``) hold the number of INT8 outputs of the
@@ -331,8 +341,9 @@ A feature word holds eight INT8 channels of one vertex: byte j (bits 8j+7 to
 8j) is channel 8k + j of word k. The words of a block are in vertex-major
 order: vertex FIRST, words 0 to CHUNKS - 1, then vertex FIRST + 1, and so on.
 Vertex v, word k, is written to bank v mod 4 at address
-(v div 4) x CHUNKS + k, taken modulo 256. With an odd word count the upper half
-of the last beat is ignored. Vertex numbers wrap modulo 256.
+(v div 4) x CHUNKS + k, taken modulo the bank depth (256 words in ``vdec``,
+128 in ``vdec_small``). With an odd word count the upper half of the last
+beat is ignored. Vertex numbers wrap modulo 256 in both blocks.
 
 5.3 Index blocks
 ----------------
@@ -421,8 +432,22 @@ read. Conflicts change timing only, never results.
 
 A convolution start is accepted only when all of these hold: 1 <= V <= 256,
 1 <= N <= 9, 1 <= CHUNKS <= 7, GROUPS >= 1, N x CHUNKS + 1 <= 64 and
-ceil(V / 4) x CHUNKS <= 256. An unpooling start needs 1 <= V <= 256 and
-1 <= CHUNKS <= 7. Any other start sets ``ERR_LAYER`` and the ``ERROR`` event.
+ceil(V / 4) x CHUNKS <= W, where W is the bank depth. An unpooling start
+needs 1 <= V <= 256 and 1 <= CHUNKS <= 7. Any other start sets
+``ERR_LAYER`` and the ``ERROR`` event. The bank bound of each block is
+listed in the following table.
+
+============== ===== ========================================================
+Block          W     Largest tiles at the bound
+============== ===== ========================================================
+``vdec``       256   256 vertices at 32 channels, 144 at 56
+``vdec_small`` 128   256 vertices at 16 channels, 128 at 32, 72 at 56.
+                     V = 172 at CHUNKS = 3 (129 words) is refused
+============== ===== ========================================================
+
+The coarse indices of an unpooling pass address the banks as a
+convolution's neighbours do, so in ``vdec_small`` coarse vertex n reads
+word (n div 4) x CHUNKS + k modulo 128.
 
 6.4 Unpooling
 -------------

@@ -1915,3 +1915,136 @@ registers, which stand beside their pins while the result queue's read
 side lies below the banks. The IR drop rises with the smaller grid of 8
 M9 pin pairs, and stays far under 3%.
 
+
+20 Derivative with 128-word feature banks (release 3.0)
+========================================================
+
+20.1 Purpose and names
+----------------------
+
+A lower-tier headset decodes mesh tiles of at most 128 vertices at 32
+input channels, or 256 vertices at up to 16 channels, and its NPU also
+carries four instances. The derivative ``vdec_small`` serves it. It is the
+same block with the four feature banks taken down from ``fakeram_256x64``
+(16.72 x 42.0 um) to ``fakeram7_128x64`` (16.72 x 21.6 um), which saves
+1,364.4 um2 of macro area per instance. The index table and the weight
+buffers stay, because a tile still has up to 256 output vertices and a
+group block still needs 64 words. Release 2.0 of ``vdec`` stays as it is,
+and one RTL builds both blocks. The names are listed in the following
+table.
+
+================================= ==========================================================
+Item                              Name
+================================= ==========================================================
+Level, top module and LEF macro   ``vdec_small``
+Sign-off configurations           ``signoff/vdec_small.toml`` (1.0 GHz) and
+                                  ``signoff/vdec_small_1200.toml`` (1.2 GHz)
+Parameter                         ``FEATURE_WORDS`` of ``vdec`` and of the feature bank
+                                  wrapper: 256 (default, ``vdec``) or 128 (``vdec_small``)
+Ports, clocks, resets, modes,     as ``vdec``
+port prefixes, scan chains
+================================= ==========================================================
+
+``rtl/vdec_small.sv`` holds the top module ``vdec_small``, with the ports
+of ``vdec``, which instantiates ``vdec`` as ``u_vdec`` with
+``FEATURE_WORDS`` = 128. The macro name differs from ``vdec`` so that an
+NPU library can never bind one block's views to the other.
+
+20.2 Function
+-------------
+
+The register map, the stream formats, the pipeline, the latency of six
+edges and the throughput of 288 cycles for a 9 x 32 x 32 vertex are those
+of ``vdec``. The differences are listed in the following table.
+
+===================== ================================= =====================================
+Item                  ``vdec``                          ``vdec_small``
+===================== ================================= =====================================
+Bank word address     8 bits, (v div 4) x CHUNKS + k    7 bits, the same address modulo 128
+                      modulo 256
+Convolution bound     ceil(V/4) x CHUNKS <= 256         ceil(V/4) x CHUNKS <= 128, so 128
+                                                        vertices at 32 channels or 256 at 16
+Unpooling bound       1 <= V <= 256, 1 <= CHUNKS <= 7   the same, and coarse indices address
+                                                        the banks modulo 128 words
+``ID``                0x5644_0304                       0x5644_1304
+===================== ================================= =====================================
+
+``ID`` bits 15:12 give the bank depth (0 for 256 words, 1 for 128), bits
+11:8 the revision (3) and bits 7:0 NUM_COLUMNS. A convolution start at the
+bound is accepted. One word past it, for example V = 172 at CHUNKS = 3
+(43 x 3 = 129), is refused with ``ERR_LAYER``. The workload's passes of 32
+and 64 vertices at 32 channels take 32 and 64 words of each bank, so they
+fit the small banks.
+
+20.3 RTL
+--------
+
+``FEATURE_WORDS`` enters four places: the bound of the layer check in
+``vdec_regs``, the bank depth field of ``ID`` in ``vdec_ahb``, the macro of
+the feature bank wrapper, and the width of the bank address at the
+wrapper's ports. The load unit and the sequencer keep their 8-bit word
+address, and each wrapper takes its low ``log2(FEATURE_WORDS)`` bits, which
+is the address modulo the bank depth. In ``vdec_small`` synthesis removes
+the unread top bit of each address register.
+
+The wrapper chooses its macro in a generate block named ``g_ram``, so the
+macro instance of bank 0 is ``u_feature_bank0.g_ram.macro`` in both
+blocks (``u_vdec.u_feature_bank0.g_ram.macro`` in ``vdec_small``).
+Release 2.0 named it ``u_feature_bank0.macro``. Every other instance, net,
+width and constant of ``vdec`` elaborates as in release 2.0. Section 20.7
+gives the comparison of both builds.
+
+20.4 Starting utilization
+-------------------------
+
+The requirements set a block's outline at RTL freeze from a starting
+utilization of 56%. At 56% ``vdec_small`` would need (5,961.3 + 4,692.5) /
+0.56 = 19,024 um2, or 418 rows (169.29 x 112.86 um, 19,106 um2), only 1.9%
+under release 2.0 although its macros are 1,364 um2 smaller. The
+derivative is therefore derived at release 2.0's density rules (at most
+65% of the outline filled at the start and every area under 65% at global
+placement, section 13.3), which departs from the requirements' 56%
+starting utilization. No requirement is eased by this, because the
+outline is smaller than the 56% rule gives, never larger, and it never
+grows past the specification's limit of 17,400 um2.
+
+20.5 Outline
+------------
+
+The outline of ``vdec_small`` is derived from its first synthesis as
+section 13.1 derives release 2.0's, at the same row height, site width and
+aspect ratio. The first synthesis at SS against 833 ps gives the figures
+in the following table (run 25).
+
+====================================== ==============
+Figure                                 Value
+====================================== ==============
+Cells                                  28,765
+Registers                              5,777
+Cell area, flip-flops as synthesized   4,076.8 um2
+Cell area, scan flip-flops counted     4,672.6 um2
+Macro area                             5,961.3 um2
+====================================== ==============
+
+Macros, cells with scan flip-flops and 172.4 um2 of spare cells come to
+10,806.3 um2. The candidate rectangles are listed in the following table,
+each with the share of its area that this fills at the start.
+
+=========== ========= =========================== ============ ==========
+Rows        Sites     Outline (um)                Area (um2)   Filled
+=========== ========= =========================== ============ ==========
+392         2,940     158.76 x 105.84             16,803.2     64.3%
+394         2,955     159.57 x 106.38             16,975.1     63.7%
+396         2,970     160.38 x 106.92             17,147.8     63.0%
+398         2,985     161.19 x 107.46             17,321.5     62.4%
+=========== ========= =========================== ============ ==========
+
+The outline is the smallest of these whose areas all stay under 65% at
+global placement, counted over the rows that their cells may use
+(section 20.6). The 392-row rectangle meets that at the placement study
+(run 25), so ``vdec_small`` takes 158.76 x 105.84 um, 16,803.2 um2, 13.7%
+under release 2.0's 19,473.5 um2 and 3.4% under the specification's limit
+of 17,400 um2. Its core holds 390 rows (0.27 to 105.57 um, 16,717.4 um2).
+``flow/outline.tcl`` holds both blocks' outlines, and every check that
+holds an outline or utilization figure takes the one of the block that it
+checks from there.
