@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module vdec #(
-  parameter int NUM_COLUMNS = 4
+  parameter int NUM_COLUMNS   = 4,
+  parameter int FEATURE_WORDS = 256
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -44,6 +45,9 @@ module vdec #(
 
   localparam int RESULT_DEPTH = 16;
 
+  // Feature bank words: 256 or 128, addressed by the low address bits
+  localparam int FEATURE_ADDR_BITS = $clog2(FEATURE_WORDS);
+
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
@@ -81,7 +85,8 @@ module vdec #(
   logic        error_ack;
 
   vdec_ahb #(
-    .NUM_COLUMNS (NUM_COLUMNS)
+    .NUM_COLUMNS   (NUM_COLUMNS),
+    .FEATURE_WORDS (FEATURE_WORDS)
   ) u_ahb (
     .fab_clk       (fab_clk),
     .fab_rst       (fab_rst),
@@ -128,7 +133,9 @@ module vdec #(
   logic       quad_saturated;
   logic [3:0] word_saturated;
 
-  vdec_regs u_regs (
+  vdec_regs #(
+    .FEATURE_WORDS (FEATURE_WORDS)
+  ) u_regs (
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .fab_rst         (fab_rst),
@@ -204,47 +211,55 @@ module vdec #(
   logic [3:0][7:0]    bank_rd_addr;
   logic [3:0][63:0]   bank_rd_data;
 
-  vdec_sram_feature u_feature_bank0 (
+  vdec_sram_feature #(
+    .WORDS (FEATURE_WORDS)
+  ) u_feature_bank0 (
     .clk     (core_clk),
     .scan_en (scan_en),
     .rd_en   (bank_rd_en[0]),
-    .rd_addr (bank_rd_addr[0]),
+    .rd_addr (bank_rd_addr[0][FEATURE_ADDR_BITS-1:0]),
     .rd_data (bank_rd_data[0]),
     .wr_en   (feat_wr_en[0]),
-    .wr_addr (feat_wr_addr[0]),
+    .wr_addr (feat_wr_addr[0][FEATURE_ADDR_BITS-1:0]),
     .wr_data (feat_wr_data[0])
   );
 
-  vdec_sram_feature u_feature_bank1 (
+  vdec_sram_feature #(
+    .WORDS (FEATURE_WORDS)
+  ) u_feature_bank1 (
     .clk     (core_clk),
     .scan_en (scan_en),
     .rd_en   (bank_rd_en[1]),
-    .rd_addr (bank_rd_addr[1]),
+    .rd_addr (bank_rd_addr[1][FEATURE_ADDR_BITS-1:0]),
     .rd_data (bank_rd_data[1]),
     .wr_en   (feat_wr_en[1]),
-    .wr_addr (feat_wr_addr[1]),
+    .wr_addr (feat_wr_addr[1][FEATURE_ADDR_BITS-1:0]),
     .wr_data (feat_wr_data[1])
   );
 
-  vdec_sram_feature u_feature_bank2 (
+  vdec_sram_feature #(
+    .WORDS (FEATURE_WORDS)
+  ) u_feature_bank2 (
     .clk     (core_clk),
     .scan_en (scan_en),
     .rd_en   (bank_rd_en[2]),
-    .rd_addr (bank_rd_addr[2]),
+    .rd_addr (bank_rd_addr[2][FEATURE_ADDR_BITS-1:0]),
     .rd_data (bank_rd_data[2]),
     .wr_en   (feat_wr_en[2]),
-    .wr_addr (feat_wr_addr[2]),
+    .wr_addr (feat_wr_addr[2][FEATURE_ADDR_BITS-1:0]),
     .wr_data (feat_wr_data[2])
   );
 
-  vdec_sram_feature u_feature_bank3 (
+  vdec_sram_feature #(
+    .WORDS (FEATURE_WORDS)
+  ) u_feature_bank3 (
     .clk     (core_clk),
     .scan_en (scan_en),
     .rd_en   (bank_rd_en[3]),
-    .rd_addr (bank_rd_addr[3]),
+    .rd_addr (bank_rd_addr[3][FEATURE_ADDR_BITS-1:0]),
     .rd_data (bank_rd_data[3]),
     .wr_en   (feat_wr_en[3]),
-    .wr_addr (feat_wr_addr[3]),
+    .wr_addr (feat_wr_addr[3][FEATURE_ADDR_BITS-1:0]),
     .wr_data (feat_wr_data[3])
   );
 

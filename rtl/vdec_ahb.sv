@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module vdec_ahb #(
-  parameter int NUM_COLUMNS = 4
+  parameter int NUM_COLUMNS   = 4,
+  parameter int FEATURE_WORDS = 256
 ) (
   input  logic        fab_clk,
   input  logic        fab_rst,
@@ -41,7 +42,9 @@ module vdec_ahb #(
   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h008;
   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_0300 | 32'(NUM_COLUMNS);
+  // Bank depth code, revision and column count
+  localparam logic [3:0]  BANK_DEPTH = (FEATURE_WORDS == 128) ? 4'd1 : 4'd0;
+  localparam logic [31:0] ID_VALUE   = {16'h5644, BANK_DEPTH, 4'd3, 8'(NUM_COLUMNS)};
 
   // Data phase states
   localparam logic [2:0] STATE_STARTUP      = 3'd0;

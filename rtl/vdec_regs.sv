@@ -2,7 +2,9 @@
 // vdec_regs.sv: command, layer and status registers
 // ==========================================================================
 
-module vdec_regs (
+module vdec_regs #(
+  parameter int FEATURE_WORDS = 256
+) (
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        fab_rst,
@@ -155,7 +157,7 @@ module vdec_regs (
                         & (layer_neighbors <= 4'd9)
                         & (layer_groups != 6'd0)
                         & (weight_words <= 7'd63)
-                        & (bank_words <= 11'd256);
+                        & (bank_words <= 11'(FEATURE_WORDS));
 
   // Registered, since a start request never follows a LAYER write in the
   // next cycle.
