@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# equiv.sh: prove a vdec netlist equal to the RTL
+# equiv.sh: prove a block's netlist equal to the RTL
 # ==========================================================================
 # Usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES...
 set -euo pipefail
@@ -26,14 +26,15 @@ for flavor in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz")
     libs+=("$lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz")
 done
-for macro in fakeram_256x64 fakeram_256x128 fakeram7_64x256; do
+top="${BLOCK:-vdec}"
+for macro in ${MACROS:-fakeram_256x64 fakeram_256x128 fakeram7_64x256}; do
     libs+=("$lib_dir/$macro.lib")
 done
 
 # Reference without the scan outputs, which the chains drive after layout
 lib_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
-(cd "$root" && "${SYNTH:-gatesyn}" ref --top vdec "${lib_words[@]}" --remove-port scan_out \
+(cd "$root" && "${SYNTH:-gatesyn}" ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@")
 
 # Values that the RTL leaves open, which golden_x lets the netlist choose
@@ -58,7 +59,7 @@ fi
 
 liberty=""
 for lib in "${libs[@]}"; do liberty="$liberty${liberty:+, }'$lib'"; done
-sed -e "s|LIBERTY_FILES|$liberty|" -e "s|HINTS|$hints|" "$root/tools/equiv.yaml" > "$work/job.yaml"
+sed -e "s|LIBERTY_FILES|$liberty|" -e "s|HINTS|$hints|" -e "s|TOP|$top|" "$root/tools/equiv.yaml" > "$work/job.yaml"
 
 cd "$work"
 "${EQUIV:-eqcheck}" --config job.yaml

@@ -1,8 +1,11 @@
 # ==========================================================================
-# synth.tcl: gatesyn script for vdec at the slow corner
+# synth.tcl: gatesyn script for either block at the slow corner
 # ==========================================================================
 
-# Words: output folder, thread count, then the RTL files in order
+# Words: output folder, thread count, then the RTL files in order. The top
+# module and its SRAMs come from the environment (BLOCK, MACROS).
+set top       [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "vdec"}]
+set macros    [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : {fakeram_256x64 fakeram_256x128 fakeram7_64x256}}]
 set out_dir   [lindex $argv 0]
 set threads   [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
@@ -29,7 +32,7 @@ foreach flavor {LVT RVT SLVT} {
 }
 
 # Typical-only SRAM views, read last because their units are ns and pF
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -59,7 +62,7 @@ set_reset_inputs {core_rst_n fab_rst_n}
 # across their borders.
 set_keep_hierarchy -all -across
 
-read_rtl -top vdec $rtl_files
+read_rtl -top $top $rtl_files
 link_design
 
 # An always-enabled gate would otherwise be dissolved
@@ -88,7 +91,7 @@ synthesize -effort medium -stages $out_dir/stages
 # Results
 # --------------------------------------------------------------------------
 
-write_netlist -flat -paths $out_dir/vdec.v
+write_netlist -flat -paths $out_dir/$top.v
 
 report_results                        > $out_dir/results.txt
 report_cell_usage                     > $out_dir/cells_by_unit.txt
