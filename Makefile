@@ -1,13 +1,27 @@
 # ==========================================================================
-# Makefile: build, check and sign-off targets for vdec
+# Makefile: build, check and sign-off targets of both blocks
 # ==========================================================================
 
 SHELL := /bin/bash
 
-BUILD       := build
-CONFIG      := signoff/vdec.toml
-CONFIG_1200 := signoff/vdec_1200.toml
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Two blocks come from one RTL: vdec, with 256-word feature banks, and
+# vdec_small, with 128-word ones. Each builds in a folder of its own, so
+# that neither overwrites the other, and BLOCK names the one that the
+# stage and check targets act on. signoff, ci and all run both.
+BLOCKS := vdec vdec_small
+BLOCK  ?= vdec
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS))
+endif
+export BLOCK
+
+BUILD       := build/$(BLOCK)
+DESIGN_FILE := $(if $(filter vdec_small,$(BLOCK)),design_small.json,design.json)
+CONFIG      := signoff/$(BLOCK).toml
+CONFIG_1200 := signoff/$(BLOCK)_1200.toml
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+MACROS      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+export MACROS
 
 # Period of core_clk in ps at each speed grade, and the one that synthesis
 # and the layout close against. That is the 1.2 GHz grade, and the 1.0 GHz
@@ -20,16 +34,17 @@ PERIOD_STAMP := $(BUILD)/core_period.txt
 export CORE_PERIOD
 
 SYNTH_DIR     := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/vdec.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha256
-SYNTH_INPUTS  := design.json $(RTL_FILES) constraints/vdec_func.sdc tools/synth.tcl $(PERIOD_STAMP)
+SYNTH_INPUTS  := $(DESIGN_FILE) $(RTL_FILES) constraints/vdec_func.sdc tools/synth.tcl $(PERIOD_STAMP)
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci ci-checks FORCE
+.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci block-ci ci-checks compare-base FORCE
 .DELETE_ON_ERROR:
 
-all: views
+all:
+	@for block in $(BLOCKS); do $(MAKE) --no-print-directory BLOCK=$$block views || exit 1; done
 
 # --------------------------------------------------------------------------
 # Layout stages
@@ -37,7 +52,7 @@ all: views
 
 # The stages run in this order, each from the one before:
 #
-#   synth      netlist at the slow corner      build/synth/vdec.v
+#   synth      netlist at the slow corner      build/BLOCK/synth/BLOCK.v
 #   floorplan  outline, macros, pins, grid     flow/flow.mk
 #   place      scan, global placement          flow/flow.mk
 #
@@ -90,16 +105,16 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 bench:
-	scripts/run_bench.sh
+	BENCH_BUILD_DIR=$(BUILD)/bench scripts/run_bench.sh
 
 # Read, write and idle cycles of each SRAM in the workload run
 sram-activity:
-	scripts/sram_activity.sh
+	scripts/sram_activity.sh $(BUILD)/bench/test_workload.sram
 
 # A clock edge at each SRAM in exactly its access cycles, and a gate held
 # open seen by that check
 check-sram-gates:
-	BENCH_RUNNER=$(SIM_BENCH) scripts/check_sram_gates.sh
+	BENCH_RUNNER=$(SIM_BENCH) GATE_BUILD_DIR=$(BUILD)/sram_gates scripts/check_sram_gates.sh
 
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass
@@ -117,6 +132,22 @@ early: $(SYNTH_NETLIST)
 	done; \
 	exit $$status
 
+# vdec as release 2.0 built it, from that commit in a folder of its own,
+# against vdec from this checkout: netlists, final DEF and views
+BASE_COMMIT := e0702d8
+BASE_DIR    := build/base
+
+compare-base:
+	@rm -rf $(BASE_DIR)
+	@mkdir -p $(BASE_DIR)/source $(BASE_DIR)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	@ln -s ../build $(BASE_DIR)/source/build
+	@echo "building release 2.0 in $(BASE_DIR)"
+	@env -u BLOCK -u MACROS $(MAKE) --no-print-directory -C $(BASE_DIR)/source views > $(BASE_DIR)/make.log 2>&1 \
+	    || (tail -20 $(BASE_DIR)/make.log; exit 1)
+	@$(MAKE) --no-print-directory BLOCK=vdec views
+	scripts/compare_base.sh build/vdec $(BASE_DIR)/build build/vdec/compare_base.txt
+
 # Sign-off checks that need only the sources
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -124,16 +155,24 @@ ci-checks:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # The layout flow adds its own floorplan and scan checks to CI_FLOW_CHECKS
-# Every step runs, whatever the one before gave, and the last line counts them
-ci:
+# Every step runs, whatever the one before gave, and the last line counts
+# them. ci runs the steps of both blocks.
+block-ci:
 	@passed=0; failed=0; \
 	for step in ci-checks place equiv early check-sram-gates $(CI_FLOW_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed"; \
+	        echo "ci: $(BLOCK) $$step failed"; \
 	    fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $(BLOCK) $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci:
+	@status=0; \
+	for block in $(BLOCKS); do \
+	    $(MAKE) --no-print-directory BLOCK=$$block block-ci || status=1; \
+	done; \
+	exit $$status

@@ -46,7 +46,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros come with a typical view only, so their delays carry a
 # wider derate than the cells.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 

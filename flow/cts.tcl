@@ -112,7 +112,7 @@ foreach group [$block getGroups] {
         continue
     }
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && "apron_[string map {. _} [$inst getName]]" eq [$group getName]} {
+        if {[[$inst getMaster] isBlock] && "apron_[sram_label [$inst getName]]" eq [$group getName]} {
             lappend aprons $group $inst
         }
     }
@@ -122,7 +122,7 @@ if {[llength $aprons] != 14} {
 }
 
 proc sram_clock_gate {sram} {
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" "[file rootname [$sram getName]].*"]
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" "[sram_wrapper [$sram getName]].*"]
     if {[llength $gates] != 1} {
         error "cts: found [llength $gates] clock gates in the wrapper of [$sram getName]"
     }
@@ -226,7 +226,7 @@ proc clock_gate_above {inst} {
 set sram_lag 30.0
 set lag_apron_bound $max_skew
 foreach {group sram} $aprons {
-    set name [string map {. _} [$sram getName]]
+    set name [sram_label [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
     set aim  [expr {[[$sram getMaster] getName] eq "fakeram7_64x256" ? 0.0 : $sram_lag}]
     set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
@@ -319,7 +319,7 @@ puts [format "Load unit gate %s: %d delay buffers, largest apron difference %.1f
 # ahead of its gate in the same way, one SRAM at a time. Ahead of the gate
 # they delay its latch as well, so the enable keeps its setup time.
 foreach {group sram} $aprons {
-    set name  [string map {. _} [$sram getName]]
+    set name  [sram_label [$sram getName]]
     set pin   [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
     set worst [apron_worst $group $sram]
     set count 0

@@ -123,7 +123,7 @@ foreach clock [all_clocks] {
 # Pipeline stages of the convolution path, each named by the endpoints that
 # close it. The stages from the bank read to the accumulators must lie
 # within 60 ps of each other after routing.
-set stages {
+set stages [unit_patterns {
     index_address {u_index_table.macro/*}
     window        {u_seq.entry_*}
     bank_address  {u_feature_bank*.macro/*}
@@ -132,7 +132,7 @@ set stages {
     products      {*u_column.product*}
     tree          {*u_column.tree_*}
     accumulate    {*u_column.acc_sum*}
-}
+}]
 set spread_stages {bank_read products tree accumulate}
 
 dict for {stage pattern} $stages {

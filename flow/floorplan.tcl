@@ -90,7 +90,7 @@ proc height_of {inst} {
 }
 
 set index_table    [band_macros $block fakeram_256x128]
-set feature_banks  [band_macros $block fakeram_256x64]
+set feature_banks  [band_macros $block $::feature_bank]
 set weight_buffers [band_macros $block fakeram7_64x256]
 if {[llength $index_table] != 1 || [llength $feature_banks] != 4 || [llength $weight_buffers] != 2} {
     error "expected 1 index table, 4 feature banks and 2 weight buffers"
@@ -106,13 +106,22 @@ set middle       [expr {$die_height / 2}]
 set index_x [expr {$stream_band + $halo}]
 place_sram $index_table $index_x $row_height MY
 
-# Feature banks: two facing columns, each pair's read data at its centre
+# Feature banks of vdec: two facing columns, each pair's read data at its
+# centre. The small banks of vdec_small stand in one column, pins east, two
+# pairs stacked from the core's south edge with two halos between them.
 set bank_width [width_of [lindex $feature_banks 0]]
 set west_x [expr {$index_x + [width_of $index_table] + $halo + $pin_apron + $halo}]
-set east_x [expr {$west_x + $bank_width + $bank_channel}]
 lassign $feature_banks bank0 bank1 bank2 bank3
-place_pair $bank0 $bank1 $west_x $middle R180 MY
-place_pair $bank2 $bank3 $east_x $middle MX   R0
+if {$::block_name eq "vdec_small"} {
+    set bank_height [height_of $bank0]
+    place_pair $bank0 $bank1 $west_x [expr {$row_height + $bank_height}] R180 MY
+    set pair_top [expr {double([[$bank1 getBBox] yMax]) / $dbu}]
+    place_pair $bank2 $bank3 $west_x [expr {$pair_top + 2 * $halo + $bank_height}] R180 MY
+} else {
+    set east_x [expr {$west_x + $bank_width + $bank_channel}]
+    place_pair $bank0 $bank1 $west_x $middle R180 MY
+    place_pair $bank2 $bank3 $east_x $middle MX   R0
+}
 
 # Weight buffers on the east edge, pins west, read data at mid-height
 set weight_x [expr {$die_width - [width_of [lindex $weight_buffers 0]]}]
@@ -180,6 +189,29 @@ proc pin_side {inst} {
     return [expr {$west ? "west" : "east"}]
 }
 
+# Span in microns {low high} of the macro's pins that the registers reach
+proc pin_span {sram registers} {
+    global block dbu
+    set low  1e9
+    set high -1e9
+    foreach cell $registers {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [get_fanout -from $outputs -endpoints_only] {
+            if {[get_full_name [get_cells -of_objects $pin]] ne [$sram getName]} {
+                continue
+            }
+            set box [[$sram findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+            set low  [expr {min($low, double([$box yMin]) / $dbu)}]
+            set high [expr {max($high, double([$box yMax]) / $dbu)}]
+        }
+    }
+    return [list $low $high]
+}
+
+# In vdec_small an apron covers only the pin span that its registers use,
+# with 2 um beyond each end, and the rest of the strip is free for other
+# logic. In vdec it runs along the whole macro.
+set apron_reach 2.0
 set apron_faults 0
 foreach inst [concat $index_table $feature_banks $weight_buffers] {
     set name  [$inst getName]
@@ -201,11 +233,16 @@ foreach inst [concat $index_table $feature_banks $weight_buffers] {
         incr apron_faults
         continue
     }
-    set region [odb::dbRegion_create $block "apron_[string map {. _} $name]"]
+    if {$::block_name eq "vdec_small"} {
+        lassign [pin_span $inst $registers] span_low span_high
+        set y_low  [expr {$row_height * floor(max($y_low, $span_low - $apron_reach) / $row_height)}]
+        set y_high [expr {$row_height * ceil(min($y_high, $span_high + $apron_reach) / $row_height)}]
+    }
+    set region [odb::dbRegion_create $block "apron_[sram_label $name]"]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
         [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
-    set group [odb::dbGroup_create $region "apron_[string map {. _} $name]"]
+    set group [odb::dbGroup_create $region "apron_[sram_label $name]"]
     foreach cell $registers {
         $group addInst [$block findInst [get_full_name $cell]]
     }
@@ -381,7 +418,13 @@ foreach group [$block getGroups] {
 # An ICGx1 at the root of a subtree over the whole die took 60 to 80 ps at
 # SS, so the gate is sized up.
 $load_gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
-set channel_middle [expr {([[$bank0 getBBox] xMax] + [[$bank2 getBBox] xMin]) / 2.0 / $dbu}]
+if {$::block_name eq "vdec_small"} {
+    # The bank apron strip at mid-height, between the index strip and the
+    # weight buffers' aprons
+    set channel_middle [expr {[[$bank0 getBBox] xMax] / double($dbu) + $halo + $pin_apron / 2.0}]
+} else {
+    set channel_middle [expr {([[$bank0 getBBox] xMax] + [[$bank2 getBBox] xMin]) / 2.0 / $dbu}]
+}
 lassign [place_near $load_gate $channel_middle $middle] x y
 puts [format "Clock gate %-34s at %7.2f %7.2f, middle of the bank channel" [$load_gate getName] $x $y]
 
@@ -523,7 +566,7 @@ puts [format "Stream band x 0 to %.2f, y %.2f to %.2f, %d registers behind the r
 set fixed 0
 foreach port [get_ports -filter "direction == output" {res_data[*] res_valid}] {
     set registers [lmap cell [get_fanin -to $port -startpoints_only -only_cells] {
-        expr {[get_property $cell is_sequential] && [string match u_result.* [get_full_name $cell]] ? $cell : [continue]}
+        expr {[get_property $cell is_sequential] && [string match ${::unit_prefix}u_result.* [get_full_name $cell]] ? $cell : [continue]}
     }]
     if {[llength $registers] != 1} {
         error "floorplan: [get_full_name $port] has [llength $registers] port registers"

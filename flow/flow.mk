@@ -3,6 +3,9 @@
 # ==========================================================================
 
 PNR_DIR     := $(BUILD)/pnr
+
+# Documents and figures of vdec_small carry this suffix.
+SMALL_SUFFIX := $(if $(filter vdec_small,$(BLOCK)),_small)
 PNR_THREADS ?= 4
 OPENROAD    ?= openroad
 
@@ -105,14 +108,14 @@ placement-study: $(PLACED_STAGE).odb $(PLACED_DEF) flow/placement_study.tcl flow
 	@PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(STUDY_DIR) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl > $(STUDY_DIR)/report.log 2>&1 \
 	    || (tail -30 $(STUDY_DIR)/report.log; exit 1)
-	@sed -n '/^Row fragments/,/^Global route/p;/^core_clk sinks/p;/^Setup at the slow/,/^$$/p;/^class /,/^$$/p' $(STUDY_DIR)/study.log
+	@sed -n '/^Row fragments/,/^Global route/p;/^core_clk sinks/p;/^Setup at the slow/,/^$$/p;/^class /,/^$$/p;/^bank read stage/,/^$$/p' $(STUDY_DIR)/study.log
 	@sed -n '/^region /,$$p' $(STUDY_DIR)/picture.log
 
 # The study's pictures for its run record, committed with it
 study-pictures: placement-study
 	@mkdir -p doc/figures
-	cp $(STUDY_DIR)/density.png doc/figures/study_density.png
-	cp $(STUDY_DIR)/congestion.png doc/figures/study_congestion.png
+	cp $(STUDY_DIR)/density.png doc/figures/study$(SMALL_SUFFIX)_density.png
+	cp $(STUDY_DIR)/congestion.png doc/figures/study$(SMALL_SUFFIX)_congestion.png
 
 # --------------------------------------------------------------------------
 # Clock tree, routing and final layout
@@ -152,7 +155,7 @@ $(FINAL_FILES): $(FINAL_STAGE).odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)
+                $(foreach master,$(MACROS),$(PLATFORM_DIR)/lef/$(master).lef)
 GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT      ?= klayout
 
@@ -178,16 +181,16 @@ readme-picture: $(PNR_DIR)/final.def
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl \
 	    > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
 	$(KLAYOUT) -zz -r flow/spare_picture.py -rd def_file=$(PNR_DIR)/final.def -rd image_file=$(PNR_DIR)/small/routed.png \
-	    -rd resolution=0.25 -rd out_file=doc/figures/vdec_layout.png \
+	    -rd resolution=0.25 -rd out_file=doc/figures/$(BLOCK)_layout.png \
 	    -rd lef_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	    >> $(PNR_DIR)/readme_picture.log 2>&1 || (tail -30 $(PNR_DIR)/readme_picture.log; exit 1)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(PNR_DIR)/small PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/report.tcl \
 	    > $(PNR_DIR)/readme_placed.log 2>&1 || (tail -30 $(PNR_DIR)/readme_placed.log; exit 1)
-	cp $(PNR_DIR)/small/layout.png doc/figures/vdec_placed.png
-	cp $(PNR_DIR)/small/density.png doc/figures/vdec_density.png
-	$(KLAYOUT) -zz -r flow/pin_picture.py -rd def_file=$(PNR_DIR)/final.def -rd out_file=doc/figures/vdec_pins.png \
-	    -rd lef_files="$(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)" \
+	cp $(PNR_DIR)/small/layout.png doc/figures/$(BLOCK)_placed.png
+	cp $(PNR_DIR)/small/density.png doc/figures/$(BLOCK)_density.png
+	$(KLAYOUT) -zz -r flow/pin_picture.py -rd def_file=$(PNR_DIR)/final.def -rd out_file=doc/figures/$(BLOCK)_pins.png \
+	    -rd lef_files="$(foreach master,$(MACROS),$(PLATFORM_DIR)/lef/$(master).lef)" \
 	    > $(PNR_DIR)/pin_picture.log 2>&1 || (tail -30 $(PNR_DIR)/pin_picture.log; exit 1)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
@@ -200,7 +203,9 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 # --------------------------------------------------------------------------
 
 VIEWS_DIR   := $(BUILD)/views
-VIEW_FILES  := $(addprefix $(VIEWS_DIR)/vdec,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+PIN_TABLE   := doc/pin_table$(SMALL_SUFFIX).rst
+SPARE_TABLE := doc/spare_table$(SMALL_SUFFIX).rst
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
                    _func.sdc _shift.sdc _1200_func.sdc _1200_shift.sdc)
 VIEW_SDC    := $(VIEWS_DIR)/timing_model.sdc
 
@@ -208,23 +213,23 @@ views: $(VIEW_FILES)
 
 # Pin table of the datasheet, written from the final DEF
 pin-table: $(PNR_DIR)/final.def
-	python3 scripts/pin_table.py --def $< --output doc/pin_table.rst
+	python3 scripts/pin_table.py --design $(BLOCK) --def $< --output $(PIN_TABLE)
 
 # Spare module table of the integration notes, written from the final
 # database by the spare report
 spare-table: $(FINAL_STAGE).odb
-	CHECK_LAYOUT=$< SPARE_TABLE=doc/spare_table.rst $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	CHECK_LAYOUT=$< SPARE_TABLE=$(SPARE_TABLE) $(PNR) -exit -no_init -threads $(PNR_THREADS) \
 	    scripts/report_spare_cells.tcl > $(PNR_DIR)/spare_table.log 2>&1 || (tail -30 $(PNR_DIR)/spare_table.log; exit 1)
 
-$(VIEWS_DIR)/vdec.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/$(BLOCK).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/vdec.v: $(PNR_DIR)/final.v
+$(VIEWS_DIR)/$(BLOCK).v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/vdec_%.spef: $(PNR_DIR)/final_%.spef
+$(VIEWS_DIR)/$(BLOCK)_%.spef: $(PNR_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -237,7 +242,7 @@ define view_session
 	    || (tail -30 $(1).log; rm -f $(1); exit 1)
 endef
 
-$(VIEWS_DIR)/vdec.lef: $(FINAL_STAGE).odb flow/abstract.tcl $(PNR_COMMON)
+$(VIEWS_DIR)/$(BLOCK).lef: $(FINAL_STAGE).odb flow/abstract.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/abstract.tcl,)
 
 # The models are timed without the driving cells of the inputs, which
@@ -247,15 +252,15 @@ $(VIEW_SDC): constraints/vdec_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/vdec_%.lib: $(FINAL_STAGE).odb $(PNR_DIR)/final_%.spef $(VIEW_SDC) flow/timing_view.tcl $(PNR_COMMON)
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(FINAL_STAGE).odb $(PNR_DIR)/final_%.spef $(VIEW_SDC) flow/timing_view.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/timing_view.tcl,CORNERS=$* CORE_PERIOD=$(PERIOD_1000) SDC_FILE=$(VIEW_SDC) SPEF_FILE=$(PNR_DIR)/final_$*.spef)
 
 # Constraints of each mode at each grade, the 1.0 GHz grade without a
 # suffix as in earlier releases
-$(VIEWS_DIR)/vdec_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
+$(VIEWS_DIR)/$(BLOCK)_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/mode_constraints.tcl,CORE_PERIOD=$(PERIOD_1000) SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
 
-$(VIEWS_DIR)/vdec_1200_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
+$(VIEWS_DIR)/$(BLOCK)_1200_%.sdc: $(FINAL_STAGE).odb constraints/vdec_%.sdc flow/mode_constraints.tcl $(PNR_COMMON)
 	$(call view_session,$@,flow/mode_constraints.tcl,CORE_PERIOD=$(PERIOD_1200) SCAN_ENABLE_FREE=0 SDC_FILE=constraints/vdec_$*.sdc SPEF_FILE=$(PNR_DIR)/final_slow.spef)
 
 # --------------------------------------------------------------------------
@@ -269,9 +274,9 @@ FAULT_DIR := $(BUILD)/view_faults
 # Setup slack at each port of the routed layout, under the hand-off
 # constraints of the functional mode at one grade
 define port_slack_rule
-$(PNR_DIR)/port_slack$(1)_slow.rpt: $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/vdec$(1)_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
+$(PNR_DIR)/port_slack$(1)_slow.rpt: $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
 	@echo "port slack $$(notdir $$@)"
-	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/vdec$(1)_func.sdc \
+	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc \
 	    REPORT_FILE=$$@ THREADS=$(PNR_THREADS) $$(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_port_slack.tcl \
 	    > $(PNR_DIR)/port_slack$(1).log 2>&1 || (tail -30 $(PNR_DIR)/port_slack$(1).log; rm -f $$@; exit 1)
 endef
@@ -280,12 +285,12 @@ $(eval $(call port_slack_rule,))
 $(eval $(call port_slack_rule,_1200))
 
 check-views: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_slow.rpt \
-	    --pin-table doc/pin_table.rst --core-period $(PERIOD_1000) --key views
+	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_slow.rpt \
+	    --pin-table $(PIN_TABLE) --core-period $(PERIOD_1000) --key views
 
 check-views-1200: $(VIEW_FILES) $(PNR_DIR)/port_slack_1200_slow.rpt
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_1200_slow.rpt \
-	    --pin-table doc/pin_table.rst --core-period $(PERIOD_1200) --sdc $(VIEWS_DIR)/vdec_1200_func.sdc --key views_1200
+	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_1200_slow.rpt \
+	    --pin-table $(PIN_TABLE) --core-period $(PERIOD_1200) --sdc $(VIEWS_DIR)/$(BLOCK)_1200_func.sdc --key views_1200
 
 # The check run on a LEF without one pin and on a Liberty view without one
 # arc. The target passes only when the check fails on both.

@@ -138,8 +138,16 @@ proc pin_plan {} {
     set clock_track [nearest_track west [expr {$die_height / 2.0}]]
     lappend plan [list core_clk west M4 [format %.3f [track_position west $clock_track]]]
     lappend plan {*}[lay_group west [expr {$clock_track - 20}] 1 -1 {core_rst_n}]
+    # The result pins take the widest pitch of 16, 15 or 14 tracks at which
+    # the group ends above the lowest row.
     set result_ports [concat {res_ready res_valid} [lreverse [bus_bits res_data 64]]]
-    lappend plan {*}[lay_group west [expr {$clock_track - 62}] 16 -1 $result_ports]
+    foreach result_pitch {16 15 14} {
+        set lowest [track_position west [expr {$clock_track - 62 - $result_pitch * ([llength $result_ports] - 1)}]]
+        if {$lowest - $::pin_width / 2.0 >= $::outline_row_height} {
+            break
+        }
+    }
+    lappend plan {*}[lay_group west [expr {$clock_track - 62}] $result_pitch -1 $result_ports]
     set load_ports [concat {ld_ready ld_valid} [bus_bits ld_data 128]]
     set load_track [nearest_track west $index_north]
     if {[track_position west $load_track] < $index_north} {

@@ -113,7 +113,7 @@ puts "\nGlobal route: $overflow_gcells congestion markers"
 
 # Endpoints by class, the first pattern that matches an endpoint naming
 # its class
-set classes {
+set classes [unit_patterns {
     index_address {u_index_table.macro/*}
     window        {u_seq.entry_*}
     bank_address  {u_feature_bank*.macro/* u_weight_buffer*.macro/* u_*.clock_gate.gate/*}
@@ -131,7 +131,7 @@ set classes {
     gather        {u_gather.*}
     registers     {u_regs.* u_ahb.* u_*reset_sync.* irq ahb_*}
     other         {*}
-}
+}]
 
 # Worst slack per clock and per class at the slow corner
 proc report_timing_by_class {} {
@@ -181,6 +181,20 @@ proc report_timing_by_class {} {
         set failing [llength [lmap entry $entries { expr {[lindex $entry 0] < 0 ? 1 : [continue]} }]]
         lassign [lindex $sorted 0] worst pin clock
         puts [format "%-14s %10d %10.1f %8d  %s (%s)" $class [llength $entries] $worst $failing $pin $clock]
+    }
+
+    # Bank read stage of each feature bank, from its clock pin to the
+    # operand registers, the wire that the floorplan sets
+    puts [format "\n%-40s %10s  %s" "bank read stage" wns "worst endpoint"]
+    foreach bank [band_macros [ord::get_db_block] $::feature_bank] {
+        set paths [find_timing_paths -path_delay max -from [get_pins [$bank getName]/clk] -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts [format "%-40s %10s" [$bank getName] none]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "%-40s %10.1f  %s" [$bank getName] [sta::time_sta_ui [$path slack]] \
+                  [string map {\\ {}} [get_full_name [$path pin]]]]
     }
 }
 

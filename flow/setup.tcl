@@ -14,7 +14,9 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+# The block and its SRAMs
+source [file join [file dirname [info script]] outline.tcl]
+set sram_masters [list $::feature_bank fakeram_256x128 fakeram7_64x256]
 foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
 }
@@ -57,7 +59,7 @@ set stage_out $::env(STAGE_OUT)
 
 if {[file extension $stage_in] eq ".v"} {
     read_verilog $stage_in
-    link_design vdec
+    link_design $::block_name
 } else {
     read_db $stage_in
 }
@@ -110,6 +112,32 @@ if {[llength [[ord::get_db_block] getRows]] > 0} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* SDFH*_ASAP7_75t_R ICG* DHL* DLL*}
 
 # --------------------------------------------------------------------------
+# Unit names
+# --------------------------------------------------------------------------
+
+# A dict of name patterns with the path of the decoder's units put before
+# every pattern that names a unit (u_*, gen_*)
+proc unit_patterns {classes} {
+    dict map {name patterns} $classes {
+        lmap pattern $patterns {
+            expr {[regexp {^(u_|gen_)} $pattern] ? "$::unit_prefix$pattern" : $pattern}
+        }
+    }
+}
+
+# The wrapper of an SRAM macro, and the macro's name in the names of its
+# apron, region and clock lag buffers. A feature bank's macro stands in the
+# generate block g_ram of its wrapper, and its label leaves that block out,
+# so that the labels keep their form in either block.
+proc sram_wrapper {sram_name} {
+    regsub {(\.g_ram)?\.macro$} $sram_name {}
+}
+
+proc sram_label {sram_name} {
+    string map {. _} "[sram_wrapper $sram_name].macro"
+}
+
+# --------------------------------------------------------------------------
 # Clock tree report
 # --------------------------------------------------------------------------
 
@@ -158,7 +186,7 @@ proc sram_wrapper_nets {} {
         }
     }
     foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
-        set wrapper [file rootname [get_full_name $sram]]
+        set wrapper [sram_wrapper [get_full_name $sram]]
         foreach cell [get_cells -quiet "$wrapper.*"] {
             if {[get_property $cell is_sequential] || [string match fakeram* [get_property $cell ref_name]]} {
                 continue
@@ -196,7 +224,7 @@ proc report_sram_hold_buffers {} {
         set side write
         set inputs [get_pins -of_objects $cell -filter "direction == input"]
         foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
-            if {![string match u_load.* [get_full_name $start]]} {
+            if {![string match ${::unit_prefix}u_load.* [get_full_name $start]]} {
                 set side read
             }
         }

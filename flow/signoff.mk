@@ -24,16 +24,24 @@ endef
 # Both grades sign off the same layout.
 SIGNOFF_CONFIGS ?= $(CONFIG) $(CONFIG_1200)
 
-.PHONY: signoff
+.PHONY: signoff block-signoff
 
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every check runs, whatever the one before gave. Each miss of an own check
-# is written to signoff/pending with its figure, and the target fails on
-# any miss and on any verdict of the sign-off command but SIGNOFF PASS.
-signoff: final gds views
+# Every check of a block runs, whatever the one before gave. Each miss of
+# an own check is listed, and the target fails on any miss and on any
+# verdict of the sign-off command but SIGNOFF PASS. signoff runs both blocks.
+signoff:
+	@status=0; \
+	for block in $(BLOCKS); do \
+	    $(MAKE) --no-print-directory BLOCK=$$block block-signoff || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-base || status=1; \
+	exit $$status
+
+block-signoff: final gds views
 	@rm -rf $(OWN_DIR)
 	@mkdir -p $(OWN_DIR)
 	@touch $(OWN_MISSES)
@@ -66,13 +74,13 @@ signoff: final gds views
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff run $$config"; \
-	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff_$$name.log; \
+	    $(SIGNOFF) run $$config --out $(BUILD)/signoff/$$name $(SIGNOFF_ARGS) 2>&1 | tee $(OWN_DIR)/signoff_$$name.log; \
 	    grep -q "^SIGNOFF PASS" $(OWN_DIR)/signoff_$$name.log || echo signoff_$$name >> $(OWN_MISSES); \
 	done
 
 # The flow's extraction against the sign-off command's at the hold-critical
 # ends, which sets the margin of the ECO stage; reported only
-	@CHECK_LAYOUT=$(FINAL_STAGE).odb FLOW_SPEF=$(PNR_DIR)/final_fast.spef SIGNOFF_SPEF=$(BUILD)/signoff/vdec/parasitics/FF.spef \
+	@CHECK_LAYOUT=$(FINAL_STAGE).odb FLOW_SPEF=$(PNR_DIR)/final_fast.spef SIGNOFF_SPEF=$(BUILD)/signoff/$(BLOCK)/parasitics/FF.spef \
 	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_hold_extraction.tcl \
 	    > $(OWN_DIR)/hold_extraction.log 2>&1 || echo hold_extraction >> $(OWN_MISSES)
 	@grep -h "^INFO" $(OWN_DIR)/hold_extraction.log || true
@@ -82,7 +90,7 @@ signoff: final gds views
 	@for run in slow:SS:$(PERIOD_1000) slow:SS:$(PERIOD_1200) typical:TT:$(PERIOD_1000) fast:FF:$(PERIOD_1000); do \
 	    IFS=: read -r corner tag period <<< "$$run"; \
 	    CORE_PERIOD=$$period CHECK_CORNER=$$corner CHECK_LAYOUT=$(FINAL_STAGE).odb \
-	    CHECK_SPEF=$(BUILD)/signoff/vdec/parasitics/$$tag.spef REPORT_FILE=$(OWN_DIR)/clock_tree_$${corner}_$$period.rpt \
+	    CHECK_SPEF=$(BUILD)/signoff/$(BLOCK)/parasitics/$$tag.spef REPORT_FILE=$(OWN_DIR)/clock_tree_$${corner}_$$period.rpt \
 	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_clock_tree.tcl \
 	    > $(OWN_DIR)/clock_tree_$${corner}_$$period.log 2>&1 || echo clock_tree_$${corner}_$$period >> $(OWN_MISSES); \
 	    grep -h "^INFO" $(OWN_DIR)/clock_tree_$${corner}_$$period.log || true; \

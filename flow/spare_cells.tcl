@@ -263,7 +263,7 @@ foreach {name pattern clock} $unit_modules {
     set ys {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
-            || [string first $pattern [string map {\\ {}} [$inst getName]]] != 0} {
+            || [string first $::unit_prefix$pattern [string map {\\ {}} [$inst getName]]] != 0} {
             continue
         }
         lassign [$inst getLocation] x y

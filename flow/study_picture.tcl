@@ -33,14 +33,17 @@ gui::dump_heatmap Routing $picture_dir/congestion.csv
 # --------------------------------------------------------------------------
 
 # Usage of the routing resources in the bins of each region, in percent:
-# the west edge beside the pins, the bank channel, each band
+# the west edge beside the pins, the bank channel of vdec, each band. The
+# feature band of vdec_small is its bank strip.
 set die_top [expr {[[$block getDieArea] yMax] / $dbu}]
-set banks [band_macros $block fakeram_256x64]
-set channel_low  [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMax }]] / $dbu}]
-set channel_high [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMin }]] / $dbu}]
-set regions [list [list west_edge 0.0 10.0 [list [list 0.0 0.0 10.0 $die_top]]] \
-                  [list channel $channel_low $channel_high [list [list $channel_low 0.0 $channel_high $die_top]]] \
-                  {*}[band_regions $block]]
+set regions [list [list west_edge 0.0 10.0 [list [list 0.0 0.0 10.0 $die_top]]]]
+if {$::block_name ne "vdec_small"} {
+    set banks [band_macros $block $::feature_bank]
+    set channel_low  [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMax }]] / $dbu}]
+    set channel_high [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMin }]] / $dbu}]
+    lappend regions [list channel $channel_low $channel_high [list [list $channel_low 0.0 $channel_high $die_top]]]
+}
+lappend regions {*}[band_regions $block]
 
 # Bins over a macro are left out, since its obstructions fill them.
 set macro_boxes {}

@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+foreach master {fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeram7_64x256} {
     read_lef $platform/lef/$master.lef
 }
 read_def $::env(CHECK_DEF)
@@ -141,7 +141,7 @@ result floorplan_utilization [expr {$sized <= $target_utilization + $utilization
 # --------------------------------------------------------------------------
 
 set index_table    [band_macros $block fakeram_256x128]
-set feature_banks  [band_macros $block fakeram_256x64]
+set feature_banks  [band_macros $block $::feature_bank]
 set weight_buffers [band_macros $block fakeram7_64x256]
 set macro_count_ok [expr {[llength $index_table] == 1 && [llength $feature_banks] == 4 && [llength $weight_buffers] == 2}]
 result floorplan_macros $macro_count_ok \
@@ -157,14 +157,18 @@ proc by_height {insts} {
     lmap entry [lsort -real -index 0 $entries] { lindex $entry 1 }
 }
 
-# Each pair {lower upper} must touch at the read data and sit at mid-height.
-proc check_pair {key lower upper lower_orients upper_orients} {
+# Each pair {lower upper} must touch at the read data and sit at mid-height,
+# or at the height given.
+proc check_pair {key lower upper lower_orients upper_orients {middle {}}} {
+    if {$middle eq {}} {
+        set middle [expr {$::die_height / 2}]
+    }
     lassign [box_of $lower] lower_x0 lower_y0 lower_x1 lower_y1
     lassign [box_of $upper] upper_x0 upper_y0 upper_x1 upper_y1
     set joint [expr {($lower_y1 + $upper_y0) / 2}]
     set ok [expr {abs($lower_x0 - $upper_x0) < 0.001 &&
                   $upper_y0 >= $lower_y1 && $upper_y0 - $lower_y1 <= $::pair_joint_margin &&
-                  abs($joint - $::die_height / 2) <= $::middle_margin &&
+                  abs($joint - $middle) <= $::middle_margin &&
                   [$lower getOrient] in $lower_orients && [$upper getOrient] in $upper_orients}]
     result $key $ok [format "%s %s at (%.3f, %.3f), %s %s at (%.3f, %.3f), joint at %.3f of %.3f" \
         [$lower getName] [$lower getOrient] $lower_x0 $lower_y0 \
@@ -184,25 +188,45 @@ if {$macro_count_ok} {
         [format "index table %s at (%.3f, %.3f), %.3f um above the core, stream band %.2f um" \
              [$index getOrient] $x0 $y0 $lift $band]
 
-    # Feature banks: two columns, the west one facing east
-    set columns {}
-    foreach bank $feature_banks {
-        dict lappend columns [lindex [box_of $bank] 0] $bank
-    }
-    set column_edges [lsort -real [dict keys $columns]]
-    if {[llength $column_edges] != 2 || [llength [dict get $columns [lindex $column_edges 0]]] != 2} {
-        result floorplan_macros 0 "feature banks are not two columns of two"
-    } else {
-        lassign $column_edges west_x east_x
-        set west [by_height [dict get $columns $west_x]]
-        set east [by_height [dict get $columns $east_x]]
-        check_pair floorplan_macros {*}$west {R180} {MY}
-        check_pair floorplan_macros {*}$east {MX} {R0}
-        set channel [expr {$east_x - [lindex [box_of [lindex $west 0]] 2]}]
+    # Feature banks of vdec_small: one column east of the index table,
+    # facing east, two pairs stacked from the core's south edge with two
+    # halos between them
+    if {$::block_name eq "vdec_small"} {
+        set stack [by_height $feature_banks]
+        set pair_height [expr {[lindex [box_of [lindex $stack 1]] 3] - [lindex [box_of [lindex $stack 0]] 1]}]
+        set bottom [expr {[lindex [box_of [lindex $stack 0]] 1] - $core_low_y}]
+        check_pair floorplan_macros {*}[lrange $stack 0 1] {R180} {MY} [expr {$core_low_y + $pair_height / 2}]
+        set upper_low [expr {[lindex [box_of [lindex $stack 1]] 3] + 2 * $halo}]
+        check_pair floorplan_macros {*}[lrange $stack 2 3] {R180} {MY} [expr {$upper_low + $pair_height / 2}]
+        set column_x [lsort -unique -real [lmap bank $stack { lindex [box_of $bank] 0 }]]
         set index_x1 [lindex [box_of $index] 2]
-        result floorplan_macros [expr {$channel >= [lindex $bank_channel 0] && $channel <= [lindex $bank_channel 1] &&
-                                       $west_x > $index_x1}] \
-            [format "bank channel %.2f um, west column at %.3f east of the index table at %.3f" $channel $west_x $index_x1]
+        # The rotated lower bank's pins land on the tracks up to one M4
+        # pitch above the lowest row.
+        result floorplan_macros [expr {[llength $column_x] == 1 && $column_x > $index_x1 &&
+                                       $bottom >= -0.001 && $bottom <= 2 * $track_lift + 0.001}] \
+            [format "bank column at %s east of the index table at %.3f, %.3f um above the core" \
+                 [join [lmap x $column_x { format %.3f $x }] ,] $index_x1 $bottom]
+    } else {
+        # Feature banks of vdec: two columns, the west one facing east
+        set columns {}
+        foreach bank $feature_banks {
+            dict lappend columns [lindex [box_of $bank] 0] $bank
+        }
+        set column_edges [lsort -real [dict keys $columns]]
+        if {[llength $column_edges] != 2 || [llength [dict get $columns [lindex $column_edges 0]]] != 2} {
+            result floorplan_macros 0 "feature banks are not two columns of two"
+        } else {
+            lassign $column_edges west_x east_x
+            set west [by_height [dict get $columns $west_x]]
+            set east [by_height [dict get $columns $east_x]]
+            check_pair floorplan_macros {*}$west {R180} {MY}
+            check_pair floorplan_macros {*}$east {MX} {R0}
+            set channel [expr {$east_x - [lindex [box_of [lindex $west 0]] 2]}]
+            set index_x1 [lindex [box_of $index] 2]
+            result floorplan_macros [expr {$channel >= [lindex $bank_channel 0] && $channel <= [lindex $bank_channel 1] &&
+                                           $west_x > $index_x1}] \
+                [format "bank channel %.2f um, west column at %.3f east of the index table at %.3f" $channel $west_x $index_x1]
+        }
     }
 
     # Weight buffers: east edge, pins west, the lower one mirrored in X

@@ -12,7 +12,7 @@ import sys
 LEF_DIR   = "platforms/asap7/lef"
 LEF_FILES = (["asap7_tech_1x_201209.lef"]
              + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-             + [f"{master}.lef" for master in ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x256")])
+             + [f"{master}.lef" for master in ("fakeram_256x64", "fakeram7_128x64", "fakeram_256x128", "fakeram7_64x256")])
 
 EXAMPLES = 12
 FAULT_STEP = 0.1

@@ -65,12 +65,13 @@ if {$stage eq "placed"} {
 # Stage registers and macros
 # --------------------------------------------------------------------------
 
-# Each group is a pattern on a register's or clock gate's instance name, or
-# on the macro's master. The enable of an SRAM's clock gate is the chip
-# enable of the bank address stage, so the gate ends that stage too.
+# Each group is a pattern on a register's or clock gate's instance name
+# below the decoder's top, or on the macro's master. The enable of an
+# SRAM's clock gate is the chip enable of the bank address stage, so the
+# gate ends that stage too.
 set groups {
     sequencer      {name {^u_seq\.}}
-    feature_banks  {master {^fakeram_256x64$}}
+    feature_banks  {master {^(fakeram_256x64|fakeram7_128x64)$}}
     weight_buffers {master {^fakeram7_64x256$}}
     sram_gates     {gate {^u_(feature_bank[0-3]|weight_buffer[01])\.}}
     operands       {name {^u_gather\.operand_[ab]\[}}
@@ -84,7 +85,7 @@ dict for {group rule} $groups {
 }
 
 foreach cell [get_cells *] {
-    set name   [string map {\\ {}} [get_full_name $cell]]
+    set name   [string map [list \\ {} $::unit_prefix {}] [get_full_name $cell]]
     set master [get_property $cell ref_name]
     set register [get_property $cell is_sequential]
     dict for {group rule} $groups {

@@ -14,18 +14,23 @@ import sys
 TOLERANCE = 10.0
 
 
-# Outline in um, from the derivation that the floorplan uses
-def outline_size():
+# Outline in um of one block, from the derivation that the floorplan uses:
+# the common settings, then those of the block's branch
+def outline_size(design):
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "outline.tcl")
-    values = dict(re.findall(r"^set ::outline_(\w+)\s+(\S+)", open(path).read(), re.M))
+    text = open(path).read()
+    values = dict(re.findall(r"^set ::outline_(\w+)\s+(\S+)", text, re.M))
+    branch = re.search(r"^\s+" + re.escape(design) + r" \{\n(.*?)^\s+\}", text, re.M | re.S)
+    if branch:
+        values.update(re.findall(r"^\s*set ::outline_(\w+)\s+(\S+)", branch.group(1), re.M))
     for key in ("rows", "sites", "row_height", "site_width"):
         if key not in values:
-            sys.exit(f"FAIL    views: {path} sets no outline_{key}")
+            sys.exit(f"FAIL    views: {path} sets no outline_{key} for {design}")
     return (round(int(values["sites"]) * float(values["site_width"]), 3),
             round(int(values["rows"]) * float(values["row_height"]), 3))
 
 
-DIE = outline_size()
+DIE = outline_size(os.environ.get("BLOCK", "vdec"))
 
 # Period and setup uncertainty per clock, in ps. The core_clk period is
 # that of the grade under check.

@@ -12,6 +12,7 @@ slack=$3
 fault_dir=$4
 pin=irq
 arc_pin=ld_valid
+design=${BLOCK:-vdec}
 
 mkdir -p "$fault_dir"
 
@@ -19,7 +20,7 @@ mkdir -p "$fault_dir"
 # Faulty copies
 # --------------------------------------------------------------------------
 
-sed -e "/^  PIN $pin\$/,/^  END $pin\$/d" "$views/vdec.lef" > "$fault_dir/vdec_without_$pin.lef"
+sed -e "/^  PIN $pin\$/,/^  END $pin\$/d" "$views/$design.lef" > "$fault_dir/${design}_without_$pin.lef"
 
 # The setup arc of one input goes, and its hold arc stays.
 awk -v pin="$arc_pin" '
@@ -35,10 +36,10 @@ awk -v pin="$arc_pin" '
     }
     inside && /^    \}$/ { inside = 0 }
     { print }
-' "$views/vdec_slow.lib" > "$fault_dir/vdec_slow_without_setup.lib"
+' "$views/${design}_slow.lib" > "$fault_dir/${design}_slow_without_setup.lib"
 
-removed_pin=$(( $(grep -c "^  PIN " "$views/vdec.lef") - $(grep -c "^  PIN " "$fault_dir/vdec_without_$pin.lef") ))
-removed_arc=$(( $(grep -c "setup_rising" "$views/vdec_slow.lib") - $(grep -c "setup_rising" "$fault_dir/vdec_slow_without_setup.lib") ))
+removed_pin=$(( $(grep -c "^  PIN " "$views/$design.lef") - $(grep -c "^  PIN " "$fault_dir/${design}_without_$pin.lef") ))
+removed_arc=$(( $(grep -c "setup_rising" "$views/${design}_slow.lib") - $(grep -c "setup_rising" "$fault_dir/${design}_slow_without_setup.lib") ))
 if [ "$removed_pin" -ne 1 ] || [ "$removed_arc" -ne 1 ]; then
     echo "FAIL    view_faults: copies lost $removed_pin pins and $removed_arc setup arcs, not one each"
     exit 1
@@ -49,9 +50,9 @@ fi
 # --------------------------------------------------------------------------
 
 caught=0
-for fault in "lef=$fault_dir/vdec_without_$pin.lef" "slow-lib=$fault_dir/vdec_slow_without_setup.lib"; do
+for fault in "lef=$fault_dir/${design}_without_$pin.lef" "slow-lib=$fault_dir/${design}_slow_without_setup.lib"; do
     echo "check_views.py --${fault%%=*} ${fault#*=}"
-    python3 scripts/check_views.py --views "$views" --def "$def_file" --slack "$slack" --"$fault" \
+    python3 scripts/check_views.py --design "$design" --views "$views" --def "$def_file" --slack "$slack" --"$fault" \
         | tee "$fault_dir/${fault%%=*}.log" | grep -E "^FAIL|^check_views"
     status=${PIPESTATUS[0]}
     if [ "$status" -ne 0 ]; then

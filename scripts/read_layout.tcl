@@ -19,14 +19,14 @@ proc read_layout {path} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+    foreach master {fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeram7_64x256} {
         read_lef $platform/lef/$master.lef
     }
 
     switch [file extension $path] {
         .def    { read_def $path }
         .v      { read_verilog $path
-                  link_design vdec }
+                  link_design [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "vdec"}] }
         default { error "not a database, DEF or netlist: $path" }
     }
 }

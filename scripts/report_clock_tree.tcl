@@ -202,18 +202,18 @@ puts $report [string trim $skew_text]
 # --------------------------------------------------------------------------
 
 # Clock arrival at the gate against that at the registers of the load unit
-set gate_clock  [get_pins u_load.load_gate.gate/CLK]
-set gate_output [get_nets -of_objects [get_pins u_load.load_gate.gate/GCLK]]
+set gate_clock  [get_pins ${::unit_prefix}u_load.load_gate.gate/CLK]
+set gate_output [get_nets -of_objects [get_pins ${::unit_prefix}u_load.load_gate.gate/GCLK]]
 set behind {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
     set cell [get_cells -of_objects $pin]
-    if {[string match u_load.* [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    if {[string match ${::unit_prefix}u_load.* [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
         lappend behind $pin
     }
 }
 puts $report "\n# load unit gate and registers: pin late_arrival (ps)"
 puts $report [format "%-28s %8.1f" gate_clock_pin [get_property $gate_clock arrival_max_rise]]
-puts $report [format "%-28s %8.1f" gate_output [get_property [get_pins u_load.load_gate.gate/GCLK] arrival_max_rise]]
+puts $report [format "%-28s %8.1f" gate_output [get_property [get_pins ${::unit_prefix}u_load.load_gate.gate/GCLK] arrival_max_rise]]
 lassign [arrival_figures $behind] number early_min late_min late_mean late_max
 puts $report [format "%-28s %8.1f (%d registers of u_load, %.1f to %.1f)" load_registers_mean $late_mean $number $late_min $late_max]
 

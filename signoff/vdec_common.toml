@@ -3,9 +3,9 @@
 # ==========================================================================
 
 [files]
-synth = "build/synth/vdec.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+synth = "build/vdec/synth/vdec.v"
+def   = "build/vdec/pnr/final.def"
+gds   = "build/vdec/pnr/final.gds"
 
 # --------------------------------------------------------------------------
 # Outline of release 2.0, 422 rows of 3,165 sites
