@@ -12,7 +12,7 @@ set corner [lindex $corners 0]
 read_spef $::env(SPEF_FILE)
 
 close [file tempfile model_file timing_view.lib]
-write_timing_model -library_name vdec_$corner -cell_name vdec $model_file
+write_timing_model -library_name ${::block_name}_$corner -cell_name $::block_name $model_file
 set channel [open $model_file]
 set model [read $channel]
 close $channel
@@ -39,7 +39,7 @@ if {[string first "leakage_power_unit : 1pW;" $model] < 0} {
 }
 
 # The SRAMs have a typical view only, which is read at every corner.
-set comment "Routed vdec at [dict get $corner_tags $corner]. The SRAM macros are timed and their leakage counted from their typical view at every corner."
+set comment "Routed $::block_name at [dict get $corner_tags $corner]. The SRAM macros are timed and their leakage counted from their typical view at every corner."
 if {![regsub {\n(\s*)comment : "[^"]*";} $model "\n\\1comment : \"$comment\";" model]} {
     error "timing_view: no comment in the written model"
 }
