@@ -6,8 +6,19 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Block under test: its bench top, run list and build folder
+block=${BLOCK:-vdec}
+case "$block" in
+  vdec)       top=vdec_tb;       run_list=tests/bench.list;       block_dir=build/latency ;;
+  vdec_small) top=vdec_small_tb; run_list=tests/bench_small.list; block_dir=build/vdec_small/latency ;;
+  *)
+    echo "FAIL    latency: unknown BLOCK $block, expected vdec or vdec_small"
+    exit 1
+    ;;
+esac
+
 rtl_dir=${RTL_DIR:-rtl}
-build_dir=${LATENCY_BUILD_DIR:-build/latency}
+build_dir=${LATENCY_BUILD_DIR:-$block_dir}
 period_ns=${PERIOD_NS:-1.0}
 threads=${LATENCY_THREADS:-4}
 limit=9
@@ -71,9 +82,9 @@ EOF
 # Build with assertions
 # --------------------------------------------------------------------------
 
-echo "building the bench with assertions in $build_dir"
+echo "building the bench $top with assertions in $build_dir"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-    --top-module vdec_tb -Mdir "$build_dir" -j "$threads" \
+    --top-module "$top" -Mdir "$build_dir" -j "$threads" \
     "${library[@]}" "${sources[@]}" "$monitor" > "$build_dir/build.log" 2>&1; then
   grep -m 10 "%Error" "$build_dir/build.log"
   fail "the bench did not build, see $build_dir/build.log"
@@ -88,12 +99,12 @@ fi
 # Workload run
 # --------------------------------------------------------------------------
 
-run=$(grep -m 1 "test=workload" tests/bench.list)
-[ -n "$run" ] || fail "tests/bench.list has no workload run"
+run=$(grep -m 1 "test=workload" "$run_list")
+[ -n "$run" ] || fail "$run_list has no workload run"
 
 log="$build_dir/workload.log"
 # shellcheck disable=SC2086
-timeout 300 "$build_dir/Vvdec_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+timeout 300 "$build_dir/V$top" $run "+period_ns=$period_ns" > "$log" 2>&1
 status=$?
 
 if grep -q "latency_limit" "$log"; then

@@ -6,11 +6,23 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build_dir=${BENCH_BUILD_DIR:-build/bench}
+# Block under test: its bench top, run list and build folder
+block=${BLOCK:-vdec}
+case "$block" in
+  vdec)       top=vdec_tb;       block_list=tests/bench.list;       block_dir=build/bench ;;
+  vdec_small) top=vdec_small_tb; block_list=tests/bench_small.list; block_dir=build/vdec_small/bench ;;
+  *)
+    echo "unknown BLOCK $block, expected vdec or vdec_small"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+
+build_dir=${BENCH_BUILD_DIR:-$block_dir}
 period_ns=${PERIOD_NS:-1.0}
 threads=${BENCH_THREADS:-4}
 rtl_dir=${BENCH_RTL_DIR:-rtl}
-run_list=${BENCH_LIST:-tests/bench.list}
+run_list=${BENCH_LIST:-$block_list}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Source list
@@ -24,9 +36,9 @@ fi
 
 # Build
 mkdir -p "$build_dir"
-echo "building the bench in $build_dir"
+echo "building the bench $top in $build_dir"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --top-module vdec_tb -Mdir "$build_dir" -j "$threads" \
+    --top-module "$top" -Mdir "$build_dir" -j "$threads" \
     "${library[@]}" "${sources[@]}" > "$build_dir/build.log" 2>&1; then
   grep -m 20 "%Error" "$build_dir/build.log"
   echo "build failed, see $build_dir/build.log"
@@ -47,7 +59,7 @@ while read -r line; do
   rm -f "$activity"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 60 "$build_dir/Vvdec_tb" $line "+period_ns=$period_ns" "+sram_activity=$activity" > "$log" 2>&1
+  timeout 60 "$build_dir/V$top" $line "+period_ns=$period_ns" "+sram_activity=$activity" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)

@@ -6,7 +6,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-counts=${1:-build/bench/test_workload.sram}
+case "${BLOCK:-vdec}" in
+  vdec_small) counts=${1:-build/vdec_small/bench/test_workload.sram} ;;
+  *)          counts=${1:-build/bench/test_workload.sram} ;;
+esac
 if [ ! -s "$counts" ]; then
   echo "FAIL    sram_activity: no counts in $counts (run make bench first)"
   exit 1
