@@ -6,8 +6,19 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Block under test: its top module and build folder
+block=${BLOCK:-vdec}
+case "$block" in
+  vdec)       block_dir=build/reset_xcheck ;;
+  vdec_small) block_dir=build/vdec_small/reset_xcheck ;;
+  *)
+    echo "FAIL    reset_xcheck: unknown BLOCK $block, expected vdec or vdec_small"
+    exit 1
+    ;;
+esac
+
 rtl_dir=${RTL_DIR:-rtl}
-build_dir=${XCHECK_BUILD_DIR:-build/reset_xcheck}
+build_dir=${XCHECK_BUILD_DIR:-$block_dir}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 idle_cycles=200
 
@@ -37,7 +48,7 @@ done
 for file in tb/models/*.sv; do
   [ -e "$file" ] && echo "$file" >> "$files"
 done
-grep -q "vdec.sv$" "$files" || fail "no RTL in $rtl_dir"
+grep -q "/$block.sv$" "$files" || fail "no RTL of $block in $rtl_dir"
 
 # The clock gate cell comes from the kit's model, which runs without its
 # timing checks.
@@ -77,7 +88,7 @@ module reset_xcheck_tb;
   wire          irq;
   wire  [8:0]   scan_out;
 
-  vdec dut (
+  $block dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),

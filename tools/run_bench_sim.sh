@@ -6,10 +6,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build_dir=${BENCH_BUILD_DIR:-build/bench-poppy}
+# Block under test: its bench top, run list and build folder
+block=${BLOCK:-vdec}
+case "$block" in
+  vdec)       top=vdec_tb;       block_list=tests/bench.list;       block_dir=build/bench-poppy ;;
+  vdec_small) top=vdec_small_tb; block_list=tests/bench_small.list; block_dir=build/vdec_small/bench-poppy ;;
+  *)
+    echo "unknown BLOCK $block, expected vdec or vdec_small"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+
+build_dir=${BENCH_BUILD_DIR:-$block_dir}
 period_ns=${PERIOD_NS:-1.0}
 rtl_dir=${BENCH_RTL_DIR:-rtl}
-run_list=${BENCH_LIST:-tests/bench.list}
+run_list=${BENCH_LIST:-$block_list}
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 mkdir -p "$build_dir"
@@ -33,7 +45,7 @@ while read -r line; do
   rm -f "$activity"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 poppy sim -f "$files" --top vdec_tb --seed "$run" --threads 4 --cache "$build_dir/cache" \
+  timeout 600 poppy sim -f "$files" --top "$top" --seed "$run" --threads 4 --cache "$build_dir/cache" \
     $line "+period_ns=$period_ns" "+sram_activity=$activity" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
