@@ -30,14 +30,8 @@ proc band_edges {block} {
     lmap band [band_regions $block] { lrange $band 0 2 }
 }
 
-# Bands west to east as {name x_low x_high boxes}, each box {x0 y0 x1 y1}
-# in microns. The stream band is the rows west of the index table and its
-# halo. Above the table the rows run on from the west edge, and their
-# strip west of the index column belongs to the index band.
-proc band_regions {block} {
-    if {$::block_name eq "vdec_small"} {
-        return [small_band_regions $block]
-    }
+# Edges in microns of the die and of the SRAM columns
+proc band_edges_of_macros {block} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set index   [band_macros $block fakeram_256x128]
@@ -46,16 +40,29 @@ proc band_regions {block} {
     if {[llength $index] != 1 || [llength $banks] != 4 || [llength $weights] != 2} {
         error "bands: expected 1 index table, 4 feature banks and 2 weight buffers"
     }
+    dict create \
+        index_low  [expr {double([[[lindex $index 0] getBBox] xMin]) / $dbu}] \
+        index_top  [expr {double([[[lindex $index 0] getBBox] yMax]) / $dbu}] \
+        bank_low   [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]] / double($dbu)}] \
+        bank_high  [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]] / double($dbu)}] \
+        bank_top   [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]] / double($dbu)}] \
+        weight_low [expr {[tcl::mathfunc::min {*}[lmap inst $weights { [$inst getBBox] xMin }]] / double($dbu)}] \
+        die_low    [expr {double([$die xMin]) / $dbu}] \
+        die_high   [expr {double([$die xMax]) / $dbu}] \
+        die_bottom [expr {double([$die yMin]) / $dbu}] \
+        die_top    [expr {double([$die yMax]) / $dbu}]
+}
 
-    set index_low  [expr {double([[[lindex $index 0] getBBox] xMin]) / $dbu}]
-    set index_top  [expr {double([[[lindex $index 0] getBBox] yMax]) / $dbu}]
-    set bank_low   [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]] / double($dbu)}]
-    set bank_high  [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]] / double($dbu)}]
-    set weight_low [expr {[tcl::mathfunc::min {*}[lmap inst $weights { [$inst getBBox] xMin }]] / double($dbu)}]
-    set die_low    [expr {double([$die xMin]) / $dbu}]
-    set die_high   [expr {double([$die xMax]) / $dbu}]
-    set die_bottom [expr {double([$die yMin]) / $dbu}]
-    set die_top    [expr {double([$die yMax]) / $dbu}]
+# Bands west to east as {name x_low x_high boxes}, each box {x0 y0 x1 y1}
+# in microns. The stream band is the rows west of the index table and its
+# halo. Above the table the rows run on from the west edge, and their
+# strip west of the index column belongs to the index band.
+proc band_regions {block} {
+    if {$::block_name eq "vdec_small"} {
+        return [small_band_regions $block]
+    }
+    set edges [band_edges_of_macros $block]
+    dict with edges {}
 
     set halo  $::band_halo
     set apron $::band_pin_apron
@@ -80,25 +87,8 @@ proc band_regions {block} {
 # registers and the load unit. The feature band is the bank column with its
 # apron strip, up to the top of the stack.
 proc small_band_regions {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set index   [band_macros $block fakeram_256x128]
-    set banks   [band_macros $block $::feature_bank]
-    set weights [band_macros $block fakeram7_64x256]
-    if {[llength $index] != 1 || [llength $banks] != 4 || [llength $weights] != 2} {
-        error "bands: expected 1 index table, 4 feature banks and 2 weight buffers"
-    }
-
-    set index_low  [expr {double([[[lindex $index 0] getBBox] xMin]) / $dbu}]
-    set index_top  [expr {double([[[lindex $index 0] getBBox] yMax]) / $dbu}]
-    set bank_low   [expr {[tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] xMin }]] / double($dbu)}]
-    set bank_high  [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]] / double($dbu)}]
-    set bank_top   [expr {[tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]] / double($dbu)}]
-    set weight_low [expr {[tcl::mathfunc::min {*}[lmap inst $weights { [$inst getBBox] xMin }]] / double($dbu)}]
-    set die_low    [expr {double([$die xMin]) / $dbu}]
-    set die_high   [expr {double([$die xMax]) / $dbu}]
-    set die_bottom [expr {double([$die yMin]) / $dbu}]
-    set die_top    [expr {double([$die yMax]) / $dbu}]
+    set edges [band_edges_of_macros $block]
+    dict with edges {}
 
     set halo  $::band_halo
     set apron $::band_pin_apron

@@ -193,6 +193,13 @@ readme-picture: $(PNR_DIR)/final.def
 	    -rd lef_files="$(foreach master,$(MACROS),$(PLATFORM_DIR)/lef/$(master).lef)" \
 	    > $(PNR_DIR)/pin_picture.log 2>&1 || (tail -30 $(PNR_DIR)/pin_picture.log; exit 1)
 
+# Both blocks' routed pictures side by side for the README, from the
+# pictures that readme-picture wrote for each block
+.PHONY: pair-picture
+pair-picture:
+	$(KLAYOUT) -zz -r flow/pair_picture.py -rd picture_files="doc/figures/vdec_layout.png doc/figures/vdec_small_layout.png" \
+	    -rd out_file=doc/figures/blocks_layout.png
+
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_picture.sha256
 	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/final_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \

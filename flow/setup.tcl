@@ -313,8 +313,13 @@ proc hold_chain_length {iterm} {
 # under the bank read stage, which starts at the SRAM clock-to-output and
 # which repair can't shorten. At 300 ps, a tree stage that the clock tree
 # gave 44 ps of skew ended at the margin, 65 ps under the bank read stage.
+# The banks of vdec_small stand nearer the crossbar, and their read stage
+# keeps 224 ps at 833 ps. There the products stage, whose operand
+# registers the tree clocked 36 ps after the column registers, ended near
+# the margin and 64 ps under the accumulate stage, so the aim follows the
+# faster read stage by 20 ps.
 set core_period  [get_property [get_clocks core_clk] period]
-set stage_margin [expr {$core_period - 670}]
+set stage_margin [expr {$core_period - ($::block_name eq "vdec_small" ? 650 : 670)}]
 
 # Hold at FF keeps 6 ps beyond the uncertainty, because the NPU's flat
 # timing of four instances can read a block's hold a few ps worse than the
