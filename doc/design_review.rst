@@ -30,8 +30,8 @@ and not by a review. E1 to E5 come from a seventh review, of the saturation
 count ECO of release 1.5 (section 16 and the Triglyph-VDEC Interface
 Specification, section 4.4), against the requirements, the release 1.4 RTL,
 specifications and sign-off configurations and the sign-off command's rules
-for a frozen layout and an ECO. Sections 2, 3 and 4 hold the reviews of
-releases 1.6, 1.7 and 2.0. Each fix is now part of the Triglyph-VDEC Design
+for a frozen layout and an ECO. Sections 2, 3, 4 and 5 hold the reviews
+of releases 1.6, 1.7, 2.0 and 3.0. Each fix is now part of the Triglyph-VDEC Design
 Specification or the Triglyph-VDEC Interface Specification, and no target
 was relaxed.
 
@@ -764,7 +764,79 @@ findings are listed in the following table.
        ``spare_faults`` (the report fails on the layout without the
        module whose loss leaves the farthest point), run 24
 
-5 Runs
+5 Findings on release 3.0
+=========================
+
+An eleventh review, of the derivative ``vdec_small`` with 128-word feature
+banks (Triglyph-VDEC Design Specification, section 20), read the
+requirements and the plan, and recomputed the outlines, the stack heights,
+the band widths and densities, the pins above the index table, the bounds
+and the bank read stage. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The AHB-Lite slave, registers, interrupt logic and load unit (about
+       564 um2) sit above the index table. At 392 rows only 19.3 um remain
+       there, and a bank stack of 102.4 um leaves 2.9 um above the banks,
+       so the same logic would fill 87% to 89% of those rows.
+     - high
+     - Each bank pair abutted and mirrored, the stack on the core's south
+       edge, which leaves 12.7 um of rows above the banks. They join the
+       rows above the table as the north-west area, whose density is
+       stated on its own (55.8% at global placement). The AHB-Lite pins
+       would move east along the north edge if it were over 65%.
+     - The area table of ``make placement-study`` and the floorplan
+       check's densities at global placement, run 25 and run 26
+   * - D2
+     - The middle's cells counted over the apron rows of the bank and
+       weight strips: the aprons take 691 of the bank strip's 842 um2 and
+       749 of the weight strip's 973 um2, so over the rows that the cells
+       may use the middle comes to 66.4% at 392 rows.
+     - high
+     - Apron rows are not counted as room for other logic, and each
+       apron covers only the pin span that its registers drive, 2 um
+       beyond each end. The outline is the smallest of 392 to 398 rows
+       with every area under 65%: 392 rows, with the MAC band at 56.3%
+       and the middle at 54.8%.
+     - The outline derivation of section 20.5, the area table of section
+       20.6 and the floorplan check, run 25 and run 26
+   * - D3
+     - ``FEATURE_WORDS`` enters ``vdec``'s bank wrapper, address widths,
+       bound check and ``ID``. A renamed generate scope or another
+       synthesis result would move the placement, and release 2.0 has no
+       room for that (register fanout 24 of 24, stage spread 49 of 60 ps,
+       +26.7 ps at 1.2 GHz).
+     - medium
+     - ``vdec`` elaborates with release 2.0's names, widths and constants
+       but for the four bank macros, which stand in the wrapper's generate
+       block ``g_ram``. Apron, region and lag buffer names leave that
+       block out. The release run builds release 2.0 from its commit
+       beside the new RTL and compares the netlists, the final DEF and
+       the views, and ``vdec`` is signed off again at both grades.
+     - ``make compare-base`` in ``make signoff`` (every file equal but
+       for the four macro names, the GDS in cells, shapes and
+       placements), and SIGNOFF PASS of ``vdec`` and ``vdec_1200``, run 26
+   * - D4
+     - At 56%, (5,961.3 + 4,692.5) / 0.56 asks for 418 rows (19,106 um2),
+       only 1.9% under release 2.0, against a goal of 17,400 um2.
+     - medium
+     - No requirement is eased, since the outline is smaller than the 56%
+       rule gives, never larger. The derivative is derived at release
+       2.0's density rules, and the specification states the departure
+       from the 56% starting utilization with its reason (section 20.4).
+     - The locked ``die_area_um2`` goal of 17,400 um2, the die width and
+       height goals at both grades and the outline derivation, run 25
+       and run 26
+
+6 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -801,6 +873,10 @@ Final stage report               Hold buffer and SRAM clock tables of the layout
                                  in ``make signoff`` of release 1.7
 ``make placement-study``         Global route, congestion by region, taps and cells per narrow
                                  row fragment and timing by class at both grades of the placed
-                                 layout, from release 2.0
+                                 layout, from release 2.0, and the bank read stage of each bank,
+                                 from release 3.0
+``make compare-base``            Release 2.0 built from its commit beside ``vdec`` of this
+                                 checkout, netlists, final DEF and views compared, in
+                                 ``make signoff`` from release 3.0
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

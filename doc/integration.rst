@@ -888,3 +888,112 @@ and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19), 1.7
 * the spare flip-flops, which no scan pattern reaches, and the spare gates,
   whose outputs are open. A metal-only change that uses them must be
   checked as a new release.
+
+12 vdec_small (release 3.0)
+===========================
+
+12.1 Block and views
+--------------------
+
+``vdec_small`` is ``vdec`` with four 128-word feature banks
+(``fakeram7_128x64``) in place of the 256-word ones, for an NPU that
+decodes tiles of at most 128 vertices at 32 input channels, or 256 at up
+to 16 (Triglyph-VDEC Design Specification, section 20). Its ports, clocks,
+resets, modes, port budgets, scan chains and supplies are those of
+``vdec``, and sections 4 to 10 hold for it. Its views are named after the
+block, ``vdec_small.gds``, ``vdec_small.lef`` (MACRO ``vdec_small``),
+``vdec_small.v``, ``vdec_small_slow.lib`` and ``vdec_small_fast.lib``
+(library ``vdec_small_slow`` and ``vdec_small_fast``, cell
+``vdec_small``), ``vdec_small_slow.spef``, ``vdec_small_fast.spef`` and
+the four constraint files ``vdec_small_func.sdc``,
+``vdec_small_shift.sdc``, ``vdec_small_1200_func.sdc`` and
+``vdec_small_1200_shift.sdc``. The macro name differs from ``vdec``'s, so
+that an NPU library can never bind one block's views to the other.
+
+12.2 Outline and spacing
+------------------------
+
+The outline is 158.76 x 105.84 um (16,803.2 um2, 392 rows of 2,940
+sites), 13.7% smaller than ``vdec``'s 19,473.5 um2, which saves
+2,670.3 um2 for each instance and 10,681.2 um2 for the four of the NPU. The
+core holds 390 rows from 0.27 to 105.57 um. The instances are placed in R0
+in one column, as ``vdec``'s (section 3.1), and the gap of 7.56 um of
+section 3.2 holds for the same pins, which gives a pitch of 113.4 um. The
+M8 straps of successive instances are then offset by 5.4 um (113.4 - 5 x
+21.6), so the NPU's M8 straps must stop at each instance. One M8 grid over
+the column needs a pitch of 129.6 um (gap 23.76 um). The columns are
+compared in the following table.
+
+=================================== ============= ============= =============
+Column of four                      vdec_small at vdec_small at vdec at
+                                    113.4 um      129.6 um      121.5 um
+=================================== ============= ============= =============
+Height, four pitches                453.6 um      518.4 um      486.0 um
+Width                               158.76 um     158.76 um     170.91 um
+One NPU M8 grid over the column     No            Yes           No
+=================================== ============= ============= =============
+
+The LEF blocks M1 to M7 over the whole outline and M8 under 10 horizontal
+straps of 1.6 um at 21.6 um pitch, VSS from y = 3.47 + 21.6 k um and VDD
+from y = 6.67 + 21.6 k um (k = 0 to 4). M9 holds only the 8 VDD and 9 VSS
+pin straps, which end 0.26 um inside the north and south edges.
+
+12.3 Pins
+---------
+
+The pins keep ``vdec``'s edges, layers, groups and order (section 3.3),
+at positions derived from the new outline. Only the pitches of two groups
+change, as the following table shows. Each pin is listed in the pin table
+below, written from the final layout by ``make BLOCK=vdec_small
+pin-table`` and checked against the LEF by the view check.
+
+======= ======================================== ===== =========== =================
+Edge    Group                                    Layer Pitch (um)  Position (um)
+======= ======================================== ===== =========== =================
+West    ``res_data[0]`` to ``res_data[63]``,     M4    0.720       3.132 to 49.932
+        ``res_valid``, ``res_ready``
+West    ``core_rst_n``                           M4                51.948
+West    ``core_clk``                             M4                52.908
+West    ``ld_ready``, ``ld_valid``,              M4    0.144       86.316 to 104.892
+        ``ld_data[0]`` to ``ld_data[127]``
+North   AHB-Lite, ``irq``, ``scan_in[8]``,       M5    0.240, and  3.996 to 28.236
+        ``scan_out[8]``                                past straps
+South   ``scan_in[k]``, ``scan_out[k]`` for      M5    one pair a  1.884 to 149.292
+        chains 0 to 7                                  column
+South   ``scan_en``                              M5                79.356
+======= ======================================== ===== =========== =================
+
+.. include:: pin_table_small.rst
+
+12.4 Spare modules
+------------------
+
+The 46 spare modules keep ``vdec``'s mix of 26 cells (section 2.4), 12
+beside the units' control registers and 34 on the offset grid, for a
+Manhattan reach of at most 20 um from any row point. Their positions are
+listed in the following table, written from the final database by ``make
+BLOCK=vdec_small spare-table``.
+
+.. include:: spare_table_small.rst
+
+12.5 What software sees
+-----------------------
+
+Software tells the blocks apart by ``ID`` bits 15:12, 0 in ``vdec`` and 1
+in ``vdec_small`` (0x5644_1304), and must keep within the smaller bank
+bound. The differences are listed in the following table (Triglyph-VDEC
+Interface Specification, sections 4.4, 5.2 and 6.3).
+
+===================== =============================== ===============================
+Item                  ``vdec``                        ``vdec_small``
+===================== =============================== ===============================
+``ID``                0x5644_0304                     0x5644_1304
+Convolution bound     ceil(V/4) x CHUNKS <= 256       ceil(V/4) x CHUNKS <= 128
+Largest tiles         256 vertices at 32 channels     256 vertices at 16 channels,
+                                                      128 at 32
+Feature word address  modulo 256                      modulo 128
+===================== =============================== ===============================
+
+A start past the bound sets ``ERR_LAYER`` and the ``ERROR`` event in
+both blocks. Feature blocks written past word 127 of a bank wrap to word
+0 in ``vdec_small``, where ``vdec`` would still hold them.

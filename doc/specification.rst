@@ -2048,3 +2048,138 @@ of 17,400 um2. Its core holds 390 rows (0.27 to 105.57 um, 16,717.4 um2).
 ``flow/outline.tcl`` holds both blocks' outlines, and every check that
 holds an outline or utilization figure takes the one of the block that it
 checks from there.
+
+20.6 Floorplan
+--------------
+
+The data flow and the band order of release 2.0 stay. The four small banks
+stand in one column east of the index table, pins east, because two facing
+columns would keep the 57.4 um feature band and leave the MAC band about
+25 um wide, too narrow for its cells. Each pair is abutted and mirrored as
+in release 2.0, so that its read data meet at the pair's centre, and the
+stack stands on the core's south edge with two halos between the pairs.
+The macros are placed as in the following table (run 25).
+
+=================== ================= ================ ============ =================
+Macro               Master            Lower left (um)  Orientation  Pins
+=================== ================= ================ ============ =================
+Index table         fakeram_256x128   6.000, 0.288     MY           East
+Feature bank 0      fakeram7_128x64   34.720, 0.312    R180         East
+Feature bank 1      fakeram7_128x64   34.720, 21.984   MY           East
+Feature bank 2      fakeram7_128x64   34.720, 47.592   R180         East
+Feature bank 3      fakeram7_128x64   34.720, 69.264   MY           East
+Weight buffer 0     fakeram7_64x256   125.510, 6.120   MX           West
+Weight buffer 1     fakeram7_64x256   125.510, 52.992  R0           West
+=================== ================= ================ ============ =================
+
+The stack ends at 90.86 um, and 12.7 um of rows remain above its halo. The
+gather crossbar and the MAC columns fill the band from the banks' apron
+strip (61.44 um) to the weight buffers' strip (115.51 um), 54.1 um wide.
+
+In release 2.0 each SRAM pin apron (section 13.7) runs along its whole
+macro. In ``vdec_small`` an apron covers only the span of the macro pins
+that its registers drive, with 2 um beyond each end, and the rest of the
+strip is open to other logic. The spans are listed in the following table.
+
+=================== =================== =============== ===========
+Apron               x (um)              y (um)          Registers
+=================== =================== =============== ===========
+Index table         24.72 to 32.72      37.26 to 82.89  136
+Feature bank 0      53.44 to 61.44      0.27 to 14.31   71
+Feature bank 1      53.44 to 61.44      29.70 to 43.74  71
+Feature bank 2      53.44 to 61.44      47.52 to 61.56  71
+Feature bank 3      53.44 to 61.44      76.95 to 90.99  71
+Weight buffer 0     115.51 to 123.51    11.61 to 15.93  6
+Weight buffer 1     115.51 to 123.51    89.91 to 94.50  6
+=================== =================== =============== ===========
+
+Apron rows hold only their members, so every area is counted without
+them, cells and rows alike. The north-west area joins the rows above the
+index table to those above the bank stack and holds the AHB-Lite slave,
+the registers, the interrupt logic and the load unit. The density of each
+area at the global placement of the release is listed in the following
+table (run 25). The middle, the MAC band with the open rows of the bank
+and weight strips, holds 54.8%. Every area stays under 65%, so the
+AHB-Lite pins and their logic stay over the index column.
+
+========== ============================ =========== =========== ========
+Area       x (um)                       Rows (um2)  Cells (um2) Density
+========== ============================ =========== =========== ========
+Stream     0 to 4.00, below 88.29       343.7       95.6        27.8%
+North-west 0 to 61.44, above the table  992.8       554.0       55.8%
+           and the stack
+Index      4.00 to 32.72                320.6       160.3       50.0%
+Feature    32.72 to 61.44, to 92.86     290.7       166.6       57.3%
+MAC        61.44 to 115.51              5,693.6     3,205.5     56.3%
+Weight     115.51 to 158.76             1,027.0     471.4       45.9%
+========== ============================ =========== =========== ========
+
+The pin plan, the power grid and the spare grid follow the rules of
+sections 13.5, 13.6 and 17 from the new outline. The result pins take the
+widest pitch of 16, 15 or 14 tracks at which the group ends above the
+lowest row (15 tracks, 0.72 um), and the load pins the widest of five,
+four or three above the index table (three tracks, 0.144 um). The grid
+keeps its layers, widths, pitches and offsets, which gives 8 VDD and 9 VSS
+straps on M9 and 10 straps on M8. Spare modules keep their mix and the
+offset grid for a Manhattan reach of 20 um: 46 modules. The buffer of
+``scan_out[0]`` stands at its pin, because the end of chain 0 lies 23 um
+away, east of the index table, and the timing model read that wire
+14.7 ps short of the routed slack.
+
+20.7 The base block
+-------------------
+
+``vdec`` must elaborate from the shared RTL with release 2.0's names,
+widths and constants, because its margins leave no room for a moved
+placement (register fanout 24 of 24, stage spread 49 of 60 ps, +26.7 ps
+at 1.2 GHz). ``make compare-base`` builds release 2.0 from its commit
+(e0702d8) in a folder of its own beside ``vdec`` of the checkout and
+compares the files of the following table (run 26).
+
+=================================== ==================================================
+Files                               Result
+=================================== ==================================================
+Synthesized netlist, final netlist, Equal but for the four feature bank macros,
+hand-off netlist                    ``u_feature_bankN.g_ram.macro`` for
+                                    ``u_feature_bankN.macro`` (4 lines each)
+Final DEF                           Equal but for the same four names (560 lines that
+                                    name them)
+SPEF at SS and FF                   Equal but for the same four names
+GDS                                 Equal in cells, shapes and placements. The stream
+                                    carries instance names as properties, which differ
+LEF, Liberty at SS and FF, the four Equal byte for byte
+constraint files
+=================================== ==================================================
+
+The only difference is the generate block that holds the macro, which a
+wrapper with a choice of two macros cannot avoid. The layout does not
+move, and ``vdec`` is signed off again at both grades on the new build
+with every own check, with the figures of release 2.0 (section 19.3).
+
+20.8 Results
+------------
+
+Every locked limit and own check holds at both grades on ``vdec_small``
+(run 26). Its main figures are listed in the following table beside
+``vdec``'s.
+
+=============================== ============== ============== ============== ==============
+Figure                          vdec, 1.0 GHz  small, 1.0 GHz vdec, 1.2 GHz  small, 1.2 GHz
+=============================== ============== ============== ============== ==============
+Die area                        19,473.5 um2   16,803.2 um2   the same       the same
+Setup at SS                     +110.2 ps      +198.6 ps      +26.7 ps       +115.1 ps
+Hold at FF                      +8.0 ps        +6.0 ps        +8.0 ps        +6.0 ps
+Power on the workload, TT       35.60 mW       35.83 mW       42.49 mW       42.75 mW
+IR drop, worst rail             0.76%          1.68%          0.88%          1.92%
+Stage spread                    49 ps          53 ps          49 ps          53 ps
+Register fanout                 24             22             24             22
+=============================== ============== ============== ============== ==============
+
+The worst setup end of ``vdec_small`` at both grades is ``ld_valid``
+into the enable of the load unit's clock gate, where ``vdec``'s is
+``res_ready`` into the result port registers. With 500 ps on
+``ld_valid`` at 1.2 GHz it would still keep +31.6 ps. Its hold at FF meets
+the goal of 6 ps by 0.03 ps, at ``ld_data[66]`` into the load unit's beat
+register, a port path whose input delay is zero. The IR drop rises
+with the smaller grid of 8 VDD and 9 VSS pin straps on M9 and stays
+under 3%.

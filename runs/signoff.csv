@@ -55,3 +55,31 @@ vdec_eco_1200,setup_slack_ns,0.044214
 vdec_eco_1200,synth_cells,29071
 vdec_eco_1200,timed_endpoints,25196
 vdec_eco_1200,wire_length_um,277861
+vdec_small,bench_vertex_cycles,288
+vdec_small,cell_area_um2,5379.47
+vdec_small,core_area_um2,16717.4
+vdec_small,die_area_um2,16803.2
+vdec_small,excepted_endpoints,608
+vdec_small,exceptions,14
+vdec_small,hold_slack_ns,0.006029
+vdec_small,max_delays_ns,11
+vdec_small,period_ns,1
+vdec_small,power_mw,35.8273
+vdec_small,setup_slack_ns,0.198626
+vdec_small,synth_cells,28758
+vdec_small,timed_endpoints,25132
+vdec_small,wire_length_um,235422
+vdec_small_1200,bench_vertex_cycles,288
+vdec_small_1200,cell_area_um2,5379.47
+vdec_small_1200,core_area_um2,16717.4
+vdec_small_1200,die_area_um2,16803.2
+vdec_small_1200,excepted_endpoints,608
+vdec_small_1200,exceptions,14
+vdec_small_1200,hold_slack_ns,0.006029
+vdec_small_1200,max_delays_ns,10.833
+vdec_small_1200,period_ns,0.833
+vdec_small_1200,power_mw,42.7546
+vdec_small_1200,setup_slack_ns,0.115126
+vdec_small_1200,synth_cells,28758
+vdec_small_1200,timed_endpoints,25132
+vdec_small_1200,wire_length_um,235422
