@@ -33,6 +33,11 @@ the grade of the requirements, and 1.2 GHz (833 ps). The grades share the
 GDS, the LEF, the netlist, the SPEF and the Liberty models, and differ only
 in the constraints (section 4).
 
+Section 12 describes ``vdec_small``, the derivative of release 3.0 with
+128-word feature banks, where it differs from ``vdec``. Release 3.0 builds
+``vdec`` from the same RTL, and its views equal release 2.0's but for the
+names of the four bank macros (section 12.6).
+
 Every figure in these notes comes from run 24 unless another run is named.
 The main figures are listed in the following table. The figures of
 releases 1.6 and 1.7 are kept in runs 19 and 21.
@@ -935,7 +940,7 @@ One NPU M8 grid over the column     No            Yes           No
 
 The LEF blocks M1 to M7 over the whole outline and M8 under 10 horizontal
 straps of 1.6 um at 21.6 um pitch, VSS from y = 3.47 + 21.6 k um and VDD
-from y = 6.67 + 21.6 k um (k = 0 to 4). M9 holds only the 8 VDD and 9 VSS
+from y = 6.67 + 21.6 k um (k = 0 to 4). M9 holds only the 7 VDD and 8 VSS
 pin straps, which end 0.26 um inside the north and south edges.
 
 12.3 Pins
@@ -997,3 +1002,39 @@ Feature word address  modulo 256                      modulo 128
 A start past the bound sets ``ERR_LAYER`` and the ``ERROR`` event in
 both blocks. Feature blocks written past word 127 of a bank wrap to word
 0 in ``vdec_small``, where ``vdec`` would still hold them.
+
+12.6 Figures
+------------
+
+The main figures of ``vdec_small`` at both grades, from run 26, are listed
+in the following table.
+
+=================================== ====================== ======================
+Figure                              1.0 GHz                1.2 GHz
+=================================== ====================== ======================
+Setup at SS                         +198.6 ps              +115.1 ps
+Hold at FF                          +6.0 ps                +6.0 ps
+Liberty output margin, derated      +191.9 ps              +100.0 ps
+Port-register skew                  22.7 ps                22.7 ps
+Power on the workload at TT         35.83 mW               42.75 mW
+IR drop, worst rail                 1.68%                  1.92%
+Clock skew and insertion at SS      42.9 ps, 190.9 ps      the same
+Placed cells                        35,428 (1,196 spare)   the same
+=================================== ====================== ======================
+
+Release 3.0's ``vdec`` views equal release 2.0's byte for byte in the LEF,
+both Liberty views and the four constraint files. Its netlist and SPEF
+name the bank macros ``u_feature_bankN.g_ram.macro`` in place of
+``u_feature_bankN.macro``, and its GDS carries those names as instance
+properties. An NPU netlist or script that names a bank macro of ``vdec``
+must take the new name. The timing and the layout are unchanged.
+
+12.7 What was not checked
+-------------------------
+
+Every item of section 11 holds for ``vdec_small`` too, at its pitch of
+113.4 um and its offset of 5.4 um between the M8 straps of successive
+instances, with DRC run on 36 of its 176 windows of 10 um (33,368 stock
+markers not judged). Its hold at FF meets the goal of 6 ps by 0.03 ps,
+which leaves the NPU's flat timing of four instances no more room than
+the goal itself.

@@ -2119,7 +2119,7 @@ sections 13.5, 13.6 and 17 from the new outline. The result pins take the
 widest pitch of 16, 15 or 14 tracks at which the group ends above the
 lowest row (15 tracks, 0.72 um), and the load pins the widest of five,
 four or three above the index table (three tracks, 0.144 um). The grid
-keeps its layers, widths, pitches and offsets, which gives 8 VDD and 9 VSS
+keeps its layers, widths, pitches and offsets, which gives 7 VDD and 8 VSS
 straps on M9 and 10 straps on M8. Spare modules keep their mix and the
 offset grid for a Manhattan reach of 20 um: 46 modules. The buffer of
 ``scan_out[0]`` stands at its pin, because the end of chain 0 lies 23 um
@@ -2181,5 +2181,5 @@ into the enable of the load unit's clock gate, where ``vdec``'s is
 ``ld_valid`` at 1.2 GHz it would still keep +31.6 ps. Its hold at FF meets
 the goal of 6 ps by 0.03 ps, at ``ld_data[66]`` into the load unit's beat
 register, a port path whose input delay is zero. The IR drop rises
-with the smaller grid of 8 VDD and 9 VSS pin straps on M9 and stays
+with the smaller grid of 7 VDD and 8 VSS pin straps on M9 and stays
 under 3%.

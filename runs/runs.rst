@@ -2,9 +2,9 @@
 .. runs.rst: table of the layout runs
 .. ===========================================================================
 
-==============
-vdec Run Table
-==============
+=======================
+Triglyph-VDEC Run Table
+=======================
 
 Each run that decided something is listed in the following table, with its
 record. Slacks are at SS for setup and FF for hold, in ps, from the flow's
@@ -51,6 +51,12 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 24  12923e9, 1.0 GHz           signoff  +110.2     0     +8.0  0        0        36512 12,837
 24  12923e9, 1.2 GHz           signoff  +26.7      0     +8.0  0        0        36512 12,837
 24  e0702d8 (release 2.0)      signoff  +110.2     0     +8.0  0        0        36512 12,837
+25  98ba5f0, small, 833 ps     groute   +30.2      0     n/a   0        n/a      n/a   10,993
+26  98ba5f0, small, 1.0 GHz    slack    +168.5     0     +10.0 0        0        35138 n/a
+26  9ca8c57, vdec, 1.0 GHz     signoff  +110.2     0     +8.0  0        0        36512 12,837
+26  9ca8c57, vdec, 1.2 GHz     signoff  +26.7      0     +8.0  0        0        36512 12,837
+26  9ca8c57, small, 1.0 GHz    signoff  +198.6     0     +6.0  0        0        35428 11,416
+26  9ca8c57, small, 1.2 GHz    signoff  +115.1     0     +6.0  0        0        35428 11,416
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -114,3 +120,13 @@ Records:
   copy, the sign-off of both grades with the figures recorded, the own
   checks and bad-input runs, releases 1.7 and 2.0 side by side, and the
   fresh-clone rebuild of release 2.0 (SIGNOFF PASS at both grades)
+- Run 25, first synthesis and placement study of ``vdec_small``: the
+  outline derivation, the stacked bank column, the faults of the first
+  build (result pins under the first row, the bank stack check, the
+  wrapper names in the tree stage), densities by area, congestion by
+  region, timing by class and the bank read stage of each bank
+- Run 26, release 3.0 before its rebuild: ``vdec`` against release 2.0,
+  the sign-off of all four configurations with every own check, the
+  stage spread and view check misses of the first ``vdec_small`` builds
+  and their fixes, the testbench's changes, both blocks side by side, and
+  the bad-input runs
