@@ -57,6 +57,7 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 26  9ca8c57, vdec, 1.2 GHz     signoff  +26.7      0     +8.0  0        0        36512 12,837
 26  9ca8c57, small, 1.0 GHz    signoff  +198.6     0     +6.0  0        0        35428 11,416
 26  9ca8c57, small, 1.2 GHz    signoff  +115.1     0     +6.0  0        0        35428 11,416
+27  9ca8c57 (release 3.0)      signoff  +198.6     0     +6.0  0        0        35428 11,416
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -130,3 +131,5 @@ Records:
   stage spread and view check misses of the first ``vdec_small`` builds
   and their fixes, the testbench's changes, both blocks side by side, and
   the bad-input runs
+- Run 27, fresh-clone rebuild of release 3.0 (SIGNOFF PASS in all four
+  configurations) and CI on the same commit
