@@ -5,8 +5,10 @@
 # Units are ps and fF, taken from the standard-cell Liberty read first.
 
 # The core_clk period is that of the speed grade, 1000 ps for 1.0 GHz and
-# 833 ps for 1.2 GHz, set by the environment (CORE_PERIOD). The stream
-# budgets, the reset bound and the crossing bounds follow it.
+# 833 ps for 1.2 GHz, set by the environment (CORE_PERIOD). The scan
+# budgets, the reset bound and the crossing bounds follow it. The stream
+# delays do not, because the NPU's shared memory at the far end of both
+# streams does not get faster with core_clk.
 set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]
 set fab_period  2000
 
@@ -64,12 +66,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fab_outside  [at_mean_arrival fab_clk]
 
-# Load stream and result stream, core_clk, at 50% and 45% of its period
+# Load stream and result stream, core_clk, at both grades
 set stream_inputs  [get_ports {ld_valid ld_data[*] res_ready}]
 set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $stream_inputs
+set_input_delay  {*}$core_outside -max 500 $stream_inputs
 set_input_delay  {*}$core_outside -min 0   $stream_inputs
-set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $stream_outputs
+set_output_delay {*}$core_outside -max 450 $stream_outputs
 set_output_delay {*}$core_outside -min 0   $stream_outputs
 
 # AHB-Lite slave, fab_clk
