@@ -56,11 +56,13 @@ module vdec_load (
   logic       ready_port;
   logic       setup_cycle;
 
-  // Every register of the unit changes only with a beat offered or held,
-  // in the setup cycle, to raise ready, or to end a one-cycle pulse.
+  // Every register of the unit behind the port register changes only with
+  // a beat held, in the setup cycle, to raise ready, or to end a one-cycle
+  // pulse. ld_valid stays out of the enable, because the gate's latch is
+  // timed at the gate's clock pin, well ahead of the registers' edge, and
+  // the load stream's input budget leaves no room for that.
   assign gate_enable = core_rst
                      | ~ready_port
-                     | ld_valid
                      | beat_valid
                      | setup_cycle
                      | (|feature_enable)
@@ -80,16 +82,29 @@ module vdec_load (
   // Port register
   // ------------------------------------------------------------------------
 
+  // The port register is clocked in every ready cycle and takes a byte
+  // only with a beat accepted, so that ld_valid ends at its data select.
   logic [127:0] beat;
   logic [15:0]  ready_copy;
+  logic         beat_enable;
+  logic         beat_clk;
+
+  assign beat_enable = core_rst | ready_port;
+
+  vdec_clock_gate beat_gate (
+    .clk       (core_clk),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
 
   // One copy of ready per byte of the beat register
-  always_ff @(posedge load_clk) begin
+  always_ff @(posedge beat_clk) begin
     if (core_rst) begin
       beat <= 128'd0;
     end else begin
       for (int part = 0; part < 16; part++) begin
-        if (ready_copy[part]) begin
+        if (ld_valid & ready_copy[part]) begin
           beat[8*part +: 8] <= ld_data[8*part +: 8];
         end
       end
@@ -302,11 +317,21 @@ module vdec_load (
                          | (mode_next == MODE_DROP);
   assign ready_next = ~beat_valid_next | consume_certain;
 
-  always_ff @(posedge load_clk) begin
+  // Ungated, because a beat can be offered in any ready cycle
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       beat_valid <= 1'b0;
       ready_port <= 1'b0;
       ready_copy <= 16'd0;
+    end else begin
+      beat_valid <= beat_valid_next;
+      ready_port <= ready_next;
+      ready_copy <= {16{ready_next}};
+    end
+  end
+
+  always_ff @(posedge load_clk) begin
+    if (core_rst) begin
       mode <= MODE_HEADER;
       half <= 1'b0;
       half_copy <= 8'd0;
@@ -321,9 +346,6 @@ module vdec_load (
       remaining <= 11'd0;
       fill_select <= 1'b0;
     end else begin
-      beat_valid <= beat_valid_next;
-      ready_port <= ready_next;
-      ready_copy <= {16{ready_next}};
       mode <= mode_next;
       half <= half_next;
       half_copy <= {8{half_next}};
