@@ -210,6 +210,77 @@ proc clock_gate_above {inst} {
     }
 }
 
+# Load unit gate. Every apron register hangs on it.
+foreach inst [[lindex $aprons 0] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
+        set load_gate [clock_gate_above $inst]
+        break
+    }
+}
+
+# The tree builder put the first buffer behind it 42 um north of it, at
+# one end of the spread of its leaf buffers, which stand by every SRAM, so
+# the leaves of one apron came up to 60 ps apart. That buffer moves to the
+# middle of its leaves' bounding box, which evens their wires, before the
+# SRAM clocks are set against the aprons.
+set gated_net [[$load_gate findITerm GCLK] getNet]
+foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    set root [$iterm getInst]
+    set low_x  Inf
+    set low_y  Inf
+    set high_x -Inf
+    set high_y -Inf
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        set low_x  [expr {min($low_x, $x)}]
+        set low_y  [expr {min($low_y, $y)}]
+        set high_x [expr {max($high_x, $x)}]
+        set high_y [expr {max($high_y, $y)}]
+    }
+    if {$low_x ne "Inf"} {
+        $root setLocation [expr {round(($low_x + $high_x) / 2.0)}] [expr {round(($low_y + $high_y) / 2.0)}]
+        puts [format "Load unit gate: buffer %s moved to %.1f %.1f, the middle of its loads" [$root getName] \
+                  [expr {($low_x + $high_x) / 2000.0}] [expr {($low_y + $high_y) / 2000.0}]]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The aprons then lie near the mean arrival, and the SRAM lag below, which
+# keeps each SRAM within the skew bound of its apron, stopped at 14 to
+# 23 ps of its 30 ps in vdec, which left the bank read stage 92 ps above
+# the tree stage. The gate therefore first takes delay buffers while its
+# apron registers lie, on average at SS, more than half a buffer short of
+# the lag aim after the mean.
+proc apron_mean_offset {aprons} {
+    set sum 0.0
+    set count 0
+    foreach {group sram} $aprons {
+        foreach inst [$group getInsts] {
+            if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
+                set sum [expr {$sum + [clock_arrival [sta::find_pin "[$inst getName]/CLK"] slow]}]
+                incr count
+            }
+        }
+    }
+    expr {$sum / $count - [mean_clock_arrival core_clk slow]}
+}
+set apron_aim 30.0
+set apron_offset [apron_mean_offset $aprons]
+set count 0
+while {$count < 4 && $apron_offset < $apron_aim - 7.5} {
+    insert_delay_buffer [get_pins "[$load_gate getName]/CLK"] clkdelay_apron_$count
+    set apron_offset [apron_mean_offset $aprons]
+    incr count
+}
+puts [format "Load unit gate: %d delay buffers ahead of the SRAM lag, aprons %.1f ps after the mean" $count $apron_offset]
+
 # SRAM lag. The bank read stage starts at the SRAM clock. Behind ICGx5
 # gates the SRAMs are clocked with the registers, which left that stage
 # about 80 ps above the logic stages, so each SRAM clock is first set at
@@ -223,14 +294,47 @@ proc clock_gate_above {inst} {
 # apron registers stay within the tree's skew bound of it. The apron
 # registers hang on the load unit's gate near the mean arrival, so a bank
 # 34 to 45 ps after the mean put its aprons 31 to 34 ps ahead of it.
+#
+# A feature bank's lag moves slack from its read stage to its address
+# stage. In release 3.1 the gather logic of vdec came out faster, and with
+# the 30 ps aim one bank kept +258 ps on its read stage while another kept
+# +165 ps on its address stage, 93 ps apart. Each feature bank therefore
+# takes lag buffers only while its read stage keeps more slack than its
+# address stage, by more than one buffer's shift of the two (about 20 ps).
+proc bank_stage_slacks {sram} {
+    set name [$sram getName]
+    set address [lindex [find_timing_paths -to [get_pins $name/addr_in*] -path_delay max -group_path_count 1] 0]
+    set read    [lindex [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1] 0]
+    list [sta::time_sta_ui [$address slack]] [sta::time_sta_ui [$read slack]]
+}
 set sram_lag 30.0
 set lag_apron_bound $max_skew
+set bank_shift 20.0
 foreach {group sram} $aprons {
     set name [sram_label [$sram getName]]
     set pin  [get_pins "[get_full_name [sram_clock_gate $sram]]/CLK"]
     set aim  [expr {[[$sram getMaster] getName] eq "fakeram7_64x256" ? 0.0 : $sram_lag}]
     set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
     set count 0
+    if {[[$sram getMaster] getName] eq $::feature_bank} {
+        lassign [bank_stage_slacks $sram] address read
+        while {$count < 4 && $read - $address > $bank_shift} {
+            insert_delay_buffer $pin clklag_${name}_$count
+            lassign [bank_stage_slacks $sram] trial_address trial_read
+            set apron [apron_worst $group $sram]
+            if {abs($trial_read - $trial_address) > abs($read - $address) || $apron > $lag_apron_bound} {
+                remove_delay_buffer clklag_${name}_$count
+                break
+            }
+            set address $trial_address
+            set read    $trial_read
+            incr count
+        }
+        set lag [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
+        puts [format "SRAM %-24s %d lag buffers, %.1f ps after the mean, address %.1f ps, read %.1f ps" \
+                  [$sram getName] $count $lag $address $read]
+        continue
+    }
     while {$count < 4 && $lag < $aim} {
         insert_delay_buffer $pin clklag_${name}_$count
         set trial [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [mean_clock_arrival core_clk slow]}]
@@ -249,9 +353,9 @@ foreach {group sram} $aprons {
 
 # Registers on port paths, which the sign-off command holds within 5% of
 # the period of the mean arrival at every corner. The load unit's gate
-# follows the SRAM clocks, and its beat and write registers lie on the
-# load stream's paths, so its delay buffers keep them within that bound
-# less 5 ps, and the stage stops if one lies past the bound.
+# follows the SRAM clocks, and its delay buffers keep every port register
+# within that bound less 5 ps, and the stage stops if one lies past the
+# bound.
 set data_inputs [get_ports -filter "direction == input" {ld_* res_ready ahb_* scan_in*}]
 set port_registers {}
 foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
@@ -294,19 +398,15 @@ proc port_register_offset {{where ""}} {
 # between an apron and its SRAM, over all aprons and both corners, and
 # keeps the port registers within their bound. A buffer that does not is
 # taken out again.
-foreach inst [[lindex $aprons 0] getInsts] {
-    if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
-        set load_gate [clock_gate_above $inst]
-        break
-    }
-}
 set load_pin  [get_pins "[$load_gate getName]/CLK"]
 set worst [largest_apron_difference $aprons]
+set port_start [port_register_offset port_start_at]
+puts [format "Port registers before the load unit gate's buffers: %.1f ps from the mean at %s" $port_start $port_start_at]
 set count 0
 for {set step 0} {$step < 4} {incr step} {
     insert_delay_buffer $load_pin clkdelay_load_$step
     set trial [largest_apron_difference $aprons]
-    if {$trial >= $worst || [port_register_offset] > $port_aim} {
+    if {$trial >= $worst || [port_register_offset] > max($port_aim, $port_start)} {
         remove_delay_buffer clkdelay_load_$step
         break
     }
@@ -379,6 +479,12 @@ foreach {group sram} $aprons {
         puts [format "%-24s %-8s %9d %10.1f %10.1f %10.1f" [$sram getName] $corner [llength $registers] $arrival $low $high]
         if {max(abs($low), abs($high)) > $pair_bound} {
             incr pair_faults
+            foreach pin $registers difference $differences {
+                if {abs($difference) > $pair_bound} {
+                    puts [format "    %-48s %7.1f ps  clock net %s" [get_full_name $pin] $difference \
+                              [get_full_name [get_nets -of_objects $pin]]]
+                }
+            }
         }
     }
 }
@@ -409,15 +515,6 @@ set hold_margin $hold_margin_placed
 # times, and left the pipeline stages short of the margin by chance.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-
-# The NPU reads the stream outputs and scan_en through the Liberty model,
-# whose arcs start at the core_clk pin and hold the whole insertion delay.
-# A second repair times them so, against the core_clk pin rather than the
-# mean register arrival, and closes them with 30 ps to spare. The flag
-# scan_en runs to every flip-flop in a tree that no other repair times.
-# This repair swaps no threshold voltage, because it moved 1,085 flip-flops
-# to SLVT for their SE setup and cost 1.9 mW. The budgets return afterwards.
-repair_ports_as_modelled
 
 # Hold repair keeps 30 ps more than the setup margin, so that its buffers
 # go on short branches and not on the enable and address paths into the

@@ -22,10 +22,10 @@ buffer_ports
 # and the timing model's arcs hold every wire behind it. Left to the
 # placer, the result stream's buffers sat up to 33 um from their pins,
 # which the model read 19 ps short. The scan ports keep their buffers
-# beside the chain ends, but for scan_out[0] of vdec_small: the end of
-# chain 0 lies 23 um from that pin, east of the index table, and the model
-# read the wire to the pin 14.7 ps short.
-set pinned_scan_ports [expr {$::block_name eq "vdec_small" ? {scan_out[0]} : {}}]
+# beside the chain ends, but for scan_out[0]: the end of chain 0 lies east
+# of the index table, about 23 um from that pin, and the model read the
+# wire to the pin 14.7 ps short in vdec_small and 12.0 ps short in vdec.
+set pinned_scan_ports {scan_out[0]}
 set port_buffers {}
 set port_nets {}
 foreach bterm [$block getBTerms] {

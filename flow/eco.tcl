@@ -57,6 +57,20 @@ set hold_margin  $hold_margin_routed
 set setup_margin $stage_margin
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
+
+# Sign-off times each corner in a session of its own, where the port
+# budgets count from the register nearest that corner's mean arrival, and
+# it read the hold of ld_data at FF up to 8 ps below this session, which
+# takes one register for both corners. The repair therefore launches the
+# inputs 10 ps early, so that their hold keeps the goal at sign-off.
+set port_hold_margin 10
+set port_inputs [dict create \
+    core_clk [get_ports {ld_valid ld_data[*] res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+    fab_clk  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[8]}]]
+dict for {clock ports} $port_inputs {
+    set_input_delay -min -$port_hold_margin {*}[at_mean_arrival $clock] $ports
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 

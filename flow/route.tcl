@@ -40,9 +40,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
-# Stream outputs and scan_en as the NPU reads them, as in the tree stage
-repair_ports_as_modelled
-
 # Hold repair keeps 30 ps more than the setup margin, as in the tree stage.
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets

@@ -317,9 +317,13 @@ proc hold_chain_length {iterm} {
 # keeps 224 ps at 833 ps. There the products stage, whose operand
 # registers the tree clocked 36 ps after the column registers, ended near
 # the margin and 64 ps under the accumulate stage, so the aim follows the
-# faster read stage by 20 ps.
+# faster read stage by 20 ps. The first build of vdec in release 3.1 left
+# its tree stage at +142 ps against the bank read stage's +223 ps at
+# 833 ps (81 ps apart), and at 650 ps of path the tree stage rose to
+# +167 ps while the bank read stage, whose gather logic now lies closer,
+# kept +259 ps. vdec therefore aims at 620 ps.
 set core_period  [get_property [get_clocks core_clk] period]
-set stage_margin [expr {$core_period - ($::block_name eq "vdec_small" ? 650 : 670)}]
+set stage_margin [expr {$core_period - ($::block_name eq "vdec" ? 590 : 650)}]
 
 # Hold at FF keeps 6 ps beyond the uncertainty, because the NPU's flat
 # timing of four instances can read a block's hold a few ps worse than the
@@ -328,24 +332,3 @@ set stage_margin [expr {$core_period - ($::block_name eq "vdec_small" ? 650 : 67
 # ends of run 19), and the repairs on estimated wires 3 ps more.
 set hold_margin_routed 8
 set hold_margin_placed 11
-
-# --------------------------------------------------------------------------
-# Port repair as the timing model reads it
-# --------------------------------------------------------------------------
-
-# The stream outputs and scan_en timed against the core_clk pin, as the
-# Liberty model's arcs start there, closed with 30 ps to spare and without
-# threshold swaps. The budgets at the mean register arrival return after.
-proc repair_ports_as_modelled {} {
-    set period         [get_property [get_clocks core_clk] period]
-    set output_budget  [expr {0.45 * $period}]
-    set scan_budget    [expr {0.40 * $period}]
-    set stream_outputs [get_ports {ld_ready res_valid res_data[*]}]
-    set scan_enable    [get_ports scan_en]
-    set_output_delay -clock core_clk -max $output_budget $stream_outputs
-    set_input_delay  -clock core_clk -max $scan_budget $scan_enable
-    unset_case_analysis $scan_enable
-    repair_timing -setup -setup_margin 30 -skip_vt_swap
-    set_output_delay {*}[at_mean_arrival core_clk] -max $output_budget $stream_outputs
-    set_input_delay  {*}[at_mean_arrival core_clk] -max $scan_budget $scan_enable
-}
