@@ -40,7 +40,7 @@ SYNTH_INPUTS  := $(DESIGN_FILE) $(RTL_FILES) constraints/vdec_func.sdc tools/syn
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci block-ci ci-checks compare-base FORCE
+.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci block-ci ci-checks reference-rtl compare-bench compare-lef equiv-units equiv-units-faults FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -132,21 +132,62 @@ early: $(SYNTH_NETLIST)
 	done; \
 	exit $$status
 
-# vdec as release 2.0 built it, from that commit in a folder of its own,
-# against vdec from this checkout: netlists, final DEF and views
-BASE_COMMIT := e0702d8
-BASE_DIR    := build/base
+# Release 3.0's RTL, against which the bench's logs and SRAM counts and
+# the changed units are compared, and its LEF views by their recorded sums
+REFERENCE_COMMIT := 9ca8c57
+REFERENCE_DIR    := build/reference
 
-compare-base:
-	@rm -rf $(BASE_DIR)
-	@mkdir -p $(BASE_DIR)/source $(BASE_DIR)/build
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	@ln -s ../build $(BASE_DIR)/source/build
-	@echo "building release 2.0 in $(BASE_DIR)"
-	@env -u BLOCK -u MACROS $(MAKE) --no-print-directory -C $(BASE_DIR)/source views > $(BASE_DIR)/make.log 2>&1 \
-	    || (tail -20 $(BASE_DIR)/make.log; exit 1)
-	@$(MAKE) --no-print-directory BLOCK=vdec views
-	scripts/compare_base.sh build/vdec $(BASE_DIR)/build build/vdec/compare_base.txt
+reference-rtl:
+	@rm -rf $(REFERENCE_DIR)
+	@mkdir -p $(REFERENCE_DIR)
+	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(REFERENCE_DIR)
+
+compare-bench: reference-rtl
+	scripts/compare_bench.sh $(BUILD)/bench_equal $(REFERENCE_DIR)/rtl
+
+compare-lef: $(BUILD)/views/$(BLOCK).lef
+	scripts/compare_lef.sh $< tests/cases/release_3_0_lef.sha256
+
+# The two units changed in release 3.1 against release 3.0's, from reset,
+# on the equivalence checker. Where it gives no answer, the formal miter of
+# the two units stands in. The fault run takes a copy of the RTL whose
+# prefetch registers refill a cycle late, which both must find.
+UNITS_DIR := build/units
+
+equiv-units:
+	@mkdir -p $(UNITS_DIR)
+	@for unit in vdec_result vdec_load; do \
+	    (tools/unit_equiv.sh $(UNITS_DIR)/$$unit $$unit > $(UNITS_DIR)/$$unit.log 2>&1; echo $$? > $(UNITS_DIR)/$$unit.status) & \
+	done; \
+	wait
+	@status=0; \
+	for unit in vdec_result vdec_load; do \
+	    result=$$(cat $(UNITS_DIR)/$$unit.status); \
+	    tail -n 1 $(UNITS_DIR)/$$unit.log; \
+	    if [ $$result -eq 2 ]; then \
+	        scripts/unit_miter.sh $(UNITS_DIR)/$$unit-miter $$unit || status=1; \
+	    elif [ $$result -ne 0 ]; then \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS    equiv_units: vdec_result and vdec_load equal to release 3.0 from reset"; \
+	else echo "FAIL    equiv_units: a changed unit is not shown equal to release 3.0"; fi; \
+	exit $$status
+
+equiv-units-faults:
+	@rm -rf $(UNITS_DIR)/late_rtl
+	@mkdir -p $(UNITS_DIR)
+	@cp -r rtl $(UNITS_DIR)/late_rtl
+	@patch -s -d $(UNITS_DIR)/late_rtl -p2 < tests/faults/late_refill.patch
+	@status=0; \
+	tools/unit_equiv.sh $(UNITS_DIR)/late vdec_result $(UNITS_DIR)/late_rtl > $(UNITS_DIR)/late.log 2>&1; result=$$?; \
+	tail -n 1 $(UNITS_DIR)/late.log; \
+	if [ $$result -ne 1 ]; then echo "FAIL    equiv_units_faults: the late refill was not found"; status=1; fi; \
+	if MITER_CHECKS=64 scripts/unit_miter.sh $(UNITS_DIR)/late-miter vdec_result $(UNITS_DIR)/late_rtl; then \
+	    echo "FAIL    equiv_units_faults: the miter proved the late refill equal"; status=1; \
+	fi; \
+	[ $$status -eq 0 ] && echo "PASS    equiv_units_faults: the checker found the late refill and the miter does not prove it"; \
+	exit $$status
 
 # Sign-off checks that need only the sources
 CI_CHECKS ?= lock,design,bench,coverage,mutants

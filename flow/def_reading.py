@@ -4,6 +4,8 @@
 
 import re
 
+import klayout.lay as lay
+
 
 def read_def(def_file):
     with open(def_file) as handle:
@@ -24,3 +26,25 @@ def cell_sizes(lef_files):
 
 def components(text):
     return re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+
+
+# A view of the layout on a white ground, with each layer drawn in its
+# color, filled or as a frame: (layer index, color, fill)
+def layer_view(layout, layers):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.active_cellview_index = view.show_layout(layout, False)
+    view.clear_layers()
+    for layer_index, color, fill in layers:
+        info = layout.get_info(layer_index)
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{info.layer}/{info.datatype}@1"
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 0 if fill else 1
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    return view

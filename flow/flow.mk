@@ -117,6 +117,14 @@ study-pictures: placement-study
 	cp $(STUDY_DIR)/density.png doc/figures/study$(SMALL_SUFFIX)_density.png
 	cp $(STUDY_DIR)/congestion.png doc/figures/study$(SMALL_SUFFIX)_congestion.png
 
+# The stream port registers along the west edge of the placed layout, for
+# the run record of the placement study
+.PHONY: west-picture
+west-picture: $(PLACED_DEF)
+	@mkdir -p doc/figures
+	$(KLAYOUT) -zz -r flow/west_picture.py -rd def_file=$(PLACED_DEF) -rd out_file=doc/figures/$(BLOCK)_west.png \
+	    -rd lef_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach master,$(MACROS),$(PLATFORM_DIR)/lef/$(master).lef)"
+
 # --------------------------------------------------------------------------
 # Clock tree, routing and final layout
 # --------------------------------------------------------------------------
@@ -278,31 +286,39 @@ FAULT_DIR := $(BUILD)/view_faults
 
 .PHONY: check-views check-views-1200 check-views-faults
 
-# Setup slack at each port of the routed layout, under the hand-off
-# constraints of the functional mode at one grade
+# Setup and hold slack at each port of the routed layout, under the
+# hand-off constraints of the functional mode at one grade. Each corner
+# has a session of its own, because with both loaded the fast corner is
+# timed with slow delays.
 define port_slack_rule
-$(PNR_DIR)/port_slack$(1)_slow.rpt: $(FINAL_STAGE).odb $(PNR_DIR)/final_slow.spef $(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
+$(PNR_DIR)/port_slack$(1)_$(2).rpt: $(FINAL_STAGE).odb $(PNR_DIR)/final_$(2).spef $(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc scripts/report_port_slack.tcl $(PNR_COMMON)
 	@echo "port slack $$(notdir $$@)"
-	@CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_slow.spef CHECK_SDC=$(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc \
+	@CHECK_CORNER=$(2) CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF=$(PNR_DIR)/final_$(2).spef CHECK_SDC=$(VIEWS_DIR)/$(BLOCK)$(1)_func.sdc \
 	    REPORT_FILE=$$@ THREADS=$(PNR_THREADS) $$(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/report_port_slack.tcl \
-	    > $(PNR_DIR)/port_slack$(1).log 2>&1 || (tail -30 $(PNR_DIR)/port_slack$(1).log; rm -f $$@; exit 1)
+	    > $(PNR_DIR)/port_slack$(1)_$(2).log 2>&1 || (tail -30 $(PNR_DIR)/port_slack$(1)_$(2).log; rm -f $$@; exit 1)
 endef
 
-$(eval $(call port_slack_rule,))
-$(eval $(call port_slack_rule,_1200))
+$(eval $(call port_slack_rule,,slow))
+$(eval $(call port_slack_rule,,fast))
+$(eval $(call port_slack_rule,_1200,slow))
+$(eval $(call port_slack_rule,_1200,fast))
 
-check-views: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt
-	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_slow.rpt \
+check-views: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt $(PNR_DIR)/port_slack_fast.rpt
+	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def \
+	    --slack $(PNR_DIR)/port_slack_slow.rpt --slack-fast $(PNR_DIR)/port_slack_fast.rpt \
 	    --pin-table $(PIN_TABLE) --core-period $(PERIOD_1000) --key views
 
-check-views-1200: $(VIEW_FILES) $(PNR_DIR)/port_slack_1200_slow.rpt
-	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --slack $(PNR_DIR)/port_slack_1200_slow.rpt \
+check-views-1200: $(VIEW_FILES) $(PNR_DIR)/port_slack_1200_slow.rpt $(PNR_DIR)/port_slack_1200_fast.rpt
+	python3 scripts/check_views.py --design $(BLOCK) --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def \
+	    --slack $(PNR_DIR)/port_slack_1200_slow.rpt --slack-fast $(PNR_DIR)/port_slack_1200_fast.rpt \
 	    --pin-table $(PIN_TABLE) --core-period $(PERIOD_1200) --sdc $(VIEWS_DIR)/$(BLOCK)_1200_func.sdc --key views_1200
 
-# The check run on a LEF without one pin and on a Liberty view without one
-# arc. The target passes only when the check fails on both.
-check-views-faults: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt
-	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PNR_DIR)/port_slack_slow.rpt $(FAULT_DIR)
+# The check run on a LEF without one pin, on a Liberty view without one
+# arc and on a fast-corner port report with one hold slack shifted by
+# 30 ps. The target passes only when each copy fails its own check.
+check-views-faults: $(VIEW_FILES) $(PNR_DIR)/port_slack_slow.rpt $(PNR_DIR)/port_slack_fast.rpt
+	scripts/check_views_faults.sh $(VIEWS_DIR) $(PNR_DIR)/final.def $(PNR_DIR)/port_slack_slow.rpt \
+	    $(PNR_DIR)/port_slack_fast.rpt $(FAULT_DIR) $(PIN_TABLE)
 
 # --------------------------------------------------------------------------
 # Outline checks

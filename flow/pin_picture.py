@@ -6,10 +6,9 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, "flow")
-from def_reading import cell_sizes, components, read_def
+from def_reading import cell_sizes, components, layer_view, read_def
 
 # Groups by port name, drawn in their own colors, with markers 2 um long
 GROUPS = [
@@ -75,32 +74,8 @@ for name, x, y in pins:
         box = db.DBox(x - WIDTH / 2, die[3], x + WIDTH / 2, die[3] + MARKER)
     top.shapes(group_layers[group]).insert(box)
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.show_layout(layout, False)
-view.active_cellview_index = index
-
-
-def add_layer(layer_index, color, fill):
-    info = layout.get_info(layer_index)
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@1"
-    properties.fill_color = color
-    properties.frame_color = color
-    properties.dither_pattern = 0 if fill else 1
-    properties.width = 1
-    view.insert_layer(view.end_layers(), properties)
-
-
-view.clear_layers()
-add_layer(outline_layer, 0x000000, False)
-add_layer(macro_layer, 0xb0b0b0, True)
-for (label, pattern, color), layer_index in zip(GROUPS, group_layers):
-    add_layer(layer_index, color, True)
-
-view.max_hier()
+view = layer_view(layout, [(outline_layer, 0x000000, False), (macro_layer, 0xb0b0b0, True)]
+                   + [(layer_index, color, True) for (label, pattern, color), layer_index in zip(GROUPS, group_layers)])
 view.zoom_box(db.DBox(die[0] - 4, die[1] - 4, die[2] + 4, die[3] + 4))
 view.save_image(out_file, 1500, 1030)
 print(f"pin_picture: {len(pins)} pins, {len(macros)} macros, written to {out_file}")

@@ -32,13 +32,24 @@ SIGNOFF_CONFIGS ?= $(CONFIG) $(CONFIG_1200)
 
 # Every check of a block runs, whatever the one before gave. Each miss of
 # an own check is listed, and the target fails on any miss and on any
-# verdict of the sign-off command but SIGNOFF PASS. signoff runs both blocks.
+# verdict of the sign-off command but SIGNOFF PASS. signoff runs both
+# blocks, and beside them the equivalence of the units that release 3.1
+# changed, whose rows go to the pending list at the end.
 signoff:
 	@status=0; \
+	mkdir -p build/units; \
+	rm -f build/units/pending; \
+	(PENDING_FILE=build/units/pending MITER_JOBS=4 scripts/record_check.sh equiv_units build/units/equiv_units.log \
+	     $(MAKE) --no-print-directory equiv-units; \
+	 PENDING_FILE=build/units/pending scripts/record_check.sh equiv_units_faults build/units/equiv_units_faults.log \
+	     $(MAKE) --no-print-directory equiv-units-faults) > build/units/verdicts.log 2>&1 & units=$$!; \
 	for block in $(BLOCKS); do \
 	    $(MAKE) --no-print-directory BLOCK=$$block block-signoff || status=1; \
 	done; \
-	$(MAKE) --no-print-directory compare-base || status=1; \
+	wait $$units; \
+	cat build/units/verdicts.log; \
+	if [ -s build/units/pending ]; then cat build/units/pending >> signoff/pending; status=1; fi; \
+	grep -q "^FAIL" build/units/verdicts.log && status=1; \
 	exit $$status
 
 block-signoff: final gds views
@@ -62,6 +73,8 @@ block-signoff: final gds views
 	@scripts/record_check.sh views_1200 $(OWN_DIR)/views_1200.log $(MAKE) --no-print-directory check-views-1200 || echo views_1200 >> $(OWN_MISSES)
 	@scripts/record_check.sh outline $(OWN_DIR)/outline.log $(MAKE) --no-print-directory check-outline || echo outline >> $(OWN_MISSES)
 	@scripts/record_check.sh outline_faults $(OWN_DIR)/outline_faults.log $(MAKE) --no-print-directory check-outline-faults || echo outline_faults >> $(OWN_MISSES)
+	@scripts/record_check.sh bench_equal $(OWN_DIR)/bench_equal.log $(MAKE) --no-print-directory compare-bench || echo bench_equal >> $(OWN_MISSES)
+	@scripts/record_check.sh lef_equal $(OWN_DIR)/lef_equal.log $(MAKE) --no-print-directory compare-lef || echo lef_equal >> $(OWN_MISSES)
 
 # Figures that are reported only
 	@CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/check_fanout.tcl \
@@ -94,6 +107,17 @@ block-signoff: final gds views
 	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_clock_tree.tcl \
 	    > $(OWN_DIR)/clock_tree_$${corner}_$$period.log 2>&1 || echo clock_tree_$${corner}_$$period >> $(OWN_MISSES); \
 	    grep -h "^INFO" $(OWN_DIR)/clock_tree_$${corner}_$$period.log || true; \
+	done
+
+# Slack and clock arrival of the stream port groups at each grade, on the
+# sign-off command's parasitics; reported only
+	@for grade in :$(PERIOD_1000) _1200:$(PERIOD_1200); do \
+	    IFS=: read -r suffix period <<< "$$grade"; \
+	    CORE_PERIOD=$$period CHECK_LAYOUT=$(FINAL_STAGE).odb CHECK_SPEF_DIR=$(BUILD)/signoff/$(BLOCK)$$suffix/parasitics \
+	    REPORT_FILE=$(OWN_DIR)/stream_ports_$$period.rpt THREADS=$(CHECK_THREADS) \
+	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/report_stream_ports.tcl \
+	    > $(OWN_DIR)/stream_ports_$$period.log 2>&1 || echo stream_ports_$$period >> $(OWN_MISSES); \
+	    grep -h "^slack" $(OWN_DIR)/stream_ports_$$period.rpt || true; \
 	done
 
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi

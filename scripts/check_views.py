@@ -13,6 +13,10 @@ import sys
 # Model against routed port slack (ps)
 TOLERANCE = 10.0
 
+# Hold at FF keeps this much beyond the uncertainty at the block's own
+# registers (ps)
+HOLD_MARGIN = 6.0
+
 
 # Outline in um of one block, from the derivation that the floorplan uses:
 # the common settings, then those of the block's branch
@@ -32,21 +36,22 @@ def outline_size(design):
 
 DIE = outline_size(os.environ.get("BLOCK", "vdec"))
 
-# Period and setup uncertainty per clock, in ps. The core_clk period is
-# that of the grade under check.
+# Period and uncertainty per clock, in ps. The core_clk period is that of
+# the grade under check.
 def grade_clocks(core_period):
     return {
-        "core_clk": {"period": core_period, "uncertainty": 30.0},
-        "fab_clk":  {"period": 2000.0,      "uncertainty": 60.0},
+        "core_clk": {"period": core_period, "uncertainty": 30.0, "hold_uncertainty": 8.0},
+        "fab_clk":  {"period": 2000.0,      "uncertainty": 60.0, "hold_uncertainty": 8.0},
     }
 
 
-# Port budgets: pattern, clock, input delay, output delay (ps). The stream
-# and scan budgets are shares of the core_clk period.
+# Port budgets: pattern, clock, input delay, output delay (ps), each with a
+# minimum of 0. The stream delays are fixed at both grades, and the scan
+# budgets are shares of the period of the chain's clock.
 def grade_budgets(core_period):
     return [
-        (r"ld_valid|ld_data\[\d+\]|res_ready",                 "core_clk", 0.50 * core_period, None),
-        (r"ld_ready|res_valid|res_data\[\d+\]",                "core_clk", None, 0.45 * core_period),
+        (r"ld_valid|ld_data\[\d+\]|res_ready",                 "core_clk", 500.0, None),
+        (r"ld_ready|res_valid|res_data\[\d+\]",                "core_clk", None,  450.0),
         (r"ahb_h(sel|addr|trans|write|size|wdata|ready)\b.*",  "fab_clk",  800.0, None),
         (r"ahb_h(readyout|resp|rdata)\b.*",                    "fab_clk",  None,  800.0),
         (r"irq",                                               "fab_clk",  None,  400.0),
@@ -59,6 +64,26 @@ def grade_budgets(core_period):
 
 CLOCKS  = grade_clocks(1000.0)
 BUDGETS = grade_budgets(1000.0)
+
+# scan_en switches only with the clocks stopped or at the shift rate, so its
+# setup is read at the shift period with its 40% budget: period, share
+SHIFT_RATE_ONLY = {"scan_en": (10000.0, 0.40)}
+
+# Port groups of the reading table: label, direction, pattern
+READING_GROUPS = [
+    ("ld_valid",    "input",  r"ld_valid"),
+    ("ld_data",     "input",  r"ld_data\[\d+\]"),
+    ("res_ready",   "input",  r"res_ready"),
+    ("ahb inputs",  "input",  r"ahb_h\w+(\[\d+\])?"),
+    ("scan_en",     "input",  r"scan_en"),
+    ("scan_in",     "input",  r"scan_in\[\d+\]"),
+    ("ld_ready",    "output", r"ld_ready"),
+    ("res_valid",   "output", r"res_valid"),
+    ("res_data",    "output", r"res_data\[\d+\]"),
+    ("ahb outputs", "output", r"ahb_h\w+(\[\d+\])?"),
+    ("irq",         "output", r"irq"),
+    ("scan_out",    "output", r"scan_out\[\d+\]"),
+]
 
 # Edges, layers and pin counts of the pin plan
 EDGES = [
@@ -494,11 +519,11 @@ def arcs_of(pin):
     return arcs
 
 
-def worst_arc(arc, kinds, templates, path, **points):
+def worst_arc(arc, kinds, templates, path, pick=max, **points):
     tables = [Table(table, templates, path) for table in arc["group"].groups if table.kind in kinds]
     if not tables:
         raise ViewError(f"{path}: {arc['type']} arc has no {' or '.join(kinds)} table")
-    return max(table.lookup(**points) for table in tables)
+    return pick(table.lookup(**points) for table in tables)
 
 
 # --------------------------------------------------------------------------
@@ -507,35 +532,46 @@ def worst_arc(arc, kinds, templates, path, **points):
 
 def parse_sdc(path):
     delays = {}
+    limits = {}
     clocks = {}
+    derates = {}
     load = None
-    derate = None
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if line.startswith("create_clock"):
             match = re.search(r"-name (\S+) -period ([\d.]+)", line)
             clocks.setdefault(match.group(1), {})["period"] = float(match.group(2))
-        elif line.startswith("set_clock_uncertainty -setup"):
+        elif line.startswith("set_clock_uncertainty"):
             words = line.split()
-            clocks.setdefault(words[3], {})["uncertainty"] = float(words[2])
-        elif line.startswith(("set_input_delay", "set_output_delay")) and " -max " in line:
-            match = re.match(r"set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\S+)\}\] .*"
+            key = {"-setup": "uncertainty", "-hold": "hold_uncertainty"}.get(words[1])
+            if key is None:
+                raise ViewError(f"{path}:{number}: uncertainty for neither setup nor hold")
+            clocks.setdefault(words[3], {})[key] = float(words[2])
+        elif line.startswith(("set_input_delay", "set_output_delay")):
+            match = re.match(r"set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\S+)\}\] (-max|-min) .*"
                              r"\[get_ports \{(\S+)\}\]$", line)
             if not match:
                 raise ViewError(f"{path}:{number}: unparsable port delay")
-            direction, value, clock, port = match.groups()
-            delays[port] = (direction, clock, float(value))
+            direction, value, clock, side, port = match.groups()
+            limits.setdefault(port, {})[side[1:]] = (direction, clock, float(value))
         elif line.startswith("set_load") and load is None:
             load = float(line.split()[2])
-        elif re.fullmatch(r"set_timing_derate -late [\d.]+", line.strip()):
-            derate = float(line.split()[2])
-    if derate is None:
-        raise ViewError(f"{path}: no late derate")
-    return clocks, delays, load, derate
+        elif re.fullmatch(r"set_timing_derate -(early|late) [\d.]+", line.strip()):
+            derates[line.split()[1][1:]] = float(line.split()[2])
+    if set(derates) != {"early", "late"}:
+        raise ViewError(f"{path}: no early or no late derate")
+    for port, sides in limits.items():
+        if "max" not in sides or "min" not in sides or sides["max"][:2] != sides["min"][:2]:
+            raise ViewError(f"{path}: {port} lacks a -max or -min delay of the same clock")
+        delays[port] = sides["max"] + (sides["min"][2],)
+    return clocks, delays, load, derates
 
 
-def parse_port_slack(path):
+# The report of one corner: clock ports with their mean register arrival,
+# and the worst setup and hold path of every port and clock
+def parse_port_slack(path, corner):
     clocks = {}
     ports = {}
+    found = None
     complete = False
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
@@ -544,22 +580,35 @@ def parse_port_slack(path):
         try:
             if words == ["end"]:
                 complete = True
+            elif words[0] == "corner" and len(words) == 2:
+                found = words[1]
             elif words[0] == "clock" and len(words) == 6:
-                clocks[words[1]] = {"early": float(words[3]), "late": float(words[4]), "slew": float(words[5])}
+                clocks.setdefault(words[1], {}).update(
+                    {"early": float(words[3]), "late": float(words[4]), "slew": float(words[5])})
+            elif words[0] == "mean" and len(words) == 3:
+                clocks.setdefault(words[1], {})["mean"] = float(words[2])
             elif words[0] in ("input", "output") and words[2:] == ["-", "none"]:
                 ports.setdefault(words[1], {})
-            elif words[0] == "input" and len(words) == 6:
-                ports.setdefault(words[1], {})[words[2]] = {
-                    "slack": float(words[3]), "arrival": float(words[4]), "slew": float(words[5])}
-            elif words[0] == "output" and len(words) == 6:
-                ports.setdefault(words[1], {})[words[2]] = {
-                    "slack": float(words[3]), "latency": float(words[4]), "crpr": float(words[5])}
+            elif words[0] == "input" and len(words) == 8 and words[3] in ("setup", "hold"):
+                ports.setdefault(words[1], {}).setdefault(words[2], {})[words[3]] = {
+                    "slack": float(words[4]), "arrival": float(words[5]), "slew": float(words[6]),
+                    "crpr": float(words[7])}
+            elif words[0] == "output" and len(words) == 7 and words[3] in ("setup", "hold"):
+                ports.setdefault(words[1], {}).setdefault(words[2], {})[words[3]] = {
+                    "slack": float(words[4]), "latency": float(words[5]), "crpr": float(words[6])}
             else:
                 raise ValueError
         except ValueError:
             raise ViewError(f"{path}:{number}: unparsable line: {line.strip()}")
     if not clocks or not ports or not complete:
         raise ViewError(f"{path}: no clock or port lines, or no end line")
+    if found != corner:
+        raise ViewError(f"{path}: a report of the {found} corner, not the {corner} one")
+    for clock, values in clocks.items():
+        if set(values) != {"early", "late", "slew", "mean"}:
+            raise ViewError(f"{path}: {clock} lacks its port arrival or its mean register arrival")
+        # Insertion from the clock pin, as the model counts it
+        values["insertion"] = values["mean"] - (values["early"] + values["late"]) / 2
     return clocks, ports
 
 
@@ -868,9 +917,7 @@ def same_numbers(first, second):
     return first == second
 
 
-def check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slack_clocks, slacks, path):
-    templates = {group.args[0]: group for group in library.find("lu_table_template")}
-
+def check_budgets(netlist, sdc_clocks, delays, load):
     faults = []
     for clock, spec in CLOCKS.items():
         if not same_numbers(sdc_clocks.get(clock), spec):
@@ -883,88 +930,150 @@ def check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slac
             faults.append(f"{name} has no budget")
             continue
         kind = "input" if rule[2] is not None else "output"
-        expected = (kind, rule[1], rule[2] if kind == "input" else rule[3])
+        expected = (kind, rule[1], rule[2] if kind == "input" else rule[3], 0.0)
         if not same_numbers(delays.get(name), expected) or netlist[name] != kind:
             faults.append(f"{name} {delays.get(name)} against {expected}")
     if load != OUTPUT_LOAD:
         faults.append(f"output load {load} fF against {OUTPUT_LOAD}")
     verdict(not faults, "sdc_budgets", "; ".join(faults[:6]) if faults else
-            f"{len(delays)} port delays and both clocks of the hand-off constraints as specified")
+            f"{len(delays)} port delays, each with a minimum of 0, and both clocks of the hand-off "
+            f"constraints as specified")
 
+
+# --------------------------------------------------------------------------
+# Port readings on the mean-arrival basis
+# --------------------------------------------------------------------------
+
+# The top balances the instance's insertion I like the clock of its own
+# registers, so the budgets count from I, while the model arcs count from
+# the clock pin. Setup is read on the SS view and hold on the FF view.
+def input_readings(clock, spec, budget, arcs, timed, reports, tables):
+    slow_clock, fast_clock = reports["slow"][0][clock], reports["fast"][0][clock]
+    setup_path, hold_path = timed["slow"]["setup"], timed["fast"]["hold"]
+    setup_arc = worst_arc(arcs["slow"]["setup_rising"], ("rise_constraint", "fall_constraint"), *tables["slow"],
+                          related_pin_transition=slow_clock["slew"], constrained_pin_transition=setup_path["slew"])
+    hold_arc = worst_arc(arcs["fast"]["hold_rising"], ("rise_constraint", "fall_constraint"), *tables["fast"],
+                         related_pin_transition=fast_clock["slew"], constrained_pin_transition=hold_path["slew"])
+    setup = spec["period"] - spec["uncertainty"] - (slow_clock["insertion"] + budget[0]) - setup_arc
+    hold = fast_clock["insertion"] + budget[1] - hold_arc - spec["hold_uncertainty"] - HOLD_MARGIN
+
+    # The routed paths launch at the reference register, late for setup and
+    # early for hold, plus the delay and the port driver, and capture
+    # through the clock port's driver, which the model leaves out. The
+    # timer gives the pessimism removed on a hold path as a negative time.
+    setup_launch = setup_path["arrival"] - budget[0]
+    hold_launch = hold_path["arrival"] - budget[1]
+    setup_expected = setup + slow_clock["insertion"] - setup_launch + slow_clock["early"] + setup_path["crpr"]
+    hold_expected = hold + HOLD_MARGIN - fast_clock["insertion"] + hold_launch - fast_clock["late"] - hold_path["crpr"]
+    return {"setup": (setup, setup_path["slack"], setup_expected - setup_path["slack"]),
+            "hold": (hold, hold_path["slack"], hold_expected - hold_path["slack"]), "release_1_3": None}
+
+
+def output_readings(clock, spec, budget, arcs, timed, reports, tables, load, derates):
+    slow_clock, fast_clock = reports["slow"][0][clock], reports["fast"][0][clock]
+    setup_path, hold_path = timed["slow"]["setup"], timed["fast"]["hold"]
+    late = worst_arc(arcs["slow"]["late"], ("cell_rise", "cell_fall"), *tables["slow"],
+                     input_net_transition=slow_clock["slew"], total_output_net_capacitance=load)
+    early = worst_arc(arcs["fast"]["early"], ("cell_rise", "cell_fall"), *tables["fast"], pick=min,
+                      input_net_transition=fast_clock["slew"], total_output_net_capacitance=load)
+
+    # Clock-to-output arcs are written without derates, which the instance
+    # takes from the derates of the top, so both are read derated.
+    setup = spec["period"] + slow_clock["insertion"] - spec["uncertainty"] - budget[0] - late * derates["late"]
+    hold = early * derates["early"] - fast_clock["insertion"] - budget[1] - spec["hold_uncertainty"]
+
+    # The routed paths capture at the reference register, with the
+    # pessimism of the common clock path removed (negative on a hold path),
+    # and launch through the clock port's driver.
+    setup_expected = setup - slow_clock["insertion"] + setup_path["latency"] + setup_path["crpr"] - slow_clock["late"]
+    hold_expected = hold + fast_clock["insertion"] - hold_path["latency"] - hold_path["crpr"] + fast_clock["early"]
+    return {"setup": (setup, setup_path["slack"], setup_expected - setup_path["slack"]),
+            "hold": (hold, hold_path["slack"], hold_expected - hold_path["slack"]),
+            "release_1_3": spec["period"] - budget[0] - late * derates["late"]}
+
+
+def check_readings(liberty, lib_paths, netlist, delays, load, derates, reports):
+    tables = {corner: ({group.args[0]: group for group in entry[0].find("lu_table_template")}, lib_paths[corner])
+              for corner, entry in liberty.items()}
     rows = []
     missing = []
     for name in sorted(netlist, key=natural):
         if name in CLOCKS or name in RESETS or name not in delays:
             continue
-        direction, clock, budget = delays[name]
-        timed = slacks.get(name, {}).get(clock)
-        arcs = [arc for arc in arcs_of(pins[name]) if arc["clock"] == clock] if name in pins else []
-        if timed is None and not arcs:
+        direction, clock, maximum, minimum = delays[name]
+        timed = {corner: reports[corner][1].get(name, {}).get(clock, {}) for corner in reports}
+        arcs = {}
+        for corner, (_, _, pins, _) in liberty.items():
+            found = [arc for arc in arcs_of(pins[name]) if arc["clock"] == clock] if name in pins else []
+            arcs[corner] = {arc["type"]: arc for arc in found if arc["type"] != "rising_edge"}
+            for arc in found:
+                if arc["type"] == "rising_edge":
+                    arcs[corner]["early" if arc["early"] else "late"] = arc
+        if not any(timed.values()) and not any(arcs.values()):
             continue
-        if timed is None or not arcs:
-            missing.append(f"{name} ({'no timed path' if timed is None else 'no arc'})")
+        need = ("setup_rising", "hold_rising") if direction == "input" else ("late", "early")
+        gaps = [f"no {kind} arc at {corner}" for corner, kind in zip(("slow", "fast"), need) if kind not in arcs[corner]]
+        gaps += [f"no routed {check} path at {corner}" for corner, check in (("slow", "setup"), ("fast", "hold"))
+                 if check not in timed[corner]]
+        if gaps:
+            missing.append(f"{name} ({', '.join(gaps)})")
             continue
-        period = CLOCKS[clock]["period"]
-        uncertainty = CLOCKS[clock]["uncertainty"]
-        clock_port = slack_clocks[clock]
+        spec = CLOCKS[clock]
         if direction == "input":
-            setup = [arc for arc in arcs if arc["type"] == "setup_rising"]
-            if not setup:
-                missing.append(f"{name} (no setup arc)")
-                continue
-            arc = worst_arc(setup[0], ("rise_constraint", "fall_constraint"), templates, path,
-                            related_pin_transition=clock_port["slew"], constrained_pin_transition=timed["slew"])
-            model = period - budget - arc
-            bound = model
-            # The constraints launch the input at the reference register's
-            # clock plus the budget, after the port driver, the model at the
-            # clock pin; the capture clock also carries its port driver.
-            launch = timed["arrival"] - budget
-            expected = model - uncertainty - launch + clock_port["early"]
+            readings = input_readings(clock, spec, (maximum, minimum), arcs, timed, reports, tables)
         else:
-            late = [arc for arc in arcs if arc["type"] == "rising_edge" and not arc["early"]]
-            if not late:
-                missing.append(f"{name} (no clock-to-output arc)")
-                continue
-            arc = worst_arc(late[0], ("cell_rise", "cell_fall"), templates, path,
-                            input_net_transition=clock_port["slew"], total_output_net_capacitance=load)
-            model = period - budget - arc
-            # Clock-to-output arcs are written without the late derate, which
-            # the instance takes from the derate of the top, so the budget is
-            # judged on the derated arc.
-            bound = period - budget - arc * derate
-            # The constraints capture at the reference register's clock, with
-            # the pessimism of the common clock path removed, and launch through the
-            # clock port's driver.
-            expected = bound - uncertainty + timed["latency"] + timed["crpr"] - clock_port["late"]
-        rows.append((name, direction, clock, budget, arc, model, timed["slack"], expected - timed["slack"], bound))
+            readings = output_readings(clock, spec, (maximum, minimum), arcs, timed, reports, tables, load, derates)
+        if name in SHIFT_RATE_ONLY:
+            # Read at the shift rate, with the routed slack and its residual
+            # still taken at the grade's period, since both move alike
+            setup, routed, residual = readings["setup"]
+            shift_period, shift_share = SHIFT_RATE_ONLY[name]
+            setup += (shift_period - shift_share * shift_period) - (spec["period"] - maximum)
+            readings["setup"] = (setup, routed, residual)
+        rows.append(dict(readings, name=name, direction=direction, clock=clock))
 
-    verdict(not missing, "budget_coverage", f"arc or path missing: {listed(missing)}" if missing else
-            f"{len(rows)} timed ports with a Liberty arc and a routed path")
+    for clock in sorted(CLOCKS):
+        print(f"insertion {clock:<9} SS {reports['slow'][0][clock]['insertion']:7.1f} ps   "
+              f"FF {reports['fast'][0][clock]['insertion']:7.1f} ps   (mean register arrival from the clock pin)")
 
-    short = [row for row in rows if row[8] < 0]
-    worst = min(rows, key=lambda row: row[8]) if rows else None
-    verdict(bool(rows) and not short, "budget_slow",
-            f"Liberty arc plus budget misses the period at {listed([row[0] for row in short])}" if short else
-            f"worst {worst[8]:.1f} ps at {worst[0]} (period - budget - arc, outputs derated by {derate:g})"
-            if worst else "no port timed")
+    verdict(not missing, "port_coverage", f"arc or path missing: {listed(missing)}" if missing else
+            f"{len(rows)} timed ports with arcs in both Liberty views and routed paths at both corners")
 
-    apart = [row for row in rows if abs(row[7]) > TOLERANCE]
-    spread = max(rows, key=lambda row: abs(row[7])) if rows else None
-    verdict(bool(rows) and not apart, "slack_match_slow",
-            "; ".join(f"{row[0]} model {row[5]:.1f}, routed {row[6]:.1f}, off by {row[7]:+.1f} ps" for row in apart[:6])
-            + (f" ({len(apart)} ports)" if len(apart) > 6 else "") if apart else
-            f"every port within {TOLERANCE:g} ps of the routed slack after the known offsets, "
-            f"largest {spread[7]:+.1f} ps at {spread[0]}" if spread else "no port timed")
+    short = [f"{row['name']} {check} {row[check][0]:.1f} ps" for row in rows for check in ("setup", "hold")
+             if row[check][0] < 0]
+    worst = {check: min(rows, key=lambda row: row[check][0]) for check in ("setup", "hold")} if rows else {}
+    verdict(bool(rows) and not short, "port_readings",
+            f"{len(short)} readings below 0: " + "; ".join(short[:8]) + (" and more" if len(short) > 8 else "")
+            if short else
+            f"worst setup at SS {worst['setup']['setup'][0]:.1f} ps at {worst['setup']['name']}, worst hold at FF "
+            f"{worst['hold']['hold'][0]:.1f} ps at {worst['hold']['name']}" if rows else "no port timed")
+
+    apart = [(row, check) for row in rows for check in ("setup", "hold") if abs(row[check][2]) > TOLERANCE]
+    spread = max(((row, check) for row in rows for check in ("setup", "hold")), key=lambda item: abs(item[0][item[1]][2]),
+                 default=None)
+    verdict(bool(rows) and not apart, "slack_match",
+            "; ".join(f"{row['name']} {check} model {row[check][0]:.1f}, routed {row[check][1]:.1f}, "
+                      f"off by {row[check][2]:+.1f} ps" for row, check in apart[:6])
+            + (f" ({len(apart)} readings)" if len(apart) > 6 else "") if apart else
+            f"every reading within {TOLERANCE:g} ps of the routed slack after the known offsets, largest "
+            f"{spread[0][spread[1]][2]:+.1f} ps at {spread[0]['name']} {spread[1]}" if spread else "no port timed")
 
     print()
-    print(f"{'port':<16} {'clock':<9} {'budget':>7} {'arc':>8} {'model':>8} {'derated':>8} {'routed':>8} {'residual':>8}")
-    for group in (r"ld_valid", r"ld_data", r"res_ready", r"ld_ready", r"res_valid", r"res_data", r"ahb_h\w+", r"irq",
-                  r"scan_en", r"scan_in", r"scan_out"):
-        members = [row for row in rows if re.fullmatch(group + r"(\[\d+\])?", row[0])]
-        if members:
-            row = min(members, key=lambda row: row[6])
-            print(f"{row[0]:<16} {row[2]:<9} {row[3]:7.0f} {row[4]:8.1f} {row[5]:8.1f} {row[8]:8.1f} {row[6]:8.1f} {row[7]:+8.1f}")
+    print(f"{'group':<12} {'clock':<9} {'setup SS':<16} {'model':>7} {'routed':>7} {'resid':>6}   "
+          f"{'hold FF':<16} {'model':>7} {'routed':>7} {'resid':>6}   {'rel. 1.3':>8}")
+    for label, direction, pattern in READING_GROUPS:
+        members = [row for row in rows if row["direction"] == direction and re.fullmatch(pattern, row["name"])]
+        if not members:
+            continue
+        setup = min(members, key=lambda row: row["setup"][0])
+        hold = min(members, key=lambda row: row["hold"][0])
+        old = min((row["release_1_3"] for row in members), default=None) if direction == "output" else None
+        print(f"{label:<12} {setup['clock']:<9} {setup['name']:<16} {setup['setup'][0]:7.1f} {setup['setup'][1]:7.1f} "
+              f"{setup['setup'][2]:+6.1f}   {hold['name']:<16} {hold['hold'][0]:7.1f} {hold['hold'][1]:7.1f} "
+              f"{hold['hold'][2]:+6.1f}   {'-' if old is None else f'{old:.1f}':>8}")
+    print()
+    print("Model readings in ps, worst member of each group, counted from the mean insertion I. The release 1.3")
+    print("column (period - delay - derated arc, no uncertainty) is for information only.")
     print()
 
 
@@ -973,7 +1082,8 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--design", default="vdec")
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
-    parser.add_argument("--slack", default="build/pnr/port_slack_slow.rpt")
+    parser.add_argument("--slack", default="build/pnr/port_slack_slow.rpt", help="routed port slack at the slow corner")
+    parser.add_argument("--slack-fast", default="build/pnr/port_slack_fast.rpt", help="routed port slack at the fast corner")
     parser.add_argument("--pin-table", default="doc/pin_table.rst")
     parser.add_argument("--lef", help="LEF in place of the one in --views")
     parser.add_argument("--slow-lib", help="SS Liberty in place of the one in --views")
@@ -1003,8 +1113,9 @@ def main():
             cell = liberty_cell(library, design, path)
             pins, types = liberty_pins(cell, path)
             liberty[corner] = (library, cell, pins, bus_ranges(library, types))
-        sdc_clocks, delays, load, derate = parse_sdc(arguments.sdc or os.path.join(views, f"{design}_func.sdc"))
-        slack_clocks, slacks = parse_port_slack(arguments.slack)
+        sdc_clocks, delays, load, derates = parse_sdc(arguments.sdc or os.path.join(views, f"{design}_func.sdc"))
+        reports = {"slow": parse_port_slack(arguments.slack, "slow"),
+                   "fast": parse_port_slack(arguments.slack_fast, "fast")}
         tops = gds_structures(os.path.join(views, f"{design}.gds"))
     except (ViewError, ValueError, KeyError, IndexError) as error:
         verdict(False, "views", f"cannot read the views: {error}")
@@ -1018,14 +1129,13 @@ def main():
                 {corner: (entry[2], entry[3]) for corner, entry in liberty.items()})
 
     clock_ports = sorted(CLOCKS)
-    timed = {name for name, clocks in slacks.items() if clocks}
+    timed = {name for _, ports in reports.values() for name, clocks in ports.items() if clocks}
     try:
         for corner, (_, cell, pins, _) in liberty.items():
             check_liberty(corner, cell, pins, netlist, delays, clock_ports, timed)
         check_corners(liberty, netlist)
-        library, _, pins, _ = liberty["slow"]
-        check_budgets(library, pins, netlist, sdc_clocks, delays, load, derate, slack_clocks, slacks,
-                      lib_paths["slow"])
+        check_budgets(netlist, sdc_clocks, delays, load)
+        check_readings(liberty, lib_paths, netlist, delays, load, derates, reports)
     except (ViewError, ValueError, KeyError, IndexError) as error:
         verdict(False, "views", f"cannot check the views: {error}")
 
