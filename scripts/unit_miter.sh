@@ -90,7 +90,9 @@ run_check() {
     rm -rf "$dir"
     mkdir -p "$dir"
     cp "$work/src/"* "$dir/"
-    sed -i "s/^read_slang --top ${unit}_miter /read_slang -G CHECK=$check --top ${unit}_miter /" "$dir/${unit}_miter.sby"
+    if [ "$check" != -1 ]; then
+        sed -i "s/^read_slang --top ${unit}_miter /read_slang -G CHECK=$check --top ${unit}_miter /" "$dir/${unit}_miter.sby"
+    fi
     cd "$dir"
     local status=0
     timeout "${MITER_TIMEOUT:-1800}" sby -f -d "$dir/run" "${unit}_miter.sby" > "$dir/sby.log" 2>&1 || status=$?
