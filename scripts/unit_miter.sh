@@ -3,9 +3,9 @@
 # unit_miter.sh: formal miter of a changed unit against release 3.0
 # ==========================================================================
 # Usage: scripts/unit_miter.sh WORK_DIR UNIT [RTL_DIR]
-# UNIT is vdec_result or vdec_load. Every proof is unbounded: the load unit
-# by PDR, the result queue by an induction of two cycles over the relation
-# that its miter states. The result queue is proved in 65 parts, one for
+# UNIT is vdec_result or vdec_load. Every proof is unbounded, an induction
+# of two cycles over the relation between the two units that each miter
+# states. The result queue is proved in 65 parts, one for
 # res_valid with credit_return and one for each bit of res_data, MITER_JOBS
 # at a time (MITER_CHECKS may name some of them). Exit 0 only when every
 # proof passes.
