@@ -39,7 +39,7 @@ signoff:
 	@status=0; \
 	mkdir -p build/units; \
 	rm -f build/units/pending; \
-	(PENDING_FILE=build/units/pending MITER_JOBS=6 scripts/record_check.sh equiv_units build/units/equiv_units.log \
+	(PENDING_FILE=build/units/pending MITER_JOBS=5 scripts/record_check.sh equiv_units build/units/equiv_units.log \
 	     $(MAKE) --no-print-directory equiv-units; \
 	 PENDING_FILE=build/units/pending scripts/record_check.sh equiv_units_faults build/units/equiv_units_faults.log \
 	     $(MAKE) --no-print-directory equiv-units-faults) > build/units/verdicts.log 2>&1 & units=$$!; \
