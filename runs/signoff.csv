@@ -1,29 +1,29 @@
 name,figure,value
 vdec,bench_vertex_cycles,288
-vdec,cell_area_um2,5417.37
+vdec,cell_area_um2,5645.73
 vdec,core_area_um2,19381.2
 vdec,die_area_um2,19473.5
 vdec,excepted_endpoints,608
 vdec,exceptions,14
-vdec,hold_slack_ns,0.007957
+vdec,hold_slack_ns,0.007529
 vdec,max_delays_ns,11
 vdec,period_ns,1
-vdec,power_mw,35.6012
-vdec,setup_slack_ns,0.110172
+vdec,power_mw,36.7748
+vdec,setup_slack_ns,0.236461
 vdec,synth_cells,29071
 vdec,timed_endpoints,25196
 vdec,wire_length_um,285332
 vdec_1200,bench_vertex_cycles,288
-vdec_1200,cell_area_um2,5417.37
+vdec_1200,cell_area_um2,5645.73
 vdec_1200,core_area_um2,19381.2
 vdec_1200,die_area_um2,19473.5
 vdec_1200,excepted_endpoints,608
 vdec_1200,exceptions,14
-vdec_1200,hold_slack_ns,0.007957
+vdec_1200,hold_slack_ns,0.007529
 vdec_1200,max_delays_ns,10.833
 vdec_1200,period_ns,0.833
-vdec_1200,power_mw,42.4905
-vdec_1200,setup_slack_ns,0.026672
+vdec_1200,power_mw,43.8749
+vdec_1200,setup_slack_ns,0.069461
 vdec_1200,synth_cells,29071
 vdec_1200,timed_endpoints,25196
 vdec_1200,wire_length_um,285332
@@ -56,30 +56,30 @@ vdec_eco_1200,synth_cells,29071
 vdec_eco_1200,timed_endpoints,25196
 vdec_eco_1200,wire_length_um,277861
 vdec_small,bench_vertex_cycles,288
-vdec_small,cell_area_um2,5379.47
+vdec_small,cell_area_um2,5355.39
 vdec_small,core_area_um2,16717.4
 vdec_small,die_area_um2,16803.2
 vdec_small,excepted_endpoints,608
 vdec_small,exceptions,14
-vdec_small,hold_slack_ns,0.006029
+vdec_small,hold_slack_ns,0.007851
 vdec_small,max_delays_ns,11
 vdec_small,period_ns,1
-vdec_small,power_mw,35.8273
-vdec_small,setup_slack_ns,0.198626
+vdec_small,power_mw,35.3684
+vdec_small,setup_slack_ns,0.232043
 vdec_small,synth_cells,28758
 vdec_small,timed_endpoints,25132
 vdec_small,wire_length_um,235422
 vdec_small_1200,bench_vertex_cycles,288
-vdec_small_1200,cell_area_um2,5379.47
+vdec_small_1200,cell_area_um2,5355.39
 vdec_small_1200,core_area_um2,16717.4
 vdec_small_1200,die_area_um2,16803.2
 vdec_small_1200,excepted_endpoints,608
 vdec_small_1200,exceptions,14
-vdec_small_1200,hold_slack_ns,0.006029
+vdec_small_1200,hold_slack_ns,0.007851
 vdec_small_1200,max_delays_ns,10.833
 vdec_small_1200,period_ns,0.833
-vdec_small_1200,power_mw,42.7546
-vdec_small_1200,setup_slack_ns,0.115126
+vdec_small_1200,power_mw,42.212
+vdec_small_1200,setup_slack_ns,0.065043
 vdec_small_1200,synth_cells,28758
 vdec_small_1200,timed_endpoints,25132
 vdec_small_1200,wire_length_um,235422
