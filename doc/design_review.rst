@@ -30,8 +30,8 @@ and not by a review. E1 to E5 come from a seventh review, of the saturation
 count ECO of release 1.5 (section 16 and the Triglyph-VDEC Interface
 Specification, section 4.4), against the requirements, the release 1.4 RTL,
 specifications and sign-off configurations and the sign-off command's rules
-for a frozen layout and an ECO. Sections 2, 3, 4 and 5 hold the reviews
-of releases 1.6, 1.7, 2.0 and 3.0. Each fix is now part of the Triglyph-VDEC Design
+for a frozen layout and an ECO. Sections 2 to 6 hold the reviews of
+releases 1.6, 1.7, 2.0, 3.0 and 3.1. Each fix is now part of the Triglyph-VDEC Design
 Specification or the Triglyph-VDEC Interface Specification, and no target
 was relaxed.
 
@@ -400,12 +400,14 @@ The findings are listed in the following table. A name of the form
        into the load unit's gate enable at 38.8 - 83.5 = -44.7 ps on the
        release 1.2 layout, and allows an output arc of only 364.8 ps.
      - high
-     - No change to the grade. The release plan defines it with the
-       budgets as shares of the period, as the NPU's end of each stream
-       runs on the same clock, and the limits follow it. Section 15.1
-       says so, and the integration notes give what the layout keeps if
-       the NPU holds the 1.0 GHz delays at 1.2 GHz.
-     - Integration notes, section 4.2, run 13
+     - Releases 1.3 to 3.0 kept the shares, as the release plan defined
+       the grade, and the integration notes gave what the layout kept if
+       the NPU held the 1.0 GHz delays at 1.2 GHz. From release 3.1 the
+       1.2 GHz grade takes 500 ps and 450 ps on every stream port of both
+       blocks, and the result queue and the load unit were changed at
+       their causes (section 21).
+     - Sign-off of ``vdec_1200`` and ``vdec_small_1200`` under the new
+       limits, run 28 (before) and run 30 (after)
    * - V2
      - The port-register skew was 40.4 ps in run 10 against 41.65 ps at
        833 ps. The latest registers hang on the load unit's gate, which
@@ -836,7 +838,89 @@ and the bank read stage. Its findings are listed in the following table.
        height goals at both grades and the outline derivation, run 25
        and run 26
 
-6 Runs
+6 Findings on release 3.1
+=========================
+
+A twelfth review, of the stream delays in picoseconds at 1.2 GHz
+(Triglyph-VDEC Design Specification, section 21), read the requirements
+and the plan, and recomputed the output arc at 833 ps, the sum of the
+input and output slack at the result port registers, the load gate's
+penalty, the prefetch stage against 16 beats of credit, and the
+constraints of the grade. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The Liberty output reading of release 1.3 leaves out the 30 ps
+       setup uncertainty. With it ``res_data[3]`` (arc 368.6 ps) reads
+       -34.0 ps at 833 ps, not -4.0 ps, and with ``res_ready`` on the
+       same registers the two together read -90.8 ps.
+     - high
+     - Every port reading carries the uncertainty, 30 ps for setup and
+       8 ps for hold, at both grades, in the check of the views and in
+       the project's port reports.
+     - ``make check-views`` and ``make check-views-1200`` of both blocks,
+       the stream port report in ``make signoff``, run 30
+   * - B2
+     - The Liberty reading counts the whole insertion in each output arc,
+       while sign-off counts the budgets from the mean register arrival.
+       On the first basis an input register at FF with a 0 ps minimum
+       delay reads about -140 ps of hold, against +6 ps on the second, so
+       no window exists on mixed bases.
+     - high
+     - One basis for every reading: the mean register arrival that the
+       NPU balances. The check of the views reads both Liberty models,
+       inputs and outputs, setup and hold, on it, and holds them to the
+       routed sign-off layout within 10 ps. The integration notes give
+       the insertion at SS and FF. Release 1.3's reading stays there for
+       information only, and the routing stages no longer repair the
+       outputs against the clock pin.
+     - ``make check-views`` and ``make check-views-1200`` (readings and
+       their agreement), with its fault run on a shifted hold report,
+       run 30
+   * - B3
+     - A weight word takes two beats, and the NPU may leave a bubble
+       between them. With the load gate enabled from registered state
+       alone, the beat register would take the idle bus and lose the low
+       half, and 128 flip-flops would be clocked in every ready cycle.
+     - medium
+     - The beat register takes a byte only with ``ld_valid`` and its
+       ready copy high, as the hold select of its data input, and only
+       the gates' enables come from registered state. Power was measured
+       again at both grades.
+     - Equivalence of the load unit with release 3.0's, the workload's
+       power at both grades, run 30
+   * - B4
+     - The locked testbench checks data and handshake, not the cycle of
+       each beat, so a prefetch stage that refills a cycle late can pass
+       every locked run. The pending row ``*`` of the bench could also
+       let a failing bench land.
+     - medium
+     - Each changed unit is compared with release 3.0's from reset, and
+       the comparison is seen failing on a variant that refills a cycle
+       late. Every locked run's log and SRAM counts equal release 3.0's.
+       The lock, design, bench, coverage, mutant and equivalence checks
+       never go pending.
+     - ``make equiv-units`` and its fault run, ``bench_equal`` of both
+       blocks in ``make signoff``, run 30
+   * - B5
+     - Changing only the limits would leave placement, clock tree and
+       repair working against 416.5 ps and 374.85 ps, and the 1.2 GHz
+       hand-off SDC files with the old delays.
+     - low
+     - The functional constraints set 500 ps and 450 ps as numbers at
+       both grades, and the hand-off SDC files follow them.
+     - SDC check of the sign-off command at both grades, the budget check
+       of the views on each SDC file, run 30
+
+7 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -877,6 +961,13 @@ Final stage report               Hold buffer and SRAM clock tables of the layout
                                  from release 3.0
 ``make compare-base``            Release 2.0 built from its commit beside ``vdec`` of this
                                  checkout, netlists, final DEF and views compared, in
-                                 ``make signoff`` from release 3.0
+                                 ``make signoff`` of release 3.0
+``make equiv-units``             The changed units of release 3.1 against release 3.0's, from
+                                 reset, and the same on a variant that refills a cycle late,
+                                 in ``make signoff`` from release 3.1
+``bench_equal``                  Every bench run's log and SRAM counts against release 3.0's
+                                 RTL, own check in ``make signoff`` from release 3.1
+``lef_equal``                    Each block's LEF against release 3.0's recorded sum, own
+                                 check in ``make signoff`` from release 3.1
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

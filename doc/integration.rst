@@ -434,8 +434,8 @@ modelled as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with
 =================================================== ========== ============== ==============
 Ports                                               Clock      1.0 GHz        1.2 GHz
 =================================================== ========== ============== ==============
-``ld_valid``, ``ld_data``, ``res_ready``, input     core_clk   500 ps         416.5 ps
-``ld_ready``, ``res_valid``, ``res_data``, output   core_clk   450 ps         374.85 ps
+``ld_valid``, ``ld_data``, ``res_ready``, input     core_clk   500 ps         500 ps
+``ld_ready``, ``res_valid``, ``res_data``, output   core_clk   450 ps         450 ps
 ``scan_en``, ``scan_in[7:0]``, input                core_clk   400 ps         333.2 ps
 ``scan_out[7:0]``, output                           core_clk   400 ps         333.2 ps
 AHB-Lite inputs                                     fab_clk    800 ps         800 ps
@@ -444,44 +444,16 @@ AHB-Lite inputs                                     fab_clk    800 ps         80
 ``scan_in[8]``, ``scan_out[8]``                     fab_clk    800 ps         800 ps
 =================================================== ========== ============== ==============
 
-The stream and scan budgets are the same shares of the ``core_clk`` period
-at both grades (50%, 45% and 40%), and the ``fab_clk`` budgets stay.
-``ld_ready`` and ``res_ready`` take the budget of their direction, not of
-their stream. ``scan_en`` stays at 0 in functional operation (section 9). In
-shift mode both clocks run at 100 MHz and every port has 4 ns, 40% of the
-period, at both grades.
-
-An NPU that keeps the 1.0 GHz stream budgets (500 ps and 450 ps) at 1.2 GHz
-gives the block 83.5 ps less on each stream input and 75.15 ps less on each
-stream output. The setup slacks of run 24 at SS under those budgets are
-listed in the following table, each the slack of the 1.2 GHz sign-off less
-that difference. The routed outputs are the worst of each group.
-
-=================================== ============== ==============
-Port                                At 1.2 GHz     With 1.0 GHz
-                                                   budgets
-=================================== ============== ==============
-``res_ready``, input                +26.7 ps       -56.8 ps
-``ld_valid``, input                 +57.1 ps       -26.4 ps
-``res_data``, output, routed        +262.3 ps      +187.2 ps
-``ld_ready``, output, routed        +308.4 ps      +233.3 ps
-``res_valid``, output, routed       +308.6 ps      +233.5 ps
-``res_data[3]``, Liberty reading    +71.2 ps       -4.0 ps
-=================================== ============== ==============
-
-Such an NPU must deliver ``res_ready`` within 443.2 ps and ``ld_valid``
-within 473.6 ps, and its own paths from ``res_data`` must fit in 446.0 ps
-by the Liberty reading of section 4.3. In release 1.6 (run 19)
-``ld_valid`` missed by 39.2 ps.
-
-``ld_valid`` ends at the enable of the load unit's clock gate, which is
-checked at the gate's own clock pin. The clock reaches that pin 134.6 ps
-before the ``ready_copy`` registers that also take ``ld_valid`` (SS,
-derated), and the gate's latch needs 66.6 ps of setup against 28.9 ps at
-those registers. The early clock and the latch cost the path 172.3 ps
-against a register of the load unit. Taking the enable from a register
-instead would add a cycle between ``ld_valid`` and the gate, and is not
-needed under the grade's budgets.
+The stream delays are the same at both grades, as the NPU's end of each
+stream is its shared memory, which does not get faster with ``core_clk``.
+Releases 1.3 to 3.0 were signed off with 50% and 45% of the period at
+1.2 GHz (416.5 ps and 374.85 ps). The scan budgets are 40% of the period,
+and the ``fab_clk`` budgets stay. ``ld_ready`` and ``res_ready`` take the
+budget of their direction, not of their stream. ``scan_en`` stays at 0 in
+functional operation (section 9). In shift mode both clocks run at
+100 MHz and every port has 4 ns, 40% of the period, at both grades.
+Section 13 gives the slack of each stream port group and the window in
+which its registers are clocked.
 
 ``core_rst_n`` and ``fab_rst_n`` are not timed against a clock. Inside the
 block their wires are held to one ``core_clk`` period in functional mode,
@@ -502,9 +474,15 @@ so the NPU's own drivers and loads apply.
 
 The clock-to-output arcs carry no late derate of the block. The NPU must
 apply its own 5% late OCV derate to each instance, as the block was closed
-with it. With that derate each ``core_clk`` output leaves the margin in the
-following table after its budget, before uncertainty (period less budget
-less 1.05 times the arc at SS).
+with it. Releases 1.3 to 3.0 read each ``core_clk`` output as the period
+less the budget less 1.05 times the arc at SS, before uncertainty, with
+the margins in the following table. From release 3.1 that reading is
+information only. It counts the whole insertion delay in each output arc
+and leaves out the uncertainty, and on the same basis every input with a
+0 ps minimum delay would need about the FF insertion delay (130 ps) of
+delay to meet hold, so no NPU could meet the inputs on it. Section 13.2
+gives the readings of release 3.1 on the basis of the mean register
+arrival.
 
 ============== =============== ============= ============= ============= =============
 Output         Worst arc at    Release 2.0,  Release 2.0,  Release 1.6,  Release 1.6,
@@ -522,9 +500,9 @@ were 84 to 162 ps shorter than in release 1.2, mostly from the SLVT clock
 tree. The input setup arcs grew as the tree shortened. In run 24 the worst
 of a stream input is 136.9 ps at ``res_ready``, which leaves 279.6 ps of
 the 416.5 ps budget at 1.2 GHz (release 1.6: 119.8 ps at ``ld_valid``,
-run 19). The routing stages repair the stream outputs against the
-``core_clk`` pin for this reading, and the buffer of each stream and
-AHB-Lite port stands at its pin. Every port of the SS model agrees with the
+run 19). Releases 1.3 to 3.0 repaired the stream outputs against the
+``core_clk`` pin for this reading. The buffer of each stream and AHB-Lite
+port stands at its pin. Every port of the SS model agrees with the
 routed slack within 10 ps at both grades (largest difference 8.0 ps, at
 ``scan_out[0]``, run 24).
 
@@ -539,9 +517,10 @@ Each of the seven SRAM macros takes ``core_clk`` through a clock gate inside
 the block. The gate is an ICGx5 cell in the macro's wrapper, placed beside
 the macro's clock pin. It is enabled only in a cycle in which that macro is
 read or written, so the macro sees no clock edge while it is idle, and it is
-open whenever ``scan_en`` is high. The fifteen entries of the result queue's
-beat array hang on one more gate, which is enabled by reset or by a written
-beat.
+open whenever ``scan_en`` is high. The entries of the result queue's beat
+array (13 from release 3.1, 15 before) hang on one more gate, which is
+enabled by reset or by a beat written into the array, and its two
+prefetch registers of release 3.1 on another.
 
 Nothing at the ports changes. The gates add no port, mode, budget or reset
 requirement, and the NPU drives ``core_clk`` and ``scan_en`` as before.
@@ -576,13 +555,14 @@ Item                                1.0 GHz                    1.2 GHz
 ``core_clk`` period                 1,000 ps                   833 ps
 Block constraints                   ``vdec_func.sdc``,         ``vdec_1200_func.sdc``,
                                     ``vdec_shift.sdc``         ``vdec_1200_shift.sdc``
-Stream inputs, outputs              500 ps, 450 ps             416.5 ps, 374.85 ps
+Stream inputs, outputs              500 ps, 450 ps             500 ps, 450 ps (416.5 ps,
+                                                               374.85 ps up to release 3.0)
 Scan ports, functional mode         400 ps                     333.2 ps
 AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
-Workload power at TT                35.6 mW (goal 40.0)        42.5 mW (goal 48.0)
-Static IR drop of the block         0.76% (estimate)           0.88% (estimate)
-Sign-off                            See run 24                 See run 24
+Workload power at TT                36.8 mW (goal 40.0)        43.9 mW (goal 48.0)
+Static IR drop of the block         0.76% (estimate)           0.87% (estimate)
+Sign-off                            See run 30                 See run 30
 =================================== ========================== ==========================
 
 5 Resets
@@ -1038,3 +1018,108 @@ instances, with DRC run on 36 of its 176 windows of 10 um (33,368 stock
 markers not judged). Its hold at FF meets the goal of 6 ps by 0.03 ps,
 which leaves the NPU's flat timing of four instances no more room than
 the goal itself.
+
+13 Stream delays at 1.2 GHz (release 3.1)
+=========================================
+
+13.1 Budgets
+------------
+
+From release 3.1 both blocks take the stream delays of the requirements at
+both grades. The budgets of the stream ports are listed in the following
+table. Releases 1.3 to 3.0 were signed off with 416.5 ps and 374.85 ps at
+1.2 GHz, 50% and 45% of the period, and an NPU that kept 500 ps and 450 ps
+at 1.2 GHz left ``vdec`` of release 3.0 56.8 ps short at ``res_ready`` and
+22.9 ps short at ``ld_valid``. That case is closed by release 3.1.
+
+=================================================== ========== ============ ============
+Ports                                               Clock      1.0 GHz      1.2 GHz
+=================================================== ========== ============ ============
+``ld_valid``, ``ld_data``, ``res_ready``, input     core_clk   500 ps       500 ps
+``ld_ready``, ``res_valid``, ``res_data``, output   core_clk   450 ps       450 ps
+Minimum delay of every stream port                  core_clk   0 ps         0 ps
+=================================================== ========== ============ ============
+
+Nothing else at the ports changes. ``res_ready`` now drives only the result
+port stage beside the pins, and ``ld_valid`` only registers beside the load
+pins, so neither reaches a clock gate (Triglyph-VDEC Design Specification,
+sections 21.3 and 21.4).
+
+13.2 Insertion and port readings
+--------------------------------
+
+Every budget counts from the mean clock arrival at the block's registers,
+which the NPU must balance like the clock of its own registers. That
+insertion delay, measured from the ``core_clk`` pin on the routed layout,
+is listed in the following table beside the models' clock tree paths (rising
+edge, 20 ps of input transition, ``min_clock_tree_path`` and
+``max_clock_tree_path``).
+
+=========== ======== ================== ================== ==================
+Block       Corner   Mean register      Model, minimum     Model, maximum
+                     arrival
+=========== ======== ================== ================== ==================
+``vdec``    SS       212.6 ps           190.3 ps           254.0 ps
+``vdec``    FF       132.5 ps           116.3 ps           160.1 ps
+small       SS       184.1 ps           164.9 ps           244.3 ps
+small       FF       114.5 ps           103.0 ps           150.7 ps
+=========== ======== ================== ================== ==================
+
+The models' readings of each stream port group at 1.2 GHz on that basis,
+with 30 ps of setup uncertainty and 8 ps of hold uncertainty and the 6 ps
+hold goal on the inputs, are listed in the following table (worst member,
+run 30). Each agrees with the routed layout within 10 ps after the known
+offsets, which the check of the views holds at both grades.
+
+=========== ============== ============== ============= ================
+Block       Group          Setup at SS    Hold at FF    Release 1.3
+                                                        reading, SS
+=========== ============== ============== ============= ================
+``vdec``    ``ld_valid``   +91.4 ps       +22.5 ps
+``vdec``    ``ld_data``    +119.8 ps      +15.1 ps
+``vdec``    ``res_ready``  +123.5 ps      +16.5 ps
+``vdec``    ``ld_ready``   +164.0 ps      +47.2 ps      -18.6 ps
+``vdec``    ``res_valid``  +205.3 ps      +35.8 ps      +22.7 ps
+``vdec``    ``res_data``   +118.7 ps      +49.6 ps      -63.9 ps
+small       ``ld_valid``   +85.1 ps       +17.8 ps
+small       ``ld_data``    +125.8 ps      +14.8 ps
+small       ``res_ready``  +112.1 ps      +19.0 ps
+small       ``ld_ready``   +215.8 ps      +22.1 ps      +61.7 ps
+small       ``res_valid``  +216.8 ps      +38.2 ps      +62.7 ps
+small       ``res_data``   +162.3 ps      +40.0 ps      +8.2 ps
+=========== ============== ============== ============= ================
+
+Release 1.3's reading (the period, less the budget, less 1.05 times the
+whole arc, without uncertainty) is kept for information only. It counts the
+insertion in each output arc but not in the inputs' hold, and on that basis
+every input with a 0 ps minimum delay would need about the FF insertion
+delay (130 ps) of delay to meet hold, so no NPU could meet the inputs on
+it. Its negative figures at 450 ps are therefore no fault of the block.
+
+13.3 Clock windows of the port registers
+----------------------------------------
+
+The clock of each stream port register group may arrive within the window
+of the following table, against the mean register arrival, before a path
+of the group misses. Inputs are bounded below by setup at SS and above by
+hold at FF with the 6 ps goal, outputs above by setup at SS and below by
+hold at FF, and every group by the sign-off command's 5% of the period.
+The Triglyph-VDEC Design Specification, section 21.5, gives the arrivals
+of run 30.
+
+=========== ============== ================= =================
+Block       Group          1.2 GHz           1.0 GHz
+=========== ============== ================= =================
+``vdec``    ``res_ready``  -41.7 to +9.0     -50.0 to +9.0
+``vdec``    ``ld_valid``   -41.7 to +15.8    -50.0 to +15.8
+``vdec``    ``ld_data``    -41.7 to -0.3     -50.0 to -0.3
+``vdec``    outputs        -33.7 to +41.7    -33.7 to +50.0
+small       ``res_ready``  -41.7 to +6.5     -50.0 to +6.5
+small       ``ld_valid``   -41.7 to +4.4     -50.0 to +4.4
+small       ``ld_data``    -41.7 to +0.6     -50.0 to +0.6
+small       outputs        -20.9 to +41.7    -20.9 to +50.0
+=========== ============== ================= =================
+
+An NPU that clocks a block later than the mean by its own skew takes that
+skew from the inputs' hold windows above, which are a few picoseconds wide
+on ``ld_data``. The hold goal of 6 ps is the room left for it.

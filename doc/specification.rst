@@ -356,8 +356,10 @@ Triglyph-VDEC Interface Specification, section 6.5. They let the NPU's
 writer place every quad by vertex and group, so that the next layer loads the
 results as feature words.
 
-Beats wait in a queue of 16 beats, the output register included.
-``res_data`` comes straight from flip-flops, and ``res_valid`` from a
+Beats wait in a queue of 16 beats, the output register included. From
+release 3.1 two prefetch registers beside the pins stand between the beat
+array and the output register, so that ``res_ready`` drives only the port
+stage (section 21.3). ``res_data`` comes straight from flip-flops, and ``res_valid`` from a
 flip-flop through a gate that holds it low while the core reset flag is set
 (section 10.1), as ``ld_ready`` is held. The sequencer holds one credit for each queue
 entry. It takes a credit for each even vertex of a group, which opens a beat,
@@ -631,7 +633,7 @@ section 17 stand on no chain, and chain 8 holds every functional
 Each unit that idles has clock gates of its own, each a ``vdec_clock_gate``
 with an ICGx1 cell whose SE pin is tied to ``scan_en``. The floorplan sizes
 the load unit's gate and the seven SRAM gates up to ICGx5 (section 13.7).
-The seventeen gates are listed in the following table. The enable of each register gate
+The nineteen gates of release 3.1 are listed in the following table. The enable of each register gate
 includes the domain's reset, so that the gated registers see their
 synchronous reset, and every enable is computed from ungated signals. In
 shift mode every gate is open.
@@ -641,17 +643,22 @@ Gate                    Count Enable
 ======================= ===== ===================================================================
 MAC column              4     Reset, an issue cycle of the column or a valid product, tree or sum
 Interpolator            1     Reset or any stage of the interpolator holding a valid word
-Load unit               1     Reset, a beat offered or held, a write to an SRAM or a load error
+Load unit               1     Reset, ready low, a beat held, the setup cycle, a write to an SRAM
+                              or an error pulse (from release 3.1 no longer a beat offered)
+Load beat register      1     Reset or ``ld_ready`` (release 3.1)
 Requantizer pipeline    1     Reset or a channel in the pipeline
 Requantizer capture     1     Reset or the accumulators' last sum of a vertex
 Requantizer bias        1     Reset or the read of the group's bias and scale word
-Result queue            1     Reset or a result beat written into the queue
+Result queue            1     Reset or a result beat written into the beat array
+Result prefetch         1     Reset or a fill of the prefetch registers (release 3.1)
 SRAM macro              7     A read or a write of that macro in this cycle
 ======================= ===== ===================================================================
 
-The result queue's gate covers the fifteen 64-bit entries of its beat array,
-which change only when a beat is written. The pointers, the count and the
-port register, which holds the sixteenth beat, stay on the free clock.
+The result queue's gate covers the 64-bit entries of its beat array (13
+from release 3.1, 15 before), which change only when a beat is written
+into the array. The two prefetch registers of release 3.1 have a gate of
+their own. The pointers, the counts and the port register stay on the
+free clock.
 
 The gate of an SRAM lies in the macro's wrapper, between ``core_clk`` and
 the macro's clock pin, and its enable is the wrapper's own chip enable (the
@@ -709,10 +716,11 @@ every wire of a port path lies behind the buffer. For the AHB paths the
 time inside is 2000 - 800 - 60 = 1,140 ps.
 
 The NPU reads the ports through the Liberty models, whose arcs start at
-the ``core_clk`` pin and contain the whole clock insertion delay. After the
-main setup repair, the tree and routing stages repair the stream outputs
-and ``scan_en`` once more against the ``core_clk`` pin, so that their arcs
-fit the budgets with 30 ps to spare, and restore the budgets afterwards.
+the ``core_clk`` pin and contain the whole clock insertion delay. Releases
+1.3 to 3.0 repaired the stream outputs and ``scan_en`` once more against
+the ``core_clk`` pin for that reading. From release 3.1 every port reading
+counts from the mean register arrival, which the NPU balances, and that
+repair is gone (section 21.5).
 
 12.2 Bank read stage
 --------------------
@@ -1359,8 +1367,8 @@ SLVT share, IR drop, clock-pin slew and the signal layers.
 Item                                         1.0 GHz          1.2 GHz
 ============================================ ================ ================
 ``core_clk`` period, functional mode         1,000 ps         833 ps
-Stream input delay, 50% of the period        500 ps           416.5 ps
-Stream output delay, 45% of the period       450 ps           374.85 ps
+Stream input delay                           500 ps           500 ps
+Stream output delay                          450 ps           450 ps
 Scan port delays, 40% of the period          400 ps           333.2 ps
 Port-register skew, 5% of the period         50.0 ps          41.65 ps
 Crossing and reset port bound, one period    1,000 ps         833 ps
@@ -1375,16 +1383,15 @@ The setup uncertainty of 30 ps and the hold uncertainty of 8 ps stay. So do
 which is 240 ns at 1.2 GHz. Both power goals use the same workload and the
 same 2 mW at 1 GHz for each SRAM, scaled with the clock.
 
-The stream budgets keep their shares of the period, because the NPU's end
-of each stream runs on the same ``core_clk`` and is faster by the same
-factor. An NPU that keeps the 500 ps and 450 ps of the 1.0 GHz grade at
-1.2 GHz leaves each stream input 83.5 ps and each stream output 75.15 ps
-less than the grade's constraints, and the Triglyph-VDEC Integration
-Notes, section 4.2, give what the layout keeps under that reading.
+Releases 1.3 to 3.0 took the stream delays at 1.2 GHz as 50% and 45% of
+the period (416.5 ps and 374.85 ps), on the reading that the NPU's end of
+each stream runs on the same ``core_clk``. That end is the NPU's shared
+memory, which does not get faster with the clock, so from release 3.1
+both grades take 500 ps and 450 ps (section 21).
 
 The functional constraints take the ``core_clk`` period from one variable
-(``CORE_PERIOD``), and the stream and scan budgets, the reset bound and
-the crossing bounds follow it. Each grade has its own sign-off
+(``CORE_PERIOD``), and the scan budgets, the reset bound and the crossing
+bounds follow it. The stream delays are numbers. Each grade has its own sign-off
 configuration, which sets that variable, and both read the same layout.
 
 15.2 What moves with the period
@@ -1409,8 +1416,9 @@ typical-only SRAM views with a 10% derate and are estimates.
 The accumulate loop takes about 650 ps (estimate) and keeps about 180 ps
 at 833 ps. It stays one cycle, as in section 12.3.
 
-``ld_valid`` reaches the enable of the load unit's clock gate and the
-``ready_copy`` registers in the cycle in which it arrives. The gate is
+Up to release 3.0 ``ld_valid`` reached the enable of the load unit's
+clock gate and the ``ready_copy`` registers in the cycle in which it
+arrived (from release 3.1 it ends at registers alone, section 21.4). The gate is
 clocked ahead of the registers and its latch needs more setup than a
 flip-flop, so that enable is the tightest input path. The enable is checked
 at the gate's clock pin, which the clock reaches 100.1 ps after the port at
@@ -1426,10 +1434,11 @@ to deliver ``ld_valid`` within 497.0 ps of its clock edge, or the block
 would have to take the enable from a register, which adds a cycle between
 ``ld_valid`` and the gate. Neither is needed under the grade's budgets.
 
-The stream budgets fall by 83.5 ps (inputs) and 75.15 ps (outputs) while
-the period falls by 167 ps, so every stream input path loses 83.5 ps and
-every stream output path 91.85 ps against the 1.0 GHz grade. The scan
-ports keep 40% of the period and lose 100.2 ps. Every path between
+Up to release 3.0 the stream budgets fell by 83.5 ps (inputs) and
+75.15 ps (outputs) with the period. From release 3.1 they do not move, so
+every stream path loses the full 167 ps against the 1.0 GHz grade, as a
+path between registers does. The scan ports keep 40% of the period and
+lose 100.2 ps. Every path between
 registers loses the full 167 ps, so a path under 167 ps of slack at
 1.0 GHz would fail the faster grade.
 
@@ -1496,6 +1505,10 @@ per SRAM at 1.2 GHz (section 15.4).
 
 15.3 Output timing in the Liberty model
 ---------------------------------------
+
+This section gives the output reading of releases 1.3 to 3.0. From
+release 3.1 it is information only, and every port reading counts from
+the mean register arrival (section 21.5).
 
 The NPU times the block through its Liberty models. A clock-to-output arc
 starts at the ``core_clk`` pin, so it holds the clock insertion delay as
@@ -2132,9 +2145,11 @@ away, east of the index table, and the timing model read that wire
 ``vdec`` must elaborate from the shared RTL with release 2.0's names,
 widths and constants, because its margins leave no room for a moved
 placement (register fanout 24 of 24, stage spread 49 of 60 ps, +26.7 ps
-at 1.2 GHz). ``make compare-base`` builds release 2.0 from its commit
-(e0702d8) in a folder of its own beside ``vdec`` of the checkout and
-compares the files of the following table (run 26).
+at 1.2 GHz). ``make compare-base`` of release 3.0 built release 2.0 from
+its commit (e0702d8) in a folder of its own beside ``vdec`` of the
+checkout and compared the files of the following table (run 26). Release
+3.1 changes the RTL of both blocks and retires that comparison, which
+stays runnable from commit 9ca8c57.
 
 =================================== ==================================================
 Files                               Result
@@ -2183,3 +2198,272 @@ the goal of 6 ps by 0.03 ps, at ``ld_data[66]`` into the load unit's beat
 register, a port path whose input delay is zero. The IR drop rises
 with the smaller grid of 7 VDD and 8 VSS pin straps on M9 and stays
 under 3%.
+
+21 Stream delays in picoseconds at 1.2 GHz (release 3.1)
+=========================================================
+
+21.1 Targets
+------------
+
+The NPU's end of both streams is its shared memory, whose clock-to-output
+and wires do not get faster with ``core_clk``. From release 3.1 the
+1.2 GHz grade of both blocks therefore takes the stream delays of the
+requirements as they stand, and not as shares of the period. Releases 1.3
+to 3.0 were signed off with 50% and 45% of the period (416.5 ps and
+374.85 ps at 833 ps). The delays of each grade are listed in the following
+table. ``ld_ready`` and ``res_ready`` take the delay of their direction.
+
+=================================== ============ ============ ===============
+Ports                               1.0 GHz      1.2 GHz      Minimum delay
+=================================== ============ ============ ===============
+``ld_valid``, ``ld_data``,          500 ps       500 ps       0 ps
+``res_ready`` (inputs)
+``ld_ready``, ``res_valid``,        450 ps       450 ps       0 ps
+``res_data`` (outputs)
+Scan ports                          400 ps       333.2 ps     0 ps
+=================================== ============ ============ ===============
+
+The AHB-Lite budgets, ``irq``, the uncertainties, the 6 ps hold goal and
+every other target of sections 12.1 and 15.1 stay. The functional
+constraints set the stream delays as numbers, so the placement, the clock
+tree, the repairs and the hand-off SDC files of the 1.2 GHz grade all work
+against 500 ps and 450 ps.
+
+21.2 Where release 3.0 stood
+----------------------------
+
+Under these delays the release 3.0 layouts miss two input paths of
+``vdec`` at SS and 1.2 GHz (run 28): ``res_ready`` into the result port
+registers by 56.8 ps and ``ld_valid`` into the enable of the load unit's
+clock gate by 22.9 ps. ``vdec_small`` keeps +52.6 ps and +38.6 ps on the
+same two paths, and every stream output of both blocks keeps +166 ps or
+more. The causes lie in the RTL, as follows.
+
+* ``res_ready`` selects the next state of the 64 result port registers and
+  also advances the result queue's read side (read select, four read
+  copies of it and the count), 145 flip-flops in all. In ``vdec`` the read
+  side stands below the banks, so the net crossed the block behind a chain
+  of buffers.
+* ``ld_valid`` was a term of the load unit's gate enable. The gate's latch
+  is checked at the gate's clock pin, which the tree reached 143 ps before
+  the mean register arrival at SS, and the latch takes 65 ps of setup
+  against 33 ps for a flip-flop.
+
+21.3 Result queue with a port stage
+-----------------------------------
+
+The queue still holds 16 beats, and the sequencer's 16 credits, the
+latency of six edges and the 288 cycles per vertex are unchanged. It now
+has three parts: the beat array of 13 entries, two prefetch registers and
+the port register. The prefetch registers hold the next beats for the
+port in order. A beat goes straight into them when the array is empty and
+they hold fewer than two beats, and into the array otherwise. The array
+refills them from its oldest entry whenever they hold fewer than two
+beats, on registered state alone, so they are never empty while the array
+holds a beat.
+
+The port register takes the oldest prefetched beat when it is empty or
+when its beat transfers, exactly as the port register of release 3.0 took
+the head of its array. Its next state, and the next state of the prefetch
+count and read pointer, are each worked out twice from registered state,
+once for ``res_ready`` low and once for ``res_ready`` high, and
+``res_ready`` selects between the two. It thus drives only the 64 port
+registers, the valid register, the prefetch count, pointer and flag and
+the credit register, 70 flip-flops beside the ``res_*`` pins. The two
+next data words are kept as nets in synthesis, so that ``res_ready`` stays
+the last select in front of the port registers.
+
+The array's gate opens only for a beat written into the array, and the
+prefetch registers have a gate of their own that opens for a fill. The
+prefetch registers add 128 flip-flops and the two array entries fewer
+remove 128. With the shorter selects and read copies and the new pointers,
+count and flag, each block holds 7 registers fewer than in release 3.0.
+
+21.4 Load unit gate
+-------------------
+
+``ld_valid`` no longer reaches a gate enable. The load unit's gate is
+enabled from registered state alone: the core reset flag, ready low, a beat
+held, the setup cycle, a write to an SRAM or an error pulse. The beat
+register has a gate of its own, enabled by the core reset flag or
+``ld_ready``, and takes each byte only with ``ld_valid`` and its ready copy
+high, so ``ld_valid`` ends at the hold select of its data input. The beat
+valid flag, ready and the 16 ready copies run on the free clock, since a
+beat can be offered in any ready cycle.
+
+The beat register now keeps the last beat in the cycles after it in which
+no beat is offered, where release 3.0 took the idle bus when its gate was
+open. The write address and data registers of the SRAMs, which load from
+the beat register and the counters, now change only at the edges of the
+load unit's gate, so in cycles without a write they can hold other values
+than in release 3.0. The SRAM wrappers use write address and data only with
+the write enable high, and every write enable, every port and every other
+output of the unit is equal cycle for cycle (section 21.6). The 128 beat
+flip-flops are now clocked in every ready cycle, which costs power that
+section 21.7 gives.
+
+21.5 Port readings and windows
+------------------------------
+
+Every port reading of the project counts the budgets from the mean
+register arrival, which the NPU balances (Triglyph-VDEC Integration Notes,
+section 4.1), and carries the uncertainty: 30 ps for setup at SS, and 8 ps
+for hold at FF with the 6 ps hold goal on the inputs. The check of the
+views reads the Liberty models at SS and FF on that basis, inputs and
+outputs, setup and hold, and fails on a negative reading or where a model
+and the routed sign-off layout differ by more than 10 ps. Release 1.3's
+output reading (the period, less the delay, less 1.05 times the whole arc,
+without uncertainty) stays in the integration notes for information only.
+On its basis every input with a 0 ps minimum delay would need about the
+FF insertion delay (130 ps) of delay, so no NPU could meet the inputs'
+hold.
+
+A port register group's clock may arrive, against the mean register
+arrival, between two bounds. For an input group the lower bound is set by
+setup at SS (500 ps delay, 30 ps uncertainty) and the upper by hold at FF
+(0 ps delay, 8 ps uncertainty, 6 ps goal). For an output group the upper
+bound is set by setup at SS (450 ps delay, 30 ps uncertainty) and the lower
+by hold at FF (0 ps delay, 8 ps uncertainty). The sign-off command holds
+every register on a port path within 5% of the period of the mean, which
+is 41.65 ps at 1.2 GHz and 50 ps at 1.0 GHz. The windows of release 3.1
+(run 30) are listed in the following table, each bound taken from the worst
+path of the group and the clock of its port register, with the clock
+arrivals measured at SS.
+
+============ ============== ================ ================= ===================
+Block        Group          1.2 GHz window   1.0 GHz window    Clock at SS (run 30)
+============ ============== ================ ================= ===================
+``vdec``     ``res_ready``  -41.7 to +9.0    -50.0 to +9.0     -6.7 to +8.0 ps
+``vdec``     ``ld_valid``   -41.7 to +15.8   -50.0 to +15.8    -7.0 to +2.7 ps
+``vdec``     ``ld_data``    -41.7 to -0.3    -50.0 to -0.3     -1.8 to +1.1 ps
+``vdec``     ``res_valid``  -33.7 to +41.7   -33.7 to +50.0    -6.9 to -6.7 ps
+``vdec``     ``res_data``   -41.7 to +41.7   -46.6 to +50.0    -6.7 to +8.0 ps
+``vdec``     ``ld_ready``   -41.7 to +41.7   -45.5 to +50.0    -6.9 to -5.7 ps
+small        ``res_ready``  -41.7 to +6.5    -50.0 to +6.5     -10.9 to -2.3 ps
+small        ``ld_valid``   -41.7 to +4.4    -50.0 to +4.4     -10.4 to +2.1 ps
+small        ``ld_data``    -41.7 to +0.6    -50.0 to +0.6     -1.8 to +2.1 ps
+small        ``res_valid``  -35.4 to +41.7   -35.4 to +50.0    -4.8 to -4.6 ps
+small        ``res_data``   -36.8 to +41.7   -36.8 to +50.0    -6.5 to -2.3 ps
+small        ``ld_ready``   -20.9 to +41.7   -20.9 to +50.0    -7.3 to -4.8 ps
+============ ============== ================ ================= ===================
+
+The upper bounds of the input groups are set by hold at FF, with the
+clock of the register at FF, and so lie near the arrivals at FF (for
+``ld_data`` of ``vdec`` -3.0 to -0.3 ps): the hold repair of the ECO stage
+puts its delay on these paths up to the goal. The bounds are taken from
+the stream port report, whose reference register can differ from the
+sign-off command's by a few picoseconds (run 28).
+
+21.6 Evidence of equal behaviour
+--------------------------------
+
+The locked testbench checks each stream's data and handshake under random
+backpressure, not the cycle of each beat, so it would pass a prefetch stage
+that refills a cycle late. Each changed unit is therefore compared with
+release 3.0's unit from reset, and every run of the locked testbench must
+give the same log and SRAM counts as release 3.0.
+
+The equivalence checker compared each unit with release 3.0's from reset,
+with registers free, the clock gates as cells and ``scan_en`` at 0, and
+gave no answer on either: no relation between the two units' registers
+was found within its budget. A formal miter of the two units therefore
+stands in (``make equiv-units``). Both units sit inside a harness that
+applies the unit's input contract, the same for both: for the result
+queue a source that takes words and quads one at a time, zero outside
+their valid cycles, and never more than 16 beats without a returned
+credit (counted from ``credit_return``, which is looser than the
+sequencer); for the load unit the write address and data of each SRAM
+seen only with its write enable, every other output in every cycle. The
+units' clock gates become the enables of their registers, which is their
+function when the enable is stable while the clock is high, as it is
+(the enables come from registers and the units' inputs). A core reset can
+come in any cycle after the first three.
+
+* The load unit's miter states the relation between the two units: every
+  register equal but the beat register, equal while a beat is held, and
+  the write address and data registers, equal while their enable is set
+  (the low half of the weight word while its high beat is awaited), with
+  the copies and flags that follow the mode. Each line of the relation and
+  every output is proved by an induction of two cycles, for every
+  reachable state.
+* The result queue's miter states the relation between the two queues:
+  counts, one-hot pointers and read copies, the prefetch count, flag and
+  pointers, the outstanding beats of the source, and the beats of the
+  prefetch registers and then the array, oldest first, equal to release
+  3.0's array from its head. Each line of the relation and each output is
+  proved by an induction of two cycles, in separate proofs: one for
+  ``res_valid`` and ``credit_return`` with no data related, and one for
+  a bit of ``res_data`` with the bits that feed it. Each proof holds for
+  every reachable state and is not bounded. A data proof takes four to
+  twenty minutes, so ``make signoff`` proves bit 0 of each of the eight
+  byte lanes (bits 0, 8 to 56). Every statement of both queues moves whole
+  bytes, half words or words under the same selects and enables, so the
+  bits of one byte differ only in their data, and that reduction rests on
+  reading the RTL, not on a proof. ``MITER_CHECKS`` makes the script prove
+  every bit, which was not run in full (bits 57 to 63 were, run 30).
+
+Both checks were seen failing on a copy whose prefetch registers refill a
+cycle late (``tests/faults/late_refill.patch``): the equivalence checker
+finds a difference at ``res_data[15]``, and the miter's relation does not
+hold. The locked testbench fails on that copy too, but only through the
+unit's own assertion that the prefetch registers are never empty while
+the array holds beats, not through a port check.
+
+Every run of the locked testbench gives, for both blocks, the same log,
+less the simulator's report lines, and the same SRAM counts as release
+3.0's RTL (``bench_equal``, twelve runs for each block).
+
+21.7 Layout
+-----------
+
+The outline, macro placement, pin plan and power grid stay, and each
+block's LEF is byte for byte release 3.0's (``lef_equal``). The result
+port registers stay fixed beside their pins in the stream band, and the
+placer puts the prefetch registers in and beside the stream band. The
+placement study showed no need of a region for the port stage or the
+queue's read side (run 29). Four steps of the flow changed, each for a
+cause that run 29 records.
+
+* The tree stage moves the first buffer behind the load unit's gate to the
+  middle of its leaves, and gives the gate delay buffers until its aprons
+  lie near the SRAM lag aim, because without the beat register its aprons
+  came out at the mean arrival.
+* Each feature bank takes lag buffers while its read stage keeps more
+  than 20 ps more slack than its address stage, in place of the fixed aim
+  of 30 ps, because the faster gather logic of release 3.1 left the bank
+  read stage of ``vdec`` 93 ps above its lowest stage.
+* The repairs aim every stage of ``vdec`` at 590 ps of path (243 ps of
+  slack at 833 ps), and of ``vdec_small`` at 650 ps as before.
+* The ECO stage launches the port inputs 10 ps early for its hold repair,
+  because the sign-off command's reference register of each corner read
+  ``ld_data``'s hold up to 8 ps below the flow's.
+
+The routing stages no longer repair the outputs against the ``core_clk``
+pin (section 21.5), and ``scan_out[0]``'s buffer stands at its pin in both
+blocks.
+
+21.8 Results
+------------
+
+Both blocks meet every target at both grades in run 30, with the main
+figures of the following table. The sign-off command's record of release
+3.0's figures was renewed for them (run 30, section 1).
+
+=============================== ============== ============== ============== ==============
+Figure                          vdec, 1.0 GHz  small, 1.0 GHz vdec, 1.2 GHz  small, 1.2 GHz
+=============================== ============== ============== ============== ==============
+Setup at SS                     +236.5 ps      +232.0 ps      +69.5 ps       +65.0 ps
+Worst stream port group at SS   +245.9 ps      +236.6 ps      +78.9 ps       +69.6 ps
+Hold at FF                      +7.5 ps        +7.9 ps        +7.5 ps        +7.9 ps
+Power on the workload, TT       36.77 mW       35.37 mW       43.87 mW       42.21 mW
+IR drop, worst rail             0.76%          1.68%          0.87%          1.92%
+Stage spread                    55 ps          29 ps          55 ps          29 ps
+Register fanout                 18             24             18             24
+SLVT share                      31.2%          13.2%          31.2%          13.2%
+=============================== ============== ============== ============== ==============
+
+The worst stream port group of both blocks is ``ld_valid`` into the load
+unit's beat register. With its higher repair aim (run 29) ``vdec`` takes
+1.2 mW more at 1.0 GHz and 1.4 mW more at 1.2 GHz than in release 3.0, and
+its SLVT share is 31.2% against 11.9%. ``vdec_small`` takes 0.5 mW less
+at both grades.

@@ -58,6 +58,14 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 26  9ca8c57, small, 1.0 GHz    signoff  +198.6     0     +6.0  0        0        35428 11,416
 26  9ca8c57, small, 1.2 GHz    signoff  +115.1     0     +6.0  0        0        35428 11,416
 27  9ca8c57 (release 3.0)      signoff  +198.6     0     +6.0  0        0        35428 11,416
+28  9ca8c57, vdec, 1.2 GHz     slack    -56.8      -1633 n/a   n/a      n/a      36512 n/a
+28  9ca8c57, small, 1.2 GHz    slack    +31.6      0     n/a   n/a      n/a      35428 n/a
+29  2356976, vdec, 833 ps      groute   +22.6      0     n/a   0        n/a      n/a   n/a
+29  2356976, small, 833 ps     groute   +38.3      0     n/a   0        n/a      n/a   n/a
+30  82e640a, vdec, 1.0 GHz     signoff  +236.5     0     +7.5  0        0        n/a   n/a
+30  82e640a, vdec, 1.2 GHz     signoff  +69.5      0     +7.5  0        0        n/a   n/a
+30  82e640a, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+30  82e640a, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -133,3 +141,14 @@ Records:
   the bad-input runs
 - Run 27, fresh-clone rebuild of release 3.0 (SIGNOFF PASS in all four
   configurations) and CI on the same commit
+- Run 28, release 3.0's layouts timed at 1.2 GHz with 500 ps and 450 ps:
+  ``vdec`` misses at ``res_ready`` and ``ld_valid``, the stream port
+  groups of both blocks, the causes and the models' readings on the mean
+  arrival
+- Run 29, placement study and layout fixes of release 3.1: the port stage
+  at placement, the stream port groups after placement and the tree, the
+  tree stage's three stops, five stage-spread trials and the hold of the
+  load port
+- Run 30, release 3.1 from a fresh clone: the sign-off with its stale
+  record, the renewed record, both blocks beside release 3.0, every stream
+  port group before and after, the unit proofs and what was not checked
