@@ -562,7 +562,7 @@ AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
 Workload power at TT                36.8 mW (goal 40.0)        43.9 mW (goal 48.0)
 Static IR drop of the block         0.76% (estimate)           0.87% (estimate)
-Sign-off                            See run 30                 See run 30
+Sign-off                            SIGNOFF PASS, run 31       SIGNOFF PASS, run 31
 =================================== ========================== ==========================
 
 5 Resets

@@ -2399,8 +2399,9 @@ come in any cycle after the first three.
   byte lanes (bits 0, 8 to 56). Every statement of both queues moves whole
   bytes, half words or words under the same selects and enables, so the
   bits of one byte differ only in their data, and that reduction rests on
-  reading the RTL, not on a proof. ``MITER_CHECKS`` makes the script prove
-  every bit, which was not run in full (bits 57 to 63 were, run 30).
+  reading the RTL, not on a proof in that run. ``MITER_CHECKS`` makes the
+  script prove any set of bits; every bit was proved once that way, in
+  two runs on the release sources (runs 30 and 31).
 
 Both checks were seen failing on a copy whose prefetch registers refill a
 cycle late (``tests/faults/late_refill.patch``): the equivalence checker
@@ -2447,7 +2448,9 @@ blocks.
 
 Both blocks meet every target at both grades in run 30, with the main
 figures of the following table. The sign-off command's record of release
-3.0's figures was renewed for them (run 30, section 1).
+3.0's figures was renewed for them (run 30, section 1), and the fresh-clone
+rebuild of run 31 gave SIGNOFF PASS in all four configurations with the
+same figures.
 
 =============================== ============== ============== ============== ==============
 Figure                          vdec, 1.0 GHz  small, 1.0 GHz vdec, 1.2 GHz  small, 1.2 GHz

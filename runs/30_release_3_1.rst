@@ -122,7 +122,8 @@ cut to one bit a byte, since each proof took four to twenty minutes.
 ================================
 
 The record check failed in all four configurations, as section 1 says,
-and a fresh-clone run of the commit with the renewed record was not made.
+and a fresh-clone run of the commit with the renewed record was not made
+in this run (run 31 made it, on commit 0e5f733).
 Bits of ``res_data`` other than the nine proved were not proved in the
 release run. The first attempts of this run were stopped twice: once
 when the load unit's PDR proof ran past frame 50 (it had closed in 141 s

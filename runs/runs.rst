@@ -66,6 +66,10 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 30  82e640a, vdec, 1.2 GHz     signoff  +69.5      0     +7.5  0        0        n/a   n/a
 30  82e640a, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
 30  82e640a, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+31  0e5f733, vdec, 1.0 GHz     signoff  +236.5     0     +7.5  0        0        n/a   n/a
+31  0e5f733, vdec, 1.2 GHz     signoff  +69.5      0     +7.5  0        0        n/a   n/a
+31  0e5f733, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+31  0e5f733, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -152,3 +156,6 @@ Records:
 - Run 30, release 3.1 from a fresh clone: the sign-off with its stale
   record, the renewed record, both blocks beside release 3.0, every stream
   port group before and after, the unit proofs and what was not checked
+- Run 31, fresh-clone rebuild of release 3.1 (SIGNOFF PASS in all four
+  configurations), the result queue's remaining data bits proved, and CI
+  on the same commit
