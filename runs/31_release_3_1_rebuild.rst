@@ -39,8 +39,8 @@ and +232.0 / +65.0 ps (``vdec_small``), hold at FF +7.5 and +7.9 ps, power
 
 The final DEF, the GDS, the LEF, both Liberty views and the netlist of
 both blocks are byte for byte those of the working builds, which run 30
-had also reproduced. Every own check of both blocks passed (36 lines),
-among them ``views`` and ``views_1200``, ``bench_equal`` (12 runs of each
+had also reproduced. Every own check of both blocks passed (17 lines
+each), among them ``views`` and ``views_1200``, ``bench_equal`` (12 runs of each
 block), ``lef_equal`` against release 3.0's recorded sha256, fanout (18
 and 24 loads), stage spread (55 and 29 ps) and the spare report (18.5 and
 19.5 um).
