@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_table.tcl]
 
 set block [ord::get_db_block]
 
@@ -514,6 +515,8 @@ set hold_margin $hold_margin_placed
 # its rounds on the scan-enable paths, which only the 100 MHz shift mode
 # times, and left the pipeline stages short of the margin by chance.
 set_case_analysis 0 [get_ports scan_en]
+report_stage_table "Stage table after the tree, before repair (placement estimates)"
+apply_stage_margins $stage_margins
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair keeps 30 ps more than the setup margin, so that its buffers
@@ -521,12 +524,15 @@ repair_timing -setup -setup_margin $setup_margin
 # SRAMs, which the SRAM lag gives hold misses at FF.
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
-repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
+hold_repair -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
 unset_dont_touch $wrapper_nets
+release_stage_margins
 global_connect
 
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_stage_table "Stage table after the tree stage's setup and hold repair (placement estimates)"
 
 write_db  $stage_out
 write_def [file rootname $stage_out].def

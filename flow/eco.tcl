@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_table.tcl]
 
 set block     [ord::get_db_block]
 set stage_dir [file dirname $stage_out]
@@ -37,6 +38,7 @@ proc report_slack {title} {
 
 extract_and_read $stage_dir
 report_slack "Routed, before repair"
+report_stage_table "Stage table on the routed wires before the hold repair"
 
 # --------------------------------------------------------------------------
 # Hold repair
@@ -72,7 +74,9 @@ dict for {clock ports} $port_inputs {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+apply_stage_margins $stage_margins
+hold_repair -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+release_stage_margins
 
 # A register may drive 24 loads, which the register copies of the RTL
 # keep, but repair can merge loads back onto a register. The farther half
@@ -180,5 +184,6 @@ write_def [file rootname $stage_out].def
 
 extract_and_read $stage_dir
 report_slack "Routed, after repair"
+report_stage_table "Stage table on the routed wires after the hold repair"
 report_sram_hold_buffers
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end

@@ -11,7 +11,7 @@ OPENROAD    ?= openroad
 
 # Every stage reads the platform, the constraints and the band geometry,
 # and the layout tool's settings file that the tool include names.
-PNR_COMMON := flow/setup.tcl flow/bands.tcl flow/outline.tcl flow/pin_plan.tcl constraints/vdec_func.sdc $(PERIOD_STAMP)
+PNR_COMMON := flow/setup.tcl flow/stage_table.tcl flow/bands.tcl flow/outline.tcl flow/pin_plan.tcl constraints/vdec_func.sdc $(PERIOD_STAMP)
 
 # The scan stages join the chain once their scripts exist.
 SCAN_SWAP_SCRIPT   := $(wildcard flow/scan_swap.tcl)

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_table.tcl]
 
 set report_dir [file dirname $stage_out]
 
@@ -38,19 +39,27 @@ repair_design
 
 # Setup in functional mode, hold with scan_en free, as in the tree stage
 set_case_analysis 0 [get_ports scan_en]
+report_stage_table "Stage table on global routes before repair"
+apply_stage_margins $stage_margins
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair keeps 30 ps more than the setup margin, as in the tree stage.
 set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
-repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
+hold_repair -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
 unset_dont_touch $wrapper_nets
+if {$vt_recovery} {
+    recover_area $setup_margin
+    recover_slvt $setup_margin
+}
+release_stage_margins
 global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+report_stage_table "Stage table on global routes after setup and hold repair"
 puts "\nGlobal route after repair"
 report_design_area
 report_cell_usage

@@ -309,21 +309,37 @@ proc hold_chain_length {iterm} {
 # --------------------------------------------------------------------------
 
 # The setup margin of the repairs aims every register stage at the same
-# 640 ps of path at either grade (330 ps at 1000, 163 ps at 833), 40 ps
-# under the bank read stage, which starts at the SRAM clock-to-output and
-# which repair can't shorten. At 300 ps, a tree stage that the clock tree
-# gave 44 ps of skew ended at the margin, 65 ps under the bank read stage.
-# The banks of vdec_small stand nearer the crossbar, and their read stage
-# keeps 224 ps at 833 ps. There the products stage, whose operand
-# registers the tree clocked 36 ps after the column registers, ended near
-# the margin and 64 ps under the accumulate stage, so the aim follows the
-# faster read stage by 20 ps. The first build of vdec in release 3.1 left
-# its tree stage at +142 ps against the bank read stage's +223 ps at
-# 833 ps (81 ps apart), and at 650 ps of path the tree stage rose to
-# +167 ps while the bank read stage, whose gather logic now lies closer,
-# kept +259 ps. vdec therefore aims at 620 ps.
+# length of path at either grade: 590 ps in vdec (243 ps at 833 ps) and
+# 650 ps in vdec_small (183 ps). The banks of vdec_small stand nearer the
+# crossbar, and their read stage keeps 224 ps at 833 ps. In vdec the
+# gather logic behind the banks came out faster in release 3.1, and at
+# 650 ps of path the tree stage rose to +167 ps while the bank read stage
+# kept +259 ps; at 590 ps the stages ended within 55 ps (run 29).
 set core_period  [get_property [get_clocks core_clk] period]
 set stage_margin [expr {$core_period - ($::block_name eq "vdec" ? 590 : 650)}]
+
+# Margins of single stages over the block-wide margin, set on the stage's
+# end registers (stage_table.tcl): none.
+set stage_margins {}
+
+# Hold repair uses the cells that every repair may use (hold_repair).
+set hold_cells {}
+proc hold_repair {args} {
+    if {[llength $::hold_cells] > 0} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold {*}$args
+    if {[llength $::hold_cells] > 0} {
+        set_dont_use $::hold_cells
+    }
+}
+
+# No recovery of area and threshold after the route stage's repairs.
+set vt_recovery 0
+
+# The constraints' setup uncertainty of core_clk, which a stage's margin
+# adds to on its end registers' clock pins
+set core_setup_uncertainty 30
 
 # Hold at FF keeps 6 ps beyond the uncertainty, because the NPU's flat
 # timing of four instances can read a block's hold a few ps worse than the

@@ -120,5 +120,35 @@ block-signoff: final gds views
 	    grep -h "^slack" $(OWN_DIR)/stream_ports_$$period.rpt || true; \
 	done
 
+# SLVT cells by unit and stage on the routed layout, each classed by a
+# what-if swap to LVT; reported only
+	@$(MAKE) --no-print-directory slvt-report > $(OWN_DIR)/slvt.log 2>&1 || echo slvt >> $(OWN_MISSES)
+	@grep -h "^slvt_summary" $(OWN_DIR)/slvt.log || true
+
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
 	@echo "Sign-off passed"
+
+# --------------------------------------------------------------------------
+# SLVT cells by unit and stage
+# --------------------------------------------------------------------------
+
+# Each SLVT cell of a layout is swapped to LVT in a timing session, the
+# worst slack through it read against its path's target, and swapped back
+# (scripts/report_slvt.tcl), in four slices side by side. The layout and
+# its slow-corner parasitics may be named; without parasitics the cells are
+# timed on placement estimates.
+SLVT_DIR    := $(BUILD)/slvt
+SLVT_LAYOUT ?= $(FINAL_STAGE).odb
+SLVT_SPEF   ?= $(PNR_DIR)/final_slow.spef
+
+.PHONY: slvt-report
+slvt-report:
+	@mkdir -p $(SLVT_DIR)
+	@rm -f $(SLVT_DIR)/slice_*
+	@pids=""; for k in 1 2 3 4; do \
+	    CHECK_LAYOUT=$(SLVT_LAYOUT) CHECK_SPEF=$(SLVT_SPEF) SLICE=$$k/4 REPORT_FILE=$(SLVT_DIR)/slice_$$k.tsv THREADS=2 \
+	    $(PNR) -exit -no_init -threads 2 scripts/report_slvt.tcl > $(SLVT_DIR)/slice_$$k.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 3 $(SLVT_DIR)/slice_*.log; exit 1; fi
+	python3 scripts/summarize_slvt.py $(SLVT_DIR)/slice_*.tsv \
+	    --total $$(sed -n 's/^slvt_report: [0-9]* of \([0-9]*\) SLVT.*/\1/p' $(SLVT_DIR)/slice_1.log)
