@@ -506,9 +506,11 @@ if {$port_offset > $port_bound} {
 
 # Setup binds at the slow corner and hold at the fast one. With scan_en
 # free, the shift paths get their hold buffers too.
-# The setup margin brings the register-launched stages of the convolution
-# pipeline near the bank read stage, which starts at the SRAM clock-to-output
-# and keeps about 330 ps after routing at 1000 ps (setup.tcl).
+# The setup margin, with the stage margins on the ends of the stages
+# between the banks and the accumulators, brings those stages near the bank
+# read stage, which starts at the SRAM clock-to-output (setup.tcl). The
+# stage margins stay set through hold repair, which keeps setup slack down
+# to its own margin, so that its buffers keep those ends at their target.
 set setup_margin $stage_margin
 set hold_margin $hold_margin_placed
 # Setup is repaired in functional mode. With scan_en free, repair spent

@@ -48,6 +48,10 @@ set wrapper_nets [sram_wrapper_nets]
 set_dont_touch $wrapper_nets
 hold_repair -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}]
 unset_dont_touch $wrapper_nets
+# Area and then threshold flavor are recovered on the paths that the
+# repairs left above their margin, the stage ends at their stage margin
+# (stage_table.tcl). The power recovery of repair_timing changed no cell
+# here (run 33).
 if {$vt_recovery} {
     recover_area $setup_margin
     recover_slvt $setup_margin

@@ -308,22 +308,28 @@ proc hold_chain_length {iterm} {
 # Repair margins
 # --------------------------------------------------------------------------
 
-# The setup margin of the repairs aims every register stage at the same
-# length of path at either grade: 590 ps in vdec (243 ps at 833 ps) and
+# The setup margin of the repairs aims every register path at the same
+# length of path at either grade: 670 ps in vdec (163 ps at 833 ps) and
 # 650 ps in vdec_small (183 ps). The banks of vdec_small stand nearer the
-# crossbar, and their read stage keeps 224 ps at 833 ps. In vdec the
-# gather logic behind the banks came out faster in release 3.1, and at
-# 650 ps of path the tree stage rose to +167 ps while the bank read stage
-# kept +259 ps; at 590 ps the stages ended within 55 ps (run 29).
+# crossbar, and their read stage keeps 224 ps at 833 ps.
+#
+# In vdec the stages between the banks and the accumulators take a margin
+# of their own on their end registers (stage_table.tcl), 30 ps over the
+# block-wide margin, in every stage of the flow that repairs setup or
+# hold. Release 3.1 aimed the whole block at 590 ps for the stage spread,
+# and 6,917 of its 11,853 SLVT cells lay on paths outside those stages.
+# At 670 ps alone the bank read stage kept +211 ps after routing and the
+# products stage +156 ps (run 32). With the stage margins the logic stages
+# end within a few ps of the bank read stage (run 33).
 set core_period  [get_property [get_clocks core_clk] period]
-set stage_margin [expr {$core_period - ($::block_name eq "vdec" ? 590 : 650)}]
+set stage_margin [expr {$core_period - ($::block_name eq "vdec" ? 670 : 650)}]
+set stage_margins [expr {$::block_name eq "vdec"
+                         ? {bank_address 30 products 30 tree 30 accumulate 30} : {}}]
 
-# Margins of single stages over the block-wide margin, set on the stage's
-# end registers (stage_table.tcl): none.
-set stage_margins {}
-
-# Hold repair uses the cells that every repair may use (hold_repair).
-set hold_cells {}
+# Hold repair in vdec may use the kit's hold buffers (HB*), which the weak
+# cell rule above bars from every other repair. They gave the same hold
+# delay in 225 um2 of cells where buffers took 328 um2 (run 33).
+set hold_cells [expr {$::block_name eq "vdec" ? [get_lib_cells HB*xp67_ASAP7_75t_R] : {}}]
 proc hold_repair {args} {
     if {[llength $::hold_cells] > 0} {
         unset_dont_use $::hold_cells
@@ -334,8 +340,9 @@ proc hold_repair {args} {
     }
 }
 
-# No recovery of area and threshold after the route stage's repairs.
-set vt_recovery 0
+# After the route stage's repairs vdec recovers area and then threshold
+# flavor on the paths that ended above their margin (stage_table.tcl).
+set vt_recovery [expr {$::block_name eq "vdec"}]
 
 # The constraints' setup uncertainty of core_clk, which a stage's margin
 # adds to on its end registers' clock pins
