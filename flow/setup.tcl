@@ -328,13 +328,41 @@ set stage_margins [expr {$::block_name eq "vdec"
 
 # Hold repair in vdec may use the kit's hold buffers (HB*), which the weak
 # cell rule above bars from every other repair. They gave the same hold
-# delay in 225 um2 of cells where buffers took 328 um2 (run 33).
+# delay in 225 um2 of cells where buffers took 328 um2 (run 33). Repair
+# then also sized the scan ports' buffers, which are left free for the
+# shift paths' hold, down to HB cells, whose slow edge at the pin put the
+# Liberty model of scan_out[3] 15.8 ps off the routed slack (run 34). The
+# cells at the ports therefore stay as they are while the HB cells are
+# free, and the hold delay goes in behind them.
 set hold_cells [expr {$::block_name eq "vdec" ? [get_lib_cells HB*xp67_ASAP7_75t_R] : {}}]
+proc port_cells {} {
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dict set cells [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+    return [dict values $cells]
+}
 proc hold_repair {args} {
+    set held {}
     if {[llength $::hold_cells] > 0} {
         unset_dont_use $::hold_cells
+        foreach inst [port_cells] {
+            if {![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "BLOCK"} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
     }
     repair_timing -hold {*}$args
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
     if {[llength $::hold_cells] > 0} {
         set_dont_use $::hold_cells
     }
