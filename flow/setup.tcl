@@ -339,7 +339,7 @@ proc port_cells {} {
     set cells {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         foreach iterm [$net getITerms] {
