@@ -1,29 +1,29 @@
 name,figure,value
 vdec,bench_vertex_cycles,288
-vdec,cell_area_um2,5408.63
+vdec,cell_area_um2,5417.43
 vdec,core_area_um2,19381.2
 vdec,die_area_um2,19473.5
 vdec,excepted_endpoints,608
 vdec,exceptions,14
-vdec,hold_slack_ns,0.009791
+vdec,hold_slack_ns,0.009399
 vdec,max_delays_ns,11
 vdec,period_ns,1
-vdec,power_mw,35.3955
-vdec,setup_slack_ns,0.235239
+vdec,power_mw,35.3874
+vdec,setup_slack_ns,0.23029
 vdec,synth_cells,29071
 vdec,timed_endpoints,25196
 vdec,wire_length_um,285332
 vdec_1200,bench_vertex_cycles,288
-vdec_1200,cell_area_um2,5408.63
+vdec_1200,cell_area_um2,5417.43
 vdec_1200,core_area_um2,19381.2
 vdec_1200,die_area_um2,19473.5
 vdec_1200,excepted_endpoints,608
 vdec_1200,exceptions,14
-vdec_1200,hold_slack_ns,0.009791
+vdec_1200,hold_slack_ns,0.009399
 vdec_1200,max_delays_ns,10.833
 vdec_1200,period_ns,0.833
-vdec_1200,power_mw,42.2474
-vdec_1200,setup_slack_ns,0.068239
+vdec_1200,power_mw,42.2383
+vdec_1200,setup_slack_ns,0.06329
 vdec_1200,synth_cells,29071
 vdec_1200,timed_endpoints,25196
 vdec_1200,wire_length_um,285332
