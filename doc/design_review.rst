@@ -30,8 +30,8 @@ and not by a review. E1 to E5 come from a seventh review, of the saturation
 count ECO of release 1.5 (section 16 and the Triglyph-VDEC Interface
 Specification, section 4.4), against the requirements, the release 1.4 RTL,
 specifications and sign-off configurations and the sign-off command's rules
-for a frozen layout and an ECO. Sections 2 to 6 hold the reviews of
-releases 1.6, 1.7, 2.0, 3.0 and 3.1. Each fix is now part of the Triglyph-VDEC Design
+for a frozen layout and an ECO. Sections 2 to 7 hold the reviews of
+releases 1.6, 1.7, 2.0, 3.0, 3.1 and 3.2. Each fix is now part of the Triglyph-VDEC Design
 Specification or the Triglyph-VDEC Interface Specification, and no target
 was relaxed.
 
@@ -920,7 +920,88 @@ constraints of the grade. Its findings are listed in the following table.
      - SDC check of the sign-off command at both grades, the budget check
        of the views on each SDC file, run 30
 
-7 Runs
+7 Findings on release 3.2
+=========================
+
+A thirteenth review, of the leakage recovery in ``vdec`` (Triglyph-VDEC
+Design Specification, section 22), read the requirements and the plan,
+and worked through the flow's repair margins at each stage, the stage
+table's clock modes, the accumulate loop's slack and the recorded SLVT
+counts of earlier releases. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The route stage repairs setup and hold again on global routes at
+       the block-wide margin, and decides the SLVT share: release 1.4's
+       flow read 8.1% after the tree and 23.3% after routing. A fix judged
+       at the tree stage can end anywhere in that range, and a stage
+       margin set in the tree stage alone is not applied at routing.
+     - high
+     - Each flow is judged on the route stage's stage table after its
+       repairs and confirmed on the routed layout, with the SLVT share at
+       the tree, global-route and routed points. The stage margins are set
+       in the tree, route and ECO stages alike.
+     - Runs 32 and 33 (SLVT after the tree, on global routes and routed
+       for each flow), the stage table in each stage's log
+   * - L2
+     - Hold repair keeps setup only down to its own setup margin, so a
+       capture clock moved later and the hold buffers that follow can take
+       a lifted stage back below its target (run 19 failed the spread at
+       72 ps in this way).
+     - high
+     - The stage margins are extra setup uncertainty on the stage ends'
+       clock pins and stay set through the hold repair of the tree, route
+       and ECO stages, so hold repair keeps those ends at their own
+       target. The stage table is printed after each hold repair. No
+       clock was moved.
+     - The tables after each hold repair in each stage's log and in run
+       33, ``stage_spread`` and ``stage_spread_1200``, run 34
+   * - L3
+     - A count of SLVT cells within 100 ps of their stage's worst slack
+       cannot fail, because a repair leaves every path that it touched at
+       its margin, inside the stages or not.
+     - medium
+     - Each SLVT cell is swapped to LVT in one timing session, its worst
+       slack read against its path's own target (the highest stage less
+       the spread aim inside the stages, 0 ps outside them) and swapped
+       back; the cells are counted by unit and stage.
+     - ``make slvt-report`` (reported in ``make signoff``), runs 32 and 34
+   * - L4
+     - The stage-spread check read a placed database with ideal clocks or
+       a routed one, so the SRAM lag, the apron delay buffers and any skew
+       read as zero before routing; run 29's last row gave 49.9 ps against
+       the 55 ps reported.
+     - medium
+     - The check reads the tree stage's database with propagated clocks on
+       placement estimates, and the flow prints the table at the tree,
+       route and ECO stages. Run 29's row named the wrong lowest stage: the
+       bank address stage (+223.2 ps) is the lowest, and 278.0 - 223.2 =
+       54.8 ps.
+     - Run 32 (table at three points, reconciliation), run 29 corrected
+   * - L5
+     - The accumulate loop launches and captures on the same registers, so
+       skew cannot lift it, and a rule against swaps on stages with
+       positive slack would block its own repair. Only lifting low stages
+       also misses the fix of lowering the highest.
+     - medium
+     - The stage margins repair each stage's own ends, the accumulate loop
+       included, with every move that repair has, threshold swaps among
+       them. The highest stage, bank read, is lowered by repairing it
+       only to the block-wide margin and by the recovery, which takes its
+       gather logic back to that margin; no clock was moved.
+     - Stage tables of runs 33 and 34, ``stage_spread`` and
+       ``stage_spread_1200``
+
+8 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -969,5 +1050,12 @@ Final stage report               Hold buffer and SRAM clock tables of the layout
                                  RTL, own check in ``make signoff`` from release 3.1
 ``lef_equal``                    Each block's LEF against release 3.0's recorded sum, own
                                  check in ``make signoff`` from release 3.1
+``make slvt-report``             Every SLVT cell of the routed layout classed by a what-if swap
+                                 to LVT against its path's target, by unit and stage, reported
+                                 in ``make signoff`` from release 3.2
+Stage table                      Worst setup slack of each stage before and after each repair,
+                                 in the logs of the tree, route and ECO stages, from release 3.2
+``stage_spread``, tree reading   The stage-spread check on the tree stage's database with
+                                 propagated clocks (``CHECK_STAGE=tree``), from release 3.2
 Run NN                           A run record, with its commit and figures
 ================================ ==============================================================

@@ -560,9 +560,9 @@ Stream inputs, outputs              500 ps, 450 ps             500 ps, 450 ps (4
 Scan ports, functional mode         400 ps                     333.2 ps
 AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4 ns
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
-Workload power at TT                36.8 mW (goal 40.0)        43.9 mW (goal 48.0)
-Static IR drop of the block         0.76% (estimate)           0.87% (estimate)
-Sign-off                            SIGNOFF PASS, run 31       SIGNOFF PASS, run 31
+Workload power at TT                35.4 mW (goal 40.0)        42.2 mW (goal 48.0)
+Static IR drop of the block         0.75% (estimate)           0.86% (estimate)
+Sign-off                            SIGNOFF PASS, run 34       SIGNOFF PASS, run 34
 =================================== ========================== ==========================
 
 5 Resets
@@ -1123,3 +1123,23 @@ small       outputs        -20.9 to +41.7    -20.9 to +50.0
 An NPU that clocks a block later than the mean by its own skew takes that
 skew from the inputs' hold windows above, which are a few picoseconds wide
 on ``ld_data``. The hold goal of 6 ps is the room left for it.
+
+14 Leakage recovery in ``vdec`` (release 3.2)
+=============================================
+
+Release 3.2 changes ``vdec``'s layout flow alone (Triglyph-VDEC Design
+Specification, section 22). For the NPU:
+
+* The LEF, the pin plan, the outline, the power grid and the spare grid
+  are release 3.1's; ``vdec.lef`` is byte for byte release 3.1's.
+* The GDS, netlist, SPEF and both Liberty models of ``vdec`` are new. The
+  clock tree and its insertion are release 3.1's build of the tree; the
+  clock arrivals of the port registers are read again in run 34.
+* ``vdec``'s workload power is 35.4 mW at 1.0 GHz and 42.2 mW at
+  1.2 GHz (release 3.1: 36.8 and 43.9 mW), and its leakage at TT with the
+  SRAM views 0.961 mW (1.109 mW).
+* The stream port groups keep more than the +20 ps aim at SS at 1.2 GHz;
+  the worst is ``ld_valid`` at +51.1 ps (release 3.1: +78.9 ps). The windows of section 13.3 were measured on
+  release 3.1's layout (run 30) and not again; release 3.2's slacks and
+  port register arrivals are in run 34, section 5.
+* ``vdec_small``'s views are byte for byte release 3.1's.

@@ -504,6 +504,9 @@ power. The RVT tree of release 1.2 had 303.0 to 396.5 ps of insertion in
 the SS model, against 191.7 to 252.8 ps, and every clock-to-output arc of
 the models would grow by that difference (section 15.3).
 
+Release 3.2 moves no clock of ``vdec``: its stages are balanced by margins
+of their own in the repairs, not by useful skew (section 22.6).
+
 10 Resets
 =========
 
@@ -798,6 +801,12 @@ slack (306 ps in a trial build). Hold repair therefore keeps 30 ps more
 setup slack than the setup margin, so that its buffers go on the short
 branches, which brought the bank address stage back to 337 ps in that
 build.
+
+Release 3.1 aimed ``vdec``'s repairs at 590 ps of path (section 21.7).
+From release 3.2 ``vdec``'s block-wide margin is the period less 670 ps,
+and the ends of the bank address, products, tree and accumulate stages
+take 30 ps more in every repair, set as extra setup uncertainty on their
+clock pins (section 22.3). ``vdec_small`` keeps the period less 650 ps.
 
 12.4 Exceptions
 ---------------
@@ -1400,7 +1409,9 @@ configuration, which sets that variable, and both read the same layout.
 Setup repair aims every register stage at the same path length at both
 grades (section 12.3), with a margin of the period less 700 ps, which is
 300 ps at 1,000 ps and 133 ps at 833 ps (from release 1.6 the period less
-670 ps, 330 and 163 ps). Each register-to-register slack is
+670 ps, 330 and 163 ps; in ``vdec`` 590 ps in release 3.1, and from
+release 3.2 670 ps with 30 ps more on the stage ends, section 22.3). Each
+register-to-register slack is
 therefore the 1.0 GHz slack less 167 ps, and the spread between the stages
 is the same at both grades. From the stage slacks of run 10 (307.8 to
 345.1 ps) the stages keep about 141 to 178 ps at 833 ps.
@@ -2470,3 +2481,146 @@ unit's beat register. With its higher repair aim (run 29) ``vdec`` takes
 1.2 mW more at 1.0 GHz and 1.4 mW more at 1.2 GHz than in release 3.0, and
 its SLVT share is 31.2% against 11.9%. ``vdec_small`` takes 0.5 mW less
 at both grades.
+
+22 Leakage recovery in ``vdec`` (release 3.2)
+=============================================
+
+22.1 Purpose and scope
+----------------------
+
+Release 3.1 balanced ``vdec``'s stages by raising the block-wide repair
+aim from 670 ps to 590 ps of path (run 29). Against release 3.0 its SLVT
+share went from 11.9% to 31.2%, its cell area from 5,417.4 to 5,645.7 um2
+and its power from 35.60 / 42.49 mW to 36.77 / 43.87 mW, and its stage
+spread was 55 ps. Release 3.2 gives the margin to the stages that need it,
+at those stages, and returns the leakage, area and power. The aims are
+release 3.0's figures: SLVT share at most 15%, power at most 35.6 mW at
+1.0 GHz and 42.5 mW at 1.2 GHz, cell area at most 5,420 um2, and a stage
+spread of at most 55 ps, with every target of release 3.1 held.
+
+The change is to the layout flow alone. The RTL, testbench, constraints,
+outline, macro placement, pin plan, power grid and spare grid are release
+3.1's, and so is ``vdec``'s LEF (``lef_equal``). ``vdec_small`` keeps its
+settings, and its layout is byte for byte release 3.1's.
+
+22.2 Measurement
+----------------
+
+The flow prints the stage table (the worst setup slack of each stage from
+the banks to the accumulators, section 12.3) before and after the repairs
+of the tree, route and ECO stages, and the stage-spread check also reads
+the tree stage's database with propagated clocks on placement estimates.
+Run 32 read release 3.1's ``vdec`` at three points at 833 ps: after the
+tree stage 109.8 to 247.8 ps (138 ps apart), on global routes after the
+route stage's repairs 222.2 to 282.0 ps, and routed 223.2 to 278.0 ps.
+The routed lowest stage is the bank address stage, so the spread is
+54.8 ps; run 29's last row had named the products stage and is corrected.
+The repair on placement estimates leaves every stage far under its
+margin, and the route stage's repair on global routes decides both the
+stage table and the SLVT share (13.4% after the tree, 31.3% on global
+routes, 31.2% routed).
+
+Each SLVT cell was swapped to LVT in one timing session, its worst slack
+read against its path's own target, the highest stage less the spread aim
+inside the stages and 0 ps at 833 ps outside them, and swapped back
+(``make slvt-report``). Of release 3.1's 11,853 SLVT cells, 6,917 lay on
+paths outside the stages, most in the unpooling, requantization, load and
+result units, and each would have kept positive slack at LVT; 315 were
+clock tree buffers, and 49 of those inside the stages were needed. At the
+670 ps aim alone the routed stages kept 155.7 to 211.0 ps (55.4 ps apart,
+products lowest), and the share was 18.3%.
+
+22.3 Stage margins
+------------------
+
+The block-wide repair margin returns to the period less 670 ps, 163 ps at
+833 ps. The ends of the bank address, products, tree and accumulate
+stages take a margin of their own, 30 ps over it (193 ps at 833 ps), as
+extra setup uncertainty on the clock pins of their end registers, SRAMs
+and SRAM clock gates, during the setup and hold repairs of the tree, route
+and ECO stages. Hold repair, which keeps setup slack down to its own setup
+margin, thus keeps those ends at their target too. The accumulate loop,
+which launches and captures on the same registers, is lifted by its own
+ends' margin, with every move of the repair, threshold swaps included.
+
+The bank read stage takes no margin of its own. It starts at the SRAM
+clock-to-output, and its gather logic is repaired only to the block-wide
+margin; at 670 ps it keeps about 180 to 215 ps, 278 ps at release 3.1's
+590 ps. The margin of 30 ps brings the logic stages to 193 ps on global
+routes, beside it. Smaller margins left room for too little: with 15 ps,
+one tree path lost 37 ps between global routes and the routed wires and
+the spread reached 63 ps; with 30 ps only on the products and tree
+stages, the bank address and accumulate stages ended lowest (run 33).
+Each stage's worst path is read before and after the margins are set and
+must lose exactly its margin, or the stage stops.
+
+22.4 Hold cells
+---------------
+
+Hold repair in ``vdec`` may use the kit's hold buffers HB1xp67 to
+HB4xp67 (RVT), which the rule against weak cells bars from every other
+repair. The hold repairs' cells took 225 um2 in place of 328 to 359 um2
+of buffers, at the same hold goal (run 33). The scan shift paths, which
+end at the scan inputs of neighbouring flip-flops, hold most of them.
+
+22.5 Area and threshold recovery
+--------------------------------
+
+The route stage's repairs on global routes leave many paths above their
+margin, because the estimates read worse than the routed wires and each
+swap is chosen for the worst path through its cell. After those repairs,
+with the stage margins still set, two recoveries run on the cells of
+paths above their margin, from the most slack to the least:
+
+1. A combinational cell that repair sized up goes to the smallest size of
+   the same function and threshold flavor at which the worst setup slack
+   through it stays at or above its margin and the slew on its output net
+   stays at or under the larger of 100 ps and its value before.
+2. An SLVT cell goes to its LVT twin where the worst setup slack through
+   it stays at or above its margin.
+
+Registers, clock tree and hold cells, spare cells and the port buffers
+stay as they are. The LVT twin has the same footprint and pins, and the
+smaller cells stay where they stand until the stage's placement legalizes
+them. The repair tool's own power recovery changed no cell in this flow
+(run 33). Recovery is part of the route stage, where the share is decided;
+the ECO stage repairs hold only.
+
+22.6 Clock tree and skew
+------------------------
+
+The clock tree, the SRAM lag set by balance, the apron delays and the
+port-register window are release 3.1's (section 9.4): release 3.2 moves no
+clock. Useful skew on a stage's registers was not needed, because the
+margins balanced the stages to within a few picoseconds, and it cannot
+lift the accumulate loop. The tree's skew bound of 30 ps, the apron bound
+and the 5% port-register window stand as before.
+
+22.7 Results
+------------
+
+``vdec``'s figures before and after are listed in the following table
+(release 3.0: runs 26 and 30; release 3.1: run 31; release 3.2: run 34).
+``vdec_small``'s build is byte for byte release 3.1's, and its figures are
+those of section 21.8.
+
+=============================== ==================== ==================== ====================
+Figure of ``vdec``              Release 3.0          Release 3.1          Release 3.2
+=============================== ==================== ==================== ====================
+SLVT share (aim 15%)            11.9%                31.2%                4.8%
+Cell area (aim 5,420 um2)       5,417.4 um2          5,645.7 um2          5,417.4 um2
+Power, 1.0 GHz (aim 35.6 mW)    35.60 mW             36.77 mW             35.39 mW
+Power, 1.2 GHz (aim 42.5 mW)    42.49 mW             43.87 mW             42.24 mW
+Stage spread (aim 55 ps)        49 ps                55 ps                11 ps
+Setup at SS, 1.0 / 1.2 GHz      +110.2 / +26.7 ps    +236.5 / +69.5 ps    +230.3 / +63.3 ps
+Hold at FF                      +8.0 ps              +7.5 ps              +9.4 ps
+Worst stream group, 1.2 GHz     n/a                  +78.9 ps             +51.1 ps
+Register fanout                 24                   18                   18
+Port-register skew              16.0 ps              13.9 ps              13.5 ps
+=============================== ==================== ==================== ====================
+
+Release 3.0's setup at 1.2 GHz was signed off with stream delays of
+416.5 ps and 374.85 ps. The stages end within 11 ps of each other, from
+180.4 ps (bank address) to 191.3 ps (accumulate) at 833 ps; the leakage
+at TT with the SRAM views fell from 1.109 to 0.961 mW, and the internal
+power of the cells by about 1 mW with the smaller and slower cells.

@@ -96,8 +96,13 @@ Repair aim 670 ps of path (release 3.0)         81 ps     bank read +223.3, tree
 Aim 650 ps, apron delay buffers                 91 ps     bank read +258.6, tree +167.2
 Aim 620 ps                                      93 ps     bank read +257.8, bank address +164.7
 Aim 620 ps, each bank's lag by balance          77 ps     bank read +279.3, tree +202.2
-Aim 590 ps, each bank's lag by balance          55 ps     bank read +278.0, products +228.1
+Aim 590 ps, each bank's lag by balance          55 ps     bank read +278.0, bank address +223.2
 =============================================== ========= ==================================
+
+The last row named the products stage (+228.1 ps) as the lowest in
+earlier copies of this record; the stage-spread check reads the bank
+address stage lowest, at +223.2 ps: 278.0 - 223.2 = 54.8 ps, reported as 55 ps
+(run 32, section 2).
 
 The gather logic behind the banks came out faster than in release 3.0, so
 the bank read stage kept about 260 to 280 ps while the logic stages kept

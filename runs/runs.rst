@@ -7,7 +7,7 @@ Triglyph-VDEC Run Table
 =======================
 
 Each run that decided something is listed in the following table, with its
-record. Slacks are at SS for setup and FF for hold, in ps, from the flow's
+record. A slack marked (s) is the lowest stage of the stage-spread check. Slacks are at SS for setup and FF for hold, in ps, from the flow's
 own timing unless the stage is the sign-off command's. Cells are placed
 standard cells without taps and fill. Area is the flow's design area of
 cells, taps and macros, or the synthesized area for run 01.
@@ -70,6 +70,13 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 31  0e5f733, vdec, 1.2 GHz     signoff  +69.5      0     +7.5  0        0        n/a   n/a
 31  0e5f733, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
 31  0e5f733, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+32  482e935, vdec, 833 ps      routed   +223.2 (s) n/a   n/a   0        n/a      38047 n/a
+32  482e935, 670 ps, 833 ps    routed   +155.7 (s) n/a   n/a   0        n/a      37608 n/a
+33  ffe8988, vdec, 833 ps      routed   +181.1 (s) n/a   n/a   0        n/a      37115 n/a
+34  6a641fe, vdec, 1.0 GHz     signoff  +230.3     0     +9.4  0        0        37105 n/a
+34  6a641fe, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
+34  47b9a31, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+34  47b9a31, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -159,3 +166,13 @@ Records:
 - Run 31, fresh-clone rebuild of release 3.1 (SIGNOFF PASS in all four
   configurations), the result queue's remaining data bits proved, and CI
   on the same commit
+- Run 32, release 3.1's ``vdec`` measured for the leakage recovery: the
+  stage table at the tree, on global routes and routed, the 55 ps
+  reconciled with run 29, the SLVT cells by unit and stage classed by a
+  what-if swap, and the same on a build at 670 ps
+- Run 33, nine flows tried for the leakage recovery: stage tables at three
+  points, SLVT share, cell area, hold cells, power and the worst path of
+  the lowest stage of each, and the faults seen
+- Run 34, release 3.2 signed off in the working build (SIGNOFF PASS in all
+  four configurations), the faults on the way, ``vdec`` against releases
+  3.0 and 3.1, the stream port groups and ``vdec_small``'s byte comparison
