@@ -562,7 +562,7 @@ AHB-Lite, ``irq``, shift mode       800 ps, 400 ps, 4 ns       800 ps, 400 ps, 4
 Minimum ``core_rst_n`` length       16 edges, 16 ns            16 edges, 13.3 ns
 Workload power at TT                35.4 mW (goal 40.0)        42.2 mW (goal 48.0)
 Static IR drop of the block         0.75% (estimate)           0.86% (estimate)
-Sign-off                            SIGNOFF PASS, run 34       SIGNOFF PASS, run 34
+Sign-off                            SIGNOFF PASS, run 35       SIGNOFF PASS, run 35
 =================================== ========================== ==========================
 
 5 Resets

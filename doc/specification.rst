@@ -2624,3 +2624,5 @@ Release 3.0's setup at 1.2 GHz was signed off with stream delays of
 180.4 ps (bank address) to 191.3 ps (accumulate) at 833 ps; the leakage
 at TT with the SRAM views fell from 1.109 to 0.961 mW, and the internal
 power of the cells by about 1 mW with the smaller and slower cells.
+The fresh-clone rebuild of release 3.2 (run 35) gave SIGNOFF PASS in all
+four configurations with the same figures.

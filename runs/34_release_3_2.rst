@@ -8,7 +8,7 @@ Run 34: Release 3.2 Signed Off in the Working Build
 
 This run signed off the code of release 3.2 in the working build, in three
 steps, each on the flow of the commit that it names; the fresh-clone
-rebuild of the release commit follows as run 35.
+rebuild of the release commit is run 35.
 
 1. ``make signoff`` of commit ffe8988 (attempt 9 of run 33, record renewed
    in 3a6b313), stopped after ``vdec``'s own checks: the view checks

@@ -77,6 +77,10 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 34  6a641fe, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
 34  47b9a31, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
 34  47b9a31, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+35  b25608b, vdec, 1.0 GHz     signoff  +230.3     0     +9.4  0        0        37105 n/a
+35  b25608b, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
+35  b25608b, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+35  b25608b, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -176,3 +180,5 @@ Records:
 - Run 34, release 3.2 signed off in the working build (SIGNOFF PASS in all
   four configurations), the faults on the way, ``vdec`` against releases
   3.0 and 3.1, the stream port groups and ``vdec_small``'s byte comparison
+- Run 35, fresh-clone rebuild of release 3.2 (SIGNOFF PASS in all four
+  configurations) and CI on the same commit
