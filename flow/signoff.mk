@@ -120,6 +120,13 @@ block-signoff: final gds views
 	    grep -h "^slack" $(OWN_DIR)/stream_ports_$$period.rpt || true; \
 	done
 
+# Clock window of each stream port register group at both grades, from
+# those reports (Triglyph-VDEC Design Specification, section 21.5); a miss
+# where a report does not parse or a window is empty
+	@python3 scripts/port_windows.py $(OWN_DIR)/stream_ports_$(PERIOD_1200).rpt $(OWN_DIR)/stream_ports_$(PERIOD_1000).rpt \
+	    > $(OWN_DIR)/port_windows.log 2>&1 || echo port_windows >> $(OWN_MISSES)
+	@cat $(OWN_DIR)/port_windows.log
+
 # SLVT cells by unit and stage on the routed layout, each classed by a
 # what-if swap to LVT; reported only
 	@$(MAKE) --no-print-directory slvt-report > $(OWN_DIR)/slvt.log 2>&1 || echo slvt >> $(OWN_MISSES)

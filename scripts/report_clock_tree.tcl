@@ -20,7 +20,9 @@ foreach name {CHECK_LAYOUT CHECK_SPEF} {
 # --------------------------------------------------------------------------
 
 # One corner a session, since with several loaded the arrivals of one
-# corner can take delays of another
+# corner can take delays of another. The constraints are read again after
+# the parasitics, so that the port delays' reference register is chosen
+# on them (flow/mode_constraints.tcl).
 if {![info exists ::env(THREADS)]} {
     set ::env(THREADS) 4
 }
@@ -31,6 +33,7 @@ set ::env(SDC_FILE)         constraints/vdec_func.sdc
 set ::env(CLOCK_TREE_BUILT) 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_spef $::env(CHECK_SPEF)
+read_sdc $::env(SDC_FILE)
 
 set corner [lindex $corners 0]
 set scene  [sta::cmd_scene]

@@ -30,7 +30,12 @@ foreach path [concat $::env(CHECK_LAYOUT) [dict values $spef_files]] {
 # that CORE_PERIOD names and scan_en held low. The reference register of
 # the port budgets is the one nearest the mean at every corner here, while
 # sign-off takes one for each corner, so a reading can differ from its own
-# by a few ps.
+# by a few ps. The constraints choose that register from the clock
+# arrivals at the time they are read, which is before the parasitics, on
+# arrivals without wires: chosen so, on vdec's routed layout it launched
+# the inputs 12 ps later at SS and 9 ps later at FF than the register
+# chosen on the parasitics (run 36). They are therefore read again after
+# the parasitics, and every constraint is set anew.
 if {![info exists ::env(THREADS)]} {
     set ::env(THREADS) 4
 }
@@ -50,6 +55,7 @@ if {$estimated} {
         read_spef -corner $corner $path
     }
 }
+read_sdc $::env(SDC_FILE)
 
 # --------------------------------------------------------------------------
 # Clock arrival at the port registers
