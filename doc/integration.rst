@@ -417,7 +417,9 @@ at TT.
 
 The port budgets of section 4.2 are counted from the mean arrival of the
 clock at the block's registers. The block's constraints take a register clock
-pin at that mean arrival as the reference of every port delay. When the NPU
+pin at that mean arrival as the reference of every port delay; the
+hand-off constraints name the register chosen on the routed parasitics of
+the slow corner (section 14). When the NPU
 balances the insertion delay of each instance like the clock of its own
 registers, each budget is a time after the clock edge at the NPU's registers.
 
@@ -1053,34 +1055,35 @@ which the NPU must balance like the clock of its own registers. That
 insertion delay, measured from the ``core_clk`` pin on the routed layout,
 is listed in the following table beside the models' clock tree paths (rising
 edge, 20 ps of input transition, ``min_clock_tree_path`` and
-``max_clock_tree_path``).
+``max_clock_tree_path``): ``vdec``'s from release 3.2's views (run 36),
+``vdec_small``'s from release 3.1's (run 30), which release 3.2 keeps.
 
 =========== ======== ================== ================== ==================
 Block       Corner   Mean register      Model, minimum     Model, maximum
                      arrival
 =========== ======== ================== ================== ==================
-``vdec``    SS       212.6 ps           190.3 ps           254.0 ps
-``vdec``    FF       132.5 ps           116.3 ps           160.1 ps
+``vdec``    SS       211.7 ps           189.0 ps           252.9 ps
+``vdec``    FF       131.7 ps           115.4 ps           159.2 ps
 small       SS       184.1 ps           164.9 ps           244.3 ps
 small       FF       114.5 ps           103.0 ps           150.7 ps
 =========== ======== ================== ================== ==================
 
 The models' readings of each stream port group at 1.2 GHz on that basis,
 with 30 ps of setup uncertainty and 8 ps of hold uncertainty and the 6 ps
-hold goal on the inputs, are listed in the following table (worst member,
-run 30). Each agrees with the routed layout within 10 ps after the known
+hold goal on the inputs, are listed in the following table (worst member;
+``vdec`` run 36, ``vdec_small`` run 30). Each agrees with the routed layout within 10 ps after the known
 offsets, which the check of the views holds at both grades.
 
 =========== ============== ============== ============= ================
 Block       Group          Setup at SS    Hold at FF    Release 1.3
                                                         reading, SS
 =========== ============== ============== ============= ================
-``vdec``    ``ld_valid``   +91.4 ps       +22.5 ps
-``vdec``    ``ld_data``    +119.8 ps      +15.1 ps
-``vdec``    ``res_ready``  +123.5 ps      +16.5 ps
-``vdec``    ``ld_ready``   +164.0 ps      +47.2 ps      -18.6 ps
-``vdec``    ``res_valid``  +205.3 ps      +35.8 ps      +22.7 ps
-``vdec``    ``res_data``   +118.7 ps      +49.6 ps      -63.9 ps
+``vdec``    ``ld_valid``   +87.4 ps       +22.8 ps
+``vdec``    ``ld_data``    +121.2 ps      +12.7 ps
+``vdec``    ``res_ready``  +106.1 ps      +13.2 ps
+``vdec``    ``ld_ready``   +190.4 ps      +47.6 ps      +8.7 ps
+``vdec``    ``res_valid``  +200.2 ps      +43.6 ps      +18.5 ps
+``vdec``    ``res_data``   +131.0 ps      +50.9 ps      -50.7 ps
 small       ``ld_valid``   +85.1 ps       +17.8 ps
 small       ``ld_data``    +125.8 ps      +14.8 ps
 small       ``res_ready``  +112.1 ps      +19.0 ps
@@ -1104,25 +1107,28 @@ of the following table, against the mean register arrival, before a path
 of the group misses. Inputs are bounded below by setup at SS and above by
 hold at FF with the 6 ps goal, outputs above by setup at SS and below by
 hold at FF, and every group by the sign-off command's 5% of the period.
-The Triglyph-VDEC Design Specification, section 21.5, gives the arrivals
-of run 30.
+The Triglyph-VDEC Design Specification, section 21.5, gives each group's
+window and arrivals of run 36. Run 30's windows rested on a reference
+register chosen before the parasitics, which read the inputs' hold up to
+9 ps high; the table replaces them.
 
 =========== ============== ================= =================
 Block       Group          1.2 GHz           1.0 GHz
 =========== ============== ================= =================
-``vdec``    ``res_ready``  -41.7 to +9.0     -50.0 to +9.0
-``vdec``    ``ld_valid``   -41.7 to +15.8    -50.0 to +15.8
-``vdec``    ``ld_data``    -41.7 to -0.3     -50.0 to -0.3
-``vdec``    outputs        -33.7 to +41.7    -33.7 to +50.0
-small       ``res_ready``  -41.7 to +6.5     -50.0 to +6.5
-small       ``ld_valid``   -41.7 to +4.4     -50.0 to +4.4
-small       ``ld_data``    -41.7 to +0.6     -50.0 to +0.6
-small       outputs        -20.9 to +41.7    -20.9 to +50.0
+``vdec``    ``res_ready``  -41.7 to +7.1     -50.0 to +7.1
+``vdec``    ``ld_valid``   -41.7 to +10.7    -50.0 to +10.7
+``vdec``    ``ld_data``    -41.7 to +0.2     -50.0 to +0.2
+``vdec``    outputs        -35.9 to +41.7    -35.9 to +50.0
+small       ``res_ready``  -41.7 to +8.8     -50.0 to +8.8
+small       ``ld_valid``   -41.7 to +6.7     -50.0 to +6.7
+small       ``ld_data``    -41.7 to +2.8     -50.0 to +2.8
+small       outputs        -21.0 to +41.7    -21.0 to +50.0
 =========== ============== ================= =================
 
 An NPU that clocks a block later than the mean by its own skew takes that
-skew from the inputs' hold windows above, which are a few picoseconds wide
-on ``ld_data``. The hold goal of 6 ps is the room left for it.
+skew from the inputs' hold windows above, which are 0.2 ps (``vdec``) and
+2.8 ps (``vdec_small``) wide on ``ld_data`` beyond the 6 ps hold goal. The
+hold goal is the room left for it.
 
 14 Leakage recovery in ``vdec`` (release 3.2)
 =============================================
@@ -1139,7 +1145,16 @@ Specification, section 22). For the NPU:
   1.2 GHz (release 3.1: 36.8 and 43.9 mW), and its leakage at TT with the
   SRAM views 0.961 mW (1.109 mW).
 * The stream port groups keep more than the +20 ps aim at SS at 1.2 GHz;
-  the worst is ``ld_valid`` at +51.1 ps (release 3.1: +78.9 ps). The windows of section 13.3 were measured on
-  release 3.1's layout (run 30) and not again; release 3.2's slacks and
-  port register arrivals are in run 34, section 5.
-* ``vdec_small``'s views are byte for byte release 3.1's.
+  the worst is ``ld_valid`` at +63.3 ps (release 3.1: +67.5 ps), both
+  read with the reference register chosen on the parasitics (run 36).
+  Sections 13.2 and 13.3 give release 3.2's readings and windows.
+* The hand-off constraints of both blocks take the reference register of
+  the port delays on the routed parasitics (Triglyph-VDEC Design
+  Specification, section 22.8). They differ from the earlier ones only in
+  the reference pins: ``u_result.entry[729]`` for ``core_clk`` of
+  ``vdec``, 0.0 ps from the mean register arrival at SS where
+  ``u_load.feature_data[195]`` stood 10.5 ps after it, and
+  ``u_load.beat[92]`` for ``vdec_small``, where the earlier register stood
+  6.2 ps before it.
+* ``vdec_small``'s LEF, GDS, netlist and Liberty views are byte for byte
+  release 3.1's.

@@ -2336,34 +2336,38 @@ setup at SS (500 ps delay, 30 ps uncertainty) and the upper by hold at FF
 bound is set by setup at SS (450 ps delay, 30 ps uncertainty) and the lower
 by hold at FF (0 ps delay, 8 ps uncertainty). The sign-off command holds
 every register on a port path within 5% of the period of the mean, which
-is 41.65 ps at 1.2 GHz and 50 ps at 1.0 GHz. The windows of release 3.1
-(run 30) are listed in the following table, each bound taken from the worst
+is 41.65 ps at 1.2 GHz and 50 ps at 1.0 GHz. The windows of release 3.2
+(run 36) are listed in the following table, each bound taken from the worst
 path of the group and the clock of its port register, with the clock
-arrivals measured at SS.
+arrivals measured at SS. ``scripts/port_windows.py`` derives them from the
+stream port reports of both grades, and ``make signoff`` prints them.
 
 ============ ============== ================ ================= ===================
-Block        Group          1.2 GHz window   1.0 GHz window    Clock at SS (run 30)
+Block        Group          1.2 GHz window   1.0 GHz window    Clock at SS (run 36)
 ============ ============== ================ ================= ===================
-``vdec``     ``res_ready``  -41.7 to +9.0    -50.0 to +9.0     -6.7 to +8.0 ps
-``vdec``     ``ld_valid``   -41.7 to +15.8   -50.0 to +15.8    -7.0 to +2.7 ps
-``vdec``     ``ld_data``    -41.7 to -0.3    -50.0 to -0.3     -1.8 to +1.1 ps
-``vdec``     ``res_valid``  -33.7 to +41.7   -33.7 to +50.0    -6.9 to -6.7 ps
-``vdec``     ``res_data``   -41.7 to +41.7   -46.6 to +50.0    -6.7 to +8.0 ps
-``vdec``     ``ld_ready``   -41.7 to +41.7   -45.5 to +50.0    -6.9 to -5.7 ps
-small        ``res_ready``  -41.7 to +6.5    -50.0 to +6.5     -10.9 to -2.3 ps
-small        ``ld_valid``   -41.7 to +4.4    -50.0 to +4.4     -10.4 to +2.1 ps
-small        ``ld_data``    -41.7 to +0.6    -50.0 to +0.6     -1.8 to +2.1 ps
+``vdec``     ``res_ready``  -41.7 to +7.1    -50.0 to +7.1     -5.0 to +9.7 ps
+``vdec``     ``ld_valid``   -41.7 to +10.7   -50.0 to +10.7    -7.4 to +3.4 ps
+``vdec``     ``ld_data``    -41.7 to +0.2    -50.0 to +0.2     -1.9 to +0.2 ps
+``vdec``     ``res_valid``  -35.9 to +41.7   -35.9 to +50.0    -5.2 to -5.0 ps
+``vdec``     ``res_data``   -41.7 to +41.7   -42.2 to +50.0    -5.0 to +9.7 ps
+``vdec``     ``ld_ready``   -41.7 to +41.7   -43.4 to +50.0    -6.4 to -5.2 ps
+small        ``res_ready``  -41.7 to +8.8    -50.0 to +8.8     -10.9 to -2.3 ps
+small        ``ld_valid``   -41.7 to +6.7    -50.0 to +6.7     -10.4 to +2.1 ps
+small        ``ld_data``    -41.7 to +2.8    -50.0 to +2.8     -1.8 to +2.1 ps
 small        ``res_valid``  -35.4 to +41.7   -35.4 to +50.0    -4.8 to -4.6 ps
-small        ``res_data``   -36.8 to +41.7   -36.8 to +50.0    -6.5 to -2.3 ps
-small        ``ld_ready``   -20.9 to +41.7   -20.9 to +50.0    -7.3 to -4.8 ps
+small        ``res_data``   -36.9 to +41.7   -36.9 to +50.0    -6.6 to -2.3 ps
+small        ``ld_ready``   -21.0 to +41.7   -21.0 to +50.0    -7.4 to -4.8 ps
 ============ ============== ================ ================= ===================
 
 The upper bounds of the input groups are set by hold at FF, with the
-clock of the register at FF, and so lie near the arrivals at FF (for
-``ld_data`` of ``vdec`` -3.0 to -0.3 ps): the hold repair of the ECO stage
-puts its delay on these paths up to the goal. The bounds are taken from
-the stream port report, whose reference register can differ from the
-sign-off command's by a few picoseconds (run 28).
+clock of the register at FF, and so lie near the arrivals at FF: the hold
+repair of the ECO stage puts its delay on these paths up to the goal. The
+bounds are taken from the stream port report, which takes one reference
+register for all corners where the sign-off command takes one for each;
+the two read the inputs within 2.5 ps of each other (run 36). Run 30's
+windows of release 3.1 took the reference register that the constraints
+chose before the parasitics were read, which read the inputs' hold up to
+9 ps high, so their upper bounds were as much too wide (section 22.8).
 
 21.6 Evidence of equal behaviour
 --------------------------------
@@ -2448,7 +2452,9 @@ cause that run 29 records.
   slack at 833 ps), and of ``vdec_small`` at 650 ps as before.
 * The ECO stage launches the port inputs 10 ps early for its hold repair,
   because the sign-off command's reference register of each corner read
-  ``ld_data``'s hold up to 8 ps below the flow's.
+  ``ld_data``'s hold up to 8 ps below the flow's. The flow's reference is
+  chosen when its constraints are read, before the wires are estimated,
+  and so lies off the mean on the routed layout (section 22.8).
 
 The routing stages no longer repair the outputs against the ``core_clk``
 pin (section 21.5), and ``scan_out[0]``'s buffer stands at its pin in both
@@ -2614,7 +2620,7 @@ Power, 1.2 GHz (aim 42.5 mW)    42.49 mW             43.87 mW             42.24 
 Stage spread (aim 55 ps)        49 ps                55 ps                11 ps
 Setup at SS, 1.0 / 1.2 GHz      +110.2 / +26.7 ps    +236.5 / +69.5 ps    +230.3 / +63.3 ps
 Hold at FF                      +8.0 ps              +7.5 ps              +9.4 ps
-Worst stream group, 1.2 GHz     n/a                  +78.9 ps             +51.1 ps
+Worst stream group, 1.2 GHz     n/a                  +67.5 ps             +63.3 ps
 Register fanout                 24                   18                   18
 Port-register skew              16.0 ps              13.9 ps              13.5 ps
 =============================== ==================== ==================== ====================
@@ -2626,3 +2632,39 @@ at TT with the SRAM views fell from 1.109 to 0.961 mW, and the internal
 power of the cells by about 1 mW with the smaller and slower cells.
 The fresh-clone rebuild of release 3.2 (run 35) gave SIGNOFF PASS in all
 four configurations with the same figures.
+The worst stream group is ``ld_valid`` in both releases, read with the
+reference register chosen on the parasitics (run 36): release 3.1's from
+a rebuild of its layout stages with the flow's parasitics, release 3.2's
+from the stream port report on the sign-off parasitics. Run 34 read
++78.9 and +51.1 ps with a reference chosen before the parasitics.
+
+22.8 Reference register of the port budgets
+-------------------------------------------
+
+The constraints take the register clock pin nearest the mean clock arrival
+as the reference of every port delay, and choose it when they are read.
+The hand-off constraints, the stream port report and the clock tree report
+read them when they loaded a layout, before its parasitics, so the
+reference was chosen on arrivals without wires. On release 3.2's routed
+``vdec`` the hand-off constraints' ``core_clk`` reference,
+``u_load.feature_data[195]``, arrived 10.5 ps after the mean at SS and
+4.4 ps after it at FF, midway between early and late; ``vdec_small``'s
+arrived 6.2 ps before it at SS. The stream port report launched the inputs
+12 ps late at SS and read their hold 9 ps high at FF (run 36).
+
+From run 36 each of the three reads the constraints again once the
+parasitics are in. The hand-off constraints change only in their
+reference pins, now 0.0 ps from the mean at SS in both blocks (at FF
+2.3 ps after it in ``vdec`` and 0.8 ps before it in ``vdec_small``), the
+view checks pass at both grades, and the stream port
+report reads ``vdec``'s ``ld_valid`` at +63.3 ps at 1.2 GHz, as the
+sign-off command does. Counted so, ``vdec``'s stream input groups stand
+within 4.1 ps of release 3.1 at ``ld_valid`` and ``ld_data``, and
+``res_ready`` is 17.5 ps lower, through a hold buffer of release 3.2's
+hold repair on its worst setup path.
+
+The flow's own stages read their constraints in the same way before they
+estimate the wires, so their repairs time the ports against a reference
+off the mean. The ECO stage's early launch of the port inputs for hold
+repair makes up for it (section 21.7). Changing the flow changes both
+layouts, and it is left for the next layout change.

@@ -182,3 +182,9 @@ Records:
   3.0 and 3.1, the stream port groups and ``vdec_small``'s byte comparison
 - Run 35, fresh-clone rebuild of release 3.2 (SIGNOFF PASS in all four
   configurations) and CI on the same commit
+- Run 36, the CI run of release 3.2's first commit stopped on a full
+  disk and CI's free-space check, the port budgets' reference register
+  chosen before the parasitics in the hand-off constraints and the
+  stream port report, the stream input groups traced against release
+  3.1's layout, the clock windows read again, and the fresh-clone
+  rebuild of release 3.2 (commit 9257c86) with CI
