@@ -130,7 +130,7 @@ block-signoff: final gds views
 # SLVT cells by unit and stage on the routed layout, each classed by a
 # what-if swap to LVT; reported only
 	@$(MAKE) --no-print-directory slvt-report > $(OWN_DIR)/slvt.log 2>&1 || echo slvt >> $(OWN_MISSES)
-	@grep -h "^slvt_summary" $(OWN_DIR)/slvt.log || true
+	@grep -h "^slvt_summary\|^slvt_joint" $(OWN_DIR)/slvt.log || true
 
 	@if [ -s $(OWN_MISSES) ]; then echo "Sign-off misses: $$(tr '\n' ' ' < $(OWN_MISSES))"; exit 1; fi
 	@echo "Sign-off passed"
@@ -143,7 +143,9 @@ block-signoff: final gds views
 # worst slack through it read against its path's target, and swapped back
 # (scripts/report_slvt.tcl), in four slices side by side. The layout and
 # its slow-corner parasitics may be named; without parasitics the cells are
-# timed on placement estimates.
+# timed on placement estimates. The cells so classed free then go to LVT
+# together, and those on paths that then miss go back, so that the rest are
+# free together (scripts/slvt_joint.tcl).
 SLVT_DIR    := $(BUILD)/slvt
 SLVT_LAYOUT ?= $(FINAL_STAGE).odb
 SLVT_SPEF   ?= $(PNR_DIR)/final_slow.spef
@@ -159,3 +161,8 @@ slvt-report:
 	if [ $$status -ne 0 ]; then tail -n 3 $(SLVT_DIR)/slice_*.log; exit 1; fi
 	python3 scripts/summarize_slvt.py $(SLVT_DIR)/slice_*.tsv \
 	    --total $$(sed -n 's/^slvt_report: [0-9]* of \([0-9]*\) SLVT.*/\1/p' $(SLVT_DIR)/slice_1.log)
+	CHECK_LAYOUT=$(SLVT_LAYOUT) CHECK_SPEF=$(SLVT_SPEF) JOINT_ROWS="$$(echo $(SLVT_DIR)/slice_*.tsv)" \
+	    REPORT_FILE=$(SLVT_DIR)/joint_restored.txt THREADS=4 \
+	    $(PNR) -exit -no_init -threads 4 scripts/report_slvt.tcl > $(SLVT_DIR)/joint.log 2>&1 \
+	    || (tail -n 5 $(SLVT_DIR)/joint.log; exit 1)
+	@grep -h "^slvt_joint" $(SLVT_DIR)/joint.log

@@ -18,6 +18,9 @@
 # SLICE         k/n: count the k-th of n slices of the cells (1/1), so
 #               that slices run side by side; REPORT_FILE takes the rows
 # REPORT_FILE   where the per-cell rows go (tab separated)
+# JOINT_ROWS    row files of all slices: swap every free cell at once
+#               instead (slvt_joint.tcl); REPORT_FILE then takes the
+#               cells restored to SLVT
 
 set key slvt_report
 foreach name {CHECK_LAYOUT REPORT_FILE} {
@@ -60,6 +63,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimates"
 }
+# The constraints are read again once the parasitics are in, so that the
+# port delays' reference register is chosen on them
+# (flow/mode_constraints.tcl).
+read_sdc $sdc_file
 
 # --------------------------------------------------------------------------
 # Stage targets
@@ -130,6 +137,21 @@ proc worst_pin {inst} {
         }
     }
     return [list $worst $where]
+}
+
+# --------------------------------------------------------------------------
+# Joint swap
+# --------------------------------------------------------------------------
+
+# With JOINT_ROWS (the row files of the slices), every cell that its own
+# swap classed free goes to LVT at once, and the targets are read again:
+# each stage against the stage target of the layout as it is, and every
+# other end against 0 ps. Where a path misses, its swapped cells go back
+# to SLVT, and so on until every target holds. The cells left at LVT are
+# free together.
+if {[info exists ::env(JOINT_ROWS)] && $::env(JOINT_ROWS) ne ""} {
+    source [file join [file dirname [info script]] slvt_joint.tcl]
+    exit 0
 }
 
 # --------------------------------------------------------------------------
