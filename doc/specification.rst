@@ -2536,6 +2536,13 @@ clock tree buffers, and 49 of those inside the stages were needed. At the
 670 ps aim alone the routed stages kept 155.7 to 211.0 ps (55.4 ps apart,
 products lowest), and the share was 18.3%.
 
+From run 36 the report then swaps every cell that it classed free to LVT
+at once, reads the targets again, and puts the swapped cells of each path
+that misses back to SLVT until every target holds, so that the cells left
+at LVT are free together. On release 3.2's ``vdec`` 1,310 of the 1,374
+free cells are free together (an SLVT share of 1.3% with them at LVT), on
+``vdec_small`` 4,234 of 4,429.
+
 22.3 Stage margins
 ------------------
 

@@ -11,8 +11,10 @@ This run mended the CI run of release 3.2's first commit, traced the lower
 setup slack of ``vdec``'s stream input groups that the README listed as
 open (run 34, section 6), corrected the reference register of the port
 budgets in the hand-off constraints and in two reports, measured the clock
-windows of the stream port registers again, and rebuilt the release from
-a fresh clone. The layouts of both blocks are those of run 35.
+windows of the stream port registers again, showed which SLVT cells are
+free together, measured ``vdec_small``'s clock sink centre, and rebuilt the
+release from a fresh clone twice. The layouts of both blocks are those of
+run 35.
 
 1 CI on a full disk
 ===================
@@ -218,12 +220,68 @@ rested on the old reference), 2.8 ps for ``vdec_small``'s.
 line, and with "no room for the clock of ld_data at 833 ps" on a report
 whose ``ld_data`` setup and hold slacks were set to 0.
 
-5 Release rebuild
+5 SLVT cells free together
+==========================
+
+The SLVT report classed each cell by its own what-if swap, so the cells
+that it called free were not shown free together (README, run 34). After
+its slices the report now swaps every cell that it classed free to LVT in
+one session, reads each stage against the stage target and every other
+end against 0 ps at 833 ps, puts the swapped cells of each path that
+misses back to SLVT, and repeats until every target holds
+(``scripts/slvt_joint.tcl``, commit 36949a7). The report also reads the
+constraints again after the parasitics (section 2); its per-cell classes
+are the same as before in both blocks. ``make slvt-report`` gives:
+
+::
+
+    vdec:
+    slvt_summary: 1775 SLVT cells, 0 needed and 1374 free at LVT, 315 on the clock tree, 86 untimed
+    slvt_joint: 1310 of 1374 cells classed free stay free together (64 restored in 4 rounds), SLVT 1.3%
+      of 37105 cells with them at LVT; stages 138.8/187.5/154.2/163.6/161.2 ps against 136.3, worst slack 34.2 ps
+    vdec_small:
+    slvt_summary: 4725 SLVT cells, 2 needed and 4429 free at LVT, 245 on the clock tree, 49 untimed
+    slvt_joint: 4234 of 4429 cells classed free stay free together (195 restored in 16 rounds), SLVT 1.4%
+      of 35719 cells with them at LVT; stages 164.2/168.5/163.7/162.3/164.5 ps against 162.1, worst slack 37.2 ps
+
+With the free cells of ``vdec`` at LVT together, its stages would spread
+over 48.7 ps at 833 ps, within the 55 ps aim; the bank address stage
+falls to 138.8 ps, 2.5 ps above its target. The swap is a question to the
+timer and changes no layout. It stopped with a FAIL line on a row file
+that names an instance missing from the layout and on a row file with a
+line that does not parse.
+
+6 ``vdec_small``'s clock pin and sink centre
+============================================
+
+``make BLOCK=vdec_small placement-study`` on the placed layout gives:
+
+::
+
+    core_clk sinks: 5842, centre at 76.97 54.07 um, clock pin at 0.04 52.91 um
+
+The centre of the placed clock sinks lies 1.2 um north of the
+``core_clk`` pin (``vdec``: 3.9 um, run 23).
+
+7 Release rebuild
 =================
 
-A fresh clone of commit 9257c86 ran ``make signoff`` with an empty home
-and build folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``HOME`` set. It ran for 73 min 13 s (4,393 s) and exited 0:
+Two fresh clones ran ``make signoff``, each with an empty home and build
+folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``HOME`` set:
+first commit 9257c86 (the reference register), then commit 36949a7 (the
+SLVT report's joint swap as well), the release. Both exited 0:
+
+============================== ======================== ========================
+Figure                         Commit 9257c86           Commit 36949a7
+============================== ======================== ========================
+``make signoff`` time          73 min 13 s (4,393 s)    69 min 19 s (4,159 s)
+Verdicts                       SIGNOFF PASS, all four   SIGNOFF PASS, all four
+Own check lines passed         17 of 17 a block         17 of 17 a block
+Unit proofs                    passed                   passed
+CI beside it                   871 s (14 min 31 s)      797 s (13 min 17 s)
+============================== ======================== ========================
+
+The verdicts of commit 36949a7:
 
 ::
 
@@ -231,35 +289,28 @@ and build folder and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
     SIGNOFF PASS vdec_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS vdec_small: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS vdec_small_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-Every own check of both blocks passed (17 lines for each block, the view
-checks at both grades among them), the clock windows of section 4 were
-printed for both blocks, and the unit proofs passed:
-
-::
-
-    PASS    views_1200: 0 of the view checks failed at a core_clk period of 833 ps
-    port_windows: 6 groups at 2 grades
     PASS    equiv_units: vdec_result and vdec_load equal to release 3.0 from reset
     PASS    equiv_units_faults: the checker found the late refill and the miter does not prove it
 
-Both blocks' synthesized netlists, placed and final databases, DEF,
-netlists, SPEF files and GDS, and their hand-off LEF, GDS, netlist, SPEF
-and both Liberty views, are byte for byte those of run 35. The eight
-hand-off constraint files differ from run 35's in the reference pins
-alone (section 2). The sign-off command's parasitics differ from run 35's
-only in the date line.
+Each run also printed the clock windows of section 4 for both blocks, and
+the run of commit 36949a7 the SLVT lines of section 5; the stream port
+reports and windows of the two runs are equal. In both runs, both blocks'
+synthesized netlists, placed and final databases, DEF, netlists, SPEF
+files and GDS, and their hand-off LEF, GDS, netlist, SPEF and both Liberty
+views, are byte for byte those of run 35. The eight hand-off constraint
+files differ from run 35's in the reference pins alone (section 2). The
+sign-off command's parasitics differ from run 35's only in the date line.
 
-CI ran ``.ci/run`` in a second fresh clone of commit 9257c86, with an
-empty home, beside the release run, and passed in 871 s (14 min 31 s):
+CI ran ``.ci/run`` in a second fresh clone of each commit, with an empty
+home, beside the release run, and passed both times; on commit 36949a7:
 
 ::
 
-    ci: 97 GB free for the build folder
+    ci: 98 GB free for the build folder
     ci: vdec 7 passed, 0 failed
     ci: vdec_small 7 passed, 0 failed
 
-6 What failed or was not checked
+8 What failed or was not checked
 ================================
 
 * CI's first run of release 3.2 failed on a full disk (section 1).
@@ -271,6 +322,9 @@ empty home, beside the release run, and passed in 871 s (14 min 31 s):
   parasitics, which were not kept. That rebuild's SLVT share and stage
   spread equal release 3.1's; its files were not compared byte for byte
   with release 3.1's, which were not kept either.
+* The SLVT report's joint swap puts a whole missing path back at a time,
+  so the cells that it leaves free together are a lower bound, not the
+  largest such set.
 * The stream port report keeps one reference register for all corners,
   where the sign-off command takes one for each; they differ by up to
   2.5 ps (section 2).

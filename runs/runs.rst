@@ -186,5 +186,6 @@ Records:
   disk and CI's free-space check, the port budgets' reference register
   chosen before the parasitics in the hand-off constraints and the
   stream port report, the stream input groups traced against release
-  3.1's layout, the clock windows read again, and the fresh-clone
-  rebuild of release 3.2 (commit 9257c86) with CI
+  3.1's layout, the clock windows read again, the SLVT cells free
+  together, ``vdec_small``'s clock sink centre, and the fresh-clone
+  rebuilds of commits 9257c86 and 36949a7 (release 3.2) with CI
