@@ -40,7 +40,7 @@ SYNTH_INPUTS  := $(DESIGN_FILE) $(RTL_FILES) constraints/vdec_func.sdc tools/syn
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth bench sram-activity check-sram-gates floorplan place equiv early ci block-ci ci-checks reference-rtl compare-bench compare-lef equiv-units equiv-units-faults FORCE
+.PHONY: all synth bench sram-activity check-sram-gates check-bench-faults floorplan place equiv early ci block-ci ci-checks reference-rtl compare-bench compare-lef equiv-units equiv-units-faults FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -115,6 +115,12 @@ sram-activity:
 # open seen by that check
 check-sram-gates:
 	BENCH_RUNNER=$(SIM_BENCH) GATE_BUILD_DIR=$(BUILD)/sram_gates scripts/check_sram_gates.sh
+
+# The bench as the sign-off command builds it, on the RTL and on copies
+# with weight buffer 1's gate held open and with a SAT_COUNT read that
+# includes its own cycle's increment, each of which must fail it
+check-bench-faults:
+	FAULT_BUILD_DIR=$(BUILD)/bench_faults scripts/check_bench_faults.sh
 
 # The last netlist of the flow against the RTL, with scan held off
 equiv: $(EQUIV_DIR)/pass

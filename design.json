@@ -47,6 +47,7 @@
     "top": "vdec_tb",
     "files": [
       "tb/vdec_model_pkg.sv",
+      "tb/vdec_sram_clock_pkg.sv",
       "tb/vdec_tb.sv"
     ],
     "inc": [],

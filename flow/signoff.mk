@@ -67,6 +67,7 @@ block-signoff: final gds views
 	$(call simulation_check,spare_faults,scripts/check_spare_faults.sh $(FINAL_STAGE).odb $(OWN_DIR)/spare_faults,PNR=$(PNR) THREADS=$(CHECK_THREADS))
 	$(call simulation_check,latency,scripts/check_latency.sh,LATENCY_BUILD_DIR=$(OWN_DIR)/latency)
 	$(call simulation_check,sram_gates,scripts/check_sram_gates.sh,BENCH_RUNNER=$(SIM_BENCH) GATE_BUILD_DIR=$(OWN_DIR)/sram_gates)
+	$(call simulation_check,bench_faults,scripts/check_bench_faults.sh,FAULT_BUILD_DIR=$(OWN_DIR)/bench_faults BENCH_THREADS=$(CHECK_THREADS))
 	$(call simulation_check,scan_shift,tools/scan_shift.sh,SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt SCAN_BUILD_DIR=$(OWN_DIR)/scan_shift)
 	$(call simulation_check,reset_xcheck,tools/reset_xcheck.sh,XCHECK_BUILD_DIR=$(OWN_DIR)/reset_xcheck)
 	@scripts/record_check.sh views $(OWN_DIR)/views.log $(MAKE) --no-print-directory check-views || echo views >> $(OWN_MISSES)

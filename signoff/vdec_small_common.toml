@@ -129,3 +129,16 @@ name    = "sram_gate_open"
 patch   = "tests/faults/sram_gate_open.patch"
 command = "make BLOCK=vdec_small check-sram-gates"
 says    = "SRAM gate check"
+
+# Weight buffer 1's gate held open in functional mode, as the mutant of its
+# test enable stuck at 1, and a SAT_COUNT read with its own cycle's
+# increment: the bench's SRAM clock check and read timing test fail them.
+[[fault]]
+name  = "weight_gate_open"
+patch = "tests/faults/weight_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name  = "sat_read_own_increment"
+patch = "tests/faults/sat_read_own_increment.patch"
+fails = "bench"
