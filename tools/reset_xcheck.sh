@@ -48,6 +48,11 @@ done
 for file in tb/models/*.sv; do
   [ -e "$file" ] && echo "$file" >> "$files"
 done
+
+# The macro models report their clock edges to the bench's SRAM clock
+# check, which stays unarmed here.
+[ -e tb/vdec_sram_clock_pkg.sv ] || fail "no SRAM clock check package in tb"
+echo tb/vdec_sram_clock_pkg.sv >> "$files"
 grep -q "/$block.sv$" "$files" || fail "no RTL of $block in $rtl_dir"
 
 # The clock gate cell comes from the kit's model, which runs without its
