@@ -1001,7 +1001,84 @@ table.
      - Stage tables of runs 33 and 34, ``stage_spread`` and
        ``stage_spread_1200``
 
-8 Runs
+8 Findings on release 3.3
+=========================
+
+A fourteenth review, of the two test weaknesses closed in release 3.3
+(Triglyph-VDEC Design Specification, section 23, and Triglyph-VDEC
+Interface Specification, section 4.5), read the requirements and the plan
+and worked through the crossing of a register read at both grades, the
+phases of the two clocks and the bench's reset sequence. Its findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - A read that includes its own cycle's increment returns a correct
+       count one cycle later, so fixing only the read's core cycle cannot
+       tell it from a design whose increments come a cycle earlier. The
+       result queue lies between the rounding stage and ``res_valid``.
+     - high
+     - The interface specification gives the edge at which each output is
+       counted from its beat's transfer edge with ``res_ready`` held high,
+       for each half of a convolution beat and for an unpooling beat, and
+       the test holds ``res_ready`` high.
+     - The read timing test in ``test=shapes``; fault
+       ``sat_read_own_increment`` in ``make check-bench-faults`` and the
+       sign-off fault run
+   * - K2
+     - At 833 ps the ``fab_clk`` edges fall at five phases that drift, so
+       the crossing takes two core cycles for some reads and three for
+       others, and one stated cycle fails the correct design at 1.2 GHz.
+     - high
+     - The taking edge is a rule on the launching ``fab_clk`` edge with a
+       guard of 150 ps. The bench records the edges that it generates,
+       counts the core edges from them, and issues the test's accesses only
+       from ``fab_clk`` edges at least the guard from every core edge.
+     - The read timing test passing in all four configurations (run 38)
+   * - K3
+     - With coincident edges at 1.0 GHz an exact compare depends on the
+       order of events in netlist runs.
+     - high
+     - The run with the test starts ``fab_clk`` in the middle of a
+       ``core_clk`` period. The guard covers the insertion difference and
+       setup of both routed layouts at SS and FF, and the sign-off
+       command's netlist runs have no cell delay.
+     - The sign-off command's gate-level runs of ``test=shapes`` on both
+       netlists (runs 37 and 38), the crossing figures of run 37
+   * - K4
+     - At 1.0 GHz every read and the start are taken on one core parity,
+       so with an even vertex time no read need meet an increment.
+     - medium
+     - The test's convolution has a vertex time of five cycles, and the
+       test fails unless its reads met increments of even and of odd
+       vertices, cycles without one and the pass's last increment. The
+       parities reached are printed. At 1.0 GHz every read is taken an
+       even number of edges after the start by construction.
+     - The read timing test's summary lines in each configuration
+       (runs 37 and 38)
+   * - K5
+     - The gate enables are unknown until the first reset acts, so a check
+       at the macro pins without a reset window fails on a correct design,
+       and one that attached to only some macros would still pass the
+       weight buffer fault and the mutant count.
+     - medium
+     - The specification states the macro clocks up to the second core
+       edge after each release of ``core_rst_n``, and the check is armed
+       from the third. It prints the edges checked at each of the seven
+       macros and fails on a macro with none, on a missing macro of a
+       kind, and on a total other than seven.
+     - The counts in every bench run; fault ``weight_gate_open``; the
+       check without the model of the 128-word bank, tried once (run 37)
+
+9 Runs
 ======
 
 This table names the runs and does not record their results, which are kept
@@ -1028,6 +1105,15 @@ Run                              What it is
 ``make check-views-1200``        The same at the 1.2 GHz budgets, in ``make signoff``
 ``stage_spread_1200``            Stage-spread check at 833 ps, in ``make signoff``
 Fault ``sram_gate_open``         Sign-off fault run with the index table's clock gate held open
+SRAM clock check                 Edges checked at each macro's clock pin in every bench run, from
+                                 release 3.3
+Read timing test                 The ``SAT_COUNT`` reads of ``test=shapes`` at known core edges,
+                                 from release 3.3
+``make check-bench-faults``      The sign-off bench on the RTL and on copies with weight buffer
+                                 1's gate held open and with a read that includes its own
+                                 increment, in ``make signoff`` from release 3.3
+Faults ``weight_gate_open``,     The same two copies in the sign-off command's fault run, from
+``sat_read_own_increment``       release 3.3
 Final stage report               Hold buffer and SRAM clock tables of the layout flow's last stage
 ``make check-eco-clock-fault``   The ECO stage run with one new register on a leaf of another
                                  clock, which must stop it, in ``make signoff`` of release 1.5

@@ -299,10 +299,57 @@ and counts, and a floor of -129 that rounds up gives -128 and does not count.
 accepts a start (the one that sets ``BUSY``). A refused start (``ERR_BUSY`` or
 ``ERR_LAYER``) and fabric reset leave it unchanged. It holds its value after
 the pass until the next accepted start, and is final when ``BUSY`` clears.
-A read returns the count at the ``core_clk`` edge that takes the read, so
-reads during a pass never decrease and never exceed the final count. The
-largest pass gives 256 x 252 = 64,512 convolution outputs or 256 x 56 =
-14,336 interpolated ones, so the count never wraps.
+A read returns the count at the ``core_clk`` edge that takes the read
+(section 4.5), so reads during a pass never decrease and never exceed the
+final count. The largest pass gives 256 x 252 = 64,512 convolution outputs or
+256 x 56 = 14,336 interpolated ones, so the count never wraps.
+
+4.5 Register read timing
+------------------------
+
+A request to a core register is launched at the first ``fab_clk`` rising
+edge after the one that takes its address phase. Let E1 be the first
+``core_clk`` rising edge that reaches the port at least G = 150 ps after the
+launching edge. Where no ``core_clk`` edge reaches the port within G before
+the launching edge either, the register is read at E3, the second core edge
+after E1, and the read returns its value as it stands just before E3. A
+write takes effect at E3, so an accepted start clears ``SAT_COUNT`` at E3.
+Where a ``core_clk`` edge lies within G of the launching edge, E1 is that
+edge or the next one. The rule holds at both grades.
+
+The guard covers the clock insertion difference between the domains and the
+setup of the first synchronizer stage. On the routed layouts of release 3.2,
+with the sign-off parasitics, a ``core_clk`` edge leaves the capture of the
+request undecided only where it reaches the port between 124 ps before and
+4 ps after the launching edge (``vdec`` 124 to 37 ps before at SS and 97 to
+43 ps before at FF, ``vdec_small`` 82 ps before to 4 ps after at SS and 67
+to 15 ps before at FF). These bounds take the earliest and latest clock and
+data arrivals, the setup time and a hold time of at most 15 ps. Netlist
+simulations without cell delays leave undecided only a core edge that
+coincides with the launching edge.
+
+``SAT_COUNT`` counts each saturated output at one ``core_clk`` edge, which
+follows from the transfer edge of its result beat. The edges below hold
+while ``res_ready`` stays high, so that every beat transfers in its first
+``res_valid`` cycle. X is the ``core_clk`` edge at which the beat transfers,
+and channel i is byte i of a quad (output channel 4g + i). An output counted
+at edge n is included in every read taken at n + 1 or later. The edges are
+listed in the following table.
+
+=============================================== =================== ==========================
+Outputs                                         Beat                Counted at
+=============================================== =================== ==========================
+Quad in bits 63:32 (vertex 2p + 1), channel i   Convolution         X - 5 + i
+Quad in bits 31:0 (vertex 2p), channel i        Convolution, two    X - 5 + i - T
+                                                quads
+Quad in bits 31:0, channel i                    Last beat of a      X - 5 + i
+                                                group with odd V
+Every channel of the word                       Unpooling           X - 2
+=============================================== =================== ==========================
+
+T is the vertex time of vertex 2p, N x CHUNKS cycles or 4 when that is
+smaller (section 6.6), with the cycles that its bank conflicts add
+(Triglyph-VDEC Design Specification, section 6.2).
 
 5 Load stream
 =============

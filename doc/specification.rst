@@ -671,7 +671,13 @@ exactly when its chip enable is high at that edge. The macros have no reset,
 so the SRAM enables do not include it. The first edge of the core reset flag
 clears the registers that drive the read and write enables, and a write
 already under way completes at that edge as it did without the gate. After
-it the macros see no edge until the reset ends. Scan capture uses the functional
+it the macros see no edge until the reset ends. From the assertion of
+``core_rst_n`` to the second ``core_clk`` edge after its release, counted at
+the port, the macro clocks are not specified further, because before the
+first reset the gate enables are unknown and the flag follows the port by
+two edges. From the third edge after the release until the next assertion,
+a macro sees a rising clock edge only in a cycle in which its chip enable is
+high at that edge. Scan capture uses the functional
 enables, so a macro clocks in a capture cycle only if the captured state reads
 or writes it. In shift mode the gate is open and the macro sees every edge,
 as it did without the gate.
@@ -2675,3 +2681,63 @@ estimate the wires, so their repairs time the ports against a reference
 off the mean. The ECO stage's early launch of the port inputs for hold
 repair makes up for it (section 21.7). Changing the flow changes both
 layouts, and it is left for the next layout change.
+
+23 Test weaknesses closed (release 3.3)
+=======================================
+
+23.1 Purpose and scope
+----------------------
+
+Two weaknesses of the testbench had stood since release 1.6. The sign-off
+command's mutant run kept one survivor in ``vdec``, weight buffer 1's clock
+gate held open in functional mode (its test enable stuck at 1), which
+changes no output. The project's SRAM gate check found it, but that check
+binds to the SRAM wrappers, whose names do not hold in the RTL as the
+synthesis front end reads it, and it is not part of the sign-off bench. A
+``SAT_COUNT`` read that wrongly included the increment of its own core cycle
+also passed every run. At the ports it looks like a correct read taken one
+cycle later, and the bench did not know which cycle takes a read.
+
+Release 3.3 changes tests only. The RTL, constraints, flow, outlines, pin
+plans, grids and layouts of both blocks are release 3.2's, and every build
+product is compared byte for byte with run 36.
+
+23.2 SRAM clock check at the macro pins
+---------------------------------------
+
+The macro models of the bench, which every simulation of the sign-off
+command uses and which keep the macros' pin names, report each rising edge
+of their clock pin to a check package of the bench. The bench arms the
+check from the third ``core_clk`` edge after each release of ``core_rst_n``
+until its next assertion, and never while it drives ``scan_en`` high
+(section 11.3). An armed edge with ``ce_in`` low is an error. At the end of
+each run the bench prints the edges checked at each of the seven macros and
+fails where a macro has none, where fewer macros of a kind are attached
+than the block holds, or where the total is not seven. The wrapper checks
+of the project's own target stay as they were.
+
+23.3 Read timing test
+---------------------
+
+The run ``test=shapes`` starts ``fab_clk`` in the middle of the first
+``core_clk`` period. The other runs keep their phase. The bench records the
+time of every edge that it generates of both clocks and counts the core
+edges from them. The test issues its core register accesses only from
+``fab_clk`` edges at least 150 ps from every ``core_clk`` edge, holds
+``res_ready`` high, and compares every read exactly with the count that the
+rules of the Triglyph-VDEC Interface Specification, section 4.5, give from
+the transfer edges of the beats and the saturated outputs of the model.
+
+Its convolution has five neighbors and one word, a vertex time of five
+cycles, so that the increments of successive vertices fall on both
+parities of the core cycle. Channels up to a chosen one are biased to the
+edge of the INT8 range and saturate about half the time. The last vertex has
+null entries alone, so the pass ends on that channel. A first pass is read
+back to back. The same pass is then run again with one read aimed at its
+last increment, from a start edge whose distance to it can be reached from
+a guarded edge. Where no start edge can reach it (at 1.0 GHz every odd
+distance), the next layout moves the last increment by one edge. An
+unpooling pass of 64 vertices and two words follows, read back to back.
+The test fails unless reads met cycles without an increment, with one and
+at the last increment, and increments of even and of odd vertices.
+
