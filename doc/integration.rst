@@ -661,7 +661,10 @@ saturation changed: convolution outputs above 127, or below -128 with
 Interface Specification, section 4.4). The count holds until the next
 accepted start, survives a fabric reset and a refused start, and is cleared
 by a core reset. A read during a pass is allowed and returns the count so
-far. Dividing by the pass's output count (V x 4 x GROUPS for a
+far. The core edge that takes a read, and the edge at which each output is
+counted from its result beat, are given in the Triglyph-VDEC Interface
+Specification, section 4.5, and the testbench checks both from release
+3.3. Dividing by the pass's output count (V x 4 x GROUPS for a
 convolution, V x 8 x CHUNKS for unpooling) gives the clipping rate from
 which the next layer's ``SHIFT`` can be tuned.
 
@@ -870,8 +873,6 @@ and 15), nor for those of releases 1.5 (run 17), 1.6 (run 19), 1.7
 * equivalence with ``scan_en`` at 1. The ``scan_out`` ports were not
   compared, and the chains were checked by a shift simulation of the final
   netlist instead,
-* from release 1.5, that a ``SAT_COUNT`` read leaves out the increment of
-  its own core cycle, which the ports cannot show (run 17),
 * the spare flip-flops, which no scan pattern reaches, and the spare gates,
   whose outputs are open. A metal-only change that uses them must be
   checked as a new release.
