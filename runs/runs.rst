@@ -81,6 +81,14 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 35  b25608b, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
 35  b25608b, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
 35  b25608b, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+36  36949a7, vdec, 1.0 GHz     signoff  +230.3     0     +9.4  0        0        37105 n/a
+36  36949a7, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
+36  36949a7, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+36  36949a7, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+38  143ec7c, vdec, 1.0 GHz     signoff  +230.3     0     +9.4  0        0        37105 n/a
+38  143ec7c, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
+38  143ec7c, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
+38  143ec7c, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -189,3 +197,10 @@ Records:
   3.1's layout, the clock windows read again, the SLVT cells free
   together, ``vdec_small``'s clock sink centre, and the fresh-clone
   rebuilds of commits 9257c86 and 36949a7 (release 3.2) with CI
+- Run 37, the SRAM clock check at the macro pins and the ``SAT_COUNT``
+  read timing test: edges checked at each macro, the read timing summaries
+  of all four configurations, the guard's crossing arrivals, both new
+  faults failing, the mutants (``vdec`` 30 of 30), coverage and bench time
+- Run 38, fresh-clone rebuild of release 3.3 (SIGNOFF PASS in all four
+  configurations), its build products against run 36's, and CI on the
+  same commit
