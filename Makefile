@@ -117,8 +117,9 @@ check-sram-gates:
 	BENCH_RUNNER=$(SIM_BENCH) GATE_BUILD_DIR=$(BUILD)/sram_gates scripts/check_sram_gates.sh
 
 # The bench as the sign-off command builds it, on the RTL and on copies
-# with weight buffer 1's gate held open and with a SAT_COUNT read that
-# includes its own cycle's increment, each of which must fail it
+# with weight buffer 1's gate held open, with a SAT_COUNT read that
+# includes its own cycle's increment and with a weight header of COUNT 0
+# held while its buffer is full, each of which must fail it
 check-bench-faults:
 	FAULT_BUILD_DIR=$(BUILD)/bench_faults scripts/check_bench_faults.sh
 

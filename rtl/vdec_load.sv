@@ -201,8 +201,8 @@ module vdec_load (
 
     case (mode)
       MODE_HEADER: begin
-        // A weight header waits until its buffer is empty
-        header_take = beat_valid & ((beat_kind != KIND_WEIGHT) | ~wbuf_full[fill_select]);
+        // A weight header with data waits until its buffer is empty
+        header_take = beat_valid & ((beat_kind != KIND_WEIGHT) | ~wbuf_full[fill_select] | (beat[24:16] == 9'd0));
         if (header_take) begin
           consume = 1'b1;
           mode_next = MODE_SETUP;

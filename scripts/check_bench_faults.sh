@@ -113,6 +113,7 @@ fi
 faults=(
   "weight_gate_open:all:SRAM clock check"
   "sat_read_own_increment:shapes:SAT_COUNT read taken at core edge"
+  "weight_header_wait:errors:after a weight header with COUNT 0 not taken"
 )
 for fault in "${faults[@]}"; do
   IFS=: read -r name runs_wanted message <<< "$fault"

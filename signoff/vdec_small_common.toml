@@ -131,8 +131,9 @@ command = "make BLOCK=vdec_small check-sram-gates"
 says    = "SRAM gate check"
 
 # Weight buffer 1's gate held open in functional mode, as the mutant of its
-# test enable stuck at 1, and a SAT_COUNT read with its own cycle's
-# increment: the bench's SRAM clock check and read timing test fail them.
+# test enable stuck at 1, a SAT_COUNT read with its own cycle's increment,
+# and a weight header with COUNT 0 held while its buffer is full: the
+# bench's SRAM clock check, read timing test and error run fail them.
 [[fault]]
 name  = "weight_gate_open"
 patch = "tests/faults/weight_gate_open.patch"
@@ -141,4 +142,9 @@ fails = "bench"
 [[fault]]
 name  = "sat_read_own_increment"
 patch = "tests/faults/sat_read_own_increment.patch"
+fails = "bench"
+
+[[fault]]
+name  = "weight_header_wait"
+patch = "tests/faults/weight_header_wait.patch"
 fails = "bench"
