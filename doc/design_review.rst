@@ -55,7 +55,8 @@ The findings are listed in the following table. A name of the form
      - high
      - One read of one bank word serves both ports. Neighbor 8 sends the low
        quad of each word to port A and the high quad to port B, CHUNKS
-       cycles in all. Only one bank at different words is a conflict.
+       cycles in all. Only entries in one bank with different vertex
+       numbers conflict.
      - ``test=workload`` (vertex time at most 288), ``test=random`` (odd N,
        pairs that name one vertex twice)
    * - R2

@@ -619,7 +619,7 @@ Access                              Wait states (fab_clk)     Response
 =================================== ========================= ====================
 ``ID``, ``IRQ_STATUS``,             0                         OKAY
 ``IRQ_ENABLE``
-``CTRL``, ``STATUS``, ``LAYER``,    Typically 4 to 6          OKAY, or ERROR
+``CTRL``, ``STATUS``, ``LAYER``,    4 to 6                    OKAY, or ERROR
 ``QUANT``, ``SAT_COUNT`` (1.5)                                around a core reset
 Unlisted addresses, IDLE and BUSY   0                         OKAY
 =================================== ========================= ====================

@@ -63,7 +63,8 @@ Both streams use a valid/ready handshake. A beat transfers on a rising edge of
 ``core_clk`` at which valid and ready are both high. Once ``res_valid`` is
 high it stays high, with ``res_data`` unchanged, until the beat transfers.
 The block never waits for ``ld_valid`` before it raises ``ld_ready``, and the
-stream source may hold ``ld_valid`` low between any two beats.
+stream source may hold ``ld_valid`` low between any two beats. It may also
+lower ``ld_valid`` before its beat transfers.
 
 The scan ports are present in the RTL with ``scan_out`` driven low. The chains
 are stitched during layout, after which each ``scan_out`` bit follows the last
@@ -144,9 +145,11 @@ OKAY response. Every transfer is taken as a 32-bit access to the word at
 ``ahb_haddr[11:2]``. ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored.
 
 Registers in the fabric domain (``ID``, ``IRQ_STATUS``, ``IRQ_ENABLE``)
-respond with no wait state. Registers in the core domain are reached through a
-request and acknowledge handshake between the clocks, and the data phase is
-extended by wait states (typically 4 to 6 ``fab_clk`` cycles). Addresses that
+respond with no wait state. A read returns the value that the register holds
+after the edge that takes the address phase. Registers in the core domain are
+reached through a request and acknowledge handshake between the clocks, and
+the data phase is extended by wait states (4 to 6 ``fab_clk`` cycles outside
+resets). Addresses that
 are not listed read as zero, ignore writes, and respond OKAY with no wait
 state. An ERROR response takes two cycles, as AHB-Lite requires: the first
 with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with both high.
@@ -177,7 +180,8 @@ the same cycle stays set.
 Bits  Field            Meaning
 ===== ================ ====================================================
 0     ``BUSY``         A pass has been accepted and has not finished
-1     ``LOADING``      A load block is being received
+1     ``LOADING``      A load block is being received. It reads 0 while a
+                       weight header waits for a full buffer (section 5.4)
 2     ``WBUF0_FULL``   Weight buffer 0 holds a group block
 3     ``WBUF1_FULL``   Weight buffer 1 holds a group block
 8     ``ERR_LAYER``    A start was refused because the layer is out of bounds
@@ -347,7 +351,7 @@ Quad in bits 31:0, channel i                    Last beat of a      X - 5 + i
 Every channel of the word                       Unpooling           X - 2
 =============================================== =================== ==========================
 
-T is the vertex time of vertex 2p, N x CHUNKS cycles or 4 when that is
+T is the vertex time of vertex 2p + 1, N x CHUNKS cycles or 4 when that is
 smaller (section 6.6), with the cycles that its bank conflicts add
 (Triglyph-VDEC Design Specification, section 6.2).
 
@@ -411,15 +415,17 @@ A weight word has 256 bits, assembled from two beats (bits 127:0 first). A
 group block holds N x CHUNKS weight words in issue order (section 6.2),
 followed by one word of bias and scale: bits 32c+31 to 32c hold the INT32 bias
 of output channel 4g + c, and bits 128 + 16c + 15 to 128 + 16c hold its
-unsigned 16-bit scale, for c from 0 to 3. Bits 255:192 are ignored.
+unsigned 16-bit scale, for c from 0 to 3. Bits 255:192 are ignored. A weight
+block with COUNT above 64 writes word w to word w mod 64 of its buffer.
 
 Weight blocks fill the two weight buffers alternately, starting with buffer 0
 after a core reset. A weight header is taken at once. While the buffer to be
 filled is still full, ``ld_ready`` then stays low and the block's first data
 beat waits. The header itself cannot be held, because ``ld_ready`` comes from
 a flip-flop and is never formed from ``ld_data`` in the same cycle.
-A weight header with COUNT 0 writes nothing, marks no buffer full and leaves
-the fill pointer unchanged.
+A weight header with COUNT 0 writes nothing, marks no buffer full, leaves the
+fill pointer unchanged and never waits, so the next block's header is taken
+as after any other header alone.
 When the last word of a block is written, that buffer is marked full. A
 convolution pass uses the buffers in the same alternating order, one group
 block per output group, and marks each buffer empty once the group's last
@@ -427,8 +433,10 @@ weight read has been issued. A pass waits for a buffer that is not yet full.
 
 During a pass only weight blocks are written. A feature or index header that
 arrives during a pass is accepted, its data beats are consumed without
-writing, ``ERR_LOAD`` is set and the ``ERROR`` event is raised. The stream
-does not stall on such a block. A header of unknown kind is handled the same
+writing, ``ERR_LOAD`` is set and the ``ERROR`` event is raised. The flag
+(``ERR_LOAD``, or ``ERR_KIND`` for a header of unknown kind) is set, and the
+event raised, at the second ``core_clk`` edge after the header transfers. The
+stream does not stall on such a block. A header of unknown kind is handled the same
 way at any time, with ``ERR_KIND``.
 
 The loader accepts at least one feature word per cycle on average. Its
@@ -469,7 +477,8 @@ Weight word s of a group block belongs to issue cycle s of each vertex. Byte
 channel 4g + i for lane l, where lanes 0 to 3 are the four channels on port A
 and lanes 4 to 7 the four channels on port B.
 
-Two valid entries of a pair in one bank at different words conflict. The pair
+Two valid entries of a pair in one bank with different vertex numbers
+conflict, also where both name one word. The pair
 then takes two cycles for each of its issue cycles, port A first and port B
 second, with the idle port's lane masked. Two entries of one vertex share one
 read. Conflicts change timing only, never results.
@@ -529,7 +538,9 @@ cycles when N x CHUNKS is smaller, because the requantizer takes four cycles
 for the four channels of a vertex. The sequencer stops issuing when the
 result queue has no room for every result in flight, and resumes without
 loss. An unpooling word takes two cycles, or three when entries 0 and 1 are
-valid, in one bank, at different words.
+valid, in one bank, with different vertex numbers. Each unpooling beat follows
+the one before by the time of its own word. The result queue holds 16 beats,
+and while ``res_ready`` is high it sends a waiting beat in every cycle.
 
 7 Order between requests
 ========================

@@ -320,9 +320,9 @@ the weight buffer is the number of the issue cycle within the vertex
 -------------
 
 The four banks serve the two ports through the 4x2 crossbar. Two valid
-entries of one issue cycle in one bank at the same word share a single read,
-whose data go to both ports. Two valid entries in one bank at different words
-conflict. The issue cycle is then split in two, port A first with port B's
+entries of one issue cycle in one bank with the same vertex number share a
+single read, whose data go to both ports. Two valid entries in one bank with
+different vertex numbers conflict. The issue cycle is then split in two, port A first with port B's
 lane masked, then port B with port A's lane masked, and the sequencer holds
 its next issue for one cycle. The weight buffer is read again at the same
 address in the second cycle. Each conflicting pair adds 2 x CHUNKS cycles to
@@ -343,7 +343,8 @@ word k it reads word k of coarse entries 0 and 1 on ports A and B in one
 cycle, then word k of entry 2 on port A in the next. Each port takes the full
 64-bit bank word. Each of the eight interpolator lanes has two Q0.8 by INT8
 multipliers, which gives one output word every two cycles. Entries 0 and 1 in
-one bank at different words conflict as in a convolution and add one cycle.
+one bank with different vertex numbers conflict as in a convolution and add
+one cycle.
 
 7 Result path and credits
 =========================
