@@ -78,7 +78,7 @@ read_sdc -read_dir /opt/signoff constraints/vdec_func.sdc
 # 66 ps short in the timing of the whole, and the layout still has its
 # wires and clock skew to come.
 #
-# Paths between registers are also lengthened by 90%, which spares the port
+# Paths between registers are also derated by 0.7, which spares the port
 # paths. The bank read stage starts at the SRAM clock-to-output and can't be
 # slowed, so the logic stages behind it are built about as fast as synthesis
 # can make them, to keep the routed stage slacks close together. An aim
