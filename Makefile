@@ -139,8 +139,9 @@ early: $(SYNTH_NETLIST)
 	done; \
 	exit $$status
 
-# Release 3.0's RTL, against which the bench's logs and SRAM counts and
-# the changed units are compared, and its LEF views by their recorded sums
+# Release 3.0's RTL with the later fixes in tests/cases, against which the
+# bench's logs and SRAM counts and the changed units are compared, and its
+# LEF views by their recorded sums
 REFERENCE_COMMIT := 9ca8c57
 REFERENCE_DIR    := build/reference
 
@@ -148,6 +149,7 @@ reference-rtl:
 	@rm -rf $(REFERENCE_DIR)
 	@mkdir -p $(REFERENCE_DIR)
 	git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(REFERENCE_DIR)
+	@for fix in tests/cases/release_3_0_*.patch; do patch -s -d $(REFERENCE_DIR) -p1 < $$fix || exit 1; done
 
 compare-bench: reference-rtl
 	scripts/compare_bench.sh $(BUILD)/bench_equal $(REFERENCE_DIR)/rtl
@@ -177,7 +179,7 @@ equiv-units:
 	        status=1; \
 	    fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS    equiv_units: vdec_result and vdec_load equal to release 3.0 from reset"; \
+	if [ $$status -eq 0 ]; then echo "PASS    equiv_units: vdec_result and vdec_load equal to release 3.0, with its later fixes, from reset"; \
 	else echo "FAIL    equiv_units: a changed unit is not shown equal to release 3.0"; fi; \
 	exit $$status
 

@@ -59,6 +59,12 @@ PY
 }
 
 git -C "$root" show "$release:rtl/$unit.sv" > "$work/src/release.sv" || exit 4
+
+# Later fixes that release 3.0 takes as a reference
+for fix in $(grep -l "^+++ b/rtl/$unit.sv" "$root"/tests/cases/release_3_0_*.patch); do
+    patch -s "$work/src/release.sv" < "$fix" || exit 4
+done
+
 gates_to_enables "$work/src/release.sv" "$work/src/${unit}_golden.sv" "$unit" || exit 4
 gates_to_enables "$rtl_dir/$unit.sv" "$work/src/$unit.sv" "" || exit 4
 sed -e "s/^module ${unit}_equiv /module ${unit}_equiv_golden /" \
