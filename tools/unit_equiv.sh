@@ -34,6 +34,11 @@ for name in "$unit" vdec_clock_gate; do
     cp "$rtl_dir/$name.sv" "$work/in/candidate/$name.sv"
 done
 
+# Later fixes that release 3.0 takes as a reference
+for fix in $(grep -l "^+++ b/rtl/$unit.sv" "$root"/tests/cases/release_3_0_*.patch); do
+    patch -s "$work/in/golden/$unit.sv" < "$fix"
+done
+
 lib_dir="${ASAP7_LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}"
 libs=()
 for flavor in LVT RVT SLVT; do
