@@ -39,7 +39,11 @@ report_cts
 # of the bank channel, up to 35 um from their registers, which then came
 # 40 ps after the rest of their apron. A tree buffer whose loads all belong
 # to one region's group joins that group at the centre of its loads.
+# A buffer whose loads lie in two aprons was left at the channel's far end,
+# 85 um from its driver, and its registers came 45 ps after the rest of
+# their apron. Such a buffer joins the group that holds most of its loads.
 set joined 0
+set joined_shared 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
         continue
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL"} {
         continue
     }
-    set groups {}
+    set group_loads [dict create]
     set sum_x 0.0
     set sum_y 0.0
     set loads 0
@@ -63,26 +67,34 @@ foreach inst [$block getInsts] {
         }
         set load [$iterm getInst]
         set group [$load getGroup]
-        lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+        dict incr group_loads [expr {$group eq "NULL" ? "none" : [$group getName]}]
         lassign [$load getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr loads
     }
-    set groups [lsort -unique $groups]
-    if {$loads == 0 || [llength $groups] != 1 || $groups eq "none"} {
+    if {$loads == 0 || [dict exists $group_loads none]} {
         continue
     }
-    set group [$block findGroup $groups]
-    if {[$group getRegion] eq "NULL"} {
+    set in_regions 1
+    foreach name [dict keys $group_loads] {
+        if {[[$block findGroup $name] getRegion] eq "NULL"} {
+            set in_regions 0
+        }
+    }
+    if {!$in_regions} {
         continue
     }
-    $group addInst $inst
+    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 [dict get $group_loads]]] 0]
+    [$block findGroup $largest] addInst $inst
     $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
     incr joined
+    if {[dict size $group_loads] > 1} {
+        incr joined_shared
+    }
 }
 detailed_placement
-puts "Tree buffers moved into the region of their loads: $joined"
+puts "Tree buffers moved into the region of their loads: $joined, $joined_shared of them with loads in more than one region"
 
 # --------------------------------------------------------------------------
 # Propagated clocks

@@ -165,6 +165,31 @@ proc qn_net {inst} {
     return $net
 }
 
+# A chain's first and last flip-flops are port registers, which the tree
+# stage holds within 5% of the period of the mean arrival. The load unit's
+# gate, which clocks the SRAM pin aprons, is set about 30 ps after the mean,
+# and a chain that began on an index table write register there lay 44.5 ps
+# after it. Neither end of a chain is taken from that gate.
+proc clock_driver {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set load_gate NULL
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        if {$load_gate eq "NULL" && [$inst findITerm CLK] ne "NULL"} {
+            set load_gate [clock_driver $inst]
+        }
+    }
+}
+if {$load_gate eq "NULL" || ![string match ICG* [[$load_gate getMaster] getName]]} {
+    error "scan: no clock gate found for the apron registers"
+}
+
 set chain_file [file join [file dirname $stage_out] scan_chains.txt]
 set out [open $chain_file w]
 puts $out "# chain position clock instance"
@@ -176,10 +201,18 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         error "scan: chain $chain has [llength $flops] flip-flops"
     }
 
+    for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+        if {[clock_driver [lindex $flops $index 0]] ne $load_gate} {
+            break
+        }
+    }
+    set flops [concat [list [lindex $flops $index]] [lreplace $flops $index $index]]
+
     # A chain must not end on a flip-flop whose QN net already holds a port,
     # so the last one without is moved to the end.
-    for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
-        if {[llength [[qn_net [lindex $flops $index 0]] getBTerms]] == 0} {
+    for {set index [expr {[llength $flops] - 1}]} {$index > 1} {incr index -1} {
+        set last [lindex $flops $index 0]
+        if {[llength [[qn_net $last] getBTerms]] == 0 && [clock_driver $last] ne $load_gate} {
             break
         }
     }
