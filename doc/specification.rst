@@ -629,7 +629,10 @@ chain's column need not lie exactly above its pins. Each chain walks its
 column in an even number of lanes, up and down in turn, so that it starts
 and ends at the edge of its pins. From release 1.6 the spare flip-flops of
 section 17 stand on no chain, and chain 8 holds every functional
-``fab_clk`` flip-flop.
+``fab_clk`` flip-flop. The first and last flip-flops of a chain are port
+registers, held within 5% of the period of the mean clock arrival, so
+neither is taken from the load unit's gate, which is set about 30 ps after
+the mean (section 13.7).
 
 11.3 Clock gating
 -----------------
@@ -1285,11 +1288,12 @@ it. The largest difference was 17.2 ps in run 06, without the gates,
 
 Legal placement keeps every cell that belongs to no group out of a region,
 an apron included. Before the three steps, each buffer of the tree whose
-loads all belong to one region's group therefore joins that group at the
-centre of its loads (ten in run 24). At the first build of release 2.0 the
-leaf buffers of the bank channel's aprons were pushed out of the channel,
-up to 35 um from their registers, which then came 40 ps after the rest of
-their apron (run 23).
+loads all belong to region groups therefore joins the group that holds
+most of its loads, at the centre of its loads (16 in ``vdec`` and 14 in
+``vdec_small``, six and two of them with loads in two aprons, run 39). A
+leaf buffer left outside the channel stood up to 85 um from its driver
+and 35 um from its registers, which then came 40 to 45 ps after the rest
+of their apron (runs 23 and 39).
 
 14 Power
 ========
@@ -1761,7 +1765,10 @@ module outside the band could reach the rows beside the index table. The
 SRAM pin aprons (section 13.7) cover the whole bank channel and the stream
 band holds a region too, so a module may stand in a region, wholly inside
 it, and then joins the region's group. The tree stage's apron checks leave
-spare flip-flops out.
+spare flip-flops out. Once detailed placement has made them legal, the
+spare cells are fixed, because later legal placements around the tree and
+repair buffers spread one module over 10.5 um, beyond the 10 um within
+which the spare report counts a module as whole (run 39).
 
 Release 2.0 takes 12 unit modules and 40 grid modules, 52 modules and
 1,352 cells (175.9 um2, 0.9% of the core area). That is more than release

@@ -91,6 +91,18 @@ detailed_placement
 foreach buffer $port_buffers {
     $buffer setPlacementStatus FIRM
 }
+
+# The spare modules are fixed once legal too. The tree and repair buffers'
+# legal placements spread one module of vdec_small over 10.5 um, beyond
+# the 10 um within which the spare report counts a module as whole.
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spare_count
+    }
+}
+puts "Spare cells fixed: $spare_count"
 improve_placement
 check_placement -verbose
 foreach buffer $port_buffers {
