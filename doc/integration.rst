@@ -177,9 +177,9 @@ The NPU floorplan must therefore change the following for release 2.0:
 
 A later change of the function can be made in metal alone with the spare
 modules in the following table, written by ``make spare-table`` from the
-final database. The block holds 52 modules, 12 beside the registers of a
-unit and 40 on a grid over the core (Triglyph-VDEC Design Specification,
-section 17). Each module holds four NAND2, four NOR2, four inverters, two
+final database. The block holds 53 modules, 12 beside the registers of a
+unit and 41 on a grid over the core or at row points that the grid leaves
+too far from a module (Triglyph-VDEC Design Specification, section 17). Each module holds four NAND2, four NOR2, four inverters, two
 AOI21, two OAI21, two XOR2, two buffers (all RVT, x1 or x2), four SDFHx1
 scan flip-flops (LVT), a high and a low tie cell, under the instance
 prefix ``spare_NAME_``, in a footprint of four rows by 3.6 um. Gate inputs
@@ -190,7 +190,7 @@ spare cell, so every module is whole.
 
 Distances are Manhattan (the sum of the distances in x and y), because
 that is the wire a metal-only change pays. Every point of the rows lies
-within 19.7 um of the centre of a whole module (limit 20 um), so a change
+within 18.3 um of the centre of a whole module (limit 20 um, run 39), so a change
 of about 20 gates and four flip-flops finds one module close by. Releases
 1.6 and 1.7 measured 18.2 um in a straight line, which is 25.7 um as a
 Manhattan distance.
@@ -956,8 +956,8 @@ South   ``scan_en``                              M5                79.356
 12.4 Spare modules
 ------------------
 
-The 46 spare modules keep ``vdec``'s mix of 26 cells (section 2.4), 12
-beside the units' control registers and 34 on the offset grid, for a
+The 44 spare modules keep ``vdec``'s mix of 26 cells (section 2.4), 12
+beside the units' control registers and 32 on the offset grid, for a
 Manhattan reach of at most 20 um from any row point. Their positions are
 listed in the following table, written from the final database by ``make
 BLOCK=vdec_small spare-table``.
@@ -1056,41 +1056,40 @@ which the NPU must balance like the clock of its own registers. That
 insertion delay, measured from the ``core_clk`` pin on the routed layout,
 is listed in the following table beside the models' clock tree paths (rising
 edge, 20 ps of input transition, ``min_clock_tree_path`` and
-``max_clock_tree_path``): ``vdec``'s from release 3.2's views (run 36),
-``vdec_small``'s from release 3.1's (run 30), which release 3.2 keeps.
+``max_clock_tree_path``), both from release 3.4's views (run 39).
 
 =========== ======== ================== ================== ==================
 Block       Corner   Mean register      Model, minimum     Model, maximum
                      arrival
 =========== ======== ================== ================== ==================
-``vdec``    SS       211.7 ps           189.0 ps           252.9 ps
-``vdec``    FF       131.7 ps           115.4 ps           159.2 ps
-small       SS       184.1 ps           164.9 ps           244.3 ps
-small       FF       114.5 ps           103.0 ps           150.7 ps
+``vdec``    SS       205.1 ps           182.4 ps           249.3 ps
+``vdec``    FF       131.5 ps           115.9 ps           160.1 ps
+small       SS       190.4 ps           170.5 ps           259.2 ps
+small       FF       119.0 ps           106.4 ps           156.0 ps
 =========== ======== ================== ================== ==================
 
 The models' readings of each stream port group at 1.2 GHz on that basis,
 with 30 ps of setup uncertainty and 8 ps of hold uncertainty and the 6 ps
-hold goal on the inputs, are listed in the following table (worst member;
-``vdec`` run 36, ``vdec_small`` run 30). Each agrees with the routed layout within 10 ps after the known
+hold goal on the inputs, are listed in the following table (worst member,
+run 39). Each agrees with the routed layout within 10 ps after the known
 offsets, which the check of the views holds at both grades.
 
 =========== ============== ============== ============= ================
 Block       Group          Setup at SS    Hold at FF    Release 1.3
                                                         reading, SS
 =========== ============== ============== ============= ================
-``vdec``    ``ld_valid``   +87.4 ps       +22.8 ps
-``vdec``    ``ld_data``    +121.2 ps      +12.7 ps
-``vdec``    ``res_ready``  +106.1 ps      +13.2 ps
-``vdec``    ``ld_ready``   +190.4 ps      +47.6 ps      +8.7 ps
-``vdec``    ``res_valid``  +200.2 ps      +43.6 ps      +18.5 ps
-``vdec``    ``res_data``   +131.0 ps      +50.9 ps      -50.7 ps
-small       ``ld_valid``   +85.1 ps       +17.8 ps
-small       ``ld_data``    +125.8 ps      +14.8 ps
-small       ``res_ready``  +112.1 ps      +19.0 ps
-small       ``ld_ready``   +215.8 ps      +22.1 ps      +61.7 ps
-small       ``res_valid``  +216.8 ps      +38.2 ps      +62.7 ps
-small       ``res_data``   +162.3 ps      +40.0 ps      +8.2 ps
+``vdec``    ``ld_valid``   +63.4 ps       +15.4 ps
+``vdec``    ``ld_data``    +79.6 ps       +15.2 ps
+``vdec``    ``res_ready``  +36.9 ps       +21.6 ps
+``vdec``    ``ld_ready``   +159.0 ps      +55.2 ps      -16.0 ps
+``vdec``    ``res_valid``  +197.1 ps      +38.7 ps      +22.1 ps
+``vdec``    ``res_data``   +139.5 ps      +45.7 ps      -35.6 ps
+small       ``ld_valid``   +102.8 ps      +15.6 ps
+small       ``ld_data``    +110.5 ps      +14.5 ps
+small       ``res_ready``  +120.9 ps      +19.9 ps
+small       ``ld_ready``   +220.4 ps      +36.3 ps      +60.1 ps
+small       ``res_valid``  +206.6 ps      +38.4 ps      +46.3 ps
+small       ``res_data``   +155.4 ps      +33.3 ps      -5.0 ps
 =========== ============== ============== ============= ================
 
 Release 1.3's reading (the period, less the budget, less 1.05 times the
@@ -1108,28 +1107,27 @@ of the following table, against the mean register arrival, before a path
 of the group misses. Inputs are bounded below by setup at SS and above by
 hold at FF with the 6 ps goal, outputs above by setup at SS and below by
 hold at FF, and every group by the sign-off command's 5% of the period.
-The Triglyph-VDEC Design Specification, section 21.5, gives each group's
-window and arrivals of run 36. Run 30's windows rested on a reference
-register chosen before the parasitics, which read the inputs' hold up to
-9 ps high; the table replaces them.
+The windows are those of release 3.4's layouts (run 39, ``make
+signoff``'s port window report).
 
 =========== ============== ================= =================
 Block       Group          1.2 GHz           1.0 GHz
 =========== ============== ================= =================
-``vdec``    ``res_ready``  -41.7 to +7.1     -50.0 to +7.1
-``vdec``    ``ld_valid``   -41.7 to +10.7    -50.0 to +10.7
-``vdec``    ``ld_data``    -41.7 to +0.2     -50.0 to +0.2
-``vdec``    outputs        -35.9 to +41.7    -35.9 to +50.0
-small       ``res_ready``  -41.7 to +8.8     -50.0 to +8.8
-small       ``ld_valid``   -41.7 to +6.7     -50.0 to +6.7
-small       ``ld_data``    -41.7 to +2.8     -50.0 to +2.8
-small       outputs        -21.0 to +41.7    -21.0 to +50.0
+``vdec``    ``res_ready``  -24.2 to +7.4     -50.0 to +7.4
+``vdec``    ``ld_valid``   -32.7 to +2.8     -50.0 to +2.8
+``vdec``    ``ld_data``    -41.7 to +15.5    -50.0 to +15.5
+``vdec``    outputs        -41.7 to +41.7    -41.8 to +50.0
+small       ``res_ready``  -41.7 to +4.4     -50.0 to +4.4
+small       ``ld_valid``   -41.7 to +9.2     -50.0 to +9.2
+small       ``ld_data``    -41.7 to +7.4     -50.0 to +7.4
+small       outputs        -32.8 to +41.7    -32.8 to +50.0
 =========== ============== ================= =================
 
 An NPU that clocks a block later than the mean by its own skew takes that
-skew from the inputs' hold windows above, which are 0.2 ps (``vdec``) and
-2.8 ps (``vdec_small``) wide on ``ld_data`` beyond the 6 ps hold goal. The
-hold goal is the room left for it.
+skew from the inputs' hold windows above, which are 2.8 ps (``vdec``,
+``ld_valid``) and 4.4 ps (``vdec_small``, ``res_ready``) wide beyond the
+6 ps hold goal. The hold goal is the room left for it. ``vdec``'s
+``res_ready`` may also arrive no more than 24.2 ps early at 1.2 GHz.
 
 14 Leakage recovery in ``vdec`` (release 3.2)
 =============================================
@@ -1148,7 +1146,7 @@ Specification, section 22). For the NPU:
 * The stream port groups keep more than the +20 ps aim at SS at 1.2 GHz;
   the worst is ``ld_valid`` at +63.3 ps (release 3.1: +67.5 ps), both
   read with the reference register chosen on the parasitics (run 36).
-  Sections 13.2 and 13.3 give release 3.2's readings and windows.
+  Release 3.4 has new layouts (section 15).
 * The hand-off constraints of both blocks take the reference register of
   the port delays on the routed parasitics (Triglyph-VDEC Design
   Specification, section 22.8). They differ from the earlier ones only in
@@ -1159,3 +1157,31 @@ Specification, section 22). For the NPU:
   6.2 ps before it.
 * ``vdec_small``'s LEF, GDS, netlist and Liberty views are byte for byte
   release 3.1's.
+
+15 Weight header of COUNT 0 (release 3.4)
+=========================================
+
+Release 3.4 mends the load unit and lays both blocks out again
+(Triglyph-VDEC Interface Specification, section 5.4, and Triglyph-VDEC
+Design Specification, sections 11.2, 13.7 and 17.2). For the NPU:
+
+* A weight header with COUNT 0 is taken at once, also while both weight
+  buffers are full, so a host that sends one ahead of the next pass's
+  feature and index blocks no longer stalls the load stream. It writes
+  nothing and leaves the buffers and the fill pointer as they were. The
+  registers, their reset values and ``ID`` are release 3.3's.
+* The LEF, the pin plan, the outline, the power grid and the spare grid
+  are release 3.3's; both LEF views are byte for byte release 3.0's.
+* The GDS, netlist, SPEF, both Liberty models and the hand-off
+  constraints of both blocks are new. The ``core_clk`` reference pins of
+  the port delays are ``u_result.pending_data[10]`` (``vdec``) and
+  ``u_vdec.gen_column[2].u_column.product_carry[61]`` (``vdec_small``).
+  Sections 13.2 and 13.3 give the new insertion, readings and windows.
+* The workload power is 35.3 mW at 1.0 GHz and 42.1 mW at 1.2 GHz for
+  ``vdec`` (release 3.3: 35.4 and 42.2 mW) and 35.5 and 42.4 mW for
+  ``vdec_small`` (35.4 and 42.2 mW), and the leakage at TT with the SRAM
+  views 0.966 and 1.015 mW.
+* The stream port groups of ``vdec_small`` keep +81.6 ps or more at SS at
+  1.2 GHz. ``vdec``'s ``res_ready`` group keeps +19.1 ps (+17.7 ps on the
+  sign-off command's reference register), 0.9 ps under the aim of +20 ps,
+  and its window allows that clock to arrive at most 24.2 ps early.

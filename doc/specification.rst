@@ -1289,8 +1289,8 @@ it. The largest difference was 17.2 ps in run 06, without the gates,
 Legal placement keeps every cell that belongs to no group out of a region,
 an apron included. Before the three steps, each buffer of the tree whose
 loads all belong to region groups therefore joins the group that holds
-most of its loads, at the centre of its loads (16 in ``vdec`` and 14 in
-``vdec_small``, six and two of them with loads in two aprons, run 39). A
+most of its loads, at the centre of its loads (15 in ``vdec`` and 8 in
+``vdec_small``, seven and three of them with loads in two aprons, run 39). A
 leaf buffer left outside the channel stood up to 85 um from its driver
 and 35 um from its registers, which then came 40 to 45 ps after the rest
 of their apron (runs 23 and 39).

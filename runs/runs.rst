@@ -89,6 +89,14 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 38  143ec7c, vdec, 1.2 GHz     signoff  +63.3      0     +9.4  0        0        37105 n/a
 38  143ec7c, small, 1.0 GHz    signoff  +232.0     0     +7.9  0        0        n/a   n/a
 38  143ec7c, small, 1.2 GHz    signoff  +65.0      0     +7.9  0        0        n/a   n/a
+39  1c1060a, vdec, 1.0 GHz     signoff  +203.0     0     +9.1  0        0        37187 n/a
+39  1c1060a, vdec, 1.2 GHz     signoff  +36.0      0     +9.1  0        0        37187 n/a
+39  1c1060a, small, 1.0 GHz    signoff  +230.6     0     +8.3  0        0        n/a   n/a
+39  1c1060a, small, 1.2 GHz    signoff  +63.6      0     +8.3  0        0        n/a   n/a
+39  e7c570f, vdec, 1.0 GHz     signoff  +184.7     0     +8.0  0        0        36581 n/a
+39  e7c570f, vdec, 1.2 GHz     signoff  +17.7      0     +8.0  0        0        36581 n/a
+39  e7c570f, small, 1.0 GHz    signoff  +249.0     0     +8.8  0        0        35065 n/a
+39  e7c570f, small, 1.2 GHz    signoff  +82.0      0     +8.8  0        0        35065 n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -204,3 +212,8 @@ Records:
 - Run 38, fresh-clone rebuild of release 3.3 (SIGNOFF PASS in all four
   configurations), its build products against run 36's, and CI on the
   same commit
+- Run 39, the weight header of COUNT 0 mended and tested, the tree stage's
+  apron and port register stops on the new layouts and their fixes, the
+  spare module spread by later legal placements, and the working sign-off
+  of both blocks with the new record (SIGNOFF PASS in all four
+  configurations; ``vdec``'s ``res_ready`` group 0.9 ps under its aim)
