@@ -97,6 +97,10 @@ Run Commit                     Stage    WNS        TNS   Hold  Overflow DRC     
 39  e7c570f, vdec, 1.2 GHz     signoff  +17.7      0     +8.0  0        0        36581 n/a
 39  e7c570f, small, 1.0 GHz    signoff  +249.0     0     +8.8  0        0        35065 n/a
 39  e7c570f, small, 1.2 GHz    signoff  +82.0      0     +8.8  0        0        35065 n/a
+40  e7c570f, vdec, 1.0 GHz     signoff  +184.7     0     +8.0  0        0        36581 n/a
+40  e7c570f, vdec, 1.2 GHz     signoff  +17.7      0     +8.0  0        0        36581 n/a
+40  e7c570f, small, 1.0 GHz    signoff  +249.0     0     +8.8  0        0        35065 n/a
+40  e7c570f, small, 1.2 GHz    signoff  +82.0      0     +8.8  0        0        35065 n/a
 === ========================== ======== ========== ===== ===== ======== ======== ===== ========
 
 Records:
@@ -217,3 +221,6 @@ Records:
   spare module spread by later legal placements, and the working sign-off
   of both blocks with the new record (SIGNOFF PASS in all four
   configurations; ``vdec``'s ``res_ready`` group 0.9 ps under its aim)
+- Run 40, fresh-clone rebuild of release 3.4 (SIGNOFF PASS in all four
+  configurations), its build products against run 39's, and CI on the
+  same commit
